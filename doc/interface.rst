@@ -1,0 +1,178 @@
+Vernonia-SYNC interface
+=======================
+
+The block has three AXI4-Stream ports on ``clk``, an AXI4-Lite slave and an interrupt on ``cfg_clk``, two clocks, two active-low resets and the scan pins. Every port is synchronous to its clock except the two reset inputs, which are synchronised inside the block.
+
+Ports
+-----
+
+=========================== ===== ========= =================================================
+port                        dir   clock     function
+=========================== ===== ========= =================================================
+``clk``                     in              core clock, 120 MHz
+``cfg_clk``                 in              configuration clock, 60 MHz, ``clk`` divided by 2
+``rst_n``                   in    async     core reset, active low
+``cfg_rst_n``               in    async     configuration port reset, active low
+``s_axis_fft_tdata[31:0]``  in    clk       received subcarrier, Q in 31:16, I in 15:0 (Q1.15)
+``s_axis_fft_tvalid``       in    clk       beat valid, no ``tready``
+``s_axis_fft_tlast``        in    clk       on subcarrier 511
+``s_axis_ref_tdata[31:0]``  in    clk       map word (see "Reference stream")
+``s_axis_ref_tvalid``       in    clk
+``s_axis_ref_tready``       out   clk
+``s_axis_ref_tlast``        in    clk       on word 511
+``m_axis_corr_tdata[31:0]`` out   clk       corrected quotient, Q in 31:16, I in 15:0
+``m_axis_corr_tvalid``      out   clk       no ``tready``, the receiver takes every beat
+``m_axis_corr_tlast``       out   clk       on subcarrier 511
+``m_axis_corr_tuser[3:0]``  out   clk       index in 2:0, null in 3
+``s_axil_awaddr[9:0]``      in    cfg_clk   AXI4-Lite write address (byte address)
+``s_axil_awvalid``          in    cfg_clk
+``s_axil_awready``          out   cfg_clk
+``s_axil_wdata[31:0]``      in    cfg_clk
+``s_axil_wstrb[3:0]``       in    cfg_clk
+``s_axil_wvalid``           in    cfg_clk
+``s_axil_wready``           out   cfg_clk
+``s_axil_bresp[1:0]``       out   cfg_clk
+``s_axil_bvalid``           out   cfg_clk
+``s_axil_bready``           in    cfg_clk
+``s_axil_araddr[9:0]``      in    cfg_clk
+``s_axil_arvalid``          in    cfg_clk
+``s_axil_arready``          out   cfg_clk
+``s_axil_rdata[31:0]``      out   cfg_clk
+``s_axil_rresp[1:0]``       out   cfg_clk
+``s_axil_rvalid``           out   cfg_clk
+``s_axil_rready``           in    cfg_clk
+``irq``                     out   cfg_clk   level, any enabled cause
+``scan_en``                 in              scan shift enable
+``test_mode``               in              opens clock gates, bypasses reset synchronisers
+``scan_in[7:0]``            in              scan chain inputs
+``scan_out[7:0]``           out             scan chain outputs
+=========================== ===== ========= =================================================
+
+The AXI4-Lite protection signals are not implemented. ``scan_en`` and ``test_mode`` must be held low in functional operation.
+
+Streams
+-------
+
+FFT stream
+~~~~~~~~~~
+
+Each symbol is 512 beats on consecutive cycles, in centred order (position k is frequency k - 256), with ``tlast`` on beat 511. Symbols are at least 128 cycles apart, so the period is 640 cycles at full rate. The stream has no backpressure. The rules under which a symbol is received or dropped are given in the specification, section "Symbols".
+
+Reference stream
+~~~~~~~~~~~~~~~~
+
+=========== ==================================================
+bits        field
+=========== ==================================================
+11:0        reciprocal, real part (Q2.10)
+23:12       reciprocal, imaginary part (Q2.10)
+26:24       transmitter index
+27          null flag
+31:28       ignored
+=========== ==================================================
+
+A map is 512 words with ``tlast`` on word 511. The map of symbol n is sent during symbol n-1. ``tready`` is low while the block holds a committed map that has not yet been taken and has no free SRAM, and during the core reset.
+
+Corrected stream
+~~~~~~~~~~~~~~~~
+
+Each pass sends 512 beats on consecutive cycles with ``tlast`` on beat 511. ``tuser[2:0]`` is the map's index field and ``tuser[3]`` is set for a null subcarrier or an illegal index. The data is zero for those and for transmitters that were not active in the symbol. Output beat k leaves 10 cycles after incoming beat k of the next symbol.
+
+Registers
+---------
+
+Registers are 32 bits wide at 4-byte aligned addresses. Bytes whose ``wstrb`` bit is clear are not written. Reads of unused addresses and of transmitter blocks at or above ``NUM_TX`` return zero, and writes to them are ignored, both with response OKAY. Unused bits read as zero.
+
+============ ================ ====== ========== =========================================
+address      name             access reset      fields
+============ ================ ====== ========== =========================================
+0x000        ``CTRL``         rw     0          0 ``ENABLE``, 13:8 ``ACTIVE`` (one bit per transmitter)
+0x004        ``STATUS``       ro     0x1        0 ``DISABLED``, 1 ``RUNNING``, 2 ``FLUSH``
+0x008        ``IRQ_STATUS``   w1c    0          event bits, see below
+0x00C        ``IRQ_ENABLE``   rw     0          event bits
+0x010        ``SYMBOLS``      ro     0          15:0 received symbols, 31:16 dropped symbols
+0x014        ``PARAMS``       ro     ``NUM_TX`` 3:0 ``NUM_TX``
+0x100+0x20t  ``TXt_COMB``     rw     0x01000001 5:0 ``SPACING``, 24:16 ``CENTRE``
+0x104+0x20t  ``TXt_GAIN_T``   rw     0          15:0 ``K_SLOPE``, 31:16 ``K_DRIFT``
+0x108+0x20t  ``TXt_GAIN_C``   rw     0          15:0 ``K_PHASE``, 31:16 ``K_FREQ``
+0x10C+0x20t  ``TXt_SLOPE``    ro     0          23:0 ``tau``, sign-extended
+0x110+0x20t  ``TXt_DRIFT``    ro     0          23:0 ``delta``, sign-extended
+0x114+0x20t  ``TXt_PHASE``    ro     0          23:0 ``phi``, sign-extended
+0x118+0x20t  ``TXt_FREQ``     ro     0          23:0 ``freq``, sign-extended
+0x11C+0x20t  ``TXt_ANGLES``   ro     0          15:0 last slope angle, 31:16 last drift angle
+============ ================ ====== ========== =========================================
+
+``ACTIVE`` bits at or above ``NUM_TX`` are not stored. ``STATUS.RUNNING`` is set while the engine is enabled and aligned, and ``STATUS.FLUSH`` while a flush pass runs. ``SYMBOLS`` counters wrap. ``TXt_ANGLES`` holds the angles of the last tracker run of transmitter t, with zero for a sum that was zero.
+
+Event bits, in ``IRQ_STATUS`` and ``IRQ_ENABLE``:
+
+===== ============== =======================================================
+bit   name           set when
+===== ============== =======================================================
+0     ``SYMBOL``     the tracker states of a received symbol are all written
+1     ``IDLE``       the engine has become disabled after its flush
+2     ``MAP_ERR``    a map was dropped for its length
+3     ``MAP_LATE``   a symbol was dropped because its map was late
+4     ``SYM_LEN``    a symbol was dropped for its length
+5     ``SHORT_GAP``  a symbol was dropped because it started early
+6     ``BAD_INDEX``  a received symbol's map held an illegal index
+===== ============== =======================================================
+
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``irq`` rises at most 4 ``clk`` cycles after the event is raised in the ``clk`` domain.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+================================================ ============================================================
+case                                             outcome
+================================================ ============================================================
+read and write pending in the same cycle         the write is performed first, so a read of the same address returns the new value
+write-one-to-clear in the cycle of a new event   the bit stays set
+read of a tracker state during its update        each register is read in one ``clk`` cycle and returns the old or the new value, never a mix. The four states of a transmitter are consistent with each other only when read after ``SYMBOL`` and before gap cycle 10 of the next symbol
+``TXt_COMB`` write while ``DISABLED`` is 0       refused with SLVERR, register unchanged
+gain write within 4 cycles of a symbol's last    acts on that symbol or on the next
+beat
+``ACTIVE`` write within 4 cycles of a map take   acts on that symbol or on the next
+``ENABLE`` set while a flush runs                acts when the flush ends
+``ENABLE`` cleared and set again before the      the engine still flushes and becomes disabled, then enables
+boundary
+map commit in the cycle of the map take          the map is taken
+================================================ ============================================================
+
+The slave handles one write and one read at a time. ``AWREADY`` and ``WREADY`` accept the address and the data of a write in either order. ``BVALID`` follows once the register file has performed the write, and ``RVALID`` once it has returned the data.
+
+Resets
+------
+
+Both reset inputs are asynchronous and active low, and both clocks must run while either is asserted. Each is sampled by a two-flop synchroniser on ``cfg_clk``.
+
+=================== ========================= =====================================================================
+reset               minimum length            effect of this reset alone
+=================== ========================= =====================================================================
+``rst_n``           8 ``cfg_clk`` cycles      closes the configuration port, then resets the register file, the engine and the map loader. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values
+``cfg_rst_n``       4 ``cfg_clk`` cycles      resets the AXI4-Lite slave, ``IRQ_STATUS`` and ``IRQ_ENABLE``. The engine and the register file run on
+=================== ========================= =====================================================================
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``AWREADY``, ``WREADY`` and ``ARREADY`` fall at the second ``cfg_clk`` edge after ``rst_n`` is low at a ``cfg_clk`` edge. A write or read whose address (and data) was accepted before then is performed and answered normally. The ``clk`` domain is reset from the first ``clk`` edge after the slave holds no request, at most 4 ``cfg_clk`` cycles after the port closes. While it is in reset, ``s_axis_ref_tready`` and ``m_axis_corr_tvalid`` are low, FFT beats are discarded, and an event not yet carried to the ``cfg_clk`` domain is lost. The ``clk`` domain leaves reset at the second ``cfg_clk`` edge after ``rst_n`` is high at a ``cfg_clk`` edge, and the configuration port accepts transfers from the next ``cfg_clk`` edge on. After the core reset the engine is disabled, every register holds its reset value, and the next map word is word 0.
+
+Configuration reset (``cfg_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave goes idle at the second ``cfg_clk`` edge after ``cfg_rst_n`` is low at a ``cfg_clk`` edge and drops any transfer in flight without a response, so the master must be reset with it, as AXI requires. A write whose request had reached the register file is performed completely, and any other write not at all. The register file ignores the request lines while the reset lasts. ``irq`` is low during the reset. Events raised during it are delivered when it ends. The port accepts transfers from the second ``cfg_clk`` edge after ``cfg_rst_n`` is high at a ``cfg_clk`` edge.
+
+Both resets
+~~~~~~~~~~~
+
+Asserted together, the two resets act as ``rst_n`` followed by ``cfg_rst_n``, and the block then holds every reset value.
+
+Integration notes
+-----------------
+
+* ``cfg_clk`` must rise with every second rising edge of ``clk`` at the block's pins. The skew between them is budgeted as 100 ps of inter-clock uncertainty in the constraints.
+* Both clocks run during reset. The resets may be asserted and released at any time relative to the clocks.
+* The block's supplies ``VDD`` and ``VSS`` are pins on its TopMetal1 straps, which run north to south. TopMetal2 is left to the chip.
+* ``scan_en`` and ``test_mode`` are tied low in functional use. In shift mode both are high and both clocks run at 25 MHz.
+* The FFT input pins lie on the south edge, the corrected output on the north edge east of the SRAM strip, and the reference stream, the configuration port, the interrupt, clocks, resets and test pins on the west edge.

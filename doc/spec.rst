@@ -1,0 +1,299 @@
+Vernonia-SYNC specification
+===========================
+
+Vernonia-SYNC estimates and removes the timing and carrier errors of the foreign transmitters of a multistatic OFDM radar that share one symbol. It is one flat block in IHP SG13G2, clocked at 120 MHz, with four RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. The FFT engine delivers 512 subcarriers per symbol, one per cycle, followed by a gap of at least 128 cycles. Each subcarrier belongs to the comb of one transmitter or is a null. The engine divides every received value by the known transmitted value, correlates each quotient with its comb neighbour and with the same subcarrier of the previous symbol, turns the two sums of every transmitter into angles, updates a tracker per transmitter in the gap, and streams the previous symbol out, rotated by each transmitter's phase ramp.
+
+Ports, registers, stream formats and resets are given in the interface specification (doc/interface.rst). This document gives the processing, the control rules and the implementation plan. The reference model (model/vsync_model.py) implements every rule here bit-exactly.
+
+Parameters
+----------
+
+================ ======= ================================================
+name             value   meaning
+================ ======= ================================================
+``NUM_TX``       4       tracked transmitters, legal from 2 to 6
+================ ======= ================================================
+
+``NUM_TX`` is set from the first synthesis, as the count nearest to the planned 31,000 placed cells (see "Size and floorplan"). A map index of ``NUM_TX`` or more is illegal.
+
+Number formats
+--------------
+
+All values are two's complement. Angles are 16 bits with a full turn equal to 2^16, and tracker states are 24 bits with a full turn equal to 2^24. Angle and state arithmetic wraps modulo the full turn.
+
+Two operators are used throughout. ``rnd(v, s)`` divides ``v`` by 2^s and rounds to nearest, ties away from zero. For ``s`` of zero it returns ``v``, and otherwise it equals ``(v + 2^(s-1) - [v < 0]) >> s`` with an arithmetic shift. ``satN(v)`` clamps ``v`` to the range of an N-bit signed number. Every narrowing rounds first and then saturates, so 32767 narrowed to 12 bits gives 2047 and never wraps to -2048.
+
+Processing of one symbol
+------------------------
+
+Subcarrier k of symbol n is handled as below. Stream position k is frequency k - 256 (centred order).
+
+Quotient
+~~~~~~~~
+
+The received value is ``x = xi + j xq`` (Q1.15) and the map entry holds the reciprocal ``r = ri + j rq`` (Q2.10, 12 bits each). The quotient is
+
+::
+
+   pi = xi*ri - xq*rq
+   pq = xi*rq + xq*ri
+   qi = sat16(rnd(pi, 10))
+   qq = sat16(rnd(pq, 10))
+
+It is written at address k of the current quotient buffer when the subcarrier belongs to a transmitter that is active in symbol n. Null subcarriers, illegal indices and inactive transmitters write nothing.
+
+Correlator inputs
+~~~~~~~~~~~~~~~~~
+
+The correlators take quotients narrowed to 12 bits, ``c = sat12(rnd(q, 4))`` for each component. The conjugate product of two such values ``a`` and ``b`` is
+
+::
+
+   re = ai*bi + aq*bq
+   im = aq*bi - ai*bq
+
+Timing slope
+~~~~~~~~~~~~
+
+Every transmitter t has a neighbour register holding the 12-bit value and the position of its last subcarrier in this symbol, and a valid bit that is cleared at the start of each symbol. For each subcarrier k of an active transmitter t, if the neighbour is valid and ``k - k_neighbour`` equals the transmitter's spacing ``d``, the conjugate product of ``c(n,k)`` and the neighbour is added to the slope sum of t. The neighbour register then takes ``c(n,k)`` and k, whether or not the pair counted. A null or another transmitter's subcarrier inside the comb therefore restarts the chain, and the first member of a chain adds nothing.
+
+Carrier drift
+~~~~~~~~~~~~~
+
+For each subcarrier k of an active transmitter t whose previous-valid bit is set (see "Symbol validity"), the conjugate product of ``c(n,k)`` and ``c(n-1,k)`` is added to the drift sum of t. ``c(n-1,k)`` is the stored quotient of the previous symbol, narrowed to 12 bits.
+
+Accumulators
+~~~~~~~~~~~~
+
+Each transmitter has four accumulators of 40 bits (slope I and Q, drift I and Q), cleared at the start of every symbol. Sums are exact. The largest product magnitude is 2^23, so 512 of them need 33 bits.
+
+Normalisation
+~~~~~~~~~~~~~
+
+After the last subcarrier each of the 2 x ``NUM_TX`` sums ``(I, Q)`` is normalised to 16 bits with one shift for both parts. With ``b(v)`` the bit length of ``v`` for ``v`` of zero or more and of ``-v-1`` for negative ``v``,
+
+::
+
+   nb = max(b(I), b(Q))
+   s  = max(0, nb - 14)
+   x  = rnd(I, s)
+   y  = rnd(Q, s)
+
+so that ``|x|`` and ``|y|`` are at most 2^14. A sum that is zero in both parts sets its zero flag, and the tracker skips that loop's update.
+
+Vectoring CORDIC
+~~~~~~~~~~~~~~~~
+
+The angle of ``(x, y)`` is found by 14 micro-rotations after a quarter-turn pre-rotation. Micro-rotation ``i`` uses the constant ``A[i]``, which is ``atan(2^-i) / 2 pi x 2^16`` rounded to nearest:
+
+=== ===== === ===== === ===== === =====
+i   A[i]  i   A[i]  i   A[i]  i   A[i]
+=== ===== === ===== === ===== === =====
+0   8192  4   651   8   41    12  3
+1   4836  5   326   9   20    13  1
+2   2555  6   163   10  10
+3   1297  7   81    11  5
+=== ===== === ===== === ===== === =====
+
+::
+
+   if x < 0 and y >= 0:  (x, y, z) = (y, -x, 16384)
+   elif x < 0:           (x, y, z) = (-y, x, -16384)
+   else:                 z = 0
+   for i in 0 .. 13:
+       if y >= 0:  (x, y, z) = (x + rnd(y, i), y - rnd(x, i), z + A[i])
+       else:       (x, y, z) = (x - rnd(y, i), y + rnd(x, i), z - A[i])
+   angle = z wrapped to 16 bits
+
+The micro-rotation shifts round like every other narrowing. ``x`` grows to about 2^14 x 1.414 x 1.647, so the datapath carries 18 bits.
+
+Tracker
+~~~~~~~
+
+The tracker is a steady-state Kalman filter with fixed gains, one per transmitter, run in the gap after every received symbol. Its states are 24 bits, in units of 2^-24 turn:
+
+========= =============================================================
+state     meaning
+========= =============================================================
+``tau``   phase slope per subcarrier (timing offset)
+``delta`` change of ``tau`` per symbol (timing drift)
+``phi``   carrier phase at the comb centre
+``freq``  change of ``phi`` per symbol (carrier frequency)
+========= =============================================================
+
+The gains ``K_SLOPE``, ``K_DRIFT``, ``K_PHASE`` and ``K_FREQ`` are 16-bit unsigned fractions (value / 2^16), and ``d`` is the spacing. ``inv(d)`` is ``floor(2^16 / d + 1/2)`` for ``d`` of 1 to 63 and 0 for ``d`` of 0. Products of a state and a gain or ``inv(d)`` are rounded by ``rnd(..., 16)``, and every sum wraps to 24 bits. With ``a_s`` and ``a_d`` the slope and drift angles,
+
+::
+
+   timing loop (slope sum not zero):
+       tau_p  = tau + delta
+       e      = (a_s << 8) - d * tau_p
+       e1     = rnd(e * inv(d), 16)              e wrapped to 24 bits first
+       tau    = tau_p + rnd(e1 * K_SLOPE, 16)
+       delta  = delta + rnd(e1 * K_DRIFT, 16)
+
+   carrier loop (previous-valid and drift sum not zero):
+       e      = (a_d << 8) - freq                 wrapped to 24 bits
+       phi    = phi + freq + rnd(e * K_PHASE, 16)
+       freq   = freq + rnd(e * K_FREQ, 16)
+
+The slope innovation is formed against ``d`` times the predicted slope and wrapped before it is divided by the spacing. A slope angle that passes half a turn per comb step then gives an innovation near zero, as it should, where dividing the angle first would leave a quarter-turn error at a spacing of 4. A loop that is skipped keeps its two states unchanged. A transmitter that was not active in the symbol keeps all four. ``phi + freq`` uses the value of ``freq`` before the update.
+
+All four states of a transmitter are cleared when the engine is enabled and when the transmitter is activated. A loop starts from zero phase, so the carrier correction holds the output phase of every transmitter at the value that it had in the first symbol tracked.
+
+The gains in force for a symbol are those held by the register file at the symbol's last beat. A gain written within 4 cycles of that beat may act on that symbol or on the next.
+
+Correction
+~~~~~~~~~~
+
+During symbol n+1 the stored quotient ``Q(n,k)`` of transmitter t is rotated by minus the angle of its phase ramp, with states updated by symbol n and the transmitter's centre ``c``:
+
+::
+
+   theta = phi + (k - c) * tau                    wrapped to 24 bits, then read as signed
+   a     = rnd(theta, 8)                          wrapped to 16 bits
+   r     = -a                                     in 17 bits, from -32767 to 32768
+
+The rotation of ``(x, y) = Q(n,k)`` by ``r`` uses the same constants:
+
+::
+
+   if r > 16384:     (x, y, r) = (-y, x, r - 16384)
+   elif r < -16384:  (x, y, r) = (y, -x, r + 16384)
+   for i in 0 .. 13:
+       if r >= 0:  (x, y, r) = (x - rnd(y, i), y + rnd(x, i), r - A[i])
+       else:       (x, y, r) = (x + rnd(y, i), y - rnd(x, i), r + A[i])
+   out_i = sat16(rnd(x * 19898, 15))
+   out_q = sat16(rnd(y * 19898, 15))
+
+19898 is 2^15 divided by the gain of 14 micro-rotations (1.64676), rounded. A null subcarrier, an illegal index or a transmitter that was not active in symbol n leaves as zero. Every output beat carries the map's index in ``tuser[2:0]`` and, in ``tuser[3]``, a flag that is set for a null or an illegal index.
+
+Symbol validity
+---------------
+
+The sequencer keeps the active mask of every symbol, taken from ``CTRL.ACTIVE`` at the point where the symbol's map is taken (gap cycle 120, see "Maps"), and one previous-valid bit per transmitter. A mask written within 4 cycles of that point may act on that symbol or the next.
+
+The previous-valid bit of t is set at the end of a received symbol in which t was active, and cleared at the end of a received symbol in which it was not. It is also cleared for all transmitters by a reset, by enabling the engine, by a dropped symbol and by a gap of more than 640 cycles, and for t alone by activating t. For subcarrier k of transmitter t in symbol n:
+
+======================================== ===========================================
+condition                                effect
+======================================== ===========================================
+active in n-1, or active in n and        the previous quotient buffer is read
+previous-valid
+active in n                              the current quotient buffer is written
+active in n and previous-valid           the drift product is accumulated
+active in n and not previous-valid       the carrier loop of t is skipped
+not active in n-1                        the corrected beat of symbol n-1 is zero
+======================================== ===========================================
+
+Symbols
+-------
+
+A symbol is the run of beats from the first beat after a ``tlast`` to the next ``tlast``. Gap cycle 0 is the first cycle after a symbol's last beat. A symbol is received when all of the following hold, and dropped otherwise:
+
+* its first beat arrives at gap cycle 128 or later, and no output pass is running,
+* its map was taken at least 8 cycles before its first beat,
+* it has exactly 512 beats on consecutive cycles, with ``tlast`` on beat 511.
+
+Each drop raises one error cause, checked in the order above: ``SHORT_GAP``, ``MAP_LATE`` or ``SYM_LEN``. A symbol dropped for its length is detected at the first missing beat, at a ``tlast`` before beat 511, or at beat 511 without ``tlast``. Its remaining beats are discarded up to the next ``tlast``, and its partial sums and quotients are never used. A dropped symbol updates no tracker, leaves no output and clears every previous-valid bit.
+
+After a received symbol the gap schedule runs and the tracker updates every transmitter that was active. The ``SYMBOL`` event is raised once all states are written, at gap cycle 110 or earlier for ``NUM_TX`` of 6. The symbol is then pending output.
+
+Output passes
+-------------
+
+The pending symbol leaves in one output pass of 512 beats, in order, with ``tlast`` on beat 511 and ``tvalid`` high on each. A pass starts at the first beat of the next symbol that arrives at gap cycle 128 or later, whether that symbol is then received or dropped, and runs at one beat per cycle from then on, whatever happens to the incoming symbol. Pass cycle k is therefore the cycle of incoming beat k, and output beat k leaves a fixed 10 cycles later (the specification's limit is 12). A pass is also started by a disable (see "Enable and disable"). A symbol that is dropped for a short gap does not start a pass, so the pending symbol waits for the next one.
+
+The correction of a pass reads each stored quotient once. The same read serves the drift correlator of the incoming symbol, so every quotient buffer performs at most one access per cycle.
+
+Maps
+----
+
+A map is 512 words on the reference stream, one per subcarrier, with ``tlast`` on word 511. The map of symbol n is sent during symbol n-1. The loader writes maps into whichever map SRAM the engine does not own, and commits a map on the cycle after its word 511 is accepted. A ``tlast`` on an earlier word, or word 511 without ``tlast``, drops the map with cause ``MAP_ERR``. The loader then discards words up to and including the next ``tlast`` (for a long map) or starts again at word 0 (after a short map). After a reset the next word is word 0, so a reset in mid-map leaves a remainder whose ``tlast`` falls early, which is dropped as a short map.
+
+The engine takes the newest committed map at gap cycle 120 after the previous symbol, or on the first cycle after that in which one is committed, and owns that SRAM until it takes another map or is disabled. The taken map serves the next symbol. It also supplies the index and null flag of the output pass that runs beside that symbol, which are the same as those of the symbol being sent because a comb changes only while the engine is disabled. A pass started beside a symbol dropped for a late map reads the map of the symbol that it sends, which the engine still owns.
+
+Every symbol consumes one map. A dropped symbol discards the map that it took. If it found none, the map committed next while the dropped symbol is still arriving is discarded, so that the following map pairs with the following symbol. A map committed after the dropped symbol's last beat is kept, and the pairing can then slip by one symbol until the next disable.
+
+While the engine runs, a committed map that has not been taken holds ``s_axis_ref_tready`` low when the other SRAM is owned by the engine. While the engine is disabled or waiting for alignment, ``tready`` stays high and each complete map replaces the one before, so that the first symbol after an enable gets its own map.
+
+Enable and disable
+------------------
+
+Enabling (``CTRL.ENABLE`` set while ``STATUS.DISABLED`` is 1) clears every tracker state, accumulator and previous-valid bit, clears ``STATUS.DISABLED``, and waits for the next ``tlast`` on the FFT stream. The symbol after that ``tlast`` is the first one that can be received, and no beats leave for the symbol that was never received. A set ``ENABLE`` that arrives while a flush runs acts when the flush ends.
+
+Clearing ``CTRL.ENABLE`` takes effect at a symbol boundary. A symbol in reception completes with its tracker update. No symbol is received after the disable is seen. The pending symbol, if any, then leaves in a flush pass that starts at gap cycle 128 of the last received symbol, or at once if that is past, with the map that the engine owns. When the flush ends, any committed map that was not taken is discarded, the engine releases its map, the loader returns to replacing maps, and ``STATUS.DISABLED`` is set with event ``IDLE``.
+
+Comb registers (``TXn_COMB``) can be written only while ``STATUS.DISABLED`` is 1. A write at any other time is refused with ``SLVERR`` and changes nothing, so a comb never changes under a symbol or a flush that still uses it.
+
+Errors and events
+-----------------
+
+================ ============================================================
+event            raised when
+================ ============================================================
+``SYMBOL``       the tracker states of a received symbol are all written
+``IDLE``         the flush has ended and the engine is disabled
+``MAP_ERR``      a map is dropped for its length
+``MAP_LATE``     a symbol is dropped because its map was not taken in time
+``SYM_LEN``      a symbol is dropped for its length
+``SHORT_GAP``    a symbol is dropped because it started early
+``BAD_INDEX``    a received symbol's map holds an index of ``NUM_TX`` or more
+                 on a subcarrier whose null flag is clear
+================ ============================================================
+
+Events are raised in the ``clk`` domain, carried to the ``cfg_clk`` domain as levels held until acknowledged, and set the matching bit of ``IRQ_STATUS``. A bad index is treated as a null.
+
+Pipeline
+--------
+
+The map reader reads entry k of the owned map three cycles before beat k arrives. Entries 0 to 2 are read right after the map is taken, and the stream is contiguous within a symbol, so the address of every later entry is known in advance. The index, null flag and active bit are registered and decoded into one-hot enables, which are registered again near each consumer. No clock-gate enable is driven from an SRAM output or through more than a few gates. The map SRAMs are read for every subcarrier of a symbol or pass and are idle only between them, since the null flag and index are only known once read.
+
+The input multiplier takes two stages. The quotient is written into the current buffer, and the quotient of the previous symbol is read from the other buffer in the same cycle window. Each SRAM output is captured by a register placed at the SRAM's pins, because the SRAM's clock-to-output is about 6.4 ns at the slow corner.
+
+The correlator's two complex multipliers (slope and drift) take two stages each. The product pair is broadcast to all accumulator banks, and only the bank of the subcarrier's transmitter is clocked.
+
+Gap schedule
+~~~~~~~~~~~~
+
+============== ==================================================================
+gap cycles     step
+============== ==================================================================
+0 to 9         the correlator and accumulator pipelines drain
+10 to 21       the 2 x ``NUM_TX`` sums are normalised and enter the CORDIC, one per cycle
+12             the output pass of the previous symbol has drained, so states may be written
+after L        angles leave the vectoring CORDIC
+then           the tracker updates each transmitter on one shared datapath, T cycles each
+120            the next map is taken and entries 0 to 2 are read
+128            first beat of the next symbol at the earliest
+============== ==================================================================
+
+The end of the schedule is ``10 + L + 1 + NUM_TX x T``, where L is the CORDIC latency and T the tracker's cycles per transmitter, including the multiply by the inverse spacing. It must be at most 110 at ``NUM_TX`` of 6. The RTL meets it with L of 6 and T of 12 or less (10 + 6 + 1 + 72 = 89). The gap cannot be shortened by pipelining across symbols, since the correction of symbol n needs the states updated with symbol n.
+
+Correction latency
+~~~~~~~~~~~~~~~~~~
+
+Output beat k leaves 10 cycles after pass cycle k: the quotient read and its pin register take 3 cycles, the angle ``phi + (k - c) x tau`` is formed from the pre-read index in parallel, the rotation takes 5 stages with three micro-rotations each, and the gain product, saturation and output register take 2.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (8.333 ns) and ``cfg_clk`` (16.666 ns) come from one source, and ``cfg_clk`` rises with every second rising edge of ``clk`` at the block's pins. Paths between them are timed as ordinary synchronous paths, with the alignment skew added as inter-clock uncertainty. The AXI4-Lite slave and the interrupt register run on ``cfg_clk``. The register file and the engine run on ``clk``. Requests from ``cfg_clk`` cross as toggles, which the ``clk`` side acts on exactly once. Events cross the other way as levels held until acknowledged, because a pulse of one ``clk`` cycle can fall between two ``cfg_clk`` edges.
+
+Both reset inputs are sampled by two-flop synchronisers on ``cfg_clk``. ``rst_n`` closes the configuration port first and then asserts the ``clk`` domain's reset on a clock edge, so no register outside the synchronisers sees an asynchronous edge. The effects of each reset alone and their minimum lengths are given in the interface specification.
+
+======== =========== ============= ====================================
+mode     ``scan_en`` ``test_mode`` clocks
+======== =========== ============= ====================================
+func     0           0             ``clk`` 8.333 ns, ``cfg_clk`` 16.666 ns
+shift    1           1             both 40 ns (25 MHz)
+======== =========== ============= ====================================
+
+In shift mode every clock gate is open through its test enable and every reset synchroniser is bypassed, so the flops' resets follow the (inactive) reset ports. Scan chains do not mix clocks. About 4,000 flops give eight chains, seven on ``clk`` and one on ``cfg_clk``.
+
+Power and clock gating
+----------------------
+
+At least 90% of the flops sit behind clock gates. Unit gates near the clock root stop whole units when no symbol, pass or gap work is in progress. Fine gates stop each register group while it holds, in particular each accumulator bank, which is clocked only on its own transmitter's subcarriers, and the input and correlator operand registers, which are gated off for null and inactive subcarriers. In idle the clock toggles only up to the unit gates and in the few ungated control flops. A transmitter that the active mask disables is treated like a null, which is what makes half load cost well under full load. The quotient buffers are enabled only for the subcarriers that need them (see "Symbol validity"), and every SRAM is disabled between symbols.
+
+Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.
