@@ -11,10 +11,8 @@ module input_stage (
 
   // rnd(value, 10) then sat16
   function automatic logic [15:0] narrow_quotient(input logic signed [28:0] value);
-    logic signed [29:0] biased;
     logic signed [19:0] shifted;
-    biased = 30'(value) + 30'sd512 - 30'(value[28]);
-    shifted = biased[29:10];
+    shifted = 20'((30'(value) + 30'sd512 - 30'(value[28])) >> 10);
     if (shifted > 20'sd32767) begin
       narrow_quotient = 16'h7fff;
     end else if (shifted < -20'sd32768) begin

@@ -1,0 +1,35 @@
+include = "signoff/vsync.limits.toml"
+design = "design.json"
+patience = 3
+related_clocks = [["clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/synth/vsync.v"
+odb = "build/flow/final/vsync.odb"
+gds = "build/flow/final/vsync.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each sampled by a two-flop synchroniser on cfg_clk"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+[power]
+workload = "test=workload"

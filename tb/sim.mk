@@ -1,0 +1,59 @@
+SIM_BUILD ?= build/tb
+SIM_DESIGN ?= design.json
+SIM_JOBS ?= 2
+
+sram_model_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS ?= tb/models/sg13g2_slgcp_1.v \
+              $(sram_model_dir)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+              $(sram_model_dir)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+design_field = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SIM_DESIGN)'))$(1)))")
+SIM_RTL ?= $(call design_field,['files'])
+SIM_BENCH ?= $(call design_field,['bench']['files'])
+SIM_PERIOD ?= $(shell python3 -c "import json; print(json.load(open('$(SIM_DESIGN)'))['clocks'][0]['period_ns'])")
+
+SIM_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j $(SIM_JOBS) \
+                      -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+                      -DFUNCTIONAL --x-initial unique --x-assign unique --top-module vsync_tb
+
+sim_sources = $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+
+# each plusargs entry runs once; a run passes when its last line is the verdict BENCH PASS
+define sim_run
+name=$$(echo "$(2)" | sed 's/^+//; s/ +/,/g'); \
+log=$(dir $(1))run.$$name.log; \
+$(1) $(2) +period_ns=$(SIM_PERIOD) > $$log 2>&1; code=$$?; \
+verdict=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^ *$$' $$log | tail -n 1); \
+if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+  echo "PASS $$name  $$(grep '^FIGURE ' $$log | tr '\n' ' ')"; \
+else \
+  echo "FAIL $$name  ($$log)"; grep -m 5 -e '^ERROR' -e '%Error' -e 'BENCH FAIL' $$log; failed=1; \
+fi
+endef
+
+$(SIM_BUILD)/rtl/Vvsync_tb: $(sim_sources) tb/sim.mk
+	mkdir -p $(SIM_BUILD)/rtl
+	verilator $(SIM_VERILATOR_FLAGS) --Mdir $(SIM_BUILD)/rtl/obj -o ../Vvsync_tb $(sim_sources) > $(SIM_BUILD)/rtl/build.log 2>&1 \
+	  || { tail -n 20 $(SIM_BUILD)/rtl/build.log; exit 1; }
+
+$(SIM_BUILD)/tx%/Vvsync_tb: $(sim_sources) tb/sim.mk
+	mkdir -p $(SIM_BUILD)/tx$*
+	verilator $(SIM_VERILATOR_FLAGS) -GNUM_TX=$* -DBENCH_SETS_NUM_TX --Mdir $(SIM_BUILD)/tx$*/obj -o ../Vvsync_tb \
+	  $(sim_sources) > $(SIM_BUILD)/tx$*/build.log 2>&1 || { tail -n 20 $(SIM_BUILD)/tx$*/build.log; exit 1; }
+
+.PHONY: sim sim-gap
+
+sim: $(SIM_BUILD)/rtl/Vvsync_tb
+	@failed=0; \
+	python3 -c "import json; [print(run) for run in json.load(open('$(SIM_DESIGN)'))['bench']['plusargs']]" > $(SIM_BUILD)/rtl/runs.txt; \
+	while read -r args; do \
+	  $(call sim_run,$<,$$args); \
+	done < $(SIM_BUILD)/rtl/runs.txt; \
+	exit $$failed
+
+# the transmitter count at both ends of its range, outside the sign-off bench
+sim-gap: $(SIM_BUILD)/tx2/Vvsync_tb $(SIM_BUILD)/tx6/Vvsync_tb
+	@failed=0; \
+	$(call sim_run,$(SIM_BUILD)/tx2/Vvsync_tb,+test=workload_tx2); \
+	$(call sim_run,$(SIM_BUILD)/tx6/Vvsync_tb,+test=workload_tx6); \
+	exit $$failed
