@@ -123,21 +123,30 @@ bit   name           set when
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-================================================ ============================================================
-case                                             outcome
-================================================ ============================================================
-read and write pending in the same cycle         the write is performed first, so a read of the same address returns the new value
-write-one-to-clear in the cycle of a new event   the bit stays set
-read of a tracker state during its update        each register is read in one ``clk`` cycle and returns the old or the new value, never a mix. The four states of a transmitter are consistent with each other only when read after ``SYMBOL`` and before gap cycle 10 of the next symbol
-``TXt_COMB`` write while ``DISABLED`` is 0       refused with SLVERR, register unchanged
-gain write within 4 cycles of a symbol's last    acts on that symbol or on the next
-beat
-``ACTIVE`` write within 4 cycles of a map take   acts on that symbol or on the next
-``ENABLE`` set while a flush runs                acts when the flush ends
-``ENABLE`` cleared and set again before the      the engine still flushes and becomes disabled, then enables
-boundary
-map commit in the cycle of the map take          the map is taken
-================================================ ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - read and write pending in the same cycle
+     - the write is performed first, so a read of the same address returns the new value
+   * - write-one-to-clear in the cycle of a new event
+     - the bit stays set
+   * - read of a tracker state during its update
+     - each register is read in one ``clk`` cycle and returns the old or the new value, never a mix. The four states of a transmitter are consistent with each other when read after ``SYMBOL`` and before gap cycle 10 of the next symbol
+   * - ``TXt_COMB`` write while ``DISABLED`` is 0
+     - refused with SLVERR, register unchanged
+   * - gain write between a symbol's last beat and the end of its tracker update
+     - held with its response until the update is done, then acts from the next symbol
+   * - ``ACTIVE`` write within 4 cycles of a map take
+     - acts on that symbol or on the next
+   * - ``ENABLE`` set while a flush runs
+     - acts when the flush ends
+   * - ``ENABLE`` cleared and set again before the symbol boundary
+     - the engine still flushes and becomes disabled, then enables
+   * - map commit in the cycle of the map take
+     - the map is taken
 
 The slave handles one write and one read at a time. ``AWREADY`` and ``WREADY`` accept the address and the data of a write in either order. ``BVALID`` follows once the register file has performed the write, and ``RVALID`` once it has returned the data.
 
@@ -156,12 +165,24 @@ reset               minimum length            effect of this reset alone
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``AWREADY``, ``WREADY`` and ``ARREADY`` fall at the second ``cfg_clk`` edge after ``rst_n`` is low at a ``cfg_clk`` edge. A write or read whose address (and data) was accepted before then is performed and answered normally. The ``clk`` domain is reset from the first ``clk`` edge after the slave holds no request, at most 4 ``cfg_clk`` cycles after the port closes. While it is in reset, ``s_axis_ref_tready`` and ``m_axis_corr_tvalid`` are low, FFT beats are discarded, and an event not yet carried to the ``cfg_clk`` domain is lost. The ``clk`` domain leaves reset at the second ``cfg_clk`` edge after ``rst_n`` is high at a ``cfg_clk`` edge, and the configuration port accepts transfers from the next ``cfg_clk`` edge on. After the core reset the engine is disabled, every register holds its reset value, and the next map word is word 0.
+Edges are counted on ``cfg_clk``. Edge e1 is the first at which ``rst_n`` is sampled low, and e2, e3 follow it.
+
+============================================ =================================================================
+event                                        edge
+============================================ =================================================================
+synchroniser output low                      after e2 (sampled at e1, second stage at e2)
+``AWREADY``, ``WREADY``, ``ARREADY`` low     after e3. A handshake at e3 is still accepted and performed
+``clk`` domain reset asserted                at the first edge from e4 on at which the slave holds no request to the register file, at latest e5
+============================================ =================================================================
+
+While the ``clk`` domain is in reset, ``s_axis_ref_tready`` and ``m_axis_corr_tvalid`` are low, FFT beats are discarded, and an event not yet carried to the ``cfg_clk`` domain is lost. A write of which only the address or only the data was accepted before the port closed keeps that half in the slave, takes the other half after the port reopens, and is then performed.
+
+On release, with e1 the first edge at which ``rst_n`` is sampled high, the ``clk`` domain leaves reset at e3 and the first handshake can take place at e4. After the core reset the engine is disabled, every register holds its reset value, and the next map word is word 0.
 
 Configuration reset (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave goes idle at the second ``cfg_clk`` edge after ``cfg_rst_n`` is low at a ``cfg_clk`` edge and drops any transfer in flight without a response, so the master must be reset with it, as AXI requires. A write whose request had reached the register file is performed completely, and any other write not at all. The register file ignores the request lines while the reset lasts. ``irq`` is low during the reset. Events raised during it are delivered when it ends. The port accepts transfers from the second ``cfg_clk`` edge after ``cfg_rst_n`` is high at a ``cfg_clk`` edge.
+With e1 the first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low, the slave and the interrupt registers are reset right after e2, and a transfer in flight is dropped without a response, so the master must be reset with it, as AXI requires. A write whose request had reached the register file is performed completely, and any other write not at all. The register file ignores the request lines while the reset lasts. ``irq`` is low from right after e2 until the reset ends. Events raised during the reset are delivered when it ends. With e1 the first edge at which ``cfg_rst_n`` is sampled high, the first handshake can take place at e3.
 
 Both resets
 ~~~~~~~~~~~

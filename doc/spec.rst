@@ -139,9 +139,9 @@ The gains ``K_SLOPE``, ``K_DRIFT``, ``K_PHASE`` and ``K_FREQ`` are 16-bit unsign
 
 The slope innovation is formed against ``d`` times the predicted slope and wrapped before it is divided by the spacing. A slope angle that passes half a turn per comb step then gives an innovation near zero, as it should, where dividing the angle first would leave a quarter-turn error at a spacing of 4. A loop that is skipped keeps its two states unchanged. A transmitter that was not active in the symbol keeps all four. ``phi + freq`` uses the value of ``freq`` before the update.
 
-All four states of a transmitter are cleared when the engine is enabled and when the transmitter is activated. A loop starts from zero phase, so the carrier correction holds the output phase of every transmitter at the value that it had in the first symbol tracked.
+All four states of a transmitter are cleared when the engine is enabled and when the transmitter is activated, that is, when a ``CTRL`` write sets its ``ACTIVE`` bit. A loop starts from zero phase, so the carrier correction holds the output phase of every transmitter at the value that it had in the first symbol tracked.
 
-The gains in force for a symbol are those held by the register file at the symbol's last beat. A gain written within 4 cycles of that beat may act on that symbol or on the next.
+The gains in force for a symbol are those held by the register file at the symbol's last beat. A gain write that arrives between that beat and the end of the symbol's tracker update is held, with its response, until the update is done, and then acts from the next symbol.
 
 Correction
 ~~~~~~~~~~
@@ -173,7 +173,7 @@ Symbol validity
 
 The sequencer keeps the active mask of every symbol, taken from ``CTRL.ACTIVE`` at the point where the symbol's map is taken (gap cycle 120, see "Maps"), and one previous-valid bit per transmitter. A mask written within 4 cycles of that point may act on that symbol or the next.
 
-The previous-valid bit of t is set at the end of a received symbol in which t was active, and cleared at the end of a received symbol in which it was not. It is also cleared for all transmitters by a reset, by enabling the engine, by a dropped symbol and by a gap of more than 640 cycles, and for t alone by activating t. For subcarrier k of transmitter t in symbol n:
+The previous-valid bit of t is set at the end of a received symbol in which t was active, and cleared at the end of a received symbol in which it was not. It is also cleared for all transmitters by a reset, by enabling the engine, by a dropped symbol and by a gap of more than 640 cycles, and for t alone by activating t (at the ``CTRL`` write). For subcarrier k of transmitter t in symbol n:
 
 ======================================== ===========================================
 condition                                effect
@@ -213,6 +213,8 @@ A map is 512 words on the reference stream, one per subcarrier, with ``tlast`` o
 
 The engine takes the newest committed map at gap cycle 120 after the previous symbol, or on the first cycle after that in which one is committed, and owns that SRAM until it takes another map or is disabled. The taken map serves the next symbol. It also supplies the index and null flag of the output pass that runs beside that symbol, which are the same as those of the symbol being sent because a comb changes only while the engine is disabled. A pass started beside a symbol dropped for a late map reads the map of the symbol that it sends, which the engine still owns.
 
+A first beat that comes within 8 cycles after an output pass has ended (possible only after a symbol with an early ``tlast``) is dropped with ``SHORT_GAP``, because the pre-read of the next map waits for the pass to end. No map is taken in the cycle of a first beat.
+
 Every symbol consumes one map. A dropped symbol discards the map that it took. If it found none, the map committed next while the dropped symbol is still arriving is discarded, so that the following map pairs with the following symbol. A map committed after the dropped symbol's last beat is kept, and the pairing can then slip by one symbol until the next disable.
 
 While the engine runs, a committed map that has not been taken holds ``s_axis_ref_tready`` low when the other SRAM is owned by the engine. While the engine is disabled or waiting for alignment, ``tready`` stays high and each complete map replaces the one before, so that the first symbol after an enable gets its own map.
@@ -223,6 +225,8 @@ Enable and disable
 Enabling (``CTRL.ENABLE`` set while ``STATUS.DISABLED`` is 1) clears every tracker state, accumulator and previous-valid bit, clears ``STATUS.DISABLED``, and waits for the next ``tlast`` on the FFT stream. The symbol after that ``tlast`` is the first one that can be received, and no beats leave for the symbol that was never received. A set ``ENABLE`` that arrives while a flush runs acts when the flush ends.
 
 Clearing ``CTRL.ENABLE`` takes effect at a symbol boundary. A symbol in reception completes with its tracker update. No symbol is received after the disable is seen. The pending symbol, if any, then leaves in a flush pass that starts at gap cycle 128 of the last received symbol, or at once if that is past, with the map that the engine owns. When the flush ends, any committed map that was not taken is discarded, the engine releases its map, the loader returns to replacing maps, and ``STATUS.DISABLED`` is set with event ``IDLE``.
+
+The flush ends, and ``IDLE`` is raised, 12 cycles after pass cycle 511, once the last beat has left the output port, so that an immediate re-enable cannot clear states that the last beats still use. After a disable, incoming symbols are neither received nor counted as dropped.
 
 Comb registers (``TXn_COMB``) can be written only while ``STATUS.DISABLED`` is 1. A write at any other time is refused with ``SLVERR`` and changes nothing, so a comb never changes under a symbol or a flush that still uses it.
 
@@ -247,7 +251,7 @@ Events are raised in the ``clk`` domain, carried to the ``cfg_clk`` domain as le
 Pipeline
 --------
 
-The map reader reads entry k of the owned map three cycles before beat k arrives. Entries 0 to 2 are read right after the map is taken, and the stream is contiguous within a symbol, so the address of every later entry is known in advance. The index, null flag and active bit are registered and decoded into one-hot enables, which are registered again near each consumer. No clock-gate enable is driven from an SRAM output or through more than a few gates. The map SRAMs are read for every subcarrier of a symbol or pass and are idle only between them, since the null flag and index are only known once read.
+The map reader presents the address of entry k to the SRAM three cycles before beat k arrives. Entries 0 to 3 are read right after the map is taken, and the stream is contiguous within a symbol, so the address of every later entry is known in advance. The index, null flag and active bit are registered and decoded into one-hot enables, which are registered again near each consumer. No clock-gate enable is driven from an SRAM output or through more than a few gates. The map SRAMs are read for every subcarrier of a symbol or pass and are idle only between them, since the null flag and index are only known once read.
 
 The input multiplier takes two stages. The quotient is written into the current buffer, and the quotient of the previous symbol is read from the other buffer in the same cycle window. Each SRAM output is captured by a register placed at the SRAM's pins, because the SRAM's clock-to-output is about 6.4 ns at the slow corner.
 
@@ -264,7 +268,7 @@ gap cycles     step
 12             the output pass of the previous symbol has drained, so states may be written
 after L        angles leave the vectoring CORDIC
 then           the tracker updates each transmitter on one shared datapath, T cycles each
-120            the next map is taken and entries 0 to 2 are read
+120            the next map is taken and entries 0 to 3 are read
 128            first beat of the next symbol at the earliest
 ============== ==================================================================
 
