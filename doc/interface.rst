@@ -71,12 +71,12 @@ bits        field
 31:28       ignored
 =========== ==================================================
 
-A map is 512 words with ``tlast`` on word 511. The map of symbol n is sent during symbol n-1. ``tready`` is low while the block holds a committed map that has not yet been taken and has no free SRAM, and during the core reset.
+A map is 512 words with ``tlast`` on word 511. The map of symbol n is sent during symbol n-1. Bits 27:24 of every word (index and null flag, the index field of null entries included) may change only while the engine is disabled, because a pass takes them from the map of the symbol beside it. ``tready`` is low while the block holds a committed map that has not yet been taken and has no free SRAM, and during the core reset.
 
 Corrected stream
 ~~~~~~~~~~~~~~~~
 
-Each pass sends 512 beats on consecutive cycles with ``tlast`` on beat 511. ``tuser[2:0]`` is the map's index field and ``tuser[3]`` is set for a null subcarrier or an illegal index. The data is zero for those and for transmitters that were not active in the symbol. Output beat k leaves 10 cycles after incoming beat k of the next symbol.
+Each pass sends 512 beats on consecutive cycles with ``tlast`` on beat 511. ``tuser[2:0]`` is the map's index field and ``tuser[3]`` is set for a null subcarrier or an illegal index. The data is zero for those and for transmitters that were not active in the symbol. Output beat k leaves 11 cycles after incoming beat k of the next symbol.
 
 Registers
 ---------

@@ -202,7 +202,7 @@ After a received symbol the gap schedule runs and the tracker updates every tran
 Output passes
 -------------
 
-The pending symbol leaves in one output pass of 512 beats, in order, with ``tlast`` on beat 511 and ``tvalid`` high on each. A pass starts at the first beat of the next symbol that arrives at gap cycle 128 or later, whether that symbol is then received or dropped, and runs at one beat per cycle from then on, whatever happens to the incoming symbol. Pass cycle k is therefore the cycle of incoming beat k, and output beat k leaves a fixed 10 cycles later (the specification's limit is 12). A pass is also started by a disable (see "Enable and disable"). A symbol that is dropped for a short gap does not start a pass, so the pending symbol waits for the next one.
+The pending symbol leaves in one output pass of 512 beats, in order, with ``tlast`` on beat 511 and ``tvalid`` high on each. A pass starts at the first beat of the next symbol that arrives at gap cycle 128 or later, whether that symbol is then received or dropped, and runs at one beat per cycle from then on, whatever happens to the incoming symbol. Pass cycle k is therefore the cycle of incoming beat k, and output beat k leaves a fixed 11 cycles later (the specification's limit is 12). A pass is also started by a disable (see "Enable and disable"). A symbol that is dropped for a short gap does not start a pass, so the pending symbol waits for the next one.
 
 The correction of a pass reads each stored quotient once. The same read serves the drift correlator of the incoming symbol, so every quotient buffer performs at most one access per cycle.
 
@@ -277,7 +277,7 @@ The end of the schedule is ``10 + L + 1 + NUM_TX x T``, where L is the CORDIC la
 Correction latency
 ~~~~~~~~~~~~~~~~~~
 
-Output beat k leaves 10 cycles after pass cycle k: the quotient read and its pin register take 3 cycles, the angle ``phi + (k - c) x tau`` is formed from the pre-read index in parallel, the rotation takes 5 stages with three micro-rotations each, and the gain product, saturation and output register take 2.
+Output beat k leaves 11 cycles after pass cycle k. The quotient read and its pin register take 3 cycles, and the angle ``phi + (k - c) x tau`` is formed from the pre-read index in parallel. The rotation takes 7 stages of two micro-rotations each, with the quarter-turn pre-rotation in the first, and the last stage forms the gain product, rounds, saturates and loads the output register. Three micro-rotations with exact rounding take 7.4 to 8.4 ns at the slow corner after placement, which does not fit the 7.8 ns left of the period, so the plan's 10 cycles became 11, one cycle inside the limit of 12.
 
 Clocks, resets and modes
 ------------------------
