@@ -51,8 +51,8 @@ module axil_slave (
 
   assign idle = ~write_pending & ~read_pending & ~request & ~acknowledge;
 
-  // These two flops have no reset of their own, because rst_n alone must leave cfg_rst_n's state alone
-  // and cfg_rst_n alone must not touch the core reset. Both are defined two cfg_clk edges into rst_n.
+  // port_open and the core reset flop have no reset, because neither reset alone may clear both of them.
+  // they are defined two cfg_clk edges into rst_n.
   always_ff @(posedge cfg_clk) begin
     port_open <= core_sync_n;
   end

@@ -22,6 +22,7 @@ module csr #(
 
   output logic                  enable,
   output logic [NUM_TX-1:0]     active,
+  output logic [NUM_TX-1:0]     activate,
   output logic [6*NUM_TX-1:0]   spacing,
   output logic [9*NUM_TX-1:0]   centre,
   output logic [16*NUM_TX-1:0]  gain_slope,
@@ -58,8 +59,8 @@ module csr #(
   assign comb_address = transmitter_valid & (offset == 3'd0);
   assign gain_address = transmitter_valid & ((offset == 3'd1) | (offset == 3'd2));
 
-  // Gain writes wait while a tracker run is in progress, so the gains in force are those of the
-  // symbol's last beat. A closing port lets them through, since the core reset follows.
+  // gain writes wait while a tracker run is in progress, so the gains in force are those of the
+  // symbol's last beat. a closing port lets them through, since the core reset follows.
   logic stall;
   logic act;
   logic act_write;
@@ -99,6 +100,7 @@ module csr #(
   assign control_write = act_write & (request_address == 8'h00);
   assign control_value = {18'd0, 6'(active), 7'd0, enable};
   assign control_merged = merge(control_value, request_data, request_strobe);
+  assign activate = control_write ? (control_merged[8 +: NUM_TX] & ~active) : '0;
 
   clock_gate u_control_gate (
     .clk         (clk),
@@ -128,6 +130,10 @@ module csr #(
     logic        gain_t_write;
     logic        gain_c_write;
     logic        config_clk;
+    logic [5:0]  spacing_value;
+    logic [8:0]  centre_value;
+    logic [31:0] gain_t;
+    logic [31:0] gain_c;
     logic [31:0] comb_merged;
     logic [31:0] gain_t_merged;
     logic [31:0] gain_c_merged;
@@ -137,12 +143,12 @@ module csr #(
     assign gain_t_write = selected & (offset == 3'd1);
     assign gain_c_write = selected & (offset == 3'd2);
 
-    assign comb_value[t] = {7'd0, centre[9*t +: 9], 10'd0, spacing[6*t +: 6]};
-    assign gain_t_value[t] = {gain_drift[16*t +: 16], gain_slope[16*t +: 16]};
-    assign gain_c_value[t] = {gain_freq[16*t +: 16], gain_phase[16*t +: 16]};
+    assign comb_value[t] = {7'd0, centre_value, 10'd0, spacing_value};
+    assign gain_t_value[t] = gain_t;
+    assign gain_c_value[t] = gain_c;
     assign comb_merged = merge(comb_value[t], request_data, request_strobe);
-    assign gain_t_merged = merge(gain_t_value[t], request_data, request_strobe);
-    assign gain_c_merged = merge(gain_c_value[t], request_data, request_strobe);
+    assign gain_t_merged = merge(gain_t, request_data, request_strobe);
+    assign gain_c_merged = merge(gain_c, request_data, request_strobe);
 
     clock_gate u_config_gate (
       .clk         (clk),
@@ -153,27 +159,30 @@ module csr #(
 
     always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
-        spacing[6*t +: 6] <= 6'd1;
-        centre[9*t +: 9] <= 9'd256;
-        gain_slope[16*t +: 16] <= '0;
-        gain_drift[16*t +: 16] <= '0;
-        gain_phase[16*t +: 16] <= '0;
-        gain_freq[16*t +: 16] <= '0;
+        spacing_value <= 6'd1;
+        centre_value <= 9'd256;
+        gain_t <= '0;
+        gain_c <= '0;
       end else begin
         if (comb_write) begin
-          spacing[6*t +: 6] <= comb_merged[5:0];
-          centre[9*t +: 9] <= comb_merged[24:16];
+          spacing_value <= comb_merged[5:0];
+          centre_value <= comb_merged[24:16];
         end
         if (gain_t_write) begin
-          gain_slope[16*t +: 16] <= gain_t_merged[15:0];
-          gain_drift[16*t +: 16] <= gain_t_merged[31:16];
+          gain_t <= gain_t_merged;
         end
         if (gain_c_write) begin
-          gain_phase[16*t +: 16] <= gain_c_merged[15:0];
-          gain_freq[16*t +: 16] <= gain_c_merged[31:16];
+          gain_c <= gain_c_merged;
         end
       end
     end
+
+    assign spacing[6*t +: 6] = spacing_value;
+    assign centre[9*t +: 9] = centre_value;
+    assign gain_slope[16*t +: 16] = gain_t[15:0];
+    assign gain_drift[16*t +: 16] = gain_t[31:16];
+    assign gain_phase[16*t +: 16] = gain_c[15:0];
+    assign gain_freq[16*t +: 16] = gain_c[31:16];
   end
 
   // symbol counters

@@ -27,8 +27,8 @@ module map_reader #(
   output logic              head_pass
 );
 
-  // Entries 0 to 3 are read ahead at the map take, then entry k + 4 is requested in cycle k.
-  // Each decoded entry lands in slot k mod 4, so the head is a 4:1 mux selected by k mod 4 and the
+  // entries 0 to 3 are read ahead at the map take, then entry k + 4 is requested in cycle k.
+  // each decoded entry lands in slot k mod 4, so the head is a 4:1 mux selected by k mod 4 and the
   // first beat, which comes from the port, only advances the position.
   logic [2:0] preread_left;
   logic [1:0] preread_address;
@@ -88,25 +88,46 @@ module map_reader #(
     end
   end
 
-  // pin registers, one per SRAM with nothing in front of them
-  logic       captured;
-  logic [1:0] captured_slot;
-  logic       captured_select;
-  logic       pin0_clk;
-  logic       pin1_clk;
+  // the SRAM answers in the cycle after the access, where the pin registers catch it
+  logic        captured;
+  logic        captured_select;
+  logic [1:0]  captured_slot;
+  logic        decoded;
+  logic        decoded_select;
+  logic [1:0]  decoded_slot;
+  logic        pin0_clk;
+  logic        pin1_clk;
   logic [27:0] pin0;
   logic [27:0] pin1;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= 1'b0;
+      captured_select <= 1'b0;
+      captured_slot <= '0;
+      decoded <= 1'b0;
+      decoded_select <= 1'b0;
+      decoded_slot <= '0;
+    end else begin
+      captured <= read;
+      captured_select <= read_select;
+      captured_slot <= read_address[1:0];
+      decoded <= captured;
+      decoded_select <= captured_select;
+      decoded_slot <= captured_slot;
+    end
+  end
+
   clock_gate u_pin0_gate (
     .clk         (clk),
-    .enable      (read & ~read_select),
+    .enable      (captured & ~captured_select),
     .test_enable (test_mode),
     .gated_clk   (pin0_clk)
   );
 
   clock_gate u_pin1_gate (
     .clk         (clk),
-    .enable      (read & read_select),
+    .enable      (captured & captured_select),
     .test_enable (test_mode),
     .gated_clk   (pin1_clk)
   );
@@ -127,18 +148,6 @@ module map_reader #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      captured <= 1'b0;
-      captured_slot <= '0;
-      captured_select <= 1'b0;
-    end else begin
-      captured <= read;
-      captured_slot <= read_address[1:0];
-      captured_select <= read_select;
-    end
-  end
-
   // decode
   logic [27:0]       entry;
   logic [2:0]        entry_index;
@@ -146,7 +155,7 @@ module map_reader #(
   logic              entry_null;
   logic [NUM_TX-1:0] entry_tx;
 
-  assign entry = captured_select ? pin1 : pin0;
+  assign entry = decoded_select ? pin1 : pin0;
   assign entry_index = entry[26:24];
   assign entry_illegal = ~entry[27] & (32'(entry_index) >= NUM_TX);
   assign entry_null = entry[27] | entry_illegal;
@@ -168,34 +177,49 @@ module map_reader #(
   logic              slot_pass [4];
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
-    logic slot_clk;
+    logic              slot_clk;
+    logic [23:0]       recip;
+    logic [2:0]        index;
+    logic              null_flag;
+    logic              illegal;
+    logic [NUM_TX-1:0] tx;
+    logic              write_flag;
+    logic              pass_flag;
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (captured & (captured_slot == 2'(s))),
+      .enable      (decoded & (decoded_slot == 2'(s))),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_recip[s] <= '0;
-        slot_index[s] <= '0;
-        slot_null[s] <= 1'b0;
-        slot_illegal[s] <= 1'b0;
-        slot_tx[s] <= '0;
-        slot_write[s] <= 1'b0;
-        slot_pass[s] <= 1'b0;
+        recip <= '0;
+        index <= '0;
+        null_flag <= 1'b0;
+        illegal <= 1'b0;
+        tx <= '0;
+        write_flag <= 1'b0;
+        pass_flag <= 1'b0;
       end else begin
-        slot_recip[s] <= entry[23:0];
-        slot_index[s] <= entry_index;
-        slot_null[s] <= entry_null;
-        slot_illegal[s] <= entry_illegal;
-        slot_tx[s] <= entry_tx;
-        slot_write[s] <= |(entry_tx & mask_receive);
-        slot_pass[s] <= |(entry_tx & mask_pending);
+        recip <= entry[23:0];
+        index <= entry_index;
+        null_flag <= entry_null;
+        illegal <= entry_illegal;
+        tx <= entry_tx;
+        write_flag <= |(entry_tx & mask_receive);
+        pass_flag <= |(entry_tx & mask_pending);
       end
     end
+
+    assign slot_recip[s] = recip;
+    assign slot_index[s] = index;
+    assign slot_null[s] = null_flag;
+    assign slot_illegal[s] = illegal;
+    assign slot_tx[s] = tx;
+    assign slot_write[s] = write_flag;
+    assign slot_pass[s] = pass_flag;
   end
 
   // head follows the stream position

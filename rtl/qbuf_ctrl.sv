@@ -40,7 +40,7 @@ module qbuf_ctrl #(
   assign receive_tx = receive_beat ? (head_tx & mask_receive) : '0;
   assign read_next = (pass_step & head_pass) | (receive_beat & head_drift);
 
-  // Stage j holds beat k in cycle k + j. The read is issued at stage 1, the write at stage 3 with
+  // stage j holds beat k in cycle k + j. the read is issued at stage 1, the write at stage 3 with
   // the quotient from input_stage, and the write buffer travels with each beat, so the buffer swap at
   // the end of a symbol never splits a beat's read from its write.
   logic              read_1;

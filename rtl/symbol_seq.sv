@@ -8,6 +8,7 @@ module symbol_seq #(
   input  logic              fft_last,
   input  logic              enable,
   input  logic [NUM_TX-1:0] active,
+  input  logic [NUM_TX-1:0] activate,
   input  logic              map_available,
   input  logic              map_owned,
   input  logic              head_illegal,
@@ -76,6 +77,7 @@ module symbol_seq #(
   logic              in_symbol;
   logic [9:0]        gap;
   logic              armed;
+  logic              pass_armed;
   logic              receiving;
   logic              stream_active;
   logic              pass_running;
@@ -102,6 +104,7 @@ module symbol_seq #(
   logic              in_symbol_next;
   logic [9:0]        gap_next;
   logic              armed_next;
+  logic              pass_armed_next;
   logic              receiving_next;
   logic              stream_active_next;
   logic [8:0]        position_next;
@@ -159,15 +162,15 @@ module symbol_seq #(
   assign symbol_end = fft_valid & fft_last;
   assign position_last = stream_position == 9'd511;
 
-  // A symbol must start at gap cycle 128 or later with no pass running. The few cycles after a
+  // a symbol must start at gap cycle 128 or later with no pass running. the few cycles after a
   // pass count as running too, because the pre-read of the next map waits for the pass to end.
   assign too_early = (gap < GAP_MIN) | pass_running | (pass_guard != 4'd0);
   assign map_late = ~armed;
 
-  assign start_receive = first_beat & armed;
+  assign start_receive = fft_valid & armed;
   assign drop_short = receive_mode & first_beat & too_early;
   assign drop_late = receive_mode & first_beat & ~too_early & map_late;
-  assign start_pass = receive_mode & first_beat & ~too_early & pending;
+  assign start_pass = fft_valid & pass_armed;
   assign start_flush = (mode == MODE_FLUSH) & ~pass_is_flush & pending & (received_gap >= 8'(GAP_MIN)) &
                        preread_valid & (preread_age >= PREREAD_LATENCY) & ~stream_active;
   assign start_stream = (start_receive & ~fft_last) | start_pass | start_flush;
@@ -322,9 +325,6 @@ module symbol_seq #(
       preread_request_next = 1'b1;
       preread_valid_next = 1'b0;
       mask_receive_next = active;
-      clear_tx_next = active & ~mask_receive;
-      previous_valid_next = previous_valid_next & ~(active & ~mask_receive);
-      gap_hold_next = GAP_DRAIN;
     end else if (take_age != 4'hf && map_taken) begin
       take_age_next = take_age + 4'd1;
     end
@@ -340,6 +340,13 @@ module symbol_seq #(
     end
     if (start_stream) begin
       preread_valid_next = 1'b0;
+    end
+
+    // activating a transmitter restarts its loops
+    if (activate != '0) begin
+      clear_tx_next = activate;
+      previous_valid_next = previous_valid_next & ~activate;
+      gap_hold_next = GAP_DRAIN;
     end
 
     // disable at a symbol boundary, the pending symbol leaves in a flush pass
@@ -380,7 +387,7 @@ module symbol_seq #(
     end
 
     // unit clock windows
-    if (received || beat_missing || early_last || missing_last || clear_all_next) begin
+    if (receive_beat || clear_all_next) begin
       front_hold_next = FRONT_DRAIN;
     end else if (front_hold != 4'd0) begin
       front_hold_next = front_hold - 4'd1;
@@ -392,11 +399,14 @@ module symbol_seq #(
     end
     if (tracker_done) begin
       gap_hold_next = GAP_DRAIN;
-    end else if (gap_hold != 3'd0 && !map_take && !enter_align) begin
+    end else if (gap_hold != 3'd0 && activate == '0 && !enter_align) begin
       gap_hold_next = gap_hold - 3'd1;
     end
 
-    // a first beat is received next cycle if every start condition already holds
+    // a first beat is received next cycle if every start condition already holds, and starts a pass if a
+    // symbol is pending, so that the port reaches the pass and reception enables through one gate
+    pass_armed_next = (mode_next == MODE_RUN) & ~stop_next & ~in_symbol_next & (gap_next >= GAP_MIN) &
+                      ~pass_running_next & (pass_guard_next == 4'd0) & pending_next;
     armed_next = (mode_next == MODE_RUN) & ~stop_next & ~in_symbol_next & (gap_next >= GAP_MIN) &
                  ~pass_running_next & (pass_guard_next == 4'd0) & map_taken_next &
                  (take_age_next >= TAKE_MARGIN) & preread_valid_next & (preread_age_next >= PREREAD_LATENCY);
@@ -409,6 +419,7 @@ module symbol_seq #(
       in_symbol <= 1'b0;
       gap <= GAP_FULL;
       armed <= 1'b0;
+      pass_armed <= 1'b0;
       receiving <= 1'b0;
       stream_active <= 1'b0;
       stream_position <= '0;
@@ -448,6 +459,7 @@ module symbol_seq #(
       in_symbol <= in_symbol_next;
       gap <= gap_next;
       armed <= armed_next;
+      pass_armed <= pass_armed_next;
       receiving <= receiving_next;
       stream_active <= stream_active_next;
       stream_position <= position_next;

@@ -122,6 +122,7 @@ module vsync #(
   // register file
   logic                  enable;
   logic [NUM_TX-1:0]     active;
+  logic [NUM_TX-1:0]     activate;
   logic [6*NUM_TX-1:0]   spacing;
   logic [9*NUM_TX-1:0]   centre;
   logic [16*NUM_TX-1:0]  gain_slope;
@@ -170,6 +171,7 @@ module vsync #(
     .event_pending   (event_pending),
     .enable          (enable),
     .active          (active),
+    .activate        (activate),
     .spacing         (spacing),
     .centre          (centre),
     .gain_slope      (gain_slope),
@@ -227,6 +229,7 @@ module vsync #(
     .fft_last               (s_axis_fft_tlast),
     .enable                 (enable),
     .active                 (active),
+    .activate               (activate),
     .map_available          (map_available),
     .map_owned              (map_owned),
     .head_illegal           (head_illegal),
