@@ -215,7 +215,7 @@ The engine takes the newest committed map at gap cycle 120 after the previous sy
 
 A first beat that comes within 8 cycles after an output pass has ended (possible only after a symbol with an early ``tlast``) is dropped with ``SHORT_GAP``, because the pre-read of the next map waits for the pass to end. No map is taken in the cycle of a first beat.
 
-Every symbol consumes one map. A dropped symbol discards the map that it took. If it found none, the map committed next while the dropped symbol is still arriving is discarded, so that the following map pairs with the following symbol. A map committed after the dropped symbol's last beat is kept, and the pairing can then slip by one symbol until the next disable.
+Every symbol consumes one map. A dropped symbol uses up the map that it took, or else the committed map that was not yet taken, or else the map committed next while the dropped symbol is still arriving, so that the following map pairs with the following symbol. A map committed after the dropped symbol's last beat is kept, and the pairing can then slip by one symbol until the next disable.
 
 While the engine runs, a committed map that has not been taken holds ``s_axis_ref_tready`` low when the other SRAM is owned by the engine. While the engine is disabled or waiting for alignment, ``tready`` stays high and each complete map replaces the one before, so that the first symbol after an enable gets its own map.
 

@@ -127,6 +127,19 @@ def carrier_update(phi, freq, drift_angle, k_phase, k_freq):
     return phi, freq
 
 
+def track_transmitter(states, slope_sum, drift_sum, previous_valid, spacing, gain_t, gain_c):
+    tau, delta, phi, freq = states
+    x, y, zero = normalise(*slope_sum)
+    slope_angle = 0 if zero else vector_angle(x, y)
+    if not zero:
+        tau, delta = timing_update(tau, delta, slope_angle, spacing, gain_t & 0xFFFF, gain_t >> 16)
+    x, y, zero = normalise(*drift_sum)
+    drift_angle = 0 if zero else vector_angle(x, y)
+    if previous_valid and not zero:
+        phi, freq = carrier_update(phi, freq, drift_angle, gain_c & 0xFFFF, gain_c >> 16)
+    return [tau, delta, phi, freq], [slope_angle, drift_angle]
+
+
 def correction_angle(phi, tau, position, centre):
     theta = wrap(phi + (position - centre) * tau, 24)
     return -wrap(rnd(theta, 8), 16)
@@ -212,8 +225,8 @@ class Timing:
     cfg_open: int
 
 
-# The RTL fixes none of these to the cycle except the output latency, so vectors are generated
-# under both bounds and must give the same expectations.
+# only the output latency is fixed to the cycle, so the generator runs both bounds and
+# accepts a run only when their expectations agree
 EARLY = Timing(accept=0, write=2, read=2, transfer=6, symbol=12, idle=1, event=1, irq=1, ready=1,
                output=10, core_close=2, core_assert=4, core_release=2, core_open=4, cfg_close=2,
                cfg_open=2)
@@ -566,7 +579,11 @@ class Engine:
                 rx.slope = [[0, 0] for _ in range(n)]
                 rx.drift = [[0, 0] for _ in range(n)]
         if not rx.receiving and self.took is None:
-            self.discard_next = True
+            if self.committed is not None:
+                self.committed = None
+                self.note(cycle, "committed map used up by a dropped symbol")
+            else:
+                self.discard_next = True
         self.took = None
 
     def drop(self, cycle, cause):
@@ -639,20 +656,9 @@ class Engine:
         for tx in range(self.num_tx):
             if not rx.mask >> tx & 1:
                 continue
-            tau, delta, phi, freq = self.states[tx]
-            k_slope, k_drift = gains[tx][0] & 0xFFFF, gains[tx][0] >> 16
-            k_phase, k_freq = gains[tx][1] & 0xFFFF, gains[tx][1] >> 16
-            spacing = self.comb[tx] & 0x3F
-            x, y, zero = normalise(*rx.slope[tx])
-            slope_angle = 0 if zero else vector_angle(x, y)
-            if not zero:
-                tau, delta = timing_update(tau, delta, slope_angle, spacing, k_slope, k_drift)
-            x, y, zero = normalise(*rx.drift[tx])
-            drift_angle = 0 if zero else vector_angle(x, y)
-            if rx.previous_valid[tx] and not zero:
-                phi, freq = carrier_update(phi, freq, drift_angle, k_phase, k_freq)
-            self.states[tx] = [tau, delta, phi, freq]
-            self.angles[tx] = [slope_angle, drift_angle]
+            self.states[tx], self.angles[tx] = track_transmitter(
+                self.states[tx], rx.slope[tx], rx.drift[tx], rx.previous_valid[tx], self.comb[tx] & 0x3F,
+                *gains[tx])
         self.received += 1
         self.raise_event(cycle, "SYMBOL")
 
@@ -660,9 +666,12 @@ class Engine:
         n = self.num_tx
         self.pass_symbol = symbol
         self.pass_until = cycle + SUBCARRIERS - 1
+        fields = self.owned if self.owned is not None else symbol.words
+        if any((a ^ b) & 0x0F000000 for a, b in zip(fields, symbol.words)):
+            self.hazard(cycle, "the owned map and the map of the symbol sent differ in index or null fields")
         beats = self.result.beats
         for position in range(SUBCARRIERS):
-            ri, rq, index, null = split_map(symbol.words[position])
+            _, _, index, null = split_map(fields[position])
             flagged = bool(null) or index >= n
             user = int(flagged) << 3 | index
             xi = xq = 0
@@ -727,18 +736,22 @@ class Engine:
                     if close <= start + timing.accept and start < reopen:
                         start = even_at_or_after(reopen)
                         moved = True
-                for close, reopen, _ in cfg:
-                    if close <= start + timing.accept and start < reopen:
+                for _, reopen, asserted in cfg:
+                    if asserted <= start < reopen:
                         start = even_at_or_after(reopen)
                         moved = True
             effect = start + (timing.write if command.op == "WR" else timing.read)
             performed = True
-            for close, assert_cycle, _, _, _ in core:
-                if start < close <= effect or start < assert_cycle <= effect:
-                    effect = min(effect, assert_cycle - 1)
             free = start + timing.transfer
+
+            # an accepted request completes before the core domain enters reset
+            for close, assert_cycle, _, _, _ in core:
+                if start + timing.accept < close and effect >= assert_cycle:
+                    effect = assert_cycle - 1
+
+            # the master abandons a transfer in flight when the configuration reset starts
             for close, reopen, asserted in cfg:
-                if start <= asserted < start + timing.transfer:
+                if start < asserted < start + timing.transfer:
                     performed = effect < close
                     free = max(free, even_at_or_after(reopen))
             plans.append((effect, line, command, performed))

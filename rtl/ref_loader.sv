@@ -12,6 +12,7 @@ module ref_loader (
   input  logic        release_map,
   input  logic        discard,
   output logic        available,
+  output logic        holding,
   output logic        owned,
   output logic        owned_select,
 
@@ -68,12 +69,17 @@ module ref_loader (
 
   assign commit = complete_pending & ~discard;
   assign available = committed | commit;
+  assign holding = committed | complete_pending;
 
   always_comb begin
     owned_next = owned;
     owned_select_next = owned_select;
     committed_next = committed;
     committed_select_next = committed_select;
+    // a dropped symbol that took no map uses up the one already committed
+    if (discard) begin
+      committed_next = 1'b0;
+    end
     if (commit) begin
       committed_next = 1'b1;
       committed_select_next = write_select;

@@ -10,6 +10,7 @@ module symbol_seq #(
   input  logic [NUM_TX-1:0] active,
   input  logic [NUM_TX-1:0] activate,
   input  logic              map_available,
+  input  logic              map_holding,
   input  logic              map_owned,
   input  logic              head_illegal,
   input  logic              tracker_done,
@@ -286,7 +287,7 @@ module symbol_seq #(
       map_taken_next = 1'b0;
       preread_valid_next = 1'b0;
     end
-    if ((drop_short || drop_late) && !map_taken && !fft_last) begin
+    if ((drop_short || drop_late) && !map_taken && !map_holding && !fft_last) begin
       discard_open_next = 1'b1;
     end
     if (symbol_end) begin

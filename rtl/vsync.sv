@@ -194,6 +194,7 @@ module vsync #(
 
   // sequencer
   logic              map_available;
+  logic              map_holding;
   logic              map_owned;
   logic              map_take;
   logic              map_release;
@@ -231,6 +232,7 @@ module vsync #(
     .active                 (active),
     .activate               (activate),
     .map_available          (map_available),
+    .map_holding            (map_holding),
     .map_owned              (map_owned),
     .head_illegal           (head_illegal),
     .tracker_done           (tracker_done),
@@ -320,6 +322,7 @@ module vsync #(
     .release_map    (map_release),
     .discard        (map_discard),
     .available      (map_available),
+    .holding        (map_holding),
     .owned          (map_owned),
     .owned_select   (owned_select),
     .write          (loader_write),
