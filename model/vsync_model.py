@@ -228,10 +228,10 @@ class Timing:
 # only the output latency is fixed to the cycle, so the generator runs both bounds and
 # accepts a run only when their expectations agree
 EARLY = Timing(accept=0, write=2, read=2, transfer=6, symbol=12, idle=1, event=1, irq=1, ready=1,
-               output=10, core_close=2, core_assert=4, core_release=2, core_open=4, cfg_close=2,
+               output=11, core_close=2, core_assert=4, core_release=2, core_open=4, cfg_close=2,
                cfg_open=2)
 LATE = Timing(accept=6, write=24, read=24, transfer=24, symbol=110, idle=16, event=8, irq=4, ready=4,
-              output=10, core_close=8, core_assert=18, core_release=6, core_open=8, cfg_close=6,
+              output=11, core_close=8, core_assert=18, core_release=6, core_open=8, cfg_close=6,
               cfg_open=6)
 
 

@@ -112,7 +112,7 @@ module correlator #(
   end
 
   assign valid_select = |(in_tx & neighbour_valid);
-  assign slope_pair = valid_select & ~symbol_start & (expected_select == {1'b0, in_position});
+  assign slope_pair = valid_select & (expected_select == {1'b0, in_position});
 
   // operand registers
   logic                operand_slope_valid;

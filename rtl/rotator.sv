@@ -21,13 +21,28 @@ module rotator #(
   output logic [3:0]             m_axis_corr_tuser
 );
 
-  localparam logic [13:0] MICRO_ANGLE [14] = '{
-    14'd8192, 14'd4836, 14'd2555, 14'd1297, 14'd651, 14'd326, 14'd163,
-    14'd81, 14'd41, 14'd20, 14'd10, 14'd5, 14'd3, 14'd1
-  };
+  // atan(2^-i) in units of 2^-16 turn
+  function automatic logic [13:0] micro_angle(input int index);
+    case (index)
+      0: micro_angle = 14'd8192;
+      1: micro_angle = 14'd4836;
+      2: micro_angle = 14'd2555;
+      3: micro_angle = 14'd1297;
+      4: micro_angle = 14'd651;
+      5: micro_angle = 14'd326;
+      6: micro_angle = 14'd163;
+      7: micro_angle = 14'd81;
+      8: micro_angle = 14'd41;
+      9: micro_angle = 14'd20;
+      10: micro_angle = 14'd10;
+      11: micro_angle = 14'd5;
+      12: micro_angle = 14'd3;
+      default: micro_angle = 14'd1;
+    endcase
+  endfunction
 
   // value + rnd(operand, shift), or value - rnd(operand, shift) when subtract is set.
-  // The rounding increment goes into the carry-in, so each step is a single adder.
+  // the rounding increment goes into the carry-in, so each step is a single adder
   function automatic logic signed [17:0] rotate_term(
     input logic signed [17:0] value,
     input logic signed [17:0] operand,
@@ -50,50 +65,64 @@ module rotator #(
   // the residual is kept as ~r, so its sign bit is set exactly when r >= 0
   function automatic logic signed [15:0] residual_step(
     input logic signed [15:0] residual,
-    input logic [13:0]        micro_angle
+    input logic [13:0]        step_angle
   );
     if (residual[15]) begin
-      residual_step = residual + 16'(micro_angle);
+      residual_step = residual + 16'(step_angle);
     end else begin
-      residual_step = residual - 16'(micro_angle);
+      residual_step = residual - 16'(step_angle);
     end
   endfunction
 
-  function automatic logic [15:0] saturate_gain(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      saturate_gain = 16'h7fff;
-    end else if (value < -18'sd32768) begin
-      saturate_gain = 16'h8000;
+  // rnd(value * 19898, 15) then sat16, negated first when negate is set.
+  // the negation is folded into the sum as ~value + 1, so it costs no adder of its own
+  function automatic logic [15:0] scale_output(
+    input logic signed [17:0] value,
+    input logic               negate
+  );
+    logic signed [32:0] operand;
+    logic               negative;
+    logic signed [32:0] bias;
+    logic signed [17:0] scaled;
+    operand = 33'(signed'(value ^ {18{negate}}));
+    negative = negate ? (~value[17] & (|value)) : value[17];
+    bias = (negate ? 33'sd19898 : 33'sd0) + 33'sd16384 - 33'(negative);
+    scaled = 18'(((operand <<< 14) + (operand <<< 12) - (operand <<< 9)
+                  - (operand <<< 6) - (operand <<< 3) + (operand <<< 1) + bias) >> 15);
+    if (scaled > 18'sd32767) begin
+      scale_output = 16'h7fff;
+    end else if (scaled < -18'sd32768) begin
+      scale_output = 16'h8000;
     end else begin
-      saturate_gain = value[15:0];
+      scale_output = scaled[15:0];
     end
   endfunction
 
   // control pipe, stage j holds the beat of pass cycle k + j as {zero, last, null, index}
-  logic [8:0] valid_pipe;
-  logic [5:0] control_in [9];
-  logic [5:0] control_pipe [9];
-  logic [8:0] zero_pipe;
+  logic [9:0] valid_pipe;
+  logic [5:0] control_in [10];
+  logic [5:0] control_pipe [10];
+  logic [9:0] zero_pipe;
 
-  logic [8:0] control_enable;
-  logic [8:0] data_enable;
-  logic [8:0] control_clk;
-  logic [8:0] data_clk;
+  logic [9:0] control_enable;
+  logic [9:0] data_enable;
+  logic [9:0] control_clk;
+  logic [9:0] data_clk;
 
-  assign control_enable = {valid_pipe[7:0], pass_valid};
-  assign data_enable = control_enable & ~{zero_pipe[7:0], pass_zero};
+  assign control_enable = {valid_pipe[8:0], pass_valid};
+  assign data_enable = control_enable & ~{zero_pipe[8:0], pass_zero};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[7:0], pass_valid};
+      valid_pipe <= {valid_pipe[8:0], pass_valid};
     end
   end
 
   assign control_in[0] = {pass_zero, pass_last, pass_null, pass_index};
 
-  for (genvar j = 0; j < 9; j++) begin : g_stage
+  for (genvar j = 0; j < 10; j++) begin : g_stage
     logic [5:0] control;
 
     clock_gate u_control_gate (
@@ -221,28 +250,10 @@ module rotator #(
     end
   end
 
-  // micro-rotations, three per stage
-  logic signed [17:0] stage1_x;
-  logic signed [17:0] stage1_y;
-  logic signed [12:0] stage1_residual;
-  logic [1:0]         stage1_turn;
-  logic signed [17:0] stage2_x;
-  logic signed [17:0] stage2_y;
-  logic signed [9:0]  stage2_residual;
-  logic [1:0]         stage2_turn;
-  logic signed [17:0] stage3_x;
-  logic signed [17:0] stage3_y;
-  logic signed [6:0]  stage3_residual;
-  logic [1:0]         stage3_turn;
-  logic signed [17:0] stage4_x;
-  logic signed [17:0] stage4_y;
-  logic signed [3:0]  stage4_residual;
-  logic [1:0]         stage4_turn;
-
-  // the residual shrinks with every micro-rotation, so it narrows by 3 bits per stage
+  // micro-rotations, two per stage, with the residual narrowing by 2 bits per stage
   for (genvar i = 0; i < 14; i++) begin : g_micro
-    localparam int WIDTH = 16 - 3 * (i / 3);
-    localparam int NEXT_WIDTH = 16 - 3 * ((i + 1) / 3);
+    localparam int WIDTH = 16 - 2 * (i / 2);
+    localparam int NEXT_WIDTH = 16 - 2 * ((i + 1) / 2);
 
     logic signed [17:0] x;
     logic signed [17:0] y;
@@ -253,18 +264,9 @@ module rotator #(
     if (i == 0) begin : g_quotient
       assign x = 18'(signed'(quotient[15:0]));
       assign y = 18'(signed'(quotient[31:16]));
-    end else if (i == 3) begin : g_stage1
-      assign x = stage1_x;
-      assign y = stage1_y;
-    end else if (i == 6) begin : g_stage2
-      assign x = stage2_x;
-      assign y = stage2_y;
-    end else if (i == 9) begin : g_stage3
-      assign x = stage3_x;
-      assign y = stage3_y;
-    end else if (i == 12) begin : g_stage4
-      assign x = stage4_x;
-      assign y = stage4_y;
+    end else if (i % 2 == 0) begin : g_register
+      assign x = g_rotate[i/2].x;
+      assign y = g_rotate[i/2].y;
     end else begin : g_chain
       assign x = g_micro[i-1].next_x;
       assign y = g_micro[i-1].next_y;
@@ -275,14 +277,8 @@ module rotator #(
 
       if (i == 0) begin : g_start
         assign residual = start_residual;
-      end else if (i == 3) begin : g_stage1
-        assign residual = stage1_residual;
-      end else if (i == 6) begin : g_stage2
-        assign residual = stage2_residual;
-      end else if (i == 9) begin : g_stage3
-        assign residual = stage3_residual;
-      end else if (i == 12) begin : g_stage4
-        assign residual = stage4_residual;
+      end else if (i % 2 == 0) begin : g_register
+        assign residual = g_rotate[i/2].g_angle.residual;
       end else begin : g_chain
         assign residual = g_micro[i-1].g_angle.g_step.next_residual;
       end
@@ -291,7 +287,7 @@ module rotator #(
 
       if (i < 12) begin : g_step
         logic signed [NEXT_WIDTH-1:0] next_residual;
-        assign next_residual = NEXT_WIDTH'(residual_step(16'(residual), MICRO_ANGLE[i]));
+        assign next_residual = NEXT_WIDTH'(residual_step(16'(residual), micro_angle(i)));
       end
     end else begin : g_last
       // only the sign of the last residual is needed
@@ -302,141 +298,77 @@ module rotator #(
     assign next_y = rotate_term(y, x, 5'(i), ~direction);
   end
 
-  always_ff @(posedge data_clk[3] or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_x <= '0;
-      stage1_y <= '0;
-      stage1_residual <= '0;
-      stage1_turn <= '0;
-    end else begin
-      stage1_x <= g_micro[2].next_x;
-      stage1_y <= g_micro[2].next_y;
-      stage1_residual <= g_micro[2].g_angle.g_step.next_residual;
-      stage1_turn <= start_turn;
+  // stage registers, stage s holds the values ahead of micro-rotation 2s
+  for (genvar s = 1; s <= 7; s++) begin : g_rotate
+    localparam int WIDTH = 16 - 2 * s;
+
+    logic signed [17:0] x;
+    logic signed [17:0] y;
+    logic [1:0]         turn;
+
+    always_ff @(posedge data_clk[s+2] or negedge rst_n) begin
+      if (!rst_n) begin
+        x <= '0;
+        y <= '0;
+      end else begin
+        x <= g_micro[2*s-1].next_x;
+        y <= g_micro[2*s-1].next_y;
+      end
+    end
+
+    if (s == 1) begin : g_first
+      always_ff @(posedge data_clk[s+2] or negedge rst_n) begin
+        if (!rst_n) begin
+          turn <= '0;
+        end else begin
+          turn <= start_turn;
+        end
+      end
+    end else begin : g_next
+      always_ff @(posedge data_clk[s+2] or negedge rst_n) begin
+        if (!rst_n) begin
+          turn <= '0;
+        end else begin
+          turn <= g_rotate[s-1].turn;
+        end
+      end
+    end
+
+    if (s < 7) begin : g_angle
+      logic signed [WIDTH-1:0] residual;
+
+      always_ff @(posedge data_clk[s+2] or negedge rst_n) begin
+        if (!rst_n) begin
+          residual <= '0;
+        end else begin
+          residual <= g_micro[2*s-1].g_angle.g_step.next_residual;
+        end
+      end
     end
   end
 
-  always_ff @(posedge data_clk[4] or negedge rst_n) begin
-    if (!rst_n) begin
-      stage2_x <= '0;
-      stage2_y <= '0;
-      stage2_residual <= '0;
-      stage2_turn <= '0;
-    end else begin
-      stage2_x <= g_micro[5].next_x;
-      stage2_y <= g_micro[5].next_y;
-      stage2_residual <= g_micro[5].g_angle.g_step.next_residual;
-      stage2_turn <= stage1_turn;
-    end
-  end
-
-  always_ff @(posedge data_clk[5] or negedge rst_n) begin
-    if (!rst_n) begin
-      stage3_x <= '0;
-      stage3_y <= '0;
-      stage3_residual <= '0;
-      stage3_turn <= '0;
-    end else begin
-      stage3_x <= g_micro[8].next_x;
-      stage3_y <= g_micro[8].next_y;
-      stage3_residual <= g_micro[8].g_angle.g_step.next_residual;
-      stage3_turn <= stage2_turn;
-    end
-  end
-
-  always_ff @(posedge data_clk[6] or negedge rst_n) begin
-    if (!rst_n) begin
-      stage4_x <= '0;
-      stage4_y <= '0;
-      stage4_residual <= '0;
-      stage4_turn <= '0;
-    end else begin
-      stage4_x <= g_micro[11].next_x;
-      stage4_y <= g_micro[11].next_y;
-      stage4_residual <= g_micro[11].g_angle.g_step.next_residual;
-      stage4_turn <= stage3_turn;
-    end
-  end
-
-  // The quarter turn is applied after the micro-rotations. Rounding ties away from zero is odd,
-  // so each micro-rotation commutes with a multiplication by j and the result is bit-exact.
-  logic signed [17:0] rotated_x;
-  logic signed [17:0] rotated_y;
-
-  always_comb begin
-    if (stage4_turn[1]) begin
-      rotated_x = -g_micro[13].next_y;
-      rotated_y = g_micro[13].next_x;
-    end else if (stage4_turn[0]) begin
-      rotated_x = g_micro[13].next_y;
-      rotated_y = -g_micro[13].next_x;
-    end else begin
-      rotated_x = g_micro[13].next_x;
-      rotated_y = g_micro[13].next_y;
-    end
-  end
-
-  logic signed [17:0] final_x;
-  logic signed [17:0] final_y;
-
-  always_ff @(posedge data_clk[7] or negedge rst_n) begin
-    if (!rst_n) begin
-      final_x <= '0;
-      final_y <= '0;
-    end else begin
-      final_x <= rotated_x;
-      final_y <= rotated_y;
-    end
-  end
-
-  // gain 19898 = 39 * 2^9 - 70, with the rounding constant of rnd(., 15) carried in the low part
-  logic signed [23:0] gain_high_x_next;
-  logic signed [23:0] gain_high_y_next;
-  logic signed [24:0] gain_low_x_next;
-  logic signed [24:0] gain_low_y_next;
-
-  assign gain_high_x_next = (24'(final_x) <<< 5) + (24'(final_x) <<< 3) - 24'(final_x);
-  assign gain_high_y_next = (24'(final_y) <<< 5) + (24'(final_y) <<< 3) - 24'(final_y);
-  assign gain_low_x_next = 25'sd16384 - 25'(final_x[17]) - (25'(final_x) <<< 6) - (25'(final_x) <<< 3) + (25'(final_x) <<< 1);
-  assign gain_low_y_next = 25'sd16384 - 25'(final_y[17]) - (25'(final_y) <<< 6) - (25'(final_y) <<< 3) + (25'(final_y) <<< 1);
-
-  logic signed [23:0] gain_high_x;
-  logic signed [23:0] gain_high_y;
-  logic signed [24:0] gain_low_x;
-  logic signed [24:0] gain_low_y;
-
-  always_ff @(posedge data_clk[8] or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_high_x <= '0;
-      gain_high_y <= '0;
-      gain_low_x <= '0;
-      gain_low_y <= '0;
-    end else begin
-      gain_high_x <= gain_high_x_next;
-      gain_high_y <= gain_high_y_next;
-      gain_low_x <= gain_low_x_next;
-      gain_low_y <= gain_low_y_next;
-    end
-  end
-
-  // final sum, saturation and port registers
-  logic signed [17:0] gain_sum_x;
-  logic signed [17:0] gain_sum_y;
-  logic [14:0]        unused_fraction_x;
-  logic [14:0]        unused_fraction_y;
+  // the quarter turn is applied after the micro-rotations. Rounding ties away from zero is odd,
+  // so each micro-rotation commutes with a multiplication by j and the result is bit-exact
+  logic               turn_plus;
+  logic               turn_minus;
+  logic signed [17:0] output_x;
+  logic signed [17:0] output_y;
   logic [15:0]        corrected_i;
   logic [15:0]        corrected_q;
 
-  assign {gain_sum_x, unused_fraction_x} = {gain_high_x, 9'd0} + 33'(gain_low_x);
-  assign {gain_sum_y, unused_fraction_y} = {gain_high_y, 9'd0} + 33'(gain_low_y);
-  assign corrected_i = saturate_gain(gain_sum_x);
-  assign corrected_q = saturate_gain(gain_sum_y);
+  assign turn_plus = g_rotate[7].turn[1];
+  assign turn_minus = g_rotate[7].turn[0];
+  assign output_x = (turn_plus | turn_minus) ? g_rotate[7].y : g_rotate[7].x;
+  assign output_y = (turn_plus | turn_minus) ? g_rotate[7].x : g_rotate[7].y;
+  assign corrected_i = scale_output(output_x, turn_plus);
+  assign corrected_q = scale_output(output_y, turn_minus);
 
+  // port registers
   logic output_clk;
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (valid_pipe[8]),
+    .enable      (valid_pipe[9]),
     .test_enable (test_mode),
     .gated_clk   (output_clk)
   );
@@ -446,8 +378,8 @@ module rotator #(
       m_axis_corr_tdata <= '0;
       m_axis_corr_tuser <= '0;
     end else begin
-      m_axis_corr_tdata <= zero_pipe[8] ? 32'd0 : {corrected_q, corrected_i};
-      m_axis_corr_tuser <= control_pipe[8][3:0];
+      m_axis_corr_tdata <= zero_pipe[9] ? 32'd0 : {corrected_q, corrected_i};
+      m_axis_corr_tuser <= control_pipe[9][3:0];
     end
   end
 
@@ -456,8 +388,8 @@ module rotator #(
       m_axis_corr_tvalid <= 1'b0;
       m_axis_corr_tlast <= 1'b0;
     end else begin
-      m_axis_corr_tvalid <= valid_pipe[8];
-      m_axis_corr_tlast <= valid_pipe[8] & control_pipe[8][4];
+      m_axis_corr_tvalid <= valid_pipe[9];
+      m_axis_corr_tlast <= valid_pipe[9] & control_pipe[9][4];
     end
   end
 
