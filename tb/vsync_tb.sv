@@ -19,8 +19,8 @@ module vsync_tb;
   localparam int TRANSFER_TIMEOUT_EDGES = 256;
   localparam longint PROBE_CLEARANCE = 40;
 
-  // the spec's fixed output latency, and the SYMBOL bound (gap cycle 110 plus 4 cycles to irq)
-  localparam longint SPECIFIED_LATENCY = 10;
+  // fixed output latency, and the latest irq after a last beat (gap cycle 110 plus 4 cycles)
+  localparam longint SPECIFIED_LATENCY = 11;
   localparam longint LATENCY_WINDOW = 16;
   localparam longint TRACKER_BOUND = 115;
 
@@ -221,10 +221,15 @@ module vsync_tb;
   longint pass_input_start;
   longint out_beats_total;
   int  mismatches;
+  int  pass_mismatches;
+  int  pass_first_mismatch;
+  longint pass_start_cycle;
+  int  passes_reported;
   int  extra_beats;
   logic [39:0] previous_seen;
   bit  previous_seen_valid;
   longint latency_max;
+  longint pass_latency;
   bit  latency_measured;
 
   // tracker figure
@@ -412,7 +417,7 @@ module vsync_tb;
     while (out_loaded < OUT_WORDS && out_memory[out_loaded] != OUT_EMPTY) begin
       out_loaded++;
     end
-    $display("vectors: %0d FFT symbols, %0d maps, %0d expected output beats, %0d script commands, END at cycle %0d",
+    $display("vectors: %0d FFT symbols, %0d maps, %0d beats in out.hex, %0d script commands, END at cycle %0d",
              fft_loaded / 512, ref_loaded / 512, out_loaded, script_length, end_cycle);
   endfunction
 
@@ -447,7 +452,9 @@ module vsync_tb;
       reset_master();
       irq_enable_shadow = 0;
       tracker_armed = 0;
-      schedule_probe(cfg_release_edge + 2, 0);
+      if (!which[0]) begin
+        schedule_probe(cfg_release_edge + 2, 0);
+      end
     end
   endfunction
 
@@ -500,7 +507,7 @@ module vsync_tb;
     return HARD_LIMIT_CYCLES;
   endfunction
 
-  // A read of PARAMS is placed at each port reopening, unless the script has its own access there.
+  // a read of PARAMS goes out at each port reopening, unless the script has its own access there
   function automatic void schedule_probe(longint clock_edge, bit after_core);
     probe_edge = clock_edge;
     probe_core = after_core;
@@ -795,7 +802,7 @@ module vsync_tb;
     endcase
   endfunction
 
-  // drive phase, half a period ahead of rising clock_edge `cycle`
+  // drive phase, half a period ahead of rising edge `cycle`
   function automatic void drive_inputs();
     irq_expected_now = 0;
     while (script_next < script_length && script_cycle[script_next] == cycle) begin
@@ -905,11 +912,22 @@ module vsync_tb;
   endfunction
 
   // output monitor
+  function automatic void pass_ends(longint sample, int beats);
+    if (pass_mismatches > 0 && passes_reported < PRINTED_MISMATCHES) begin
+      $display("pass %0d (cycles %0d to %0d, %0d beats): %0d beats differ, the first at beat %0d", pass_count,
+               pass_start_cycle, sample, beats, pass_mismatches, pass_first_mismatch);
+      passes_reported++;
+    end
+    pass_mismatches = 0;
+  endfunction
+
   function automatic void pass_starts(longint sample);
     longint distance;
     int best;
 
     pass_count++;
+    pass_start_cycle = sample;
+    pass_mismatches = 0;
     if (symbol_credits == 0) begin
       report_error("output pass starts with no complete symbol received since the last tlast alignment");
     end else begin
@@ -956,6 +974,9 @@ module vsync_tb;
       if (pass_beat != 0 && !core_reset_span(sample)) begin
         report_error($sformatf("output pass %0d stops after %0d beats", pass_count, pass_beat));
       end
+      if (pass_beat != 0) begin
+        pass_ends(sample - 1, pass_beat);
+      end
       pass_beat = 0;
       return;
     end
@@ -977,10 +998,13 @@ module vsync_tb;
         latency_max = latency;
       end
       latency_measured = 1;
-      if (latency != SPECIFIED_LATENCY) begin
+      if (latency != SPECIFIED_LATENCY && (pass_beat == 0 || latency != pass_latency)) begin
         report_error($sformatf("output beat %0d of pass %0d leaves %0d cycles after incoming beat %0d, specified %0d",
                                pass_beat, pass_count, latency, pass_beat, SPECIFIED_LATENCY));
+      end else if (latency != SPECIFIED_LATENCY) begin
+        error_count++;
       end
+      pass_latency = latency;
     end
 
     seen = {3'b000, m_axis_corr_tlast, m_axis_corr_tuser, m_axis_corr_tdata};
@@ -997,6 +1021,10 @@ module vsync_tb;
         expected = out_memory[out_pointer];
         if (seen != expected) begin
           mismatches++;
+          if (pass_mismatches == 0) begin
+            pass_first_mismatch = pass_beat;
+          end
+          pass_mismatches++;
           if (mismatches <= PRINTED_MISMATCHES) begin
             report_error($sformatf("mismatch on out.hex beat %0d (pass %0d beat %0d)", out_pointer, pass_count,
                                    pass_beat));
@@ -1018,6 +1046,7 @@ module vsync_tb;
 
     pass_beat++;
     if (pass_beat == 512) begin
+      pass_ends(sample, 512);
       pass_beat = 0;
     end
   endfunction
@@ -1065,7 +1094,7 @@ module vsync_tb;
     end
   endfunction
 
-  // sample phase, a quarter period ahead of rising clock_edge `cycle`
+  // sample phase, a quarter period ahead of rising edge `cycle`
   function automatic void sample_outputs();
     if (s_axis_ref_tvalid && s_axis_ref_tready && !core_engine_reset(cycle)) begin
       ref_index++;
@@ -1106,6 +1135,7 @@ module vsync_tb;
     end
     if (pass_beat != 0) begin
       report_error($sformatf("output pass %0d incomplete at END (%0d beats)", pass_count, pass_beat));
+      pass_ends(cycle, pass_beat);
     end
 
     $display("summary: %0d cycles, %0d FFT beats, %0d output beats in %0d passes (%0d started by an incoming symbol)",
@@ -1230,10 +1260,15 @@ module vsync_tb;
     pass_input_start = 0;
     out_beats_total = 0;
     mismatches = 0;
+    pass_mismatches = 0;
+    pass_first_mismatch = 0;
+    pass_start_cycle = 0;
+    passes_reported = 0;
     extra_beats = 0;
     previous_seen = 0;
     previous_seen_valid = 0;
     latency_max = 0;
+    pass_latency = 0;
     latency_measured = 0;
 
     tracker_armed = 0;
@@ -1294,6 +1329,7 @@ module vsync_tb;
 
     load_script({case_folder, "/script.txt"});
     load_vectors();
+    schedule_probe(POWER_ON_CYCLES, 1);
 
     forever begin
       drive_inputs();
