@@ -33,8 +33,8 @@ module tracker #(
   // runs in slot t, 10 cycles long, from 12 + 10t cycles after start, so every angle is in place
   // before step 1 of its slot reads it.
   localparam int VECTORS   = 2 * NUM_TX;
-  localparam int SLOT_LEAD = 10;
-  localparam int LEAD_LAST = (VECTORS - 1 > SLOT_LEAD) ? VECTORS - 1 : SLOT_LEAD;
+  localparam int SLOT_DELAY = 10;
+  localparam int COUNT_LAST = (VECTORS - 1 > SLOT_DELAY) ? VECTORS - 1 : SLOT_DELAY;
 
   // floor(2^16 / d + 1/2) for d = 1 .. 63, and 0 for d = 0
   function automatic logic [17*64-1:0] inverse_table();
@@ -87,30 +87,30 @@ module tracker #(
   end
 
   // feed sequence
-  logic               lead_run;
-  logic [3:0]         lead;
+  logic               counting;
+  logic [3:0]         since_start;
   logic               feed_valid;
   logic [VECTORS-1:0] feed_select;
-  logic               lead_run_next;
-  logic [3:0]         lead_next;
+  logic               counting_next;
+  logic [3:0]         since_start_next;
 
-  assign lead_run_next = start | (lead_run & (lead != 4'(LEAD_LAST)));
-  assign lead_next = start ? 4'd0 : lead + 4'd1;
+  assign counting_next = start | (counting & (since_start != 4'(COUNT_LAST)));
+  assign since_start_next = start ? 4'd0 : since_start + 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lead_run    <= 1'b0;
-      lead        <= '0;
+      counting    <= 1'b0;
+      since_start <= '0;
       feed_valid  <= 1'b0;
       feed_select <= '0;
     end else begin
-      lead_run    <= lead_run_next;
-      if (start | lead_run) begin
-        lead <= lead_next;
+      counting    <= counting_next;
+      if (start | counting) begin
+        since_start <= since_start_next;
       end
-      feed_valid  <= lead_run_next & (lead_next < 4'(VECTORS)) & active_wide[lead_next[3:1]];
+      feed_valid  <= counting_next & (since_start_next < 4'(VECTORS)) & active_wide[since_start_next[3:1]];
       for (int k = 0; k < VECTORS; k++) begin
-        feed_select[k] <= lead_run_next & (lead_next == 4'(k));
+        feed_select[k] <= counting_next & (since_start_next == 4'(k));
       end
     end
   end
@@ -140,7 +140,7 @@ module tracker #(
     .in_valid  (feed_valid),
     .in_i      (feed_i),
     .in_q      (feed_q),
-    .in_tag    (lead),
+    .in_tag    (since_start),
     .out_valid (cordic_valid),
     .out_angle (cordic_angle),
     .out_zero  (cordic_zero),
@@ -159,7 +159,7 @@ module tracker #(
   logic [9:0]        phase_next;
   logic [2:0]        slot_tx_next;
 
-  assign slot_start = lead_run & (lead == 4'(SLOT_LEAD));
+  assign slot_start = counting & (since_start == 4'(SLOT_DELAY));
   assign last_slot = slot_tx == 3'(NUM_TX - 1);
 
   always_comb begin
