@@ -264,7 +264,7 @@ Gap schedule
 gap cycles     step
 ============== ==================================================================
 0 to 9         the correlator and accumulator pipelines drain
-10 to 21       the 2 x ``NUM_TX`` sums are normalised and enter the CORDIC, one per cycle
+9 to 20        the sums of the active transmitters are normalised and enter the CORDIC, one per cycle
 12             the output pass of the previous symbol has drained, so states may be written
 after L        angles leave the vectoring CORDIC
 then           the tracker updates each transmitter on one shared datapath, T cycles each
@@ -272,7 +272,7 @@ then           the tracker updates each transmitter on one shared datapath, T cy
 128            first beat of the next symbol at the earliest
 ============== ==================================================================
 
-The end of the schedule is ``10 + L + 1 + NUM_TX x T``, where L is the CORDIC latency and T the tracker's cycles per transmitter, including the multiply by the inverse spacing. It must be at most 110 at ``NUM_TX`` of 6. The RTL meets it with L of 6 and T of 12 or less (10 + 6 + 1 + 72 = 89). The gap cannot be shortened by pipelining across symbols, since the correction of symbol n needs the states updated with symbol n.
+The end of the schedule is ``10 + L + 1 + NUM_TX x T``, where L is the CORDIC latency and T the tracker's cycles per transmitter, including the multiply by the inverse spacing. It must be at most 110 at ``NUM_TX`` of 6. The RTL meets it with L of 10 and T of 10 (10 + 10 + 1 + 60 = 81), and the first state is written at gap cycle 24. The CORDIC does one micro-rotation per stage where the operands are 15 or 16 bits wide and two where they are narrower, because one 16-bit micro-rotation with exact rounding takes about 2.5 ns at the slow corner. The tracker's products share one 24 x 17 multiplier of two stages. Folding it onto a 24 x 9 multiplier would save about 1,300 cells but would raise T to 13 or more, so it was not done. The gap cannot be shortened by pipelining across symbols, since the correction of symbol n needs the states updated with symbol n.
 
 Correction latency
 ~~~~~~~~~~~~~~~~~~
