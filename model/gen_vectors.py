@@ -497,9 +497,13 @@ def build_modes(name, num_tx, seed):
     run.read(cycle + 6 * STEP, 0x018)
     run.write(cycle + 7 * STEP, model.CTRL, 1 | 0x3F << 8)
     run.read(cycle + 8 * STEP, model.CTRL)
+    # an unused address that differs from TX0_GAIN_T only in bit 9
+    run.write(cycle + 9 * STEP, 0x200 + tx_address(0, model.TX_GAIN_T), 0xFFFFFFFF)
     stub = max(cycle + 10 * STEP, commit + MARGIN + 8 - model.MAP_TAKE_GAP)
     run.send_symbol(stub, scene.receive(scene.reference(), stub / PERIOD), 1, 0)
     run.read(stub + 64, model.STATUS)
+    run.read(stub + 96, tx_address(0, model.TX_GAIN_T))
+    run.read(stub + 128, 0x200 + tx_address(0, model.TX_GAIN_T))
     start = stub + 1 + GAP
 
     # symbols 0 to 7 at full rate, transmitter 1 off for symbols 3 and 4
@@ -619,6 +623,16 @@ def build_maps(name, num_tx, seed):
         send(begin)
         begin += PERIOD
 
+    # late map committed in the cycle of the dropped symbol's first beat, so the drop uses it up
+    send(begin, map_at=PERIOD - model.SUBCARRIERS)
+    begin += PERIOD
+    send(begin)
+    check_errors(begin + 300)
+    begin += PERIOD
+    for _ in range(2):
+        send(begin)
+        begin += PERIOD
+
     # short map, then the full map
     send(begin, before=(41, 40))
     check_errors(begin + 300)
@@ -637,6 +651,14 @@ def build_maps(name, num_tx, seed):
     # symbol ending at beat 300
     send(begin, 300, 299)
     check_errors(begin + 340)
+    begin += PERIOD
+    for _ in range(2):
+        send(begin)
+        begin += PERIOD
+
+    # one-beat symbol, tlast on its first beat
+    send(begin, 1, 0)
+    check_errors(begin + 300)
     begin += PERIOD
     for _ in range(2):
         send(begin)
@@ -698,6 +720,26 @@ def build_maps(name, num_tx, seed):
         send(begin)
         begin += PERIOD
     run.read(begin - 2 * PERIOD + 700, model.SYMBOLS)
+    cycle = disable_and_flush(run, begin - PERIOD, run.all)
+
+    # core reset while a committed map is held, so the first symbol after the enable has no map
+    run.send_map(cycle, scene.reference())
+    reset = cycle + 600
+    run.reset(reset, 1, 8)
+    cycle = configure(run, scene, reset + 16 + STEP, errors)
+    run.read(cycle, model.SYMBOLS)
+    run.write(cycle + STEP, model.CTRL, 1 | run.all << 8)
+    stub = cycle + 3 * STEP
+    run.send_symbol(stub, scene.receive(scene.reference(), stub / PERIOD), 1, 0)
+    begin = stub + 1 + GAP
+    symbol(run, scene, begin, scene.reference())
+    current[0] = scene.reference()
+    run.send_map(begin + MAP_DELAY, current[0])
+    check_errors(begin + 300)
+    begin += PERIOD
+    for _ in range(2):
+        send(begin)
+        begin += PERIOD
     run.end(disable_and_flush(run, begin - PERIOD, run.all))
     return run
 
