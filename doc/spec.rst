@@ -11,10 +11,10 @@ Parameters
 ================ ======= ================================================
 name             value   meaning
 ================ ======= ================================================
-``NUM_TX``       4       tracked transmitters, legal from 2 to 6
+``NUM_TX``       2       tracked transmitters, legal from 2 to 6
 ================ ======= ================================================
 
-``NUM_TX`` is set from the first synthesis, as the count nearest to the planned 31,000 placed cells (see "Size and floorplan"). A map index of ``NUM_TX`` or more is illegal.
+``NUM_TX`` was planned at 4 and is set to 2 from the trial synthesis, as the count that comes nearest to the planned 31,000 placed cells (see "Size and floorplan"). A map index of ``NUM_TX`` or more is illegal.
 
 Number formats
 --------------
@@ -279,6 +279,29 @@ Correction latency
 
 Output beat k leaves 11 cycles after pass cycle k. The quotient read and its pin register take 3 cycles, and the angle ``phi + (k - c) x tau`` is formed from the pre-read index in parallel. The rotation takes 7 stages of two micro-rotations each, with the quarter-turn pre-rotation in the first, and the last stage forms the gain product, rounds, saturates and loads the output register. Three micro-rotations with exact rounding take 7.4 to 8.4 ns at the slow corner after placement, which does not fit the 7.8 ns left of the period, so the plan's 10 cycles became 11, one cycle inside the limit of 12.
 
+Size and floorplan
+------------------
+
+The trial synthesis of the complete RTL (slow corner, ABC area script) gave these counts. Logic cells leave out buffers and ties, which the floorplan removes before placement.
+
+======== ============ ======= ===========
+NUM_TX   logic cells  flops   clock gates
+======== ============ ======= ===========
+2        38,511       3,179   88
+3        41,181       3,600   98
+4        43,858       4,021   108
+5        45,664       4,544   120
+6        48,272       4,967   130
+======== ============ ======= ===========
+
+Each transmitter costs about 2,700 logic cells, against the plan's 1,600, and the shared logic (input multiplier, two complex correlator multipliers, vectoring and rotation CORDICs, tracker multiplier and control) about 33,000. At ``NUM_TX`` of 4 the placed design held 49,157 cells, so even ``NUM_TX`` of 2 places about 44,000 cells. ``NUM_TX`` of 2 comes nearest to the planned 31,000 and is the value built. The generic RTL, the model and the vectors still run at every count from 2 to 6, and a simulation at 6 (``make sim-gap``) shows the gap schedule holding, with the ``SYMBOL`` interrupt 83 cycles after the last beat.
+
+The core is a 4:1 rectangle sized for 53% utilisation at the first floorplan, counting the cells with their scan flops and the four SRAMs. At ``NUM_TX`` of 2 the cells take 505,276 um2, the swap to scan flops adds 46,144 um2 and the SRAMs 318,880 um2 (4 x 416.64 x 191.34 um), so the core needs (505,276 + 46,144 + 318,880) / 0.53 = 1,642,075 um2, which is 2,563 x 641 um at 4:1. Rounded up to whole rows of 3.78 um and sites of 0.48 um, the core is 170 rows by 5,355 sites, 2,570.40 x 642.60 um.
+
+The four SRAMs form one strip along the north edge of the core, from the west end, in the order ``u_map0``, ``u_map1``, ``u_qbuf0``, ``u_qbuf1``, in orientation R0 so that their pins face south towards the logic. The strip is about 1,700 um long, and the logic fills the band below it and the full height east of it, in data-flow order from west to east. The FFT input pins lie on the south edge under the map SRAMs, the corrected output on the north edge east of the strip, and every other pin on the west edge.
+
+The block grid has Metal1 rails joined straight to TopMetal1 straps that run north to south and carry the block's supply pins. Metal5 straps run east to west over the SRAM strip only, as a macro grid that crosses the SRAMs' Metal4 supply stripes in their lowest 38.8 um and in the array band above. Metal5 straps over the standard-cell rows, as the plan had them, stopped the grid generator (PDN-0179) at every pitch and offset tried, so the cell rows are fed from TopMetal1 alone. Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
+
 Clocks, resets and modes
 ------------------------
 
@@ -300,4 +323,4 @@ Power and clock gating
 
 At least 90% of the flops sit behind clock gates. Unit gates near the clock root stop whole units when no symbol, pass or gap work is in progress. Fine gates stop each register group while it holds, in particular each accumulator bank, which is clocked only on its own transmitter's subcarriers, and the input and correlator operand registers, which are gated off for null and inactive subcarriers. In idle the clock toggles only up to the unit gates and in the few ungated control flops. A transmitter that the active mask disables is treated like a null, which is what makes half load cost well under full load. The quotient buffers are enabled only for the subcarriers that need them (see "Symbol validity"), and every SRAM is disabled between symbols.
 
-Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.
+Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down, so one of two) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.

@@ -1,5 +1,5 @@
 PYTHON ?= python3
-NUM_TX ?= 4
+NUM_TX ?= 2
 VECTOR_SEED ?= 1
 
 .PHONY: vectors model-test

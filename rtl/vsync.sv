@@ -1,5 +1,5 @@
 module vsync #(
-  parameter int NUM_TX = 4
+  parameter int NUM_TX = 2
 ) (
   input  logic        clk,
   input  logic        cfg_clk,
