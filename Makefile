@@ -5,7 +5,7 @@ JOBS ?= 8
 -include tb/sim.mk
 -include flow/flow.mk
 
-.PHONY: ci ci-function ci-early lock signoff
+.PHONY: ci ci-function lock signoff
 
 lock:
 	signoff lock
@@ -14,10 +14,9 @@ lock:
 ci-function:
 	signoff run signoff/vsync.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
-ci-early: place
-	signoff run signoff/vsync.toml -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/early
-
-ci: ci-function ci-flow ci-early check-floorplan
+# ci-flow runs synthesis through global placement, the early sign-off run on
+# the placed database and the floorplan check
+ci: ci-function ci-flow
 
 signoff:
 	signoff run signoff/vsync.toml -j $(JOBS) --out build/signoff/vsync

@@ -282,7 +282,7 @@ Output beat k leaves 11 cycles after pass cycle k. The quotient read and its pin
 Size and floorplan
 ------------------
 
-The trial synthesis of the complete RTL (slow corner, ABC area script) gave these counts. Logic cells leave out buffers and ties, which the floorplan removes before placement.
+The trial synthesis of the complete RTL (``make sizing``, slow corner, ABC area script) gave these counts. Logic cells leave out buffers and ties, which the floorplan removes before placement.
 
 ======== ============ ======= ===========
 NUM_TX   logic cells  flops   clock gates
@@ -296,7 +296,9 @@ NUM_TX   logic cells  flops   clock gates
 
 Each transmitter costs about 2,700 logic cells, against the plan's 1,600, and the shared logic (input multiplier, two complex correlator multipliers, vectoring and rotation CORDICs, tracker multiplier and control) about 33,000. At ``NUM_TX`` of 4 the placed design held 49,157 cells, so even ``NUM_TX`` of 2 places about 44,000 cells. ``NUM_TX`` of 2 comes nearest to the planned 31,000 and is the value built. The generic RTL, the model and the vectors still run at every count from 2 to 6, and a simulation at 6 (``make sim-gap``) shows the gap schedule holding, with the ``SYMBOL`` interrupt 83 cycles after the last beat.
 
-The core is a 4:1 rectangle sized for 53% utilisation at the first floorplan, counting the cells with their scan flops and the four SRAMs. At ``NUM_TX`` of 2 the cells take 505,276 um2, the swap to scan flops adds 46,144 um2 and the SRAMs 318,880 um2 (4 x 416.64 x 191.34 um), so the core needs (505,276 + 46,144 + 318,880) / 0.53 = 1,642,075 um2, which is 2,563 x 641 um at 4:1. Rounded up to whole rows of 3.78 um and sites of 0.48 um, the core is 170 rows by 5,355 sites, 2,570.40 x 642.60 um.
+The flow then synthesises without the ABC pass of the synthesis script (``SYNTH_ARGS = -noabc``), because that pass built the 40-bit accumulator adders as ripple chains (run record 03). At ``NUM_TX`` of 2 this gives 41,136 logic cells, 3,278 flops and 90 clock gates.
+
+The core is a 4:1 rectangle sized for 53% utilisation at the first floorplan, counting the cells with their scan flops and the four SRAMs. The cells take 524,902 um2, the swap to scan flops adds 47,581 um2 and the SRAMs 318,880 um2 (4 x 416.64 x 191.34 um), so the core needs (524,902 + 47,581 + 318,880) / 0.53 = 1,681,817 um2, which is 2,594 x 648 um at 4:1. Rounded up to whole rows of 3.78 um and then to four times that height in sites of 0.48 um, the core is 172 rows by 5,418 sites, 2,600.64 x 650.16 um.
 
 The four SRAMs form one strip along the north edge of the core, from the west end, in the order ``u_map0``, ``u_map1``, ``u_qbuf0``, ``u_qbuf1``, in orientation R0 so that their pins face south towards the logic. The strip is about 1,700 um long, and the logic fills the band below it and the full height east of it, in data-flow order from west to east. The FFT input pins lie on the south edge under the map SRAMs, the corrected output on the north edge east of the strip, and every other pin on the west edge.
 

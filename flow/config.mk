@@ -3,8 +3,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export DESIGN_NAME = vsync
 export PLATFORM = ihp-sg13g2
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
-export NUM_TX ?= 4
-export FLOW_VARIANT ?= tx$(NUM_TX)
+export NUM_TX ?= 2
 
 # sources, in the order of design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
@@ -33,4 +32,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 export ABC_AREA = 1
+# the abc pass inside yosys's synth left the 40-bit accumulators as ripple
+# chains, so only the final mapping runs abc
+export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 8333

@@ -16,6 +16,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# shift mode repeats the functional budgets and gives the scan ports 10 ns of the 40 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

@@ -1,0 +1,11 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+01a_tx4_tracker_stub_stock_repair,2026-12-22,adbd3c8-dirty,place,-1.95,-82.91,-0.48,,,489193,36653
+01b_tx4_tracker_stub_chains_removed,2026-12-22,adbd3c8-dirty,place,-0.70,-34.12,-0.48,,,485528,36057
+01c_tx4_tracker_stub_restricted_moves,2026-12-22,adbd3c8-dirty,place,-0.80,-47.58,-0.48,,,484938,35971
+02_tx2_metal5_core_straps,2026-12-22,8ed6263-dirty,pdn,,,,,,,
+03a_tx4_first_place,2026-12-22,e3291cb-dirty,place,-0.00,-0.00,-0.50,,,686632,49157
+03b_tx4_default_abc,2026-12-22,e86770f-dirty,place,-0.46,-15.73,-0.48,,,684801,48000
+03c_tx4_noabc,2026-12-22,e86770f-dirty,place,-0.01,-0.01,-0.51,,,706538,50818
+04a_tx4_ci_flow,2026-12-22,748df0e-dirty,global_place,-0.35,-4.07,,,,705832,50768
+04b_tx2_ci_flow,2026-12-22,8ed6263-dirty,global_place,-0.35,-4.16,,,,594762,44055
+05_tx2_place,2026-12-22,8ed6263-dirty,place,-0.17,-0.19,-0.50,,,597115,44320
