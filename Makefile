@@ -12,11 +12,11 @@ lock:
 
 # lock, design and bench, with mutants once the bench passes
 ci-function:
-	signoff run signoff/vsync.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/vsync.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ci-flow runs synthesis through global placement, the early sign-off run on
 # the placed database and the floorplan check
-ci: ci-function ci-flow
+ci: model-test ci-function ci-flow
 
 signoff:
 	signoff run signoff/vsync.toml -j $(JOBS) --out build/signoff/vsync
