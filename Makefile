@@ -4,6 +4,7 @@ JOBS ?= 8
 -include model/model.mk
 -include tb/sim.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 .PHONY: ci ci-function lock signoff
 

@@ -12,15 +12,19 @@ module cordic_vector (
   output logic [3:0]  out_tag
 );
 
-  localparam logic [15:0] MICRO_ANGLE [14] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
-    16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1
+  // The tables are flat vectors, entry i in the i-th field from the right, because Icarus
+  // cannot read an unpacked array parameter.
+  localparam logic [14 * 16 - 1:0] MICRO_ANGLE = {
+    16'd1, 16'd3, 16'd5, 16'd10, 16'd20, 16'd41, 16'd81,
+    16'd163, 16'd326, 16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
   };
 
   // Width of y ahead of each micro-rotation. y shrinks by about half per step, and these widths
   // hold for every input of the normalised range (|x|, |y| <= 2^14). x stays positive after the
   // pre-rotation and below 2^16, so it is carried unsigned in 16 bits.
-  localparam int Y_WIDTH [14] = '{16, 16, 16, 15, 13, 13, 12, 11, 10, 9, 8, 7, 6, 5};
+  localparam logic [14 * 8 - 1:0] Y_WIDTH = {
+    8'd5, 8'd6, 8'd7, 8'd8, 8'd9, 8'd10, 8'd11, 8'd12, 8'd13, 8'd13, 8'd15, 8'd16, 8'd16, 8'd16
+  };
 
   // value + rnd(operand, shift), or value - rnd(operand, shift) when subtract is set.
   // The rounding increment is folded into the carry-in, so each step is one adder.
@@ -47,7 +51,7 @@ module cordic_vector (
   );
     angle_steps = '0;
     for (int k = 0; k < count; k++) begin
-      angle_steps = direction[k] ? angle_steps + MICRO_ANGLE[first + k] : angle_steps - MICRO_ANGLE[first + k];
+      angle_steps = direction[k] ? angle_steps + MICRO_ANGLE[16 * (first + k) +: 16] : angle_steps - MICRO_ANGLE[16 * (first + k) +: 16];
     end
   endfunction
 
@@ -235,8 +239,9 @@ module cordic_vector (
   // stages 4 to 9: one micro-rotation per stage while y is 15 bits or wider, then two
   // The angle of a stage's micro-rotations is added one stage later from registered direction
   // bits, which keeps it off the path through the adders.
-  localparam int STAGE_FIRST [4:9] = '{1, 2, 3, 4, 6, 8};
-  localparam int STAGE_COUNT [4:9] = '{1, 1, 1, 2, 2, 2};
+  // stages 4 to 9 in fields 0 to 5
+  localparam logic [6 * 8 - 1:0] STAGE_FIRST = {8'd8, 8'd6, 8'd4, 8'd3, 8'd2, 8'd1};
+  localparam logic [6 * 8 - 1:0] STAGE_COUNT = {8'd2, 8'd2, 8'd2, 8'd1, 8'd1, 8'd1};
 
   logic [17:0] stage_x         [3:9];
   logic [17:0] stage_y         [3:9];
@@ -252,10 +257,10 @@ module cordic_vector (
   assign stage_tag[3]  = s3_tag;
 
   for (genvar stage = 4; stage <= 9; stage++) begin : g_stage
-    localparam int FIRST = STAGE_FIRST[stage];
-    localparam int COUNT = STAGE_COUNT[stage];
-    localparam int WIDTH_MID = Y_WIDTH[FIRST + 1];
-    localparam int WIDTH_OUT = Y_WIDTH[FIRST + COUNT];
+    localparam int FIRST = int'(STAGE_FIRST[8 * (stage - 4) +: 8]);
+    localparam int COUNT = int'(STAGE_COUNT[8 * (stage - 4) +: 8]);
+    localparam int WIDTH_MID = int'(Y_WIDTH[8 * (FIRST + 1) +: 8]);
+    localparam int WIDTH_OUT = int'(Y_WIDTH[8 * (FIRST + COUNT) +: 8]);
 
     logic                   direction_a;
     logic                   direction_b;
@@ -295,7 +300,7 @@ module cordic_vector (
     if (stage == 4) begin : g_first
       assign z_next = stage_z[3];
     end else begin : g_later
-      assign z_next = stage_z[stage - 1] + angle_steps(stage_direction[stage - 1], STAGE_FIRST[stage - 1], STAGE_COUNT[stage - 1]);
+      assign z_next = stage_z[stage - 1] + angle_steps(stage_direction[stage - 1], int'(STAGE_FIRST[8 * (stage - 5) +: 8]), int'(STAGE_COUNT[8 * (stage - 5) +: 8]));
     end
 
     clock_gate u_gate (
@@ -336,9 +341,13 @@ module cordic_vector (
   logic        direction_11;
   logic        direction_12;
   logic        direction_13;
-  logic [Y_WIDTH[11] - 1:0] y_11;
-  logic [Y_WIDTH[12] - 1:0] y_12;
-  logic [Y_WIDTH[13] - 1:0] y_13;
+  localparam int WIDTH_11 = int'(Y_WIDTH[8 * 11 +: 8]);
+  localparam int WIDTH_12 = int'(Y_WIDTH[8 * 12 +: 8]);
+  localparam int WIDTH_13 = int'(Y_WIDTH[8 * 13 +: 8]);
+
+  logic [WIDTH_11 - 1:0] y_11;
+  logic [WIDTH_12 - 1:0] y_12;
+  logic [WIDTH_13 - 1:0] y_13;
   logic [15:0] angle_base;
   logic [10:0] angle_high_down;
   logic [10:0] angle_high_up;
@@ -347,14 +356,14 @@ module cordic_vector (
   logic [15:0] angle;
 
   assign direction_10 = ~stage_y[9][17];
-  assign y_11 = Y_WIDTH[11]'(rotate_term(stage_y[9], stage_x[9], 10, direction_10));
-  assign direction_11 = ~y_11[Y_WIDTH[11] - 1];
-  assign y_12 = Y_WIDTH[12]'(rotate_term(18'($signed(y_11)), stage_x[9], 11, direction_11));
-  assign direction_12 = ~y_12[Y_WIDTH[12] - 1];
-  assign y_13 = Y_WIDTH[13]'(rotate_term(18'($signed(y_12)), stage_x[9], 12, direction_12));
-  assign direction_13 = ~y_13[Y_WIDTH[13] - 1];
+  assign y_11 = WIDTH_11'(rotate_term(stage_y[9], stage_x[9], 10, direction_10));
+  assign direction_11 = ~y_11[WIDTH_11 - 1];
+  assign y_12 = WIDTH_12'(rotate_term(18'($signed(y_11)), stage_x[9], 11, direction_11));
+  assign direction_12 = ~y_12[WIDTH_12 - 1];
+  assign y_13 = WIDTH_13'(rotate_term(18'($signed(y_12)), stage_x[9], 12, direction_12));
+  assign direction_13 = ~y_13[WIDTH_13 - 1];
 
-  assign angle_base = stage_z[9] + angle_steps(stage_direction[9], 8, 2) + (direction_10 ? MICRO_ANGLE[10] : -MICRO_ANGLE[10]);
+  assign angle_base = stage_z[9] + angle_steps(stage_direction[9], 8, 2) + (direction_10 ? MICRO_ANGLE[16 * 10 +: 16] : -MICRO_ANGLE[16 * 10 +: 16]);
 
   // The last three steps add +-5 +-3 +-1, decided late. Only the low five bits take the
   // offset, and the high bits pick a precomputed -1, 0 or +1 from the low carry.
