@@ -17,7 +17,8 @@ ci-function:
 
 # ci-flow runs synthesis through global placement, the early sign-off run on
 # the placed database and the floorplan check
-ci: model-test ci-function ci-flow
+ci: model-test ci-function ci-flow fourstate
+	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v build/flow/pnr/global_place.odb"
 
 signoff:
 	signoff run signoff/vsync.toml -j $(JOBS) --out build/signoff/vsync

@@ -326,3 +326,23 @@ Power and clock gating
 At least 90% of the flops sit behind clock gates. Unit gates near the clock root stop whole units when no symbol, pass or gap work is in progress. Fine gates stop each register group while it holds, in particular each accumulator bank, which is clocked only on its own transmitter's subcarriers, and the input and correlator operand registers, which are gated off for null and inactive subcarriers. In idle the clock toggles only up to the unit gates and in the few ungated control flops. A transmitter that the active mask disables is treated like a null, which is what makes half load cost well under full load. The quotient buffers are enabled only for the subcarriers that need them (see "Symbol validity"), and every SRAM is disabled between symbols.
 
 Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down, so one of two) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.
+
+Verification
+------------
+
+The reference model (model/vsync_model.py) implements every rule of this specification cycle by cycle, and its generator (model/gen_vectors.py) writes the testbench's vectors into tests/cases. The generator runs each script under an early and a late value of every delay that this specification leaves open, and keeps a script only when both give the same expected results. The self-checking testbench (tb/vsync_tb.sv) replays the vectors, compares every corrected beat, register read and write response, and checks the reset windows, the AXI4-Lite and AXI4-Stream rules and the latency on its own.
+
+========== ====================================================================================
+run        content
+========== ====================================================================================
+workload   full load at the full symbol rate, ending with a flush; gives the throughput, latency and tracker figures and the full-load activity
+halfload   the same with one of the two transmitters active; half-load activity
+idle       enabled with clocks running and no symbols; idle activity
+combs      interleaved and contiguous combs, timing offset and drift, a slope that wraps past half a turn at spacing 4, full-scale inputs with reciprocals above 1, illegal indices
+modes      mask changes both ways, the first symbol after reset and after enable, a pause longer than a symbol period, disable with flush, refused and accepted comb writes, maps sent while disabled, unused addresses
+maps       late, short and long maps, a late map committed in the cycle of the dropped symbol's first beat, a reset in mid-map and over a committed map, symbols that are short, long, one beat long or have a missing beat, a short gap
+resets     each reset alone in mid-traffic and both together at their minimum lengths, placed in each cycle of a configuration transfer, with an access at each release
+align      symbols starting on both clk phases against cfg_clk, and a write-one-to-clear swept across a new event
+========== ====================================================================================
+
+``make sim-gap`` runs the workload at ``NUM_TX`` of 2 and 6 outside the sign-off bench. The project's own checks cover what the sign-off command does not: ``make fourstate`` (an Icarus run from an all-unknown start in which no control output may be unknown after the resets), ``make gated-share`` (the share of flops behind clock gates, at least 90%) and ``make scan-shift`` (a shift simulation through every chain of the stitched netlist). Each has a target ending in ``-bad`` that runs it on a spoiled input and must fail.
