@@ -66,7 +66,9 @@ set_output_delay {*}$cfg_clk_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
-set_input_delay {*}$cfg_clk_edge 0.0 $reset_inputs
+# no reference pin here: the resets have no port budget, and a reference pin
+# would add the tree's latency to the bound below
+set_input_delay -clock cfg_clk 0.0 $reset_inputs
 # both resets are asynchronous and enter through reset_sync, so only the wire
 # to the first stage (and in test mode to the flops' reset pins) is bounded
 set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs

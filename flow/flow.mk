@@ -10,12 +10,13 @@ OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
 ORFS_NETLIST := $(FLOW_DIR)/results/ihp-sg13g2/vsync/base/1_2_yosys.v
 NETLIST := $(FLOW_DIR)/synth/vsync.v
 PLACED_ODB ?= $(PNR_DIR)/place.odb
+FINAL_DIR := $(FLOW_DIR)/final
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 SYNTH_INPUTS = design.json flow/config.mk $(RTL_FILES) $(CONSTRAINTS)
 
-.PHONY: synth floorplan pdn global_place place ci-flow sizing check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn global_place place scan cts global_route route final ci-flow sizing check-floorplan check-floorplan-bad ci-checks-bad
 
 # Stages rerun only when the content of their inputs changes: each stamp
 # holds a hash of the inputs, including the stamp of the stage before.
@@ -50,7 +51,7 @@ define run_stage
 	else \
 	  rm -f $(PNR_DIR)/$(1).stamp; \
 	  start=$$(date +%s); \
-	  PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) $(OPENROAD) flow/scripts/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+	  PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FINAL_DIR=$(FINAL_DIR) $(OPENROAD) flow/scripts/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	    || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }; \
 	  echo $$stamp > $(PNR_DIR)/$(1).stamp; \
 	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
@@ -69,6 +70,40 @@ global_place: pdn
 place: global_place
 	$(call run_stage,place,$(PNR_DIR)/global_place.stamp)
 
+scan: place
+	$(call run_stage,scan,$(PNR_DIR)/place.stamp)
+
+cts: scan
+	$(call run_stage,cts,$(PNR_DIR)/scan.stamp)
+
+global_route: cts
+	$(call run_stage,global_route,$(PNR_DIR)/cts.stamp)
+
+route: global_route
+	$(call run_stage,route,$(PNR_DIR)/global_route.stamp)
+
+# database, DEF and netlist from openroad, then the GDS merged with the
+# cells' and the SRAM's layouts by klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+KLAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+final: route
+	$(call run_stage,final,$(PNR_DIR)/route.stamp)
+	@if [ ! -f $(FINAL_DIR)/vsync.gds ] || [ $(PNR_DIR)/final.stamp -nt $(FINAL_DIR)/vsync.gds ]; then \
+	  start=$$(date +%s); \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(FINAL_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FINAL_DIR) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map; \
+	  GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=vsync -rd in_def=$(FINAL_DIR)/vsync.def -rd in_files="$(KLAYOUT_GDS)" \
+	    -rd seal_file= -rd out_file=$(FINAL_DIR)/vsync.gds -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -30 $(FINAL_DIR)/gds.log; exit 1; }; \
+	  echo "gds: $$(( $$(date +%s) - start )) s"; \
+	fi
+
 # own checks on the placed design: an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply fails
 ci-flow: global_place
@@ -82,6 +117,18 @@ ci-flow: global_place
 	echo "ci checks: $$(( $$(date +%s) - start )) s"
 	PLACED_ODB=$(PNR_DIR)/global_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	signoff run signoff/vsync.toml -j $(FLOW_THREADS) --early $(PNR_DIR)/global_place.odb --out build/signoff/early
+
+# the ci checks on a copy with two macros overlapping, one SRAM off its supply
+# and a constraint that names a missing port, which must fail all three
+ci-checks-bad:
+	PNR_DIR=$(PNR_DIR) STAGE_DB=$(PNR_DIR)/global_place.odb $(OPENROAD) flow/scripts/spoil_ci.tcl > $(PNR_DIR)/spoil_ci.log 2>&1
+	@PNR_DIR=$(PNR_DIR) STAGE_DB=$(PNR_DIR)/spoiled_ci.odb EXTRA_SDC=tests/cases/ci_bad/unmatched.sdc \
+	  $(OPENROAD) flow/scripts/ci_checks.tcl > $(PNR_DIR)/ci_checks_bad.log 2>&1; \
+	grep "^CHECK" $(PNR_DIR)/ci_checks_bad.log; \
+	grep -q "CHECK FAIL macro_placement" $(PNR_DIR)/ci_checks_bad.log || { echo "ci-checks-bad: overlap not caught"; exit 1; }; \
+	grep -q "CHECK FAIL supplies" $(PNR_DIR)/ci_checks_bad.log || { echo "ci-checks-bad: open supply not caught"; exit 1; }; \
+	grep -E -q "WARNING STA-[0-9]+\].* not found" $(PNR_DIR)/ci_checks_bad.log || { echo "ci-checks-bad: unmatched constraint not caught"; exit 1; }; \
+	echo "ci checks rejected the spoiled database, as they must"
 
 check-floorplan:
 	PLACED_ODB=$(PLACED_ODB) openroad -no_init -exit scripts/check_floorplan.tcl

@@ -1,5 +1,8 @@
 source flow/scripts/load.tcl
 load_stage $::env(STAGE_DB)
+if {[info exists ::env(EXTRA_SDC)]} {
+  read_sdc $::env(EXTRA_SDC)
+}
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
