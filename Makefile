@@ -5,6 +5,7 @@ JOBS ?= 8
 -include tb/sim.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 
 .PHONY: ci ci-function lock signoff
 

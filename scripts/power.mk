@@ -1,0 +1,70 @@
+POWER_DIR ?= build/power
+POWER_SOURCE_DB ?= build/flow/pnr/place.odb
+POWER_DB ?= $(POWER_DIR)/$(notdir $(POWER_SOURCE_DB))
+POWER_SPEF ?=
+POWER_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+POWER_MODELS := $(POWER_DIR)/cells.v tb/models/sg13g2_slgcp_1.v \
+                $(POWER_SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                $(POWER_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# ten symbol periods from the second symbol, past reset and configuration
+POWER_FROM_NS ?= 10416.25
+POWER_TO_NS ?= 63747.45
+POWER_PERIOD ?= 8.333
+
+.PHONY: power-estimate power-estimate-bad
+
+# work on a copy, so that a flow run can rewrite its own database meanwhile
+$(POWER_DB): $(POWER_SOURCE_DB)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(POWER_DIR)/vsync.v: $(POWER_DB)
+	echo "read_db $<; write_verilog $@" > $(POWER_DIR)/write_netlist.tcl
+	openroad -no_init -exit $(POWER_DIR)/write_netlist.tcl > $(POWER_DIR)/write_netlist.log 2>&1 \
+	  || { tail -5 $(POWER_DIR)/write_netlist.log; exit 1; }
+
+$(POWER_DIR)/cells.v: $(POWER_LIBERTY)
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(POWER_DIR)/cells.log 2>&1 \
+	  || { tail -5 $(POWER_DIR)/cells.log; exit 1; }
+
+# the netlist under the bench, with the Liberty cell models and the kit's SRAM model
+$(POWER_DIR)/gate/Vpower_dump: $(POWER_MODELS) $(POWER_DIR)/vsync.v tb/vsync_tb.sv tb/power_dump.sv
+	@mkdir -p $(POWER_DIR)/gate
+	verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module power_dump \
+	  --Mdir $(POWER_DIR)/gate/obj -o ../Vpower_dump $(POWER_MODELS) $(POWER_DIR)/vsync.v tb/vsync_tb.sv tb/power_dump.sv \
+	  > $(POWER_DIR)/gate/build.log 2>&1 || { tail -20 $(POWER_DIR)/gate/build.log; exit 1; }
+
+# each run once in full for its verdict, and once dumped over the window
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/gate/Vpower_dump
+	$< +test=$* +period_ns=$(POWER_PERIOD) > $(POWER_DIR)/$*.verdict.log 2>&1; \
+	verdict=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^ *$$' $(POWER_DIR)/$*.verdict.log | tail -n 1); \
+	[ "$$verdict" = "BENCH PASS" ] || { echo "power: $* fails on the netlist ($(POWER_DIR)/$*.verdict.log)"; exit 1; }
+	$< +test=$* +period_ns=$(POWER_PERIOD) +dump_file=$@ +dump_from_ns=$(POWER_FROM_NS) +dump_to_ns=$(POWER_TO_NS) \
+	  > $(POWER_DIR)/$*.dump.log 2>&1 || { tail -5 $(POWER_DIR)/$*.dump.log; exit 1; }
+
+power_env = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) \
+            POWER_VCD_SCOPE=power_dump/bench/dut
+
+power-estimate: $(POWER_DB) $(POWER_DIR)/workload.vcd $(POWER_DIR)/halfload.vcd $(POWER_DIR)/idle.vcd
+	@$(power_env) POWER_REPORT_DIR=$(POWER_DIR) \
+	  POWER_RUNS="workload=$(POWER_DIR)/workload.vcd halfload=$(POWER_DIR)/halfload.vcd idle=$(POWER_DIR)/idle.vcd" \
+	  openroad -no_init -threads 1 -exit scripts/power_report.tcl > $(POWER_DIR)/power.log 2>&1; code=$$?; \
+	grep '^power:' $(POWER_DIR)/power.log || tail -20 $(POWER_DIR)/power.log; \
+	exit $$code
+
+# idle given the activity of full load must fail its ratio
+power-estimate-bad: $(POWER_DB) $(POWER_DIR)/workload.vcd $(POWER_DIR)/halfload.vcd
+	@mkdir -p $(POWER_DIR)/bad
+	@if $(power_env) POWER_REPORT_DIR=$(POWER_DIR)/bad \
+	    POWER_RUNS="workload=$(POWER_DIR)/workload.vcd halfload=$(POWER_DIR)/halfload.vcd idle=$(POWER_DIR)/workload.vcd" \
+	    openroad -no_init -threads 1 -exit scripts/power_report.tcl > $(POWER_DIR)/bad/power.log 2>&1; then \
+	  echo "power-estimate-bad: the swapped activity passed"; exit 1; \
+	fi
+	@grep '^power:' $(POWER_DIR)/bad/power.log
+	@grep -q '^power: FAIL idle/full' $(POWER_DIR)/bad/power.log \
+	  || { echo "power-estimate-bad: failed for another reason"; exit 1; }
+	@echo "power-estimate-bad: rejected, as it must be"
