@@ -9,9 +9,11 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 04a_tx4_ci_flow,2026-12-22,748df0e-dirty,global_place,-0.35,-4.07,,,,705832,50768
 04b_tx2_ci_flow,2026-12-22,8ed6263-dirty,global_place,-0.35,-4.16,,,,594762,44055
 05_tx2_place,2026-12-22,8ed6263-dirty,place,-0.17,-0.19,-0.50,,,597115,44320
+07_tx2_place,2026-12-22,2c9f678-dirty,place,-0.02,-0.02,-0.47,,,,
 07a_tx2_cts_unbalanced,2026-12-22,2c9f678-dirty,cts,-0.55,,-2.37,,,,
 07b_tx2_cts_cfg_delay,2026-12-22,2c9f678-dirty,cts,-0.32,-1.27,0.00,,,664799,
 07c_tx2_cts,2026-12-22,2c9f678-dirty,cts,-0.14,-0.37,-0.07,,,660271,
 08a_tx2_global_route,2026-12-22,2c9f678-dirty,global_route,-0.99,-76.0,-0.32,0,,,
 08b_tx2_global_route_repair,2026-12-22,2c9f678-dirty,global_route,-0.76,-27.3,-0.05,0,,662831,
 08c_tx2_route,2026-12-23,2c9f678-dirty,final,0.54,0.00,-0.42,0,0,662842,46745
+09_tx2_signoff_partial,2026-12-23,d6d41c8,final,-0.12,-0.56,-0.10,0,0,662842,46741
