@@ -21,5 +21,8 @@ ci-function:
 ci: model-test ci-function ci-flow fourstate
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v build/flow/pnr/global_place.odb"
 
-signoff:
+# the whole sign-off from a clean checkout: the flow to GDS, the command, then the own checks
+signoff: final
 	signoff run signoff/vsync.toml -j $(JOBS) --out build/signoff/vsync
+	$(MAKE) fourstate scan-shift SCAN_NETLIST=build/flow/final/vsync.v
+	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v build/flow/final/vsync.odb"
