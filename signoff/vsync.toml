@@ -3,10 +3,14 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "cfg_clk"]]
 
+# the flow's results; signoff run ... -D flow=DIR judges a copy kept elsewhere
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/vsync.v"
-odb = "build/flow/final/vsync.odb"
-gds = "build/flow/final/vsync.gds"
+synth = "$flow/synth/vsync.v"
+odb = "$flow/final/vsync.odb"
+gds = "$flow/final/vsync.gds"
 
 [[mode]]
 name = "func"
