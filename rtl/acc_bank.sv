@@ -18,20 +18,15 @@ module acc_bank (
   logic slope_clk;
   logic drift_clk;
 
-  // a clear in the cycle of a product starts the new sum from that product
-  logic [39:0] slope_base_i;
-  logic [39:0] slope_base_q;
-  logic [39:0] drift_base_i;
-  logic [39:0] drift_base_q;
+  // a clear in the cycle of a product starts the new sum from that product.
+  // The clear selects after the adders, so that it stays out of the 40-bit
+  // carry chains: its register sits on the bare clock and arrives after the
+  // gated sum registers.
   logic [39:0] slope_add_i;
   logic [39:0] slope_add_q;
   logic [39:0] drift_add_i;
   logic [39:0] drift_add_q;
 
-  assign slope_base_i = clear ? 40'd0 : slope_i;
-  assign slope_base_q = clear ? 40'd0 : slope_q;
-  assign drift_base_i = clear ? 40'd0 : drift_i;
-  assign drift_base_q = clear ? 40'd0 : drift_q;
   assign slope_add_i = slope_enable ? 40'(signed'(in_slope_i)) : 40'd0;
   assign slope_add_q = slope_enable ? 40'(signed'(in_slope_q)) : 40'd0;
   assign drift_add_i = drift_enable ? 40'(signed'(in_drift_i)) : 40'd0;
@@ -50,8 +45,8 @@ module acc_bank (
       slope_i <= '0;
       slope_q <= '0;
     end else begin
-      slope_i <= slope_base_i + slope_add_i;
-      slope_q <= slope_base_q + slope_add_q;
+      slope_i <= clear ? slope_add_i : slope_i + slope_add_i;
+      slope_q <= clear ? slope_add_q : slope_q + slope_add_q;
     end
   end
 
@@ -68,8 +63,8 @@ module acc_bank (
       drift_i <= '0;
       drift_q <= '0;
     end else begin
-      drift_i <= drift_base_i + drift_add_i;
-      drift_q <= drift_base_q + drift_add_q;
+      drift_i <= clear ? drift_add_i : drift_i + drift_add_i;
+      drift_q <= clear ? drift_add_q : drift_q + drift_add_q;
     end
   end
 

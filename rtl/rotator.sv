@@ -74,18 +74,27 @@ module rotator #(
     end
   endfunction
 
-  // rnd(value * 19898, 15) then sat16, negated first when negate is set.
-  // the negation is folded into the sum as ~value + 1, so it costs no adder of its own
-  function automatic logic [15:0] scale_output(
+  // sign of the output before scaling, after the negation of a quarter turn
+  function automatic logic scale_negative(
     input logic signed [17:0] value,
     input logic               negate
   );
+    scale_negative = negate ? (~value[17] & (|value)) : value[17];
+  endfunction
+
+  // rnd(value * 19898, 15) then sat16, negated first when negate is set. The
+  // operand arrives complemented where negate is set, with its sign from
+  // scale_negative, and the +1 of the negation is folded into the bias, so it
+  // costs no adder of its own.
+  function automatic logic [15:0] scale_output(
+    input logic signed [17:0] complemented,
+    input logic               negate,
+    input logic               negative
+  );
     logic signed [32:0] operand;
-    logic               negative;
     logic signed [32:0] bias;
     logic signed [17:0] scaled;
-    operand = 33'(signed'(value ^ {18{negate}}));
-    negative = negate ? (~value[17] & (|value)) : value[17];
+    operand = 33'(complemented);
     bias = (negate ? 33'sd19898 : 33'sd0) + 33'sd16384 - 33'(negative);
     scaled = 18'(((operand <<< 14) + (operand <<< 12) - (operand <<< 9)
                   - (operand <<< 6) - (operand <<< 3) + (operand <<< 1) + bias) >> 15);
@@ -306,13 +315,42 @@ module rotator #(
     logic signed [17:0] y;
     logic [1:0]         turn;
 
-    always_ff @(posedge data_clk[s+2] or negedge rst_n) begin
-      if (!rst_n) begin
-        x <= '0;
-        y <= '0;
-      end else begin
-        x <= g_micro[2*s-1].next_x;
-        y <= g_micro[2*s-1].next_y;
+    if (s < 7) begin : g_plain
+      always_ff @(posedge data_clk[s+2] or negedge rst_n) begin
+        if (!rst_n) begin
+          x <= '0;
+          y <= '0;
+        end else begin
+          x <= g_micro[2*s-1].next_x;
+          y <= g_micro[2*s-1].next_y;
+        end
+      end
+    end else begin : g_output
+      // the last stage holds the outputs ahead of the scaling: swapped and
+      // complemented for the quarter turn, with the sign that the rounding
+      // needs, so that the turn bits no longer fan out into the scaling adders
+      logic               swap;
+      logic signed [17:0] turned_x;
+      logic signed [17:0] turned_y;
+      logic               negative_x;
+      logic               negative_y;
+
+      assign swap = |g_rotate[s-1].turn;
+      assign turned_x = swap ? g_micro[2*s-1].next_y : g_micro[2*s-1].next_x;
+      assign turned_y = swap ? g_micro[2*s-1].next_x : g_micro[2*s-1].next_y;
+
+      always_ff @(posedge data_clk[s+2] or negedge rst_n) begin
+        if (!rst_n) begin
+          x <= '0;
+          y <= '0;
+          negative_x <= 1'b0;
+          negative_y <= 1'b0;
+        end else begin
+          x <= turned_x ^ {18{g_rotate[s-1].turn[1]}};
+          y <= turned_y ^ {18{g_rotate[s-1].turn[0]}};
+          negative_x <= scale_negative(turned_x, g_rotate[s-1].turn[1]);
+          negative_y <= scale_negative(turned_y, g_rotate[s-1].turn[0]);
+        end
       end
     end
 
@@ -349,19 +387,11 @@ module rotator #(
 
   // the quarter turn is applied after the micro-rotations. Rounding ties away from zero is odd,
   // so each micro-rotation commutes with a multiplication by j and the result is bit-exact
-  logic               turn_plus;
-  logic               turn_minus;
-  logic signed [17:0] output_x;
-  logic signed [17:0] output_y;
   logic [15:0]        corrected_i;
   logic [15:0]        corrected_q;
 
-  assign turn_plus = g_rotate[7].turn[1];
-  assign turn_minus = g_rotate[7].turn[0];
-  assign output_x = (turn_plus | turn_minus) ? g_rotate[7].y : g_rotate[7].x;
-  assign output_y = (turn_plus | turn_minus) ? g_rotate[7].x : g_rotate[7].y;
-  assign corrected_i = scale_output(output_x, turn_plus);
-  assign corrected_q = scale_output(output_y, turn_minus);
+  assign corrected_i = scale_output(g_rotate[7].x, g_rotate[7].turn[1], g_rotate[7].g_output.negative_x);
+  assign corrected_q = scale_output(g_rotate[7].y, g_rotate[7].turn[0], g_rotate[7].g_output.negative_y);
 
   // port registers
   logic output_clk;

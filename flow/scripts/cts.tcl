@@ -116,7 +116,7 @@ repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.05 -match_cell_footprint -sequence unbuffer,sizeup,swap,clone,split
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 # hold buffers in front of the SRAM data pins break their 0.6 ns slew limit
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 25
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

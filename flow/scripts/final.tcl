@@ -18,8 +18,11 @@ write_verilog -remove_cells $fill_cells $final_dir/vsync.v
 save_stage final
 
 # timing on extracted parasitics
+# the timer takes extracted parasitics only when read back from the SPEF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $final_dir/vsync.spef
+read_spef $final_dir/vsync.spef
 report_design_area
 report_tns
 report_wns

@@ -26,6 +26,7 @@ report_worst_slack -min
 # 40-bit sums through the whole carry chain and binds here, so sizing and
 # cloning alone run, and the moved cells are rerouted incrementally.
 unset_case_analysis [get_ports scan_en]
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 25
 repair_timing -setup -setup_margin 0.0 -match_cell_footprint -sequence unbuffer,sizeup,swap,clone,split
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 set_case_analysis 0 [get_ports scan_en]

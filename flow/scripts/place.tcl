@@ -8,7 +8,9 @@ file mkdir $reports
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+# margins, because the SRAM pins' 64 fF and 0.6 ns limits were broken on the
+# extracted routes by nets that met them here (run record 09)
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 25
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 optimize_mirroring

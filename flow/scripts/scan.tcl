@@ -8,7 +8,9 @@ set block [ord::get_db_block]
 set buffer_master [$db findMaster sg13g2_buf_4]
 
 # clock domain of every scan flop, traced from the clock port through
-# buffers and clock gates
+# buffers and the clock pins of clock gates only. A flop counts where the
+# net reaches its clock pin: a trace through data pins (the SRAMs' clock
+# pins lead on to their outputs) would claim flops of the other clock too.
 proc domain_flops {port} {
   global block
   set flops {}
@@ -27,8 +29,16 @@ proc domain_flops {port} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
       if {[$master findMTerm SCD] ne "NULL"} {
-        lappend flops $inst
+        if {$pin eq "CLK"} {
+          lappend flops $inst
+        }
+        continue
+      }
+      set through_buffer [expr {[string match sg13g2_buf* [$master getName]] && $pin eq "A"}]
+      set through_gate [expr {[string match sg13g2_*lgcp* [$master getName]] && $pin eq "CLK"}]
+      if {!$through_buffer && !$through_gate} {
         continue
       }
       foreach output [$inst getITerms] {
@@ -129,6 +139,16 @@ proc port_buffer {port name {source ""}} {
 set clk_flops [domain_flops clk]
 set cfg_flops [domain_flops cfg_clk]
 puts "scan flops: [llength $clk_flops] on clk, [llength $cfg_flops] on cfg_clk"
+# every scan flop on exactly one chain
+set all_flops [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  set inst
+}]
+set claimed [lsort -unique [list {*}$clk_flops {*}$cfg_flops]]
+if {[llength $claimed] != [llength $clk_flops] + [llength $cfg_flops] || [llength $claimed] != [llength $all_flops]} {
+  error "scan flops: [llength $all_flops] in the design, [llength $claimed] claimed by the two clocks,\
+    [expr {[llength $clk_flops] + [llength $cfg_flops]}] claims"
+}
 
 set by_x [lsort -integer -index 1 [lmap inst $clk_flops {list $inst [lindex [centre $inst] 0]}]]
 set clk_chains 7
