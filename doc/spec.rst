@@ -3,7 +3,7 @@ Vernonia-SYNC specification
 
 Vernonia-SYNC estimates and removes the timing and carrier errors of the foreign transmitters of a multistatic OFDM radar that share one symbol. It is one flat block in IHP SG13G2, clocked at 120 MHz, with four RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. The FFT engine delivers 512 subcarriers per symbol, one per cycle, followed by a gap of at least 128 cycles. Each subcarrier belongs to the comb of one transmitter or is a null. The engine divides every received value by the known transmitted value, correlates each quotient with its comb neighbour and with the same subcarrier of the previous symbol, turns the two sums of every transmitter into angles, updates a tracker per transmitter in the gap, and streams the previous symbol out, rotated by each transmitter's phase ramp.
 
-Ports, registers, stream formats and resets are given in the interface specification (doc/interface.rst). This document gives the processing, the control rules and the implementation plan. The reference model (model/vsync_model.py) implements every rule here bit-exactly.
+Ports, registers, stream formats and resets are given in the interface specification. This document gives the processing, the control rules and the implementation plan. The reference model in model/ implements every rule here bit-exactly.
 
 Parameters
 ----------

@@ -16,7 +16,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 SYNTH_INPUTS = design.json flow/config.mk $(RTL_FILES) $(CONSTRAINTS)
 
-.PHONY: synth floorplan pdn global_place place scan cts global_route route final ci-flow sizing check-floorplan check-floorplan-bad ci-checks-bad
+.PHONY: synth floorplan pdn global_place place scan cts global_route route eco final ci-flow sizing check-floorplan check-floorplan-bad ci-checks-bad
 
 # Stages rerun only when the content of their inputs changes: each stamp
 # holds a hash of the inputs, including the stamp of the stage before.
@@ -82,6 +82,10 @@ global_route: cts
 route: global_route
 	$(call run_stage,route,$(PNR_DIR)/global_route.stamp)
 
+# repair on the extracted routes, with incremental routing
+eco: route
+	$(call run_stage,eco,$(PNR_DIR)/route.stamp flow/scripts/extract.tcl flow/scripts/extracted.tcl)
+
 # database, DEF and netlist from openroad, then the GDS merged with the
 # cells' and the SRAM's layouts by klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -90,8 +94,8 @@ KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
   $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 KLAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
-final: route
-	$(call run_stage,final,$(PNR_DIR)/route.stamp)
+final: eco
+	$(call run_stage,final,$(PNR_DIR)/eco.stamp flow/scripts/extracted.tcl)
 	@if [ ! -f $(FINAL_DIR)/vsync.gds ] || [ $(PNR_DIR)/final.stamp -nt $(FINAL_DIR)/vsync.gds ]; then \
 	  start=$$(date +%s); \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \

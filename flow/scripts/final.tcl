@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
+source flow/scripts/extracted.tcl
 set ::clock_tree_built 1
-load_stage $pnr_dir/route.odb
+load_stage $pnr_dir/eco.odb
 set reports $pnr_dir/reports
 set final_dir $::env(FINAL_DIR)
 file mkdir $reports $final_dir
@@ -22,7 +23,7 @@ save_stage final
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $final_dir/vsync.spef
-read_spef $final_dir/vsync.spef
+read_extracted $final_dir/vsync.spef
 report_design_area
 report_tns
 report_wns

@@ -11,6 +11,41 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 global_placement -density 0.65 -timing_driven -routability_driven
 
+# Each SRAM output is captured by a register placed at the SRAM's pins
+# (specification, "Pipeline"). The placer left such registers up to 240 um
+# away, and the routed nets then broke the output pins' 64 fF limit (run
+# record 09), so each one moves to the row just below the SRAM's keep-out,
+# under its pin.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach name {u_map0 u_map1 u_qbuf0 u_qbuf1} {
+  set macro [$block findInst $name.u_macro]
+  set below [expr {[[$macro getBBox] yMin] - 3 * $row_height}]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $macro} {
+        continue
+      }
+      if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [[$load getMTerm] getName] ne "D"} {
+        error "$name/[[$iterm getMTerm] getName] drives [$inst getName], which is no register's data pin"
+      }
+      $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $below
+      incr moved
+    }
+  }
+}
+# bits 31:28 of the map SRAMs are not read
+puts "moved $moved SRAM output registers to their pins"
+if {$moved != 2 * 28 + 2 * 32} {
+  error "expected 120 SRAM output registers, found $moved"
+}
+
 # legalised here, so that the checks on this stage see every cell on a row
 detailed_placement
 
