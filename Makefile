@@ -21,8 +21,16 @@ ci-function:
 ci: model-test ci-function ci-flow fourstate
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v build/flow/pnr/global_place.odb"
 
-# the whole sign-off from a clean checkout: the flow to GDS, the command, then the own checks
+# the whole sign-off from a clean checkout: the flow to GDS, the command, then
+# the own checks on the final netlist and database. Each runs whatever the
+# others gave, and the target fails if any of them failed.
+FINAL := build/flow/final
 signoff: final
-	signoff run signoff/vsync.toml -j $(JOBS) --out build/signoff/vsync
-	$(MAKE) fourstate scan-shift SCAN_NETLIST=build/flow/final/vsync.v
-	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v build/flow/final/vsync.odb"
+	@failed=""; \
+	signoff run signoff/vsync.toml -j $(JOBS) --out build/signoff/vsync || failed="$$failed signoff"; \
+	$(MAKE) fourstate || failed="$$failed fourstate"; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL)/vsync.v || failed="$$failed scan-shift"; \
+	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v $(FINAL)/vsync.odb" || failed="$$failed gated-share"; \
+	$(MAKE) power-estimate POWER_DIR=build/power/final POWER_SOURCE_DB=$(FINAL)/vsync.odb \
+	  POWER_SPEF=$(FINAL)/vsync.spef || failed="$$failed power-estimate"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

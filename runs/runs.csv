@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 08b_tx2_global_route_repair,2026-12-22,2c9f678-dirty,global_route,-0.76,-27.3,-0.05,0,,662831,
 08c_tx2_route,2026-12-23,2c9f678-dirty,final,0.54,0.00,-0.42,0,0,662842,46745
 09_tx2_signoff_partial,2026-12-23,d6d41c8,final,-0.12,-0.56,-0.10,0,0,662842,46741
+10_whole_signoff_run08,2026-12-23,933e1f9,signoff,-0.115,-0.56,-0.101,0,0,662842,46741
