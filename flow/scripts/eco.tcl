@@ -51,6 +51,11 @@ proc net_signatures {} {
   return $signatures
 }
 
+# Placement estimates first, then the extraction over them: the repair
+# estimates the nets that it changes or adds, and times the others as
+# extracted. Without the estimates, new nets had no wire at all, and a new
+# fanout buffer (sg13g2_buf_1 into 111 fF) cost 0.3 ns of setup.
+estimate_parasitics -placement
 extract $pnr_dir/route.odb eco_before
 puts "ECO: before repair"
 report_stage eco_before
@@ -70,6 +75,8 @@ repair_timing -setup -setup_margin 0.02 -match_cell_footprint -sequence unbuffer
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 # hold buffers in front of the SRAM inputs can break their slew limit
 repair_design -match_cell_footprint -slew_margin 10 -cap_margin 25
+# and the new buffers are sized for setup
+repair_timing -setup -setup_margin 0.02 -match_cell_footprint -sequence unbuffer,sizeup,swap
 set_case_analysis 0 [get_ports scan_en]
 
 # only new and resized cells move
