@@ -6,7 +6,7 @@ The block is delivered as one flat hard macro for the node's baseband chip. It s
 Views
 -----
 
-The chip integrator receives the GDS, the LEF abstract, a Liberty view for each corner, the final netlist with its constraints (constraints/func.sdc and constraints/shift.sdc, which source constraints/common.sdc), the SPEF of each corner and the three power reports (full load, half load and idle). The views are written from the routed database, each Liberty view in an OpenROAD session with that corner alone, so that the fast view does not take the slow corner's clock-to-output delays. They are not built yet, because the block is not yet routed and signed off.
+The chip integrator receives the GDS, the LEF abstract, a Liberty view for each corner, the final netlist with its constraints (constraints/func.sdc and constraints/shift.sdc, which source constraints/common.sdc), the SPEF of each corner and the three power reports (full load, half load and idle). The views are written from the routed database, each Liberty view in an OpenROAD session with that corner alone, so that the fast view does not take the slow corner's clock-to-output delays. They are not built yet: the block is routed and has had whole sign-off runs (run records 10 and 12), but the views are left until the power targets are met.
 
 Clocks
 ------

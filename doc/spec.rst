@@ -296,13 +296,29 @@ NUM_TX   logic cells  flops   clock gates
 
 Each transmitter costs about 2,700 logic cells, against the plan's 1,600, and the shared logic (input multiplier, two complex correlator multipliers, vectoring and rotation CORDICs, tracker multiplier and control) about 33,000. At ``NUM_TX`` of 4 the placed design held 49,157 cells, so even ``NUM_TX`` of 2 places about 44,000 cells. ``NUM_TX`` of 2 comes nearest to the planned 31,000 and is the value built. The generic RTL, the model and the vectors still run at every count from 2 to 6, and a simulation at 6 (``make sim-gap``) shows the gap schedule holding, with the ``SYMBOL`` interrupt 83 cycles after the last beat.
 
-The flow then synthesises without the ABC pass of the synthesis script (``SYNTH_ARGS = -noabc``), because that pass built the 40-bit accumulator adders as ripple chains (run record 03). At ``NUM_TX`` of 2 this gives 41,136 logic cells, 3,278 flops and 90 clock gates.
+The flow then synthesises without the ABC pass of the synthesis script (``SYNTH_ARGS = -noabc``), because that pass built the 40-bit accumulator adders as ripple chains (run record 03). At ``NUM_TX`` of 2 this gave 41,136 logic cells, 3,278 flops and 90 clock gates, and the frozen RTL gives 42,162 logic cells (532,846 um2), 3,280 flops and 90 clock gates.
 
 The core is a 4:1 rectangle sized for 53% utilisation at the first floorplan, counting the cells with their scan flops and the four SRAMs. The cells take 524,902 um2, the swap to scan flops adds 47,581 um2 and the SRAMs 318,880 um2 (4 x 416.64 x 191.34 um), so the core needs (524,902 + 47,581 + 318,880) / 0.53 = 1,681,817 um2, which is 2,594 x 648 um at 4:1. Rounded up to whole rows of 3.78 um and then to four times that height in sites of 0.48 um, the core is 172 rows by 5,418 sites, 2,600.64 x 650.16 um.
 
 The four SRAMs form one strip along the north edge of the core, from the west end, in the order ``u_map0``, ``u_map1``, ``u_qbuf0``, ``u_qbuf1``, in orientation R0 so that their pins face south towards the logic. The strip is about 1,700 um long, and the logic fills the band below it and the full height east of it, in data-flow order from west to east. The FFT input pins lie on the south edge under the map SRAMs, the corrected output on the north edge east of the strip, and every other pin on the west edge.
 
 The block grid has Metal1 rails joined straight to TopMetal1 straps that run north to south and carry the block's supply pins. Metal5 straps run east to west over the SRAM strip only, as a macro grid that crosses the SRAMs' Metal4 supply stripes in their lowest 38.8 um and in the array band above. Metal5 straps over the standard-cell rows, as the plan had them, stopped the grid generator (PDN-0179) at every pitch and offset tried, so the cell rows are fed from TopMetal1 alone. Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that declares it in this section, after the first whole sign-off run on the routed design. Its last changes came from the sign-off reports of that pass: the accumulator clear selects after the 40-bit adders, and the last rotation stage registers the turned output ahead of the scaling (run record 11). From now on an RTL change needs a reason from a report, a review or a failing test, named in its commit and run record.
+
+The outline is frozen with it, as derived above from the starting utilisation of 53%:
+
+========== ==================== ==============
+outline    width x height, um   area, um2
+========== ==================== ==============
+die        2,610.24 x 657.72    1,716,807
+core       2,600.64 x 650.16    1,690,832
+========== ==================== ==============
+
+The core is 172 rows of 3.78 um by 5,418 sites of 0.48 um, with a margin of 10 sites (4.80 um) east and west and one row (3.78 um) north and south. The sign-off configuration holds the die's width and height as goals.
 
 Clocks, resets and modes
 ------------------------

@@ -18,3 +18,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 08c_tx2_route,2026-12-23,2c9f678-dirty,final,0.54,0.00,-0.42,0,0,662842,46745
 09_tx2_signoff_partial,2026-12-23,d6d41c8,final,-0.12,-0.56,-0.10,0,0,662842,46741
 10_whole_signoff_run08,2026-12-23,933e1f9,signoff,-0.115,-0.56,-0.101,0,0,662842,46741
+11a_tx2_run10_route,2026-12-23,0792448,route,0.21,0.00,-0.11,0,0,989714,
+11b_tx2_run10_eco,2026-12-23,8ba9043-dirty,eco,0.21,0.00,0.04,0,0,991476,
+11c_tx2_run11_pin_registers_route,2026-12-23,f1de525,route,-0.21,,-0.13,0,0,988511,
+11d_tx2_run11_eco,2026-12-23,8ba9043,final,0.13,0.00,0.05,0,0,990295,
+12_tx2_run11_whole_signoff,2026-12-23,8ba9043,signoff,0.131,0.00,0.036,0,0,671415,47809

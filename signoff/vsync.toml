@@ -61,3 +61,14 @@ reason = "registers are word aligned, and bits 31:28 of a map word are ignored, 
 
 [power]
 workload = "test=workload"
+
+# the outline frozen with the RTL (specification, "RTL freeze")
+[[goal]]
+figure = "die_width_um"
+min = 2610.23
+max = 2610.25
+
+[[goal]]
+figure = "die_height_um"
+min = 657.71
+max = 657.73

@@ -4,7 +4,7 @@ Vernonia-SYNC is the synchronisation engine of a multistatic OFDM radar node. It
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The RTL, the testbench, the flow to a routed database and GDS, and the function checks are complete. Setup and hold at the corners, the SRAM pin loads, the whole sign-off run and the power ratios on the routed design are still open (see "Status").
+The sign-off command passes on the routed design (`SIGNOFF PASS`, run record 12). The block still misses one target that the command does not measure: standard-cell power at half load is 63.4% of full load against at most 60% (idle is 14.0% against 15%). That miss stands in signoff/pending with its cause. The RTL is frozen (see "RTL freeze").
 
 ## Targets and results
 
@@ -13,30 +13,50 @@ The block is **not signed off**. The RTL, the testbench, the flow to a routed da
 | throughput | 1 subcarrier per cycle | 1.000 | bench run `workload` |
 | correction latency | at most 12 cycles | 11 | every bench run |
 | tracker updates after the last beat | at most 128 cycles | 44 (83 at `NUM_TX` = 6) | bench runs `workload`, `halfload`, `align`; `make sim-gap` |
-| bit-exact output against the model | every run | 8 of 8 runs pass | `signoff run --only bench` |
-| line and branch coverage | 90% | 99.8% and 98.9% | `signoff run --only coverage` |
-| mutants caught | 85% (control 70%) | 93.3% (control 85.0%) | `signoff run --only mutants` |
-| placed cells | about 31,000 | 46,741 routed (`NUM_TX` = 2, the count nearest the plan) | run record 09 |
-| core outline | 4:1 at 53% | 2,600.64 x 650.16 um, 54.0% at global placement | `make ci-flow` |
-| setup at the slow corner, placed | WNS at least -0.42 ns before routing | -0.02 ns | runs/runs.csv, run `07_tx2_place` |
-| placement, macros, grid, routing, antennas, structure | no violation | all pass | run record 09 |
-| setup, routed, slow corner | no violation | -0.115 ns on 10 endpoints | run record 09 |
-| hold, routed, all corners | no violation | -0.101 ns on 12 endpoints (fast) | run record 09 |
-| slew and capacitance | Liberty limits | 6 SRAM pins over (93 fF against 64 fF) | run record 09 |
-| port-register skew | 2% of the period or 300 ps | 0.37 ns, inside the 500 ps allowed with macros | run record 09 |
-| IR drop | at most 3% per rail | not yet run | |
-| idle power | at most 15% of full load | 4.0% (estimate at placement) | run record 06 |
-| half-load power | at most 60% of full load | 54.8% (estimate at placement) | run record 06 |
-| flops behind clock gates | at least 90% | 94.45% (3,096 of 3,278) | `make gated-share` on the synthesised and placed designs |
-| scan shift through every chain | all eight chains | 3 of 8 chains shift | `make scan-shift` on the final netlist |
+| bit-exact output against the model | every run | 8 of 8 runs pass, on RTL and on the synthesised and final netlists | sign-off run of run record 12 (bench, gatesim) |
+| line and branch coverage | 90% | 99.8% and 98.9% | run record 12 |
+| mutants caught | 85% (control 70%) | 93.3% (control 85.0%) | run record 12 |
+| placed cells | about 31,000 | 47,809 (`NUM_TX` = 2, the count nearest the plan; 42,149 logic cells) | run record 12 |
+| outline | 4:1 at 53% starting utilisation | die 2,610.24 x 657.72 um, core 2,600.64 x 650.16 um; 54.0% at global placement, 58.6% routed | specification, "Size and floorplan"; run record 12 |
+| setup, slow corner, extracted | no violation | +0.131 ns (WNS), TNS 0 | run record 12 |
+| hold, all corners, extracted | no violation | +0.036 ns (fast), +0.207 ns (slow) | run record 12 |
+| global-route overflow | none | 0 | run record 11, run 11 |
+| DRC (kit deck) and router violations | none | 0 and 0 | run record 12 |
+| LVS, equivalence, crossings | clean | clean | run record 12 |
+| slew, capacitance, fanout | Liberty and SDC limits | none over | run record 12 |
+| port-register skew | 3% of the period or 500 ps with macros | 0.498 ns | run record 12 |
+| clock insertion delay and skew | (figures) | 3.67 ns and 0.80 ns | run record 12 |
+| IR drop | at most 3% per rail | 0.19% | run record 12 |
+| idle power | at most 15% of full load | 14.0% (5.221 of 37.338 mW) | run record 12, `make power-estimate` |
+| half-load power | at most 60% of full load | **63.4%** (23.655 of 37.338 mW), missed | run record 12, `make power-estimate` |
+| flops behind clock gates | at least 90% | 94.45% (3,098 of 3,280) | run record 12, `make gated-share` |
+| scan shift through every chain | all eight chains | 8 of 8 chains, 3,280 of 3,280 flops | run record 12, `make scan-shift` |
+| no control output unknown after reset | four-state run | passes | run record 12, `make fourstate` |
+| cell area | | 671,415 um2 | run record 12 |
 
-The bench, coverage and mutant figures come from the CI run of commit 795f7cb. The routed design is that of run 08 (the flow of commit 795f7cb), and its sign-off figures come from the partial sign-off runs of run record 09.
+Every figure above comes from the design of run 11, built by the flow of commit 8ba9043 (`make final`), judged by the whole sign-off run of run record 12 and by the own checks listed there. The recorded figures are in runs/signoff.csv.
 
 ## Status
 
-Closed: specification and interface (doc/), design review table, bit-exact reference model and vector generator, the complete RTL at full size, the self-checking testbench (eight runs, 2 s of simulation together), constraints for the functional and scan shift modes, synthesis, floorplan, power grid, scan replacement, clock tree, routing, fill and GDS, and the own checks for the four-state simulation and the gated-flop share.
+Closed: specification and interface (doc/), design review table, bit-exact reference model and vector generator, the RTL at full size, the self-checking testbench (eight runs), constraints for the functional and scan shift modes, synthesis, floorplan, power grid, scan chains, clock trees, routing, an ECO stage on the extracted routes, fill and GDS, and a whole sign-off run that passes. The project's own checks (scan shift, four-state, gated share, power ratios, floorplan and CI-flow checks) each have a target that was seen to fail on a spoiled input.
 
-Open, each listed in signoff/pending with its figure: setup (-0.115 ns, from the accumulator clear) and hold (-0.101 ns) after extraction, the SRAM pin loads, scan chains 0 to 4, which do not shift in the scan simulation of the final netlist, and every check of the whole sign-off run that has not been made yet (gate-level simulation, equivalence, crossings, the grid and IR drop, power, DRC and LVS). The power ratios were measured at placement only. The load-independent share of power is 22.0% of full load, most of it the map reads, against the plan's budget of about 20%. A gate-level run of the workload from a random start failed during reset in the power estimate and has not been analysed.
+Open, in signoff/pending:
+
+- Half-load power, 63.4% of full load against 60%. Every clock buffer that the tree builder placed is an `sg13g2_buf_16`, and the clock network takes 10.8 of the 23.7 mW at half load (run record 12). The next steps are a tree of smaller buffers and the gating of the registers that still clock at half load.
+- The locked planned size (62,000 cells) is twice the specification's estimate of about 31,000 cells; the design is sized to the specification.
+
+Weaknesses that are listed rather than fixed:
+
+- The port-register skew, 0.498 ns, is within 2 ps of its limit of 500 ps.
+- Mutant survivors 11, 27, 98, 104 and 106 were judged unobservable by reading the RTL, not by proof.
+- The branch at symbol_seq.sv:360 (a disable during a pause after a map take) is uncovered.
+- The exact write-one-to-clear and event collision is not checked by the vectors.
+- The project's power simulation runs the final netlist from a zero start only; the sign-off gate-level runs cover random starts.
+- Hand-off views (LEF, Liberty by corner, SPEF) are not written yet.
+
+## RTL freeze
+
+The RTL is frozen from the commit that declares it here, with the outline of the specification's section "RTL freeze": die 2,610.24 x 657.72 um (1,716,807 um2), core 2,600.64 x 650.16 um. An RTL change from here on needs a reason from a report, a review or a failing test.
 
 ## Tools
 
@@ -51,8 +71,8 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make sim-gap` | the workload at `NUM_TX` 2 and 6, outside the sign-off bench |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement into build/flow |
-| `make final` | on from placement: scan stitching, clock tree, global and detailed routing, fill, final database and GDS |
-| `make signoff` | the whole sign-off run |
+| `make final` | on from placement: scan stitching, clock tree, global and detailed routing, the ECO repair on the extracted routes, fill, final database and GDS |
+| `make signoff` | the flow to GDS, the whole sign-off run, then the own checks on the final netlist: four-state, scan shift, gated share and the power ratios |
 
 ## Layout of the repository
 
