@@ -87,4 +87,4 @@ buffers below a second gate             641    6.41    3.55    0.00
 clock gates                             90     0.33    0.34    0.04
 ======================================= ====== ======= ======= ======
 
-(mW, typical corner.) The upper tree toggles whatever the load, and at 79% of its full-load power the clock network holds the half-load ratio above 60%. The next step is a tree of smaller buffers (the root large, the trunk and the leaf clusters smaller), which lowers the load-independent part, and then the gating of the registers that still clock at half load: the map reader, the quotient-buffer control and the sequencer keep their full-load power.
+(mW, typical corner.) The upper tree toggles whatever the load, and at 79% of its full-load power the clock network holds the half-load ratio above 60%. A tree of smaller buffers was tried next and rejected (run record 13). What remains is the gating of the registers that still clock at half load: the map reader, the quotient-buffer control and the sequencer keep their full-load power.

@@ -17,7 +17,7 @@ The sign-off command passes on the routed design (`SIGNOFF PASS`, run record 12)
 | line and branch coverage | 90% | 99.8% and 98.9% | run record 12 |
 | mutants caught | 85% (control 70%) | 93.3% (control 85.0%) | run record 12 |
 | placed cells | about 31,000 | 47,809 (`NUM_TX` = 2, the count nearest the plan; 42,149 logic cells) | run record 12 |
-| outline | 4:1 at 53% starting utilisation | die 2,610.24 x 657.72 um, core 2,600.64 x 650.16 um; 54.0% at global placement, 58.6% routed | specification, "Size and floorplan"; run record 12 |
+| outline | 4:1 at 53% starting utilisation | die 2,610.24 x 657.72 um, core 2,600.64 x 650.16 um; 54.4% at global placement, 58.6% routed | specification, "Size and floorplan"; `make ci` (floorplan check) at commit 075f83a; run record 12 |
 | setup, slow corner, extracted | no violation | +0.131 ns (WNS), TNS 0 | run record 12 |
 | hold, all corners, extracted | no violation | +0.036 ns (fast), +0.207 ns (slow) | run record 12 |
 | global-route overflow | none | 0 | run record 11, run 11 |
@@ -42,7 +42,7 @@ Closed: specification and interface (doc/), design review table, bit-exact refer
 
 Open, in signoff/pending:
 
-- Half-load power, 63.4% of full load against 60%. Every clock buffer that the tree builder placed is an `sg13g2_buf_16`, and the clock network takes 10.8 of the 23.7 mW at half load (run record 12). The next steps are a tree of smaller buffers and the gating of the registers that still clock at half load.
+- Half-load power, 63.4% of full load against 60%. The clock network takes 10.8 of the 23.7 mW at half load (run record 12), because the trunk ahead of every gate and the buffers below the unit gates toggle whatever the load. A tree of smaller clock buffers changed the ratio by under 1% and raised idle past 15% (run record 13), so it was dropped. The next step is finer gating of the registers that still clock at half load, an RTL change with these reports as its reason.
 - The locked planned size (62,000 cells) is twice the specification's estimate of about 31,000 cells; the design is sized to the specification.
 
 Weaknesses that are listed rather than fixed:
