@@ -72,3 +72,24 @@ max = 2610.25
 figure = "die_height_um"
 min = 657.71
 max = 657.73
+
+# code that the functional runs cannot reach, each named in the coverage report
+[[coverage.exclude]]
+module = "axil_slave"
+text = ["assign core_reset_n = test_mode ? rst_n : core_reset_hold_n;"]
+reason = "the reset bypass of test mode; the functional runs hold test_mode at 0, and the scan shift simulation of the final netlist runs with it at 1"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign reset_out_n = test_mode ? reset_in_n : stages[1];"]
+reason = "the reset bypass of test mode; the functional runs hold test_mode at 0, and the scan shift simulation of the final netlist runs with it at 1"
+
+[[coverage.exclude]]
+module = "rotator"
+text = ["12: micro_angle = 14'd3;", "default: micro_angle = 14'd1;"]
+reason = "micro_angle is called only with the constant step numbers 0 to 11 of the residual chain, so entry 12 and the default are never selected"
+
+[[coverage.exclude]]
+module = "symbol_seq"
+text = ["if (!preread_valid) begin"]
+reason = "a disable that takes effect in a pause after the next map was taken and pre-read; the flush then starts when the register write's crossing delay ends, which the specification leaves open, so the generator cannot give that case an exact expected output and rejects it (tried with a pause and a disable 400 cycles into the gap at the end of run modes)"
