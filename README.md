@@ -14,7 +14,7 @@ The sign-off command passes on the routed design (`SIGNOFF PASS`, run record 12)
 | correction latency | at most 12 cycles | 11 | every bench run |
 | tracker updates after the last beat | at most 128 cycles | 44 (83 at `NUM_TX` = 6) | bench runs `workload`, `halfload`, `align`; `make sim-gap` |
 | bit-exact output against the model | every run | 8 of 8 runs pass, on RTL and on the synthesised and final netlists | sign-off run of run record 12 (bench, gatesim) |
-| line and branch coverage | 90% | 99.8% and 98.9% before exclusions; 100% and 100% with four exclusions, each with its reason in signoff/vsync.toml | run record 12; `signoff run --only coverage` at commit of this table |
+| line and branch coverage | 90% | 99.8% and 98.9% before exclusions; 100% and 100% with four exclusions, each with its reason in signoff/vsync.toml | run record 12; `signoff run --only coverage` at commit 40c58bd |
 | mutants caught | 85% (control 70%) | 93.3% (control 85.0%) | run record 12 |
 | placed cells | about 31,000 | 47,809 (`NUM_TX` = 2, the count nearest the plan; 42,149 logic cells) | run record 12 |
 | outline | 4:1 at 53% starting utilisation | die 2,610.24 x 657.72 um, core 2,600.64 x 650.16 um; 54.4% at global placement, 58.6% routed | specification, "Size and floorplan"; `make ci` (floorplan check) at commit 075f83a; run record 12 |
