@@ -6,7 +6,7 @@ The block is delivered as one flat hard macro for the node's baseband chip. It s
 Views
 -----
 
-The chip integrator receives the GDS, the LEF abstract, a Liberty view for each corner, the final netlist with its constraints (constraints/func.sdc and constraints/shift.sdc, which source constraints/common.sdc), the SPEF of each corner and the three power reports (full load, half load and idle). The views are written from the routed database, each Liberty view in an OpenROAD session with that corner alone, so that the fast view does not take the slow corner's clock-to-output delays. They are not built yet: the block is routed and has had whole sign-off runs (run records 10 and 12), but the views are left until the power targets are met.
+The chip integrator receives the GDS, the LEF abstract, a Liberty view for each corner, the final netlist with its constraints (constraints/func.sdc and constraints/shift.sdc, which source constraints/common.sdc), the SPEF of each corner and the three power reports (full load, half load and idle). The views are written from the routed database, each Liberty view in an OpenROAD session with that corner alone, so that the fast view does not take the slow corner's clock-to-output delays. ``make views`` writes them into build/flow/views: the abstract LEF (``vsync.lef``, 2,610.24 x 657.72 um), ``vsync_slow.lib``, ``vsync_typ.lib`` and ``vsync_fast.lib`` with the SPEF of each corner (capacitance scaled 1.12, 1 and 0.88 as sign-off scales it), the netlist, the GDS and the constraints. The Liberty models take the inputs' transition as zero in place of the constraints' driving cell, so that no arc includes a driver's delay. They come from the design of run record 12, which misses the half-load power target; they will be written again once that is met.
 
 Clocks
 ------

@@ -16,7 +16,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 SYNTH_INPUTS = design.json flow/config.mk $(RTL_FILES) $(CONSTRAINTS)
 
-.PHONY: synth floorplan pdn global_place place scan cts global_route route eco final ci-flow sizing check-floorplan check-floorplan-bad ci-checks-bad
+.PHONY: synth floorplan pdn global_place place scan cts global_route route eco final views ci-flow sizing check-floorplan check-floorplan-bad ci-checks-bad
 
 # Stages rerun only when the content of their inputs changes: each stamp
 # holds a hash of the inputs, including the stamp of the stage before.
@@ -158,3 +158,20 @@ sizing:
 	    || { tail -20 $(FLOW_DIR)/synth_report_tx$$count.log; exit 1; }; \
 	done
 	@paste $(foreach count,2 3 4 5 6,$(FLOW_DIR)/synth_report_tx$(count).txt) | awk '{printf "%-16s", $$1; for (i = 2; i <= NF; i += 2) printf " %10s", $$i; print ""}'
+
+# hand-off views of the final database: the abstract LEF, a Liberty model and
+# the scaled SPEF of each corner, each corner in a session of its own, with
+# the netlist, GDS and constraints beside them
+VIEW_DIR := $(FLOW_DIR)/views
+views: final
+	@mkdir -p $(VIEW_DIR)
+	@for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) FINAL_DIR=$(FINAL_DIR) \
+	    $(OPENROAD) flow/scripts/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	  test -s $(VIEW_DIR)/vsync_$$corner.lib || { echo "views: no Liberty model for $$corner"; exit 1; }; \
+	done
+	@test -s $(VIEW_DIR)/vsync.lef || { echo "views: no LEF abstract"; exit 1; }
+	cp $(FINAL_DIR)/vsync.v $(FINAL_DIR)/vsync.gds $(VIEW_DIR)/
+	cp $(CONSTRAINTS) $(VIEW_DIR)/
+	@ls -l $(VIEW_DIR)

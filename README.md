@@ -52,7 +52,7 @@ Weaknesses that are listed rather than fixed:
 - The branch at symbol_seq.sv:360 (a disable that takes effect in a pause after the next map was pre-read) has no test: the generator rejects the case, because the flush then starts when the write's crossing delay ends, which the specification leaves open. It is excluded from coverage with that reason.
 - The exact write-one-to-clear and event collision is not checked by the vectors.
 - The project's power simulation runs the final netlist from a zero start only; the sign-off gate-level runs cover random starts.
-- Hand-off views (LEF, Liberty by corner, SPEF) are not written yet.
+- The hand-off views (`make views`) are built but not yet checked at a chip level, and their Liberty models are written with the inputs' transition set to zero in place of the constraints' driving cell.
 
 ## RTL freeze
 
@@ -72,6 +72,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make sim-gap` | the workload at `NUM_TX` 2 and 6, outside the sign-off bench |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement into build/flow |
 | `make final` | on from placement: scan stitching, clock tree, global and detailed routing, the ECO repair on the extracted routes, fill, final database and GDS |
+| `make views` | hand-off views of the final database in build/flow/views: abstract LEF, a Liberty timing model and the SPEF of each corner (each corner in an OpenROAD session of its own), netlist, GDS and constraints |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the own checks on the final netlist: four-state, scan shift, gated share and the power ratios |
 
 ## Layout of the repository
