@@ -39,3 +39,21 @@ The ECO of this run also stopped once, in the ``repair_design`` after hold repai
 It did not occur on runs 10 and 11; the flow's ECO script is unchanged, and the error is listed here as a weakness of that step.
 
 What remains for the half-load ratio is structural: 3.1 mW would have to leave the part of the clock network that toggles at half and full load alike, which is more than the 4.25 mW trunk ahead of every gate could give. The registers that still clock at half load (the map reader, the quotient-buffer control, the sequencer and the flops that only a unit gate stops) need finer gating, which is an RTL change with this report as its reason.
+
+Where the load-independent clock power sits (run 11)
+----------------------------------------------------
+
+A second trace of the final database of run 11 (typical corner, the same activity files as ``make power-estimate``), which counts the clock gates between each cell and the clock port and charges each buffer to the gate above it, gives the part that does not follow the load:
+
+============================================================ ====== ======= =======
+cells                                                        count  full    half
+============================================================ ====== ======= =======
+clock buffers ahead of every gate                            191    4.25    4.25
+buffers below ``u_back_gate`` and ``u_front_gate`` only      70     1.60    1.60
+buffers below the map reader's, quotient-buffer control's    ~140   1.0     0.9
+and reference loader's gates
+flops of the map reader, quotient-buffer control and         ~430   1.7     1.6
+reference loader, and the sequencer's ungated flops
+============================================================ ====== ======= =======
+
+(mW.) The flops of the rotator, correlator, input stage and accumulator banks sit behind a second gate and follow the load (7.6 mW at full load, 3.9 mW at half). To reach 60%, about 3.1 mW has to leave the part that is alike at both loads. The clock buffers ahead of every gate are the largest part: the tree builder reaches 90 gates and 140 ungated flops spread over the 2.6 mm core from the root. Gates placed near their unit gate and near the root, so that the always-running tree is short and the long branches run only while enabled, and finer enables for the map reader and quotient-buffer control, are the changes that these figures point to. Neither was tried in this run.
