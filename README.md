@@ -18,8 +18,8 @@ The sign-off command passes on the routed design (`SIGNOFF PASS`, run record 12)
 | mutants caught | 85% (control 70%) | 93.3% (control 85.0%) | run record 12 |
 | placed cells | about 31,000 | 47,809 (`NUM_TX` = 2, the count nearest the plan; 42,149 logic cells) | run record 12 |
 | outline | 4:1 at 53% starting utilisation | die 2,610.24 x 657.72 um, core 2,600.64 x 650.16 um; 54.4% at global placement, 58.6% routed | specification, "Size and floorplan"; `make ci` (floorplan check) at commit 075f83a; run record 12 |
-| setup, slow corner, extracted | no violation | +0.131 ns (WNS), TNS 0 | run record 12 |
-| hold, all corners, extracted | no violation | +0.036 ns (fast), +0.207 ns (slow) | run record 12 |
+| setup, slow corner, extracted | no violation | +0.131 ns (WNS), TNS 0 in mode `func`; +10.24 ns in mode `shift` | run record 12 |
+| hold, all corners, extracted | no violation | +0.036 ns (fast), +0.107 ns (typical), +0.207 ns (slow), in both modes | run record 12 |
 | global-route overflow | none | 0 | run record 11, run 11 |
 | DRC (kit deck) and router violations | none | 0 and 0 | run record 12 |
 | LVS, equivalence, crossings | clean | clean | run record 12 |
@@ -34,11 +34,11 @@ The sign-off command passes on the routed design (`SIGNOFF PASS`, run record 12)
 | no control output unknown after reset | four-state run | passes | run record 12, `make fourstate` |
 | cell area | | 671,415 um2 | run record 12 |
 
-Every figure above comes from the design of run 11, built by the flow of commit 8ba9043 (`make final`), judged by the whole sign-off run of run record 12 and by the own checks listed there. The recorded figures are in runs/signoff.csv.
+Where a row names no other source, its figure comes from the design of run 11, built by the flow of commit 8ba9043 (`make final`), judged by the whole sign-off run of run record 12 and by the own checks listed there. The recorded figures are in runs/signoff.csv. Since that run the sign-off configuration gained the frozen outline as goals and four coverage exclusions with their reasons; partial runs of goals (with placement and bench) and of coverage pass with them, and no whole run has been made with them.
 
 ## Status
 
-Closed: specification and interface (doc/), design review table, bit-exact reference model and vector generator, the RTL at full size, the self-checking testbench (eight runs), constraints for the functional and scan shift modes, synthesis, floorplan, power grid, scan chains, clock trees, routing, an ECO stage on the extracted routes, fill and GDS, and a whole sign-off run that passes. The project's own checks (scan shift, four-state, gated share, power ratios, floorplan and CI-flow checks) each have a target that was seen to fail on a spoiled input.
+Closed: specification and interface (doc/), design review table, bit-exact reference model and vector generator, the RTL at full size, the self-checking testbench (eight runs), constraints for the functional and scan shift modes, synthesis, floorplan, power grid, scan chains, clock trees, routing, an ECO stage on the extracted routes, fill and GDS, and a whole sign-off run that passes. Each of the project's own checks was seen to fail once on a spoiled input (`make scan-shift-bad`, `fourstate-bad`, `gated-share-bad`, `power-estimate-bad`, `check-floorplan-bad`, `ci-checks-bad`); the first four were run again on the frozen RTL and the final design of run 11 at commit f297b28, and each rejected its spoiled input.
 
 Open, in signoff/pending:
 
