@@ -98,4 +98,4 @@ The plan was reviewed before design work against the requirements alone, by work
      - ``STATUS.DISABLED`` is set only after the flush, and comb writes at any other time are refused with SLVERR.
      - bench run ``modes``
 
-The budget review could not show a failure of the 60% half-load ratio. It noted that the load-independent share of power (the clock tree up to the fine gates, the map reads and the sequencer) must stay at or below about 20% of full load, and that share is estimated at the first placement.
+The budget review could not show a failure of the 60% half-load ratio. It noted that the load-independent share of power (the clock tree up to the fine gates, the map reads and the sequencer) must stay at or below about 20% of full load, and that share is estimated at the first placement. On the routed design the power script read that share as 15.5% (run record 12), yet the half-load ratio came out at 63.4%: once the clock tree is built, the script no longer finds the unit gates behind their buffers, so its share leaves out most of the tree, and the clock tree that toggles at both loads (the trunk ahead of every gate and the branches below the unit gates) took about 5.9 mW at half load (run record 13). The budget in this form did not hold the ratio.
