@@ -57,3 +57,20 @@ reference loader, and the sequencer's ungated flops
 ============================================================ ====== ======= =======
 
 (mW.) The flops of the rotator, correlator, input stage and accumulator banks sit behind a second gate and follow the load (7.6 mW at full load, 3.9 mW at half). To reach 60%, about 3.1 mW has to leave the part that is alike at both loads. The clock buffers ahead of every gate are the largest part: the tree builder reaches 90 gates and 140 ungated flops spread over the 2.6 mm core from the root. Gates placed near their unit gate and near the root, so that the always-running tree is short and the long branches run only while enabled, and finer enables for the map reader and quotient-buffer control, are the changes that these figures point to. Neither was tried in this run.
+
+Judging clock-tree ideas at the tree stage
+------------------------------------------
+
+``make power-estimate`` on the clock-tree database of run 11 (``build/flow/pnr/cts.odb``, placement estimates in place of extraction) gave nearly the routed ratios, so later ideas can be judged there, in about 15 minutes, without routing:
+
+================================ =============== ============ ======================
+figure                           run 11, routed  run 11, CTS  CTS, buffers 200 um
+================================ =============== ============ ======================
+full load, standard cells, mW    37.338          36.196       34.926
+half load, standard cells, mW    23.655          22.663       21.758
+idle, standard cells, mW         5.221           4.805        4.434
+idle / full                      14.0%           13.3%        12.7%
+half / full                      63.4%           62.6%        62.3%
+================================ =============== ============ ======================
+
+The last column is the same tree with ``-distance_between_buffers 200`` in place of 100 (setup +0.07 ns and hold 0.00 ns after the stage's repairs). It saves 1.3 mW at full load but moves the ratio by only 0.3 points, so buffer spacing is not the lever either; it was not taken into the flow.

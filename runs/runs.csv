@@ -24,3 +24,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 11d_tx2_run11_eco,2026-12-23,8ba9043,final,0.13,0.00,0.05,0,0,990295,
 12_tx2_run11_whole_signoff,2026-12-23,8ba9043,signoff,0.131,0.00,0.036,0,0,671415,47809
 13a_tx2_small_clock_buffers_route,2026-12-23,075f83a-dirty,route,-0.17,,-0.16,0,0,985815,
+14a_tx2_run11_cts_power,2026-12-23,f297b28,cts,0.05,,0.03,,,986717,
+14b_tx2_cts_buffer_distance_200,2026-12-23,f297b28-dirty,cts,0.07,,0.00,,,980698,
