@@ -88,3 +88,8 @@ clock gates                             90     0.33    0.34    0.04
 ======================================= ====== ======= ======= ======
 
 (mW, typical corner.) The upper tree toggles whatever the load, and at 79% of its full-load power the clock network holds the half-load ratio above 60%. A tree of smaller buffers was tried next and rejected (run record 13). What remains is the gating of the registers that still clock at half load: the map reader, the quotient-buffer control and the sequencer keep their full-load power.
+
+Reproduction from a clean clone
+-------------------------------
+
+A clean clone of commit f297b28 built ``make final`` from nothing in 68 minutes at 8 threads (synthesis, floorplan, grid, global placement 7 min, placement, scan, tree 3 min, global route 10 min, detailed route 34 min, ECO 12 min, final and GDS 1 min). Every stage stamp, the slack figures of every stage, and the routed and final databases were identical to those of run 11 (``final/vsync.odb`` byte for byte); the GDS differs in its bytes only, and was not compared shape by shape. The sign-off command and the own checks were not run on the clone.

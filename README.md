@@ -34,7 +34,7 @@ The sign-off command passes on the routed design (`SIGNOFF PASS`, run record 12)
 | no control output unknown after reset | four-state run | passes | run record 12, `make fourstate` |
 | cell area | | 671,415 um2 | run record 12 |
 
-Where a row names no other source, its figure comes from the design of run 11, built by the flow of commit 8ba9043 (`make final`), judged by the whole sign-off run of run record 12 and by the own checks listed there. The recorded figures are in runs/signoff.csv. Since that run the sign-off configuration gained the frozen outline as goals and four coverage exclusions with their reasons; partial runs of goals (with placement and bench) and of coverage pass with them, and no whole run has been made with them.
+Where a row names no other source, its figure comes from the design of run 11, built by the flow of commit 8ba9043 (`make final`), judged by the whole sign-off run of run record 12 and by the own checks listed there. The recorded figures are in runs/signoff.csv. A clean clone's `make final` rebuilt the same final database, byte for byte (run record 12). Since that run the sign-off configuration gained the frozen outline as goals and four coverage exclusions with their reasons; partial runs of goals (with placement and bench) and of coverage pass with them, and no whole run has been made with them.
 
 ## Status
 
