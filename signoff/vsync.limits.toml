@@ -70,3 +70,9 @@ max = 12
 [[goal]]
 figure = "bench_max_tracker_cycles"
 max = 128
+
+# outline frozen with the RTL: die 2,610.24 x 657.72 um, a 4:1 core at 53% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+min = 1716700
+max = 1716900
