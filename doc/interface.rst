@@ -118,7 +118,9 @@ bit   name           set when
 6     ``BAD_INDEX``  a received symbol's map held an illegal index
 ===== ============== =======================================================
 
-``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``irq`` rises at most 4 ``clk`` cycles after the event is raised in the ``clk`` domain.
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+
+Event and interrupt timing is counted in ``clk`` cycles, every second one of which ends with a ``cfg_clk`` edge. An error cause is raised in the cycle after the beat or map word at which it is detected. An event raised in cycle r sets its bit at the first ``cfg_clk`` edge that ends cycle r + 1 or a later cycle, so the bit and ``irq`` change in cycle r + 2 or r + 3, depending on the phase of ``cfg_clk``. A write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` acts at the ``cfg_clk`` edge that follows the edge of the later of its address and data handshakes, unless a read of the register file is still in progress.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -131,7 +133,7 @@ Requests that meet
      - outcome
    * - read and write pending in the same cycle
      - the write is performed first, so a read of the same address returns the new value
-   * - write-one-to-clear in the cycle of a new event
+   * - write-one-to-clear that acts at the ``cfg_clk`` edge at which a new event sets the same bit
      - the bit stays set
    * - read of a tracker state during its update
      - each register is read in one ``clk`` cycle and returns the old or the new value, never a mix. The four states of a transmitter are consistent with each other when read after ``SYMBOL`` and before gap cycle 10 of the next symbol

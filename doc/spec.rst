@@ -222,9 +222,11 @@ While the engine runs, a committed map that has not been taken holds ``s_axis_re
 Enable and disable
 ------------------
 
-Enabling (``CTRL.ENABLE`` set while ``STATUS.DISABLED`` is 1) clears every tracker state, accumulator and previous-valid bit, clears ``STATUS.DISABLED``, and waits for the next ``tlast`` on the FFT stream. The symbol after that ``tlast`` is the first one that can be received, and no beats leave for the symbol that was never received. A set ``ENABLE`` that arrives while a flush runs acts when the flush ends.
+The engine sees a write to ``CTRL.ENABLE`` in cycle H + 5, where H is the ``clk`` cycle that ends with the ``cfg_clk`` edge of the later of the write's address and data handshakes. A read of the register file that is still in progress delays the write.
 
-Clearing ``CTRL.ENABLE`` takes effect at a symbol boundary. A symbol in reception completes with its tracker update. No symbol is received after the disable is seen. The pending symbol, if any, then leaves in a flush pass that starts at gap cycle 128 of the last received symbol, or at once if that is past, with the map that the engine owns. When the flush ends, any committed map that was not taken is discarded, the engine releases its map, the loader returns to replacing maps, and ``STATUS.DISABLED`` is set with event ``IDLE``.
+Enabling (``CTRL.ENABLE`` set while ``STATUS.DISABLED`` is 1) clears every tracker state, accumulator and previous-valid bit, clears ``STATUS.DISABLED``, and waits for the first ``tlast`` on the FFT stream in or after the cycle in which the write is seen. The symbol after that ``tlast`` is the first one that can be received, and no beats leave for the symbol that was never received. A set ``ENABLE`` that arrives while a flush runs acts when the flush ends.
+
+Clearing ``CTRL.ENABLE`` takes effect at a symbol boundary. A symbol in reception completes with its tracker update. A symbol whose first beat comes in or after the cycle in which the disable is seen is not received. The pending symbol, if any, then leaves in a flush pass with the map that the engine owns. Pass cycle 0 of the flush is gap cycle 128 of the last received symbol, or the cycle after the one in which the disable is seen if that is later. When the flush ends, any committed map that was not taken is discarded, the engine releases its map, the loader returns to replacing maps, and ``STATUS.DISABLED`` is set with event ``IDLE``.
 
 The flush ends, and ``IDLE`` is raised, 12 cycles after pass cycle 511, once the last beat has left the output port, so that an immediate re-enable cannot clear states that the last beats still use. After a disable, incoming symbols are neither received nor counted as dropped.
 

@@ -217,8 +217,9 @@ class Run:
         self.lines.append(line)
         return line
 
-    def write(self, cycle, address, data, strobe=0xF):
-        return self.add(cycle, "WR", address, data, strobe)
+    def write(self, cycle, address, data, strobe=0xF, together=False):
+        flags = model.PRESENT_TOGETHER if together else 0
+        return self.add(cycle, "WR", address, data, strobe | flags)
 
     def read(self, cycle, address, mask=FULL):
         return self.add(cycle, "RD", address, 0, mask, mask=mask)
@@ -333,7 +334,7 @@ def finish(run):
             responses = {result.responses.get(index) for result in results} - {None}
             if len(responses) > 1:
                 problems.append(f"{where}: write responses {responses} under the two timing bounds")
-            command.c = (command.c & 0xF) | (responses.pop() if responses else 0) << 4
+            command.c = (command.c & ~0x30) | (responses.pop() if responses else 0) << 4
         elif command.op == "IRQ":
             values = [result.irq.get(index) for result in results]
             if values[0] != values[1]:
@@ -366,6 +367,17 @@ def finish(run):
     for line in lines:
         if line.command.op == "SKP":
             line.command.a = sum(1 for cycle, _ in beats[0] if cycle < line.command.cycle)
+
+    # the first beat of every flush pass is checked to the cycle
+    if results[0].flushes != results[1].flushes:
+        problems.append(f"flush passes start at {results[0].flushes} and {results[1].flushes} under the two bounds")
+    end = lines[-1].command.cycle
+    for cycle in results[0].flushes:
+        if cycle >= end:
+            problems.append(f"flush pass at cycle {cycle} starts after END")
+        elif not any(low <= cycle < high for low, high in windows):
+            lines.append(Line(model.Command(cycle, "PAS")))
+    lines.sort(key=lambda line: line.command.cycle)
 
     if problems:
         raise SystemExit(f"{run.name}: " + "\n".join(problems[:20]))
@@ -579,8 +591,46 @@ def build_modes(name, num_tx, seed):
         end = begin + model.SUBCARRIERS - 1
         state_reads(run, end, n + 2)
         run.write(end + 1 + 320, model.IRQ_STATUS, event_mask("SYMBOL"))
-    finish_cycle = disable_and_flush(run, starts[-1], every)
-    run.end(finish_cycle)
+
+    # pause with the next map taken and pre-read, then a disable late in the gap starts the flush at once
+    run.send_map(starts[-1] + MAP_DELAY, scene.reference())
+    disable = starts[-1] + model.SUBCARRIERS + 400
+    run.write(disable, model.CTRL, every << 8, together=True)
+    run.read(disable + 64, model.STATUS, 0x5)
+    idle = disable + 16 + model.SUBCARRIERS
+    run.irq(idle + 60)
+    run.read(idle + 64, model.STATUS)
+    run.read(idle + 96, model.IRQ_STATUS)
+    run.read(idle + 128, model.SYMBOLS)
+
+    # an enable seen in the cycle of a tlast aligns on it and a disable seen in the cycle of a first beat
+    # stops that symbol, while either seen one cycle later does not
+    def seen_at(cycle, late):
+        return cycle + late + (cycle + late - model.CTRL_SEEN) % 2
+
+    cycle = idle + 160
+    for late in (0, 1):
+        first = scene.reference()
+        run.send_map(cycle, first)
+        stub = seen_at(cycle + 600, late) - late
+        run.write(stub + late - model.CTRL_SEEN, model.CTRL, 1 | every << 8, together=True)
+        run.send_symbol(stub, scene.receive(scene.reference(), stub / PERIOD), 1, 0)
+        if late:
+            stub += 200
+            run.send_symbol(stub, scene.receive(scene.reference(), stub / PERIOD), 1, 0)
+        begin = stub + 1 + GAP
+        symbol(run, scene, begin, first)
+        reference = scene.reference()
+        run.send_map(begin + MAP_DELAY, reference)
+
+        begin = seen_at(begin + PERIOD, late) - late
+        run.write(begin + late - model.CTRL_SEEN, model.CTRL, every << 8, together=True)
+        end = symbol(run, scene, begin, reference)
+        idle = end + 1 + GAP + model.SUBCARRIERS + 16
+        run.read(idle + 64, model.STATUS)
+        run.read(idle + 96, model.SYMBOLS)
+        cycle = idle + 160
+    run.end(cycle)
     return run
 
 
@@ -844,6 +894,30 @@ def build_align(name, num_tx, seed):
             begin += PERIOD
         begin += 1
     begin -= 1
+
+    # symbols that end at beat 299 raise SYM_LEN again, and a clear of the old bit acts one cfg_clk cycle
+    # before the edge that sets it, on that edge at both event phases, and one cfg_clk cycle after
+    length_bit = event_mask("SYM_LEN")
+    run.write(begin + 200, model.IRQ_ENABLE, length_bit)
+    for shift, phase in ((None, 0), (-2, 0), (0, 0), (0, 1), (2, 0)):
+        begin += phase
+        detected = symbol(run, scene, begin, reference, 300, 299)
+        reference = scene.reference()
+        run.send_map(begin + MAP_DELAY, reference)
+        edge = model.status_edge(detected + model.EVENT_RAISE)
+        if shift is not None:
+            run.write(edge - 2 + shift, model.IRQ_STATUS, length_bit, together=True)
+        for offset in (-1, 1, 3):
+            run.irq(edge + offset)
+        run.read(edge + 40, model.IRQ_STATUS)
+        begin += PERIOD
+    run.write(begin - PERIOD + 400, model.IRQ_ENABLE, symbol_bit)
+
+    for _ in range(2):
+        symbol(run, scene, begin, reference)
+        reference = scene.reference()
+        run.send_map(begin + MAP_DELAY, reference)
+        begin += PERIOD
     run.end(disable_and_flush(run, begin - PERIOD, run.all))
     return run
 
@@ -881,7 +955,14 @@ def main():
                                                       "cases"))
     parser.add_argument("--run", action="append", help="generate only this run (repeatable)")
     parser.add_argument("--check", action="store_true", help="compare with the vectors in --out instead of writing")
+    parser.add_argument("--spoil", action="store_true",
+                        help="expect a write-one-to-clear to win over a new event of its bit and a flush that starts "
+                             "at once one cycle late, for the testbench's rejection target")
     arguments = parser.parse_args()
+
+    if arguments.spoil:
+        model.EVENT_BEFORE_CLEAR = True
+        model.FLUSH_START += 1
 
     if not arguments.check:
         generate(arguments.num_tx, arguments.seed, arguments.out, arguments.run)

@@ -5,7 +5,23 @@ SUBCARRIERS = 512
 MIN_GAP = 128
 MAP_TAKE_GAP = 120
 MAP_MARGIN = 8
+MASK_MARGIN = 4
 PAUSE_LIMIT = 640
+
+# configuration port, in clk cycles after the handshake cycle of a write (address and data both accepted)
+CTRL_SEEN = 5
+INTERRUPT_WRITE = 3
+PRESENT_TOGETHER = 0x100
+
+# a flush that is past gap cycle 128 starts in the cycle after the disable is seen
+FLUSH_START = 1
+
+# an event flag rises in the cycle after its cause, and its bit is set in IRQ_STATUS at the first cfg_clk
+# edge that ends the cycle after that or a later one
+EVENT_RAISE = 1
+
+# at a shared edge the clear is applied first, so the new event wins
+EVENT_BEFORE_CLEAR = False
 
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 QUARTER_TURN = 16384
@@ -213,8 +229,6 @@ class Timing:
     transfer: int
     symbol: int
     idle: int
-    event: int
-    irq: int
     ready: int
     output: int
     core_close: int
@@ -225,12 +239,12 @@ class Timing:
     cfg_open: int
 
 
-# only the output latency is fixed to the cycle, so the generator runs both bounds and
+# delays that the specification leaves open, at both ends, so the generator runs both bounds and
 # accepts a run only when their expectations agree
-EARLY = Timing(accept=0, write=2, read=2, transfer=6, symbol=12, idle=1, event=1, irq=1, ready=1,
+EARLY = Timing(accept=0, write=2, read=2, transfer=6, symbol=12, idle=1, ready=1,
                output=11, core_close=2, core_assert=4, core_release=2, core_open=4, cfg_close=2,
                cfg_open=2)
-LATE = Timing(accept=6, write=24, read=24, transfer=24, symbol=110, idle=16, event=8, irq=4, ready=4,
+LATE = Timing(accept=6, write=24, read=24, transfer=24, symbol=110, idle=16, ready=4,
               output=11, core_close=8, core_assert=18, core_release=6, core_open=8, cfg_close=6,
               cfg_open=6)
 
@@ -273,12 +287,17 @@ class Result:
     responses: dict = field(default_factory=dict)
     irq: dict = field(default_factory=dict)
     events: list = field(default_factory=list)
+    flushes: list = field(default_factory=list)
     log: list = field(default_factory=list)
     hazards: list = field(default_factory=list)
 
 
 def even_at_or_after(cycle):
     return cycle + (cycle & 1)
+
+
+def status_edge(raised):
+    return even_at_or_after(raised + 1)
 
 
 class Engine:
@@ -329,6 +348,7 @@ class Engine:
         self.committed = None
         self.owned = None
         self.ready_from = 0
+        self.mask_written = None
         self.updating = {}
         beats = self.result.beats
         while beats and beats[-1][0] >= cycle:
@@ -349,7 +369,8 @@ class Engine:
 
     def raise_event(self, cycle, name):
         self.result.events.append((cycle, name))
-        self.schedule(cycle + self.timing.irq, 3, self.deliver, EVENT_BITS[name])
+        priority = 1 if EVENT_BEFORE_CLEAR else 3
+        self.schedule(status_edge(cycle) + 1, priority, self.deliver, EVENT_BITS[name])
 
     def deliver(self, cycle, bit):
         if self.cfg_reset:
@@ -406,6 +427,10 @@ class Engine:
         if address == CTRL:
             value = merge(self.enable | self.active << 8)
             active = (value >> 8) & ((1 << n) - 1)
+            if active != self.active:
+                self.mask_written = cycle
+                if self.took is not None and cycle - self.took.cycle <= MASK_MARGIN:
+                    self.hazard(cycle, "ACTIVE written within 4 cycles after a map take")
             for tx in range(n):
                 if active >> tx & 1 and not self.active >> tx & 1:
                     self.activate(cycle, tx)
@@ -463,7 +488,7 @@ class Engine:
         self.disable_seen = False
         self.note(cycle, "disable boundary")
         if self.pending is not None:
-            start = max(self.last_rx_end + 1 + MIN_GAP, cycle)
+            start = max(self.last_rx_end + 1 + MIN_GAP, cycle + FLUSH_START)
             self.schedule(start, 1, self.start_flush)
         else:
             end = max(cycle, self.pass_until + 1)
@@ -471,6 +496,7 @@ class Engine:
 
     def start_flush(self, cycle):
         self.flushing = True
+        self.result.flushes.append(cycle + self.timing.output)
         self.note(cycle, "flush start")
         self.start_pass(cycle, self.pending)
         self.pending = None
@@ -514,7 +540,7 @@ class Engine:
         self.buffer[self.word_index] = word
         if last and self.word_index < SUBCARRIERS - 1:
             self.note(cycle, f"short map of {self.word_index + 1} words")
-            self.raise_event(cycle + self.timing.event, "MAP_ERR")
+            self.raise_event(cycle + EVENT_RAISE, "MAP_ERR")
             self.word_index = 0
             return
         if self.word_index == SUBCARRIERS - 1:
@@ -523,7 +549,7 @@ class Engine:
                 self.schedule(cycle + 1, 0, self.commit, list(self.buffer))
             else:
                 self.note(cycle, "long map")
-                self.raise_event(cycle + self.timing.event, "MAP_ERR")
+                self.raise_event(cycle + EVENT_RAISE, "MAP_ERR")
                 self.discarding = True
             return
         self.word_index += 1
@@ -543,6 +569,8 @@ class Engine:
             return
         if self.committed is None or cycle < self.last_end + 1 + MAP_TAKE_GAP:
             return
+        if self.mask_written is not None and cycle - self.mask_written <= MASK_MARGIN:
+            self.hazard(cycle, "map taken within 4 cycles after an ACTIVE write")
         self.took = TakenMap(self.committed, cycle, self.active)
         if self.owned is not None:
             self.ready_from = cycle + self.timing.ready
@@ -591,7 +619,7 @@ class Engine:
         self.dropped += 1
         self.previous_valid = [False] * self.num_tx
         self.note(cycle, f"symbol dropped {cause}")
-        self.raise_event(cycle + self.timing.event, cause)
+        self.raise_event(cycle + EVENT_RAISE, cause)
 
     def process_beat(self, rx, position, word):
         ri, rq, index, null = split_map(rx.words[position])
@@ -646,7 +674,7 @@ class Engine:
             self.updating[update] = rx
             self.schedule(update, 1, self.track, rx, gains)
             if rx.bad_index:
-                self.raise_event(cycle + self.timing.event, "BAD_INDEX")
+                self.raise_event(cycle + EVENT_RAISE, "BAD_INDEX")
             self.note(cycle, "symbol received")
         if self.disable_seen:
             self.boundary(cycle)
@@ -740,13 +768,21 @@ class Engine:
                     if asserted <= start < reopen:
                         start = even_at_or_after(reopen)
                         moved = True
-            effect = start + (timing.write if command.op == "WR" else timing.read)
+            accept = 0 if command.op == "WR" and command.c & PRESENT_TOGETHER else timing.accept
+            if command.op == "RD":
+                effect = start + timing.read
+            elif command.a == CTRL:
+                effect = start + accept + CTRL_SEEN
+            elif command.a in (IRQ_STATUS, IRQ_ENABLE):
+                effect = start + accept + INTERRUPT_WRITE
+            else:
+                effect = start + timing.write
             performed = True
             free = start + timing.transfer
 
             # an accepted request completes before the core domain enters reset
             for close, assert_cycle, _, _, _ in core:
-                if start + timing.accept < close and effect >= assert_cycle:
+                if start + accept < close and effect >= assert_cycle:
                     effect = assert_cycle - 1
 
             # the master abandons a transfer in flight when the configuration reset starts

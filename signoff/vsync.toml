@@ -88,8 +88,3 @@ reason = "the reset bypass of test mode; the functional runs hold test_mode at 0
 module = "rotator"
 text = ["12: micro_angle = 14'd3;", "default: micro_angle = 14'd1;"]
 reason = "micro_angle is called only with the constant step numbers 0 to 11 of the residual chain, so entry 12 and the default are never selected"
-
-[[coverage.exclude]]
-module = "symbol_seq"
-text = ["if (!preread_valid) begin"]
-reason = "a disable that takes effect in a pause after the next map was taken and pre-read; the flush then starts when the register write's crossing delay ends, which the specification leaves open, so the generator cannot give that case an exact expected output and rejects it (tried with a pause and a disable 400 cycles into the gap at the end of run modes)"

@@ -86,6 +86,7 @@ module vsync_tb;
     OP_SKP,
     OP_CMP,
     OP_IRQ,
+    OP_PAS,
     OP_END
   } opcode_t;
 
@@ -245,6 +246,11 @@ module vsync_tb;
   logic irq_expected_value;
   int  irq_expected_line;
 
+  // a pass expected to start in this cycle
+  bit  pass_expected_now;
+  int  pass_expected_line;
+  int  passes_timed;
+
   function automatic void report_error(string message);
     error_count++;
     if (printed_errors < PRINTED_ERRORS) begin
@@ -332,6 +338,7 @@ module vsync_tb;
         "SKP": op = OP_SKP;
         "CMP": op = OP_CMP;
         "IRQ": op = OP_IRQ;
+        "PAS": op = OP_PAS;
         "END": op = OP_END;
         default: stop_now($sformatf("%s line %0d has an unknown opcode: %s", path, line_number, line));
       endcase
@@ -536,6 +543,12 @@ module vsync_tb;
       end
     endcase
     response_ready_late = bus_number % 2 == 1;
+
+    // a write timed to the cycle presents address and data together
+    if (bus_write && bus_check[8]) begin
+      address_from = clock_edge;
+      data_from = clock_edge;
+    end
     if (!bus_write) begin
       data_done = 1;
       address_from = clock_edge;
@@ -797,6 +810,10 @@ module vsync_tb;
         irq_expected_value = a[0];
         irq_expected_line = script_line[index];
       end
+      OP_PAS: begin
+        pass_expected_now = 1;
+        pass_expected_line = script_line[index];
+      end
       OP_END: begin
       end
     endcase
@@ -805,6 +822,7 @@ module vsync_tb;
   // drive phase, half a period ahead of rising edge `cycle`
   function automatic void drive_inputs();
     irq_expected_now = 0;
+    pass_expected_now = 0;
     while (script_next < script_length && script_cycle[script_next] == cycle) begin
       run_command(script_next);
       script_next++;
@@ -934,8 +952,9 @@ module vsync_tb;
       symbol_credits--;
     end
 
+    // a flush pass named by the script belongs to no incoming symbol
     best = -1;
-    for (int i = 0; i < START_HISTORY; i++) begin
+    for (int i = 0; i < START_HISTORY && !pass_expected_now; i++) begin
       distance = sample - symbol_starts[i];
       if (!symbol_start_used[i] && distance >= 1 && distance <= LATENCY_WINDOW) begin
         if (best < 0 || symbol_starts[i] > symbol_starts[best]) begin
@@ -962,6 +981,14 @@ module vsync_tb;
       end
       if (s_axis_ref_tready) begin
         report_error("s_axis_ref_tready high during the core reset");
+      end
+    end
+    if (pass_expected_now) begin
+      if (m_axis_corr_tvalid && pass_beat == 0) begin
+        passes_timed++;
+      end else begin
+        report_error($sformatf("no output pass starts at cycle %0d (script line %0d): tvalid %0d, beat %0d of a pass",
+                               sample, pass_expected_line, m_axis_corr_tvalid, pass_beat));
       end
     end
     if (sample < FIRST_JUDGED || core_engine_reset(sample)) begin
@@ -1142,7 +1169,8 @@ module vsync_tb;
              cycle, fft_beats_total, out_beats_total, pass_count, passes_matched);
     $display("summary: %0d maps sent, %0d transfers, %0d dropped by reset, %0d port probes, %0d core and %0d configuration resets",
              maps_sent, transfers_done, transfers_dropped, probes_done, core_resets, cfg_resets);
-    $display("summary: %0d mismatches, %0d extra beats, %0d errors", mismatches, extra_beats, error_count);
+    $display("summary: %0d mismatches, %0d extra beats, %0d flush passes started on their cycle, %0d errors", mismatches,
+             extra_beats, passes_timed, error_count);
 
     if (counted_fft_beats > 0) begin
       $display("FIGURE subcarriers_per_cycle %0.3f", real'(out_beats_total) / real'(counted_fft_beats));
@@ -1281,6 +1309,10 @@ module vsync_tb;
     irq_expected_now = 0;
     irq_expected_value = 0;
     irq_expected_line = 0;
+
+    pass_expected_now = 0;
+    pass_expected_line = 0;
+    passes_timed = 0;
 
     script_next = 0;
   endfunction
