@@ -6,6 +6,8 @@ JOBS ?= 8
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/power.mk
+-include scripts/views.mk
+-include scripts/pictures.mk
 
 .PHONY: ci ci-function lock signoff
 

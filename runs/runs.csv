@@ -1,28 +1,28 @@
-run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
-01a_tx4_tracker_stub_stock_repair,2026-12-22,adbd3c8-dirty,place,-1.95,-82.91,-0.48,,,489193,36653
-01b_tx4_tracker_stub_chains_removed,2026-12-22,adbd3c8-dirty,place,-0.70,-34.12,-0.48,,,485528,36057
-01c_tx4_tracker_stub_restricted_moves,2026-12-22,adbd3c8-dirty,place,-0.80,-47.58,-0.48,,,484938,35971
-02_tx2_metal5_core_straps,2026-12-22,8ed6263-dirty,pdn,,,,,,,
-03a_tx4_first_place,2026-12-22,e3291cb-dirty,place,-0.00,-0.00,-0.50,,,686632,49157
-03b_tx4_default_abc,2026-12-22,e86770f-dirty,place,-0.46,-15.73,-0.48,,,684801,48000
-03c_tx4_noabc,2026-12-22,e86770f-dirty,place,-0.01,-0.01,-0.51,,,706538,50818
-04a_tx4_ci_flow,2026-12-22,748df0e-dirty,global_place,-0.35,-4.07,,,,705832,50768
-04b_tx2_ci_flow,2026-12-22,8ed6263-dirty,global_place,-0.35,-4.16,,,,594762,44055
-05_tx2_place,2026-12-22,8ed6263-dirty,place,-0.17,-0.19,-0.50,,,597115,44320
-07_tx2_place,2026-12-22,2c9f678-dirty,place,-0.02,-0.02,-0.47,,,,
-07a_tx2_cts_unbalanced,2026-12-22,2c9f678-dirty,cts,-0.55,,-2.37,,,,
-07b_tx2_cts_cfg_delay,2026-12-22,2c9f678-dirty,cts,-0.32,-1.27,0.00,,,664799,
-07c_tx2_cts,2026-12-22,2c9f678-dirty,cts,-0.14,-0.37,-0.07,,,660271,
-08a_tx2_global_route,2026-12-22,2c9f678-dirty,global_route,-0.99,-76.0,-0.32,0,,,
-08b_tx2_global_route_repair,2026-12-22,2c9f678-dirty,global_route,-0.76,-27.3,-0.05,0,,662831,
-08c_tx2_route,2026-12-23,2c9f678-dirty,final,0.54,0.00,-0.42,0,0,662842,46745
-09_tx2_signoff_partial,2026-12-23,d6d41c8,final,-0.12,-0.56,-0.10,0,0,662842,46741
-10_whole_signoff_run08,2026-12-23,933e1f9,signoff,-0.115,-0.56,-0.101,0,0,662842,46741
-11a_tx2_run10_route,2026-12-23,0792448,route,0.21,0.00,-0.11,0,0,989714,
-11b_tx2_run10_eco,2026-12-23,8ba9043-dirty,eco,0.21,0.00,0.04,0,0,991476,
-11c_tx2_run11_pin_registers_route,2026-12-23,f1de525,route,-0.21,,-0.13,0,0,988511,
-11d_tx2_run11_eco,2026-12-23,8ba9043,final,0.13,0.00,0.05,0,0,990295,
-12_tx2_run11_whole_signoff,2026-12-23,8ba9043,signoff,0.131,0.00,0.036,0,0,671415,47809
-13a_tx2_small_clock_buffers_route,2026-12-23,075f83a-dirty,route,-0.17,,-0.16,0,0,985815,
-14a_tx2_run11_cts_power,2026-12-23,f297b28,cts,0.05,,0.03,,,986717,
-14b_tx2_cts_buffer_distance_200,2026-12-23,f297b28-dirty,cts,0.07,,0.00,,,980698,
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,stdcell_area_um2,cell_area_with_srams_um2,cells
+01a_tx4_tracker_stub_stock_repair,2026-12-22,adbd3c8-dirty,place,-1.95,-82.91,-0.48,,,489193,808073,36653
+01b_tx4_tracker_stub_chains_removed,2026-12-22,adbd3c8-dirty,place,-0.70,-34.12,-0.48,,,485528,804408,36057
+01c_tx4_tracker_stub_restricted_moves,2026-12-22,adbd3c8-dirty,place,-0.80,-47.58,-0.48,,,484938,803818,35971
+02_tx2_metal5_core_straps,2026-12-22,8ed6263-dirty,pdn,,,,,,,,
+03a_tx4_first_place,2026-12-22,e3291cb-dirty,place,-0.00,-0.00,-0.50,,,686632,1005512,49157
+03b_tx4_default_abc,2026-12-22,e86770f-dirty,place,-0.46,-15.73,-0.48,,,684801,1003681,48000
+03c_tx4_noabc,2026-12-22,e86770f-dirty,place,-0.01,-0.01,-0.51,,,706538,1025418,50818
+04a_tx4_ci_flow,2026-12-22,748df0e-dirty,global_place,-0.35,-4.07,,,,705832,1024712,50768
+04b_tx2_ci_flow,2026-12-22,8ed6263-dirty,global_place,-0.35,-4.16,,,,594762,913642,44055
+05_tx2_place,2026-12-22,8ed6263-dirty,place,-0.17,-0.19,-0.50,,,597115,915995,44320
+07_tx2_place,2026-12-22,2c9f678-dirty,place,-0.02,-0.02,-0.47,,,,,
+07a_tx2_cts_unbalanced,2026-12-22,2c9f678-dirty,cts,-0.55,,-2.37,,,,,
+07b_tx2_cts_cfg_delay,2026-12-22,2c9f678-dirty,cts,-0.32,-1.27,0.00,,,664799,983679,
+07c_tx2_cts,2026-12-22,2c9f678-dirty,cts,-0.14,-0.37,-0.07,,,660271,979151,
+08a_tx2_global_route,2026-12-22,2c9f678-dirty,global_route,-0.99,-76.0,-0.32,0,,,,
+08b_tx2_global_route_repair,2026-12-22,2c9f678-dirty,global_route,-0.76,-27.3,-0.05,0,,662831,981711,
+08c_tx2_route,2026-12-23,2c9f678-dirty,final,0.54,0.00,-0.42,0,0,662842,981722,46745
+09_tx2_signoff_partial,2026-12-23,d6d41c8,final,-0.12,-0.56,-0.10,0,0,662842,981722,46741
+10_whole_signoff_run08,2026-12-23,933e1f9,signoff,-0.115,-0.56,-0.101,0,0,662842,981722,46741
+11a_tx2_run10_route,2026-12-23,0792448,route,0.21,0.00,-0.11,0,0,670834,989714,
+11b_tx2_run10_eco,2026-12-23,8ba9043-dirty,eco,0.21,0.00,0.04,0,0,672596,991476,
+11c_tx2_run11_pin_registers_route,2026-12-23,f1de525,route,-0.21,,-0.13,0,0,669631,988511,
+11d_tx2_run11_eco,2026-12-23,8ba9043,final,0.13,0.00,0.05,0,0,671415,990295,
+12_tx2_run11_whole_signoff,2026-12-23,8ba9043,signoff,0.131,0.00,0.036,0,0,671415,990295,47809
+13a_tx2_small_clock_buffers_route,2026-12-23,075f83a-dirty,route,-0.17,,-0.16,0,0,666935,985815,
+14a_tx2_run11_cts_power,2026-12-23,f297b28,cts,0.05,,0.03,,,667837,986717,
+14b_tx2_cts_buffer_distance_200,2026-12-23,f297b28-dirty,cts,0.07,,0.00,,,661818,980698,

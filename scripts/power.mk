@@ -13,7 +13,7 @@ POWER_FROM_NS ?= 10416.25
 POWER_TO_NS ?= 63747.45
 POWER_PERIOD ?= 8.333
 
-.PHONY: power-estimate power-estimate-bad
+.PHONY: power-estimate power-estimate-bad power-reports power-reports-bad
 
 # work on a copy, so that a flow run can rewrite its own database meanwhile
 $(POWER_DB): $(POWER_SOURCE_DB)
@@ -68,3 +68,53 @@ power-estimate-bad: $(POWER_DB) $(POWER_DIR)/workload.vcd $(POWER_DIR)/halfload.
 	@grep -q '^power: FAIL idle/full' $(POWER_DIR)/bad/power.log \
 	  || { echo "power-estimate-bad: failed for another reason"; exit 1; }
 	@echo "power-estimate-bad: rejected, as it must be"
+
+# one report per bench run, by unit, clock gate and SRAM, and a summary. A
+# missed ratio is written in them, and the verdict stays with power-estimate.
+POWER_REPORTS_DIR ?= $(POWER_DIR)/reports
+power_runs = full_load=$(POWER_DIR)/workload.vcd half_load=$(POWER_DIR)/halfload.vcd idle=$(POWER_DIR)/idle.vcd
+
+power-reports: $(POWER_DB) $(POWER_DIR)/workload.vcd $(POWER_DIR)/halfload.vcd $(POWER_DIR)/idle.vcd
+	@rm -rf $(POWER_REPORTS_DIR)
+	@mkdir -p $(POWER_REPORTS_DIR)
+	@$(power_env) POWER_REPORT_DIR=$(POWER_REPORTS_DIR) POWER_RUNS="$(power_runs)" \
+	  openroad -no_init -threads 1 -exit scripts/power_units.tcl > $(POWER_DIR)/power_units.log 2>&1; code=$$?; \
+	grep '^power:' $(POWER_DIR)/power_units.log || tail -20 $(POWER_DIR)/power_units.log; \
+	exit $$code
+
+# The reports must refuse an idle VCD dumped without the names that start with
+# an underscore, and a SPEF cut after its first thousand nets, each for its own
+# reason.
+$(POWER_DIR)/bad/idle_no_underscore.vcd: $(POWER_DIR)/idle.vcd
+	@mkdir -p $(dir $@)
+	awk -f scripts/vcd_without_underscore.awk $< > $@
+
+$(POWER_DIR)/bad/few_nets.spef: $(POWER_SPEF)
+	@mkdir -p $(dir $@)
+	awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $< > $@
+
+power-reports-bad: $(POWER_DB) $(POWER_DIR)/workload.vcd $(POWER_DIR)/halfload.vcd $(POWER_DIR)/bad/idle_no_underscore.vcd \
+                   $(if $(POWER_SPEF),$(POWER_DIR)/bad/few_nets.spef)
+	@mkdir -p $(POWER_DIR)/bad/vcd
+	@if $(power_env) POWER_REPORT_DIR=$(POWER_DIR)/bad/vcd \
+	    POWER_RUNS="idle=$(POWER_DIR)/bad/idle_no_underscore.vcd full_load=$(POWER_DIR)/workload.vcd half_load=$(POWER_DIR)/halfload.vcd" \
+	    openroad -no_init -threads 1 -exit scripts/power_units.tcl > $(POWER_DIR)/bad/vcd.log 2>&1; then \
+	  echo "power-reports-bad: the stripped VCD passed"; exit 1; \
+	fi
+	@grep '^power:' $(POWER_DIR)/bad/vcd.log || tail -5 $(POWER_DIR)/bad/vcd.log
+	@grep -q '^power: FAIL idle: .* annotated [0-9]* of [0-9]* pins' $(POWER_DIR)/bad/vcd.log \
+	  || { echo "power-reports-bad: the stripped VCD failed for another reason"; exit 1; }
+ifneq ($(POWER_SPEF),)
+	@mkdir -p $(POWER_DIR)/bad/spef
+	@if $(power_env) POWER_SPEF=$(POWER_DIR)/bad/few_nets.spef POWER_REPORT_DIR=$(POWER_DIR)/bad/spef \
+	    POWER_RUNS="$(power_runs)" \
+	    openroad -no_init -threads 1 -exit scripts/power_units.tcl > $(POWER_DIR)/bad/spef.log 2>&1; then \
+	  echo "power-reports-bad: the cut SPEF passed"; exit 1; \
+	fi
+	@grep '^power:' $(POWER_DIR)/bad/spef.log || tail -5 $(POWER_DIR)/bad/spef.log
+	@grep -q '^power: FAIL parasitics:' $(POWER_DIR)/bad/spef.log \
+	  || { echo "power-reports-bad: the cut SPEF failed for another reason"; exit 1; }
+else
+	@echo "power-reports-bad: no SPEF given, so the cut SPEF was not tried"
+endif
+	@echo "power-reports-bad: rejected, as it must be"

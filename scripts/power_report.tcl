@@ -1,25 +1,4 @@
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_name RM_IHPSG13_1P_512x32_c2_bm_bist
-set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set report_dir $::env(POWER_REPORT_DIR)
-set vcd_scope $::env(POWER_VCD_SCOPE)
-
-# typical corner
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $sram_lib_dir/${sram_name}_typ_1p20V_25C.lib
-read_db $::env(POWER_DB)
-read_sdc constraints/func.sdc
-
-# parasitics
-if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
-  read_spef $::env(POWER_SPEF)
-  set parasitics "extracted ($::env(POWER_SPEF))"
-} else {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
-puts "power: parasitics $parasitics"
+source scripts/power_inputs.tcl
 
 # instance groups
 set macros [get_cells -filter "ref_name == $sram_name" *]
@@ -89,8 +68,7 @@ foreach cell $design_cells {
 set results {}
 foreach run [split $::env(POWER_RUNS)] {
   lassign [split $run =] name vcd
-  read_vcd -scope $vcd_scope $vcd
-  report_activity_annotation > $report_dir/$name.annotation.rpt
+  read_activity $name $vcd
   report_power > $report_dir/$name.power.rpt
 
   set cells_mw [expr {[sum_power $standard_cells] * 1e3}]
