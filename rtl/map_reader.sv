@@ -176,8 +176,18 @@ module map_reader #(
   logic              slot_write [4];
   logic              slot_pass [4];
 
+  // the flags of every entry are kept, the payload only for subcarriers of an
+  // active transmitter, so that nulls and inactive transmitters clock no payload
+  logic entry_write;
+  logic entry_pass;
+
+  assign entry_write = |(entry_tx & mask_receive);
+  assign entry_pass = |(entry_tx & mask_pending);
+
   for (genvar s = 0; s < 4; s++) begin : g_slot
+    logic              slot_on;
     logic              slot_clk;
+    logic              payload_clk;
     logic [23:0]       recip;
     logic [2:0]        index;
     logic              null_flag;
@@ -186,30 +196,45 @@ module map_reader #(
     logic              write_flag;
     logic              pass_flag;
 
+    assign slot_on = decoded & (decoded_slot == 2'(s));
+
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (decoded & (decoded_slot == 2'(s))),
+      .enable      (slot_on),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
 
+    clock_gate u_payload_gate (
+      .clk         (clk),
+      .enable      (slot_on & (entry_write | entry_pass)),
+      .test_enable (test_mode),
+      .gated_clk   (payload_clk)
+    );
+
     always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
-        recip <= '0;
         index <= '0;
         null_flag <= 1'b0;
         illegal <= 1'b0;
-        tx <= '0;
         write_flag <= 1'b0;
         pass_flag <= 1'b0;
       end else begin
-        recip <= entry[23:0];
         index <= entry_index;
         null_flag <= entry_null;
         illegal <= entry_illegal;
+        write_flag <= entry_write;
+        pass_flag <= entry_pass;
+      end
+    end
+
+    always_ff @(posedge payload_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        recip <= '0;
+        tx <= '0;
+      end else begin
+        recip <= entry[23:0];
         tx <= entry_tx;
-        write_flag <= |(entry_tx & mask_receive);
-        pass_flag <= |(entry_tx & mask_pending);
       end
     end
 
@@ -231,7 +256,8 @@ module map_reader #(
   assign head_index = slot_index[head];
   assign head_null = slot_null[head];
   assign head_illegal = slot_illegal[head];
-  assign head_tx = slot_tx[head];
+  // a slot whose entry is not active holds the payload of an older entry
+  assign head_tx = (slot_write[head] | slot_pass[head]) ? slot_tx[head] : '0;
   assign head_write = slot_write[head];
   assign head_pass = slot_pass[head];
 

@@ -1,5 +1,6 @@
 module sram_512x32 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -7,9 +8,20 @@ module sram_512x32 (
   output logic [31:0] read_data
 );
 
+  // the macro is clocked only in the cycles that access it, so its clock
+  // branch runs with the load and not with the root
+  logic macro_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_mode),
+    .gated_clk   (macro_clk)
+  );
+
   // bist port tied off, A_DLY tied high as the datasheet asks
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (enable),
     .A_WEN       (write),
     .A_REN       (~write),

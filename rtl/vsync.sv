@@ -382,6 +382,7 @@ module vsync #(
 
   sram_512x32 u_map0 (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (map0_enable),
     .write      (map0_write),
     .address    (map0_address),
@@ -391,6 +392,7 @@ module vsync #(
 
   sram_512x32 u_map1 (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (map1_enable),
     .write      (map1_write),
     .address    (map1_address),
@@ -462,6 +464,7 @@ module vsync #(
 
   sram_512x32 u_qbuf0 (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (qbuf0_enable),
     .write      (qbuf0_write),
     .address    (qbuf0_address),
@@ -471,6 +474,7 @@ module vsync #(
 
   sram_512x32 u_qbuf1 (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (qbuf1_enable),
     .write      (qbuf1_write),
     .address    (qbuf1_address),

@@ -4,10 +4,12 @@ set reports $pnr_dir/reports
 file mkdir $reports
 
 # trees for clk and cfg_clk through the clock gates. Liberty's fanout limit
-# of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
+# of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. The tree
+# builder's own balancing is left out: it put about 180 sg13g2_buf_16 in
+# chains ahead of the gates, which toggled whatever the load (run record 14).
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets
+  -distance_between_buffers 100 -repair_clock_nets -no_insertion_delay
 
 # the tree builder can leave a root buffer above the fanout limit of 8 on a
 # gated net, so such a buffer gets a twin that takes the western half of
@@ -42,6 +44,164 @@ foreach inst [$block getInsts] {
   incr split
 }
 puts "split $split clock buffers above the fanout limit"
+detailed_placement
+
+# registers that the tree reaches early get small delay cells on their own
+# branch, after their fine clock gate or ahead of their leaf buffer on the
+# root, up to the mean arrival of the registers behind two gates. A delay
+# cell drives only the buffer that takes over the branch's loads.
+set delay_cell sg13g2_dlygate4sd3_1
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set ref [get_property $cell ref_name]
+    if {[string match *df* $ref]} {
+      lappend sinks $pin
+    } elseif {[string match sg13g2_buf* $ref] || [string match sg13g2_dlygate* $ref]} {
+      set out [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend sinks {*}[clock_sinks $out]
+    }
+  }
+  return $sinks
+}
+
+proc clock_gates_below {net} {
+  set gates {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set ref [get_property $cell ref_name]
+    if {$ref eq "sg13g2_slgcp_1"} {
+      lappend gates $cell
+    } elseif {[string match sg13g2_buf* $ref] || [string match sg13g2_dlygate* $ref]} {
+      set out [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend gates {*}[clock_gates_below $out]
+    }
+  }
+  return $gates
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set delay_count 0
+
+# a chain of delay cells ahead of one pin, or ahead of a new buffer that
+# takes over the given loads
+proc delay_branch {net load_pins count} {
+  global delay_cell
+  if {$count <= 0} return
+  set driver [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $load_pins \
+    -buffer_name clock_delay -net_name clock_delay_net]
+  set chain_input [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]
+  for {set step 0} {$step < $count} {incr step} {
+    set cell [insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $chain_input] \
+      -buffer_name clock_delay -net_name clock_delay_net]
+    set chain_input [get_full_name [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+}
+
+proc gate_of {pin} {
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} { return "" }
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} { return $cell }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+}
+
+# branches: the registers below each fine clock gate (one that clocks no other
+# gate), taken at the gate's output net, and the ungated registers of each
+# leaf net of the root
+proc clock_branches {} {
+  set branches {}
+  foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]
+    set sinks [clock_sinks $net]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {$sinks ne "" && [clock_gates_below $net] eq ""} {
+      lappend branches [list [get_name $net] [lmap pin $loads {get_full_name $pin}] $sinks]
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_buf*" clkbuf*] -filter "name == X"] {
+    set net [get_nets -of_objects $pin]
+    set flops {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[string match *df* [get_property [get_cells -of_objects $load] ref_name]]} {
+        lappend flops $load
+      }
+    }
+    if {$flops eq "" || [gate_of $pin] ne ""} continue
+    lappend branches [list [get_name $net] [lmap flop $flops {get_full_name $flop}] $flops]
+  }
+  return $branches
+}
+
+proc deep_arrival {} {
+  set pins {}
+  foreach branch [clock_branches] {
+    lassign $branch net loads sinks
+    set gate [gate_of [lindex $sinks 0]]
+    if {$gate eq ""} continue
+    if {[gate_of [get_pins -of_objects $gate -filter "name == CLK"]] ne ""} {
+      lappend pins {*}$sinks
+    }
+  }
+  return [mean_arrival $pins]
+}
+
+set margin 0.20
+set step_delay 0.0
+estimate_parasitics -placement
+set target [deep_arrival]
+set ceiling [latest_arrival [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" *] -filter "name == CLK"]]
+puts [format "balance target %.3f ns (registers behind two gates), clk mean %.3f ns" $target [mean_clock_arrival clk slow]]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set early_branches {}
+  foreach branch [clock_branches] {
+    lassign $branch net loads sinks
+    set early [expr {$target - [mean_arrival $sinks]}]
+    if {$early >= $margin} {
+      lappend early_branches [list $net $loads $sinks $early]
+    }
+  }
+  if {$early_branches eq ""} break
+  if {$step_delay == 0.0} {
+    lassign [lindex $early_branches 0] net loads sinks early
+    set before [mean_arrival $sinks]
+    delay_branch $net $loads 1
+    estimate_parasitics -placement
+    set step_delay [expr {[mean_arrival $sinks] - $before}]
+    set early_branches [lrange $early_branches 1 end]
+    puts [format "delay step %.3f ns" $step_delay]
+  }
+  set added 0
+  foreach branch $early_branches {
+    lassign $branch net loads sinks early
+    set room [expr {int(($ceiling - [latest_arrival $sinks]) / $step_delay)}]
+    set count [expr {min(int(round($early / $step_delay)), $room)}]
+    delay_branch $net $loads $count
+    incr added $count
+  }
+  estimate_parasitics -placement
+  puts [format "balance pass %d: %d branches, %d delay cells, clk mean %.3f ns" $pass [llength $early_branches] $added [mean_clock_arrival clk slow]]
+}
 detailed_placement
 
 # port budgets count from the tree's mean arrival, so the constraints are

@@ -46,6 +46,55 @@ if {$moved != 2 * 28 + 2 * 32} {
   error "expected 120 SRAM output registers, found $moved"
 }
 
+# clock gates at the centre of what they clock: a fine gate (one that
+# clocks registers or an SRAM) at the mean position of its sinks, so that its
+# gated branch is as short as the group allows, then each unit gate at the
+# mean position of the gates below it. The tree ahead of a gate then ends
+# where its branch starts.
+proc sink_centre {gate} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc clocks_gates {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq [$gate getMaster]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set fine_gates {}
+set unit_gates {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $gate_master} {
+    continue
+  }
+  if {[clocks_gates $inst]} {
+    lappend unit_gates $inst
+  } else {
+    lappend fine_gates $inst
+  }
+}
+foreach gate [concat $fine_gates $unit_gates] {
+  lassign [sink_centre $gate] x y
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+}
+puts "placed [llength $fine_gates] fine and [llength $unit_gates] unit clock gates at their sinks' centre"
+
 # legalised here, so that the checks on this stage see every cell on a row
 detailed_placement
 
