@@ -115,6 +115,16 @@ proc delay_branch {net load_pins count} {
   }
 }
 
+proc clock_root {pin} {
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} { return [get_name $net] }
+    set cell [get_cells -of_objects $driver]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "name == A || name == CLK"]]
+  }
+}
+
 proc gate_of {pin} {
   set net [get_nets -of_objects $pin]
   while {1} {
@@ -135,7 +145,7 @@ proc clock_branches {} {
     set net [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]
     set sinks [clock_sinks $net]
     set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {$sinks ne "" && [clock_gates_below $net] eq ""} {
+    if {$sinks ne "" && [clock_gates_below $net] eq "" && [clock_root [lindex $sinks 0]] eq "clk"} {
       lappend branches [list [get_name $net] [lmap pin $loads {get_full_name $pin}] $sinks]
     }
   }
@@ -147,7 +157,7 @@ proc clock_branches {} {
         lappend flops $load
       }
     }
-    if {$flops eq "" || [gate_of $pin] ne ""} continue
+    if {$flops eq "" || [gate_of $pin] ne "" || [clock_root [lindex $flops 0]] ne "clk"} continue
     lappend branches [list [get_name $net] [lmap flop $flops {get_full_name $flop}] $flops]
   }
   return $branches
@@ -247,16 +257,19 @@ proc delay_cfg_clk {count} {
 
 set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival cfg_clk slow]}]
 puts [format "cfg_clk mean arrival %.3f ns before clk" $gap]
-set probe 4
-set after [delay_cfg_clk $probe]
-set step_delay [expr {($gap - $after) / $probe}]
-set gap $after
-set remaining [expr {int(round($gap / $step_delay))}]
-if {$remaining > 0} {
-  set gap [delay_cfg_clk $remaining]
-}
-while {$gap > $step_delay / 2 && $delay_buffers < 80} {
-  set gap [delay_cfg_clk 1]
+set step_delay 0.1
+set probe [expr {min(4, int($gap / $step_delay))}]
+if {$probe > 0} {
+  set after [delay_cfg_clk $probe]
+  set step_delay [expr {($gap - $after) / $probe}]
+  set gap $after
+  set remaining [expr {int(round($gap / $step_delay))}]
+  if {$remaining > 0} {
+    set gap [delay_cfg_clk $remaining]
+  }
+  while {$gap > $step_delay / 2 && $delay_buffers < 80} {
+    set gap [delay_cfg_clk 1]
+  }
 }
 puts [format "cfg_clk delayed by %d buffers of %.3f ns, now %.3f ns before clk" $delay_buffers $step_delay $gap]
 global_connect
