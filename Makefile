@@ -23,16 +23,19 @@ ci-function:
 ci: model-test ci-function ci-flow fourstate
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v build/flow/pnr/global_place.odb"
 
-# the whole sign-off from a clean checkout: the flow to GDS, the command, then
-# the own checks on the final netlist and database. Each runs whatever the
-# others gave, and the target fails if any of them failed.
+# the whole sign-off from a clean checkout: the flow to GDS, the hand-off
+# views, the command, then the own checks on the final netlist and database
+# with the three power reports. Each runs whatever the others gave, and the
+# target fails if any of them failed.
 FINAL := build/flow/final
+FINAL_POWER := POWER_DIR=build/power/final POWER_SOURCE_DB=$(FINAL)/vsync.odb POWER_SPEF=$(FINAL)/vsync.spef
 signoff: final
 	@failed=""; \
+	$(MAKE) views || failed="$$failed views"; \
 	signoff run signoff/vsync.toml -j $(JOBS) --out build/signoff/vsync || failed="$$failed signoff"; \
 	$(MAKE) fourstate || failed="$$failed fourstate"; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL)/vsync.v || failed="$$failed scan-shift"; \
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v $(FINAL)/vsync.odb" || failed="$$failed gated-share"; \
-	$(MAKE) power-estimate POWER_DIR=build/power/final POWER_SOURCE_DB=$(FINAL)/vsync.odb \
-	  POWER_SPEF=$(FINAL)/vsync.spef || failed="$$failed power-estimate"; \
+	$(MAKE) power-estimate $(FINAL_POWER) || failed="$$failed power-estimate"; \
+	$(MAKE) power-reports $(FINAL_POWER) || failed="$$failed power-reports"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

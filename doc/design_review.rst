@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. The change of the clock gating and clock structure after the RTL freeze (specification, "Power and clock gating") was reviewed the same way against the requirements and the changed plan, and gave G1 to G8. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -97,5 +97,45 @@ The plan was reviewed before design work against the requirements alone, by work
      - serious
      - ``STATUS.DISABLED`` is set only after the flush, and comb writes at any other time are refused with SLVERR.
      - bench run ``modes``
+   * - G1
+     - The plan says that a delay chain feeds one ``sg13g2_buf_4`` driving the register group, but a group has up to 80 flops, ten times the fanout limit of 8.
+     - serious as written
+     - The chain and its buffer take over the loads of the group's gate output, which after the tree stage are the roots of the group's own leaf tree, so no buffer drives more than 8 sinks. The specification now says so.
+     - sign-off electrical check (fanout on clock nets) in run record 15
+   * - G2
+     - A null entry whose index field names an active transmitter, or an illegal index, could set the write or pass flag and load a payload.
+     - serious as written
+     - Both flags come from the one-hot transmitter decode, which is zero for a null or illegal entry (``entry_tx`` is cleared by the null flag, which includes the illegal index). The specification's description now states it.
+     - bench run ``combs`` (nulls and illegal indices), four-state run after reset
+   * - G3
+     - One decoded entry serves both the incoming symbol and the pass of the symbol before it, so a comb change between symbols would tag the pass with the new comb.
+     - none
+     - No change: a comb changes only while the engine is disabled (specification, "Maps", and "Enable and disable"), which the plan already relied on before this change.
+     - bench run ``modes``
+   * - G4
+     - A mask write that lands after entries 0 to 3 were decoded would split a symbol's mask.
+     - none
+     - No change: the mask of a symbol is taken at its map take, before the pre-read of entries 0 to 3, and a write within 4 cycles of the take acts on that symbol or the next (specification, "Symbol validity"). The payload gate uses the same flags that the consumers used before.
+     - bench runs ``halfload``, ``modes`` and ``align``
+   * - G5
+     - The edges of the unit-gate windows are not stated: beat 0 after idle and the first edge after a unit gate reopens with a stale fine enable.
+     - minor
+     - No change to the RTL: the unit-gate enables and their drain counts are unchanged by this change. The case is exercised at every symbol start after a pause.
+     - bench runs ``workload``, ``maps`` and ``resets``
+   * - G6
+     - Delay steps of 0.65 ns are coarser than the 0.2 ns window, late branches are never corrected, and the balancing is judged at the slow corner only, so a fast-corner skew between a chain and a wired branch reaches hold and the port-register skew.
+     - serious
+     - The chain length is rounded to the nearest step and capped so that no group becomes later than the latest register before balancing. The SRAM clocks are left out of the balancing and stay early, which favours the 6.4 ns read. Hold at every corner is repaired after the tree and after routing, and the port-register skew is measured by the sign-off clocks check at every corner.
+     - sign-off clocks and slack checks in run record 15
+   * - G7
+     - The plan's power arithmetic cannot show either ratio: no full-load figure, the gap logic runs for inactive transmitters, and the map reader is listed as load-independent although its payload now follows the load.
+     - minor
+     - The figures are given by the power reports by unit and by gate level (run records 14 and 15). The tracker and CORDIC take about 0.2 mW at full load, so gating them by transmitter was not done.
+     - ``make power-reports`` in run records 14 and 15
+   * - G8
+     - Stale figures: eight chains for about 4,000 flops date from ``NUM_TX`` of 4, and the floorplan's cell area differs from the frozen RTL's.
+     - minor
+     - The specification gives 3,280 flops before this change, and the outline stays as frozen.
+     - specification text
 
 The budget review could not show a failure of the 60% half-load ratio. It noted that the load-independent share of power (the clock tree up to the fine gates, the map reads and the sequencer) must stay at or below about 20% of full load, and that share is estimated at the first placement. On the routed design the power script read that share as 15.5% (run record 12), yet the half-load ratio came out at 63.4%: once the clock tree is built, the script no longer finds the unit gates behind their buffers, so its share leaves out most of the tree, and the clock tree that toggles at both loads (the trunk ahead of every gate and the branches below the unit gates) took about 5.9 mW at half load (run record 13). The budget in this form did not hold the ratio.

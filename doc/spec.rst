@@ -336,12 +336,50 @@ func     0           0             ``clk`` 8.333 ns, ``cfg_clk`` 16.666 ns
 shift    1           1             both 40 ns (25 MHz)
 ======== =========== ============= ====================================
 
-In shift mode every clock gate is open through its test enable and every reset synchroniser is bypassed, so the flops' resets follow the (inactive) reset ports. Scan chains do not mix clocks. About 4,000 flops give eight chains, seven on ``clk`` and one on ``cfg_clk``.
+In shift mode every clock gate is open through its test enable and every reset synchroniser is bypassed, so the flops' resets follow the (inactive) reset ports. Scan chains do not mix clocks. The 3,280 flops of the frozen RTL give eight chains, seven on ``clk`` and one on ``cfg_clk``.
 
 Power and clock gating
 ----------------------
 
-At least 90% of the flops sit behind clock gates. Unit gates near the clock root stop whole units when no symbol, pass or gap work is in progress. Fine gates stop each register group while it holds, in particular each accumulator bank, which is clocked only on its own transmitter's subcarriers, and the input and correlator operand registers, which are gated off for null and inactive subcarriers. In idle the clock toggles only up to the unit gates and in the few ungated control flops. A transmitter that the active mask disables is treated like a null, which is what makes half load cost well under full load. The quotient buffers are enabled only for the subcarriers that need them (see "Symbol validity"), and every SRAM is disabled between symbols.
+At least 90% of the flops sit behind clock gates. Unit gates stop whole units when no symbol, pass or gap work is in progress. Fine gates stop each register group while it holds, in particular each accumulator bank, which is clocked only on its own transmitter's subcarriers, and the input and correlator operand registers, which are gated off for null and inactive subcarriers. A transmitter that the active mask disables is treated like a null, which is what makes half load cost well under full load. The quotient buffers are enabled only for the subcarriers that need them (see "Symbol validity"), and every SRAM is disabled between symbols.
+
+Power that does not follow the load sets both ratios. At half load the symbols, passes and map reads run exactly as at full load, so the unit gates are open for the same cycles, and only the fine gates below them see fewer subcarriers. Everything ahead of a fine gate therefore costs the same at both loads: the clock tree ahead of the gates, the branches below the unit gates, the map reader and the sequencer. The clock structure below keeps that part short.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 42 34
+
+   * - gate level
+     - clock
+     - gates
+     - stops
+   * - unit
+     - ``clk``
+     - ``u_front_gate``, ``u_gap_gate``, ``u_back_gate``
+     - the input stage, correlators and accumulator banks outside a symbol and its drain, the tracker outside the gap schedule, the rotator outside a pass
+   * - fine, below a unit gate
+     - ``clk``
+     - one for each register group of those units (operands, products, results, each bank's slope and drift sums, each rotation stage's data and control)
+     - each group in cycles without a subcarrier of an active transmitter that needs it
+   * - fine, on the root
+     - ``clk``
+     - map reader (address, pin registers, four slot flags and four slot payloads), quotient-buffer control, reference loader, register file
+     - each group outside its own accesses. A slot's payload (reciprocal and transmitter) loads only for a subcarrier of an active transmitter. The flags come from the one-hot transmitter decode, which is zero for a null or illegal entry
+   * - SRAM
+     - ``clk``
+     - one in each SRAM wrapper, enabled by the access
+     - the macro's clock in cycles without an access
+   * - fine
+     - ``cfg_clk``
+     - AXI4-Lite slave groups
+     - each group outside its transfers
+
+The gates are placed by a flow step at the end of global placement, which finds them by their cell. Each gate that clocks registers or an SRAM is placed at the mean position of its sinks, so that its gated branch is as short as the group allows. Each unit gate is then placed at the mean position of the gates below it. The tree ahead of a gate thus ends where the gate's own branch starts.
+
+The clock tree is built through the gates with leaf clusters of 8 sinks (the Liberty fanout limit) and buffers every 100 um, without the tree builder's own latency balancing. That balancing placed about 180 ``sg13g2_buf_16`` in chains ahead of the gates, so that they toggled at every load and took 3.3 mW of the 5.2 mW drawn in idle (run records 13 and 14). The flow balances the tree itself instead, with small delay cells on the branches that arrive early. The target is the mean clock arrival of the registers behind two gates (unit and fine) at the slow corner. A register group more than 0.2 ns before it gets a chain of ``sg13g2_dlygate4sd3_1`` cells, about 0.65 ns each, that feeds one ``sg13g2_buf_4``. That buffer takes over the loads of the branch, which after the tree stage are the roots of the group's own leaf tree, so no buffer drives more than 8 sinks. The chain length is the group's lateness rounded to whole cells. The chain sits after the group's fine gate, where it toggles only with the group, or, for the few registers without a gate, ahead of their leaf buffer. No chain makes a group later than the latest register was before balancing. The SRAM clocks are left out and stay early, which favours the SRAMs' 6.4 ns read. The root of ``cfg_clk`` is then delayed to the mean arrival of ``clk``, because the crossings between the two clocks are timed as aligned clocks.
 
 Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down, so one of two) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.
 

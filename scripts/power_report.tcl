@@ -1,3 +1,6 @@
+# clock nets count their wire only when propagated, so the tree is
+# propagated once it stands, as in the power reports
+set propagate_clocks 1
 source scripts/power_inputs.tcl
 
 # instance groups
