@@ -17,7 +17,7 @@ half / full                      63.3%      60.2%                 59.5%      59.
 idle / full                      13.8%      7.9%                  7.4%       6.5%
 ================================ ========== ========== ========== ========== ==========
 
-The runs changed ``clock_tree_synthesis`` as follows: e1 adds ``-no_insertion_delay``; e2 adds ``-delay_buffer_derate 0``, which left every chain in place, so that option does not govern them; e3 is e1 with buffers 200 um apart; e4 is e1 with ``sg13g2_buf_8`` in the tree and ``sg13g2_buf_4`` at the leaves. Without the chains the registers arrive from 1.67 to 3.93 ns at the slow corner instead of 3.32 to 3.94 ns. The sequencer, map reader, quotient-buffer control, reference loader and register file, which sit behind one gate or none, arrive about 1.3 ns early, and the sequencer and the reference loader hold port registers, which the sign-off clocks check keeps within 0.5 ns of the mean.
+The runs changed ``clock_tree_synthesis`` as follows: e1 adds ``-no_insertion_delay``; e2 adds ``-delay_buffer_derate 0``, which left every chain in place, so that option does not govern them; e3 is e1 with buffers 200 um apart; e4 is e1 with ``sg13g2_buf_8`` in the tree and ``sg13g2_buf_4`` at the leaves. They are rows 15a to 15d of runs/runs.csv. Without the chains the registers arrive from 1.67 to 3.93 ns at the slow corner instead of 3.32 to 3.94 ns. The sequencer, map reader, quotient-buffer control, reference loader and register file, which sit behind one gate or none, arrive about 1.3 ns early, and the sequencer and the reference loader hold port registers, which the sign-off clocks check keeps within 0.5 ns of the mean.
 
 The flow therefore balances the tree itself (specification, "Power and clock gating"): a branch that arrives more than 0.2 ns before the mean arrival of the registers behind two gates gets a chain of ``sg13g2_dlygate4sd3_1`` cells on its own branch, after its fine gate or ahead of its leaf buffer on the root. On run 11's placement this took 183 delay cells on 70 branches and gave arrivals of 2.60 to 3.90 ns with a mean of 3.32 ns, the port registers of the sequencer and the reference loader at 3.59 to 3.82 ns. A first version also delayed the unit gates' own branches and every register below them, and ended with a mean of 8.4 ns. It was corrected before any run went on.
 

@@ -26,3 +26,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,stdcell_area_um2,cell_a
 13a_tx2_small_clock_buffers_route,2026-12-23,075f83a-dirty,route,-0.17,,-0.16,0,0,666935,985815,
 14a_tx2_run11_cts_power,2026-12-23,f297b28,cts,0.05,,0.03,,,667837,986717,
 14b_tx2_cts_buffer_distance_200,2026-12-23,f297b28-dirty,cts,0.07,,0.00,,,661818,980698,
+15a_tx2_run11_cts_no_insertion_delay,2026-12-23,9e6ce19-dirty,cts,-0.03,-0.03,0.04,,,669005,987885,
+15b_tx2_run11_cts_delay_buffer_derate_0,2026-12-23,9e6ce19-dirty,cts,0.00,0.00,0.03,,,667837,986717,
+15c_tx2_run11_cts_no_insertion_delay_distance_200,2026-12-23,9e6ce19-dirty,cts,-0.05,-0.14,0.04,,,659931,978811,
+15d_tx2_run11_cts_no_insertion_delay_buffers_4_8,2026-12-23,9e6ce19-dirty,cts,-0.19,-0.22,0.00,,,660432,979312,
