@@ -137,8 +137,8 @@ proc gate_of {pin} {
 }
 
 # branches: the registers below each fine clock gate (one that clocks no other
-# gate), taken at the gate's output net, and the ungated registers of each
-# leaf net of the root
+# gate), taken at the gate's output net, and the registers of each leaf net
+# that no fine gate clocks, on the root or below a unit gate
 proc clock_branches {} {
   set branches {}
   foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
@@ -157,7 +157,9 @@ proc clock_branches {} {
         lappend flops $load
       }
     }
-    if {$flops eq "" || [gate_of $pin] ne "" || [clock_root [lindex $flops 0]] ne "clk"} continue
+    if {$flops eq "" || [clock_root [lindex $flops 0]] ne "clk"} continue
+    set gate [gate_of $pin]
+    if {$gate ne "" && [clock_gates_below [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]] eq ""} continue
     lappend branches [list [get_name $net] [lmap flop $flops {get_full_name $flop}] $flops]
   }
   return $branches
