@@ -159,19 +159,29 @@ sizing:
 	done
 	@paste $(foreach count,2 3 4 5 6,$(FLOW_DIR)/synth_report_tx$(count).txt) | awk '{printf "%-16s", $$1; for (i = 2; i <= NF; i += 2) printf " %10s", $$i; print ""}'
 
-# hand-off views of the final database: the abstract LEF, a Liberty model and
-# the scaled SPEF of each corner, each corner in a session of its own, with
-# the netlist, GDS and constraints beside them
+# hand-off views of the final database: the abstract LEF, and a Liberty model
+# with its hold model and the scaled SPEF of each corner, each corner in a
+# session of its own, with the netlist, GDS and constraints beside them. The
+# power reports come from their own target, named in POWER_REPORTS_TARGET
+# once it exists. VIEWS_DESIGN_TARGET= takes build/flow/final as it stands.
 VIEW_DIR := $(FLOW_DIR)/views
-views: final
+VIEW_THREADS := 4
+VIEWS_DESIGN_TARGET ?= final
+POWER_REPORTS_TARGET ?=
+views: $(VIEWS_DESIGN_TARGET) $(POWER_REPORTS_TARGET)
 	@mkdir -p $(VIEW_DIR)
+	@rm -f $(VIEW_DIR)/vsync.lef
 	@for corner in slow typ fast; do \
+	  rm -f $(VIEW_DIR)/vsync_$$corner.lib $(VIEW_DIR)/vsync_$${corner}_min.lib; \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) FINAL_DIR=$(FINAL_DIR) \
-	    $(OPENROAD) flow/scripts/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
+	    openroad -no_init -threads $(VIEW_THREADS) -exit flow/scripts/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
-	  test -s $(VIEW_DIR)/vsync_$$corner.lib || { echo "views: no Liberty model for $$corner"; exit 1; }; \
+	  test -s $(VIEW_DIR)/vsync_$$corner.lib -a -s $(VIEW_DIR)/vsync_$${corner}_min.lib \
+	    || { echo "views: no Liberty model for $$corner"; exit 1; }; \
+	  grep '^views:' $(VIEW_DIR)/$$corner.log | sed "s/^views:/views: $$corner:/"; \
 	done
 	@test -s $(VIEW_DIR)/vsync.lef || { echo "views: no LEF abstract"; exit 1; }
+	$(PYTHON_EXE) scripts/check_views_lef.py $(VIEW_DIR)/vsync.lef $(FINAL_DIR)
 	cp $(FINAL_DIR)/vsync.v $(FINAL_DIR)/vsync.gds $(VIEW_DIR)/
 	cp $(CONSTRAINTS) $(VIEW_DIR)/
 	@ls -l $(VIEW_DIR)

@@ -12,6 +12,15 @@ synth = "$flow/synth/vsync.v"
 odb = "$flow/final/vsync.odb"
 gds = "$flow/final/vsync.gds"
 
+# hand-off views committed in views/, as make views writes them from the final database
+[[rebuilt]]
+committed = "views/vsync.lef"
+built = "$flow/views/vsync.lef"
+
+[[rebuilt]]
+committed = "views/vsync_*.lib"
+built = "$flow/views/vsync_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
