@@ -1,42 +1,223 @@
 Vernonia-SYNC integration notes
 ===============================
 
-The block is delivered as one flat hard macro for the node's baseband chip. It sits between the FFT engine on its south side and the range-Doppler processor on its north side, with the demodulator and the configuration bus reaching it from the west.
-
-Views
------
-
-The chip integrator receives the GDS, the LEF abstract, a Liberty view for each corner, the final netlist with its constraints (constraints/func.sdc and constraints/shift.sdc, which source constraints/common.sdc), the SPEF of each corner and the three power reports (full load, half load and idle). The views are written from the routed database, each Liberty view in an OpenROAD session with that corner alone, so that the fast view does not take the slow corner's clock-to-output delays. ``make views`` writes them into build/flow/views: the abstract LEF (``vsync.lef``, 2,610.24 x 657.72 um), ``vsync_slow.lib``, ``vsync_typ.lib`` and ``vsync_fast.lib`` with the SPEF of each corner (capacitance scaled 1.12, 1 and 0.88 as sign-off scales it), the netlist, the GDS and the constraints. The Liberty models take the inputs' transition as zero in place of the constraints' driving cell, so that no arc includes a driver's delay. They come from the design of run record 12, which misses the half-load power target; they will be written again once that is met.
-
-Clocks
-------
-
-``clk`` (120 MHz) and ``cfg_clk`` (60 MHz) must come from one source, with ``cfg_clk`` rising at every second rising edge of ``clk`` at the block's pins. The constraints time all paths between them as synchronous and allow 100 ps of skew between the two pins as inter-clock uncertainty, so the chip's clock tree must deliver the two pins within that skew. Both clocks must run whenever either reset is asserted, for at least the minimum reset lengths of the interface specification.
-
-The block's port budgets are set against the mean arrival of its own port registers. The chip's clock tree therefore sees the block's clock pins as ordinary sinks whose insertion delay is given in the timing views.
-
-Resets
-------
-
-``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronised inside the block on ``cfg_clk``. They may be driven straight from the chip's reset controller. The constraints bound their paths to the synchronisers with a maximum delay and no hold check.
-
-Supplies
---------
-
-``VDD`` and ``VSS`` are pins on the block's TopMetal1 straps, which run north to south across the whole block. The chip grid must connect them from TopMetal2, which the block leaves free. The static IR drop limit of 3% per rail applies to the whole supply path, so the drop allowed inside the block is 3% less whatever the chip grid drops up to the block's pins. The block's own drop, fed from its TopMetal1 pins, is reported in the sign-off run.
-
-Test
-----
-
-``scan_en`` and ``test_mode`` are tied low in functional use. In shift mode both are high, every clock gate is open, the reset synchronisers are bypassed and both clocks run at 25 MHz. Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``cfg_clk``, so no chain mixes clocks.
+The block is delivered as one flat hard macro of 2,610.24 x 657.72 um for the node's baseband chip. It sits between the FFT engine on its south side and the range-Doppler processor on its north side, and the demodulator, the configuration bus, the clocks and the resets reach it from the west. Its ports, registers and reset behaviour are specified in the interface specification. Unless another source is named, every figure here was taken from the final database of run record 15 (``make final``) and from the checks named with each table.
 
 Pins
 ----
 
-============================== =========================================
-edge                           pins
-============================== =========================================
-west                           ``s_axis_ref_*``, ``s_axil_*``, ``irq``, clocks, resets, test pins
-south, under the map SRAMs     ``s_axis_fft_*``
-north, east of the SRAM strip  ``m_axis_corr_*``
-============================== =========================================
+Every signal pin is a 0.20 x 0.72 um shape on the die's edge, on Metal3 on the west edge and on Metal2 on the south and north edges. No pin lies on the east edge.
+
+===== ============================================================ ====== ==== ================== ===========
+edge  ports                                                        layer  pins span, um           closest, um
+===== ============================================================ ====== ==== ================== ===========
+west  reference stream, AXI4-Lite, interrupt, clocks, resets, test Metal3 160  4.20 to 454.44     0.84
+south FFT input                                                    Metal2 34   815.04 to 846.72   0.96
+north corrected output                                             Metal2 38   1710.72 to 1746.24 0.96
+===== ============================================================ ====== ==== ================== ===========
+
+The FFT input lies under the map SRAMs and the corrected output east of the SRAM strip. Positions below are pin centres in um from the die's south-west corner, measured along the edge (y on the west edge, x on the south and north edges). The bits of a bus are not in index order, and the buses of the west edge are interleaved, so each pin must be taken from this table or from the abstract.
+
+============================ ====== ====== ===== ========= =========
+port                         edge   layer   pins      from        to
+============================ ====== ====== ===== ========= =========
+``s_axil_rresp[1:0]``        west   Metal3     2      4.20      5.04
+``scan_out[7:0]``            west   Metal3     8      5.88     11.76
+``s_axil_bresp[1:0]``        west   Metal3     2     12.60    323.40
+``s_axis_ref_tdata[31:0]``   west   Metal3    32    287.28    451.08
+``s_axil_wdata[31:0]``       west   Metal3    32    288.96    377.16
+``s_axil_rready``            west   Metal3     1    291.48    291.48
+``s_axil_rdata[31:0]``       west   Metal3    32    292.32    365.40
+``s_axil_bvalid``            west   Metal3     1    296.52    296.52
+``s_axil_awaddr[9:0]``       west   Metal3    10    297.36    452.76
+``s_axil_araddr[9:0]``       west   Metal3    10    299.04    454.44
+``clk``                      west   Metal3     1    300.72    300.72
+``s_axis_ref_tvalid``        west   Metal3     1    301.56    301.56
+``s_axil_wstrb[3:0]``        west   Metal3     4    308.28    378.84
+``s_axil_wready``            west   Metal3     1    309.12    309.12
+``rst_n``                    west   Metal3     1    320.04    320.04
+``s_axil_rvalid``            west   Metal3     1    324.24    324.24
+``s_axil_arvalid``           west   Metal3     1    325.92    325.92
+``cfg_rst_n``                west   Metal3     1    328.44    328.44
+``irq``                      west   Metal3     1    330.12    330.12
+``s_axil_arready``           west   Metal3     1    336.84    336.84
+``s_axil_awready``           west   Metal3     1    342.72    342.72
+``s_axil_awvalid``           west   Metal3     1    343.56    343.56
+``s_axil_bready``            west   Metal3     1    344.40    344.40
+``s_axil_wvalid``            west   Metal3     1    379.68    379.68
+``s_axis_ref_tlast``         west   Metal3     1    394.80    394.80
+``s_axis_ref_tready``        west   Metal3     1    395.64    395.64
+``test_mode``                west   Metal3     1    396.48    396.48
+``cfg_clk``                  west   Metal3     1    397.32    397.32
+``scan_in[7:0]``             west   Metal3     8    441.00    446.88
+``scan_en``                  west   Metal3     1    447.72    447.72
+``s_axis_fft_tdata[31:0]``   south  Metal2    32    815.04    846.72
+``s_axis_fft_tvalid``        south  Metal2     1    816.00    816.00
+``s_axis_fft_tlast``         south  Metal2     1    816.96    816.96
+``m_axis_corr_tdata[31:0]``  north  Metal2    32   1710.72   1746.24
+``m_axis_corr_tlast``        north  Metal2     1   1740.48   1740.48
+``m_axis_corr_tuser[3:0]``   north  Metal2     4   1741.44   1744.32
+``m_axis_corr_tvalid``       north  Metal2     1   1745.28   1745.28
+============================ ====== ====== ===== ========= =========
+
+``make pin-map`` reads this table and the supply straps below from the final database (scripts/pin_map.tcl).
+
+Clocks
+------
+
+``clk`` (120 MHz) and ``cfg_clk`` (60 MHz) must come from one source, and ``cfg_clk`` must rise with every second rising edge of ``clk`` at the block's pins (specification, "Clocks, resets and modes"). Both have a 50% duty cycle. The constraints time every path between the two clocks as synchronous, with an uncertainty between them that is 100 ps larger than within one clock (setup 0.35 ns against 0.25 ns, hold 0.15 ns against 0.05 ns). Those 100 ps are the chip's budget for the alignment, so the rising edges of ``clk`` and ``cfg_clk`` must reach the two pins within 100 ps of each other, in either order and at every corner. Both clocks must run whenever either reset is asserted.
+
+Each clock has its own tree inside the block. The insertion delay below is the clock's arrival at the block's registers after its edge at the pin. It was measured with one corner per OpenROAD session on the final database, the extracted SPEF scaled for that corner as ``make views`` scales it, and constraints/func.sdc with ``::clock_tree_built`` set. The mean is the constraints' own ``mean_clock_arrival``, and the earliest and latest are single registers, each taken midway between its early and late arrival under the constraints' 5% derates. Clock gates and the SRAMs' clock pins are not counted. The pin's transition is that of the constraints' driving cell (``sg13g2_buf_2``), applied as a transition as in the Liberty models. The last column keeps that cell in the path, as the constraints and sign-off do, and is later by that cell's delay into the pin's wire, which is long on ``clk``.
+
+=========== ======= ========= ======== ======== ====== ====== =================
+clock       corner  registers mean, ns earliest latest spread with driving cell
+=========== ======= ========= ======== ======== ====== ====== =================
+``clk``     slow    3160      2.79     1.87     3.28   1.42   3.10
+``clk``     typical 3160      1.79     1.19     2.12   0.92   1.96
+``clk``     fast    3160      1.22     0.82     1.46   0.65   1.32
+``cfg_clk`` slow    120       3.55     3.18     3.72   0.54   3.60
+``cfg_clk`` typical 120       2.20     1.96     2.31   0.35   2.23
+``cfg_clk`` fast    120       1.46     1.30     1.54   0.24   1.49
+=========== ======= ========= ======== ======== ====== ====== =================
+
+(ns, final database of run record 15.) The spread is the block's own skew, which its timing closes, and the chip need not balance it. The chip must balance two things. The two clock pins must be aligned with each other within the 100 ps above. Each chip register that launches into a port of the block or captures from one must be clocked at the pin's edge plus the mean insertion delay of its clock at that corner, because the constraints set every port budget against the block's register nearest that mean. The Liberty models carry these delays as clock tree path arcs. The mean of ``cfg_clk`` is 0.76 ns later than that of ``clk`` at the slow corner, 0.41 ns at the typical and 0.24 ns at the fast corner, and the block's timing already counts that difference on every path between the two clocks. A chip tree that balanced the two pins by their insertion delays would therefore break the alignment.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each is sampled by a two-flop synchroniser on ``cfg_clk`` inside the block, so the chip's reset controller may drive them directly and assert or release them at any time relative to the clocks. Both clocks must run while either reset is asserted.
+
+=============== ======================= ===============
+reset           minimum length          at 60 MHz
+=============== ======================= ===============
+``rst_n``       8 ``cfg_clk`` cycles    133.3 ns
+``cfg_rst_n``   4 ``cfg_clk`` cycles    66.7 ns
+=============== ======================= ===============
+
+At power-up both resets are asserted together with the clocks running and held for at least 8 ``cfg_clk`` cycles. Asserted together they act as ``rst_n`` followed by ``cfg_rst_n``, and the block then holds every reset value with the engine disabled. What each reset does alone, the ``cfg_clk`` edges at which the configuration port closes and reopens, and the first handshake after each release are specified in the interface specification, section "Resets".
+
+The constraints bound only the wire from each reset pin to the first stage of its synchroniser, and in shift mode to the flops' reset pins, at 4 ns in functional mode and 20 ns in shift mode without clock latency. They make no hold or removal check at the pins. In shift mode the synchronisers are bypassed and the reset pins reach the flops directly, so both must be held high while shifting.
+
+Test mode and scan
+------------------
+
+``scan_en`` and ``test_mode`` must be tied low in functional use, as the functional constraints assume. In shift mode (constraints/shift.sdc) both are high, every clock gate is open through its test enable, the reset synchronisers are bypassed, and ``clk`` and ``cfg_clk`` both run at 25 MHz (40 ns) with aligned rising edges. Each scan input and output has 10 ns of that period against the clock of its chain. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks.
+
+===== ============== =============== =========== ===== ========
+chain input          output          clock       flops wire, um
+===== ============== =============== =========== ===== ========
+0     ``scan_in[0]`` ``scan_out[0]`` ``clk``     451   8,164
+1     ``scan_in[1]`` ``scan_out[1]`` ``clk``     451   8,159
+2     ``scan_in[2]`` ``scan_out[2]`` ``clk``     452   7,468
+3     ``scan_in[3]`` ``scan_out[3]`` ``clk``     451   11,747
+4     ``scan_in[4]`` ``scan_out[4]`` ``clk``     452   9,597
+5     ``scan_in[5]`` ``scan_out[5]`` ``clk``     451   10,022
+6     ``scan_in[6]`` ``scan_out[6]`` ``clk``     452   9,780
+7     ``scan_in[7]`` ``scan_out[7]`` ``cfg_clk`` 120   2,071
+===== ============== =============== =========== ===== ========
+
+(Lengths and wire from the log of the scan stage of run record 15.) The longest chain takes 452 shift cycles to load, 18.1 us at 25 MHz. ``make scan-shift`` on the final netlist of run record 15 shifted a pseudo-random pattern through every chain at 40 ns and found each chain's length as stitched, with 3,280 of the netlist's 3,280 flops on chains (``SCAN PASS``).
+
+Only shift is a mode of the constraints. The capture cycle (``test_mode`` high, ``scan_en`` low) has not been timed at any frequency, and no test patterns have been generated for the block.
+
+Supplies and grid
+-----------------
+
+``VDD`` and ``VSS`` are pins on the block's TopMetal1 straps, which run north to south across the whole core. Inside the block they feed the Metal1 rails of the cell rows directly and the SRAMs through Metal5 straps over the SRAM strip (specification, "Size and floorplan").
+
+======= ========= ====== ========= ========= ========= ========= ======= =======
+net     layer     straps     width   first x    last x     pitch   low y  high y
+======= ========= ====== ========= ========= ========= ========= ======= =======
+``VSS`` TopMetal1     35      2.20     18.40   2588.80     75.60    3.15  654.57
+``VDD`` TopMetal1     35      2.20     24.60   2595.00     75.60    3.56  654.16
+======= ========= ====== ========= ========= ========= ========= ======= =======
+
+TopMetal2 is left to the chip, and the abstract has nothing on it. The chip's grid must reach the straps from TopMetal2, and every strap should be fed, because sign-off computes the block's own drop with each rail fed at all 35 of its straps. Metal1 to TopMetal1 are obstructed over the whole block.
+
+The specification's limit of 3% static IR drop per rail applies to the whole path from the chip's supply to the cells, so the drops of the chip's grid and the block's grid add. The block's own worst static drop, fed from its TopMetal1 pins, is 0.87 mV (0.07%) in the sign-off run of run record 15, so the chip's grid may drop up to 35.1 mV (2.93%) of the 36 mV (3% of 1.20 V) up to the straps.
+
+Power
+-----
+
+The three power reports give the block's power at the typical corner (1.20 V, 25 C) on the routed design with its extracted parasitics. The activity comes from three testbench runs of the final netlist: full load (both transmitters active), half load (one of the two active) and idle (clocks running, no symbols), each averaged over ten symbol periods from the second symbol (10,416 ns to 63,747 ns). The clock network (clock buffers and clock gates) is part of the standard-cell figure.
+
+========= ============== ============= ===== ====== ==================
+run       standard cells clock network SRAMs block  cells to full load
+========= ============== ============= ===== ====== ==================
+full load 35.398         11.942        9.462 44.860 100.0%
+half load 21.228         8.615         6.240 27.468 60.0%
+idle      3.363          2.509         0.001 3.364  9.5%
+========= ============== ============= ===== ====== ==================
+
+(mW, ``make power-reports`` on the final database of run record 15 and its extraction.) Half load meets the specification's limit of 60% of full load with 59.97%, only 0.03 points inside it, and idle meets its limit of 15% with 9.5%. The simulation has no cell delays, so glitch power is left out. The reports (full_load.rpt, half_load.rpt, idle.rpt and summary.rpt) break each run down by unit, clock gate and SRAM, and ``make signoff`` writes them for the final database into build/power/final/reports.
+
+Views
+-----
+
+``make views`` writes the views below from the final database into build/flow/views. The timing views of each corner are written in an OpenROAD session that holds that corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The abstract and the Liberty models are small text views and are also committed in views/, each with a first line that names its generator. ``make views-commit`` refreshes them, and the sign-off run compares every committed copy with the one it builds. The copies in views/ are those of the final database of run record 15, and its sign-off run found all seven equal to the ones it built.
+
+============================ ====================================== =========== ===============
+view                         files                                  corners     committed
+============================ ====================================== =========== ===============
+GDS                          ``vsync.gds``                                      no
+abstract                     ``vsync.lef``                                      views/
+Liberty model                ``vsync_slow.lib`` and so on           slow, typ,  views/
+                                                                    fast
+Liberty hold model           ``vsync_slow_min.lib`` and so on       slow, typ,  views/
+                                                                    fast
+netlist with scan chains     ``vsync.v``                                        no
+constraints                  ``func.sdc``, ``shift.sdc``,                       constraints/
+                             ``common.sdc``
+parasitics                   ``vsync_slow.spef`` and so on          slow, typ,  no
+                                                                    fast
+power reports                full load, half load, idle             typ         no
+============================ ====================================== =========== ===============
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM's fast model). The SPEF of each corner is the final extraction with its capacitance scaled by 1.12, 1 and 0.88, as sign-off scales it. The constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl) for the mean clock arrival of the port budgets, so an STA session that reads them needs that file. The power reports come from ``make power-reports`` (see "Power"). The LEF and pin checks and the test top were run again on the views of run record 15 (``make check-views``) and passed, with worst differences of 17.5 ps at the slow and 11.8 ps at the fast corner. The tables below are from the first run of the checks, on the views of run 11 (run record 12).
+
+Abstract
+~~~~~~~~
+
+The abstract has the block's outline, every pin of "Pins" and the supply straps of "Supplies and grid". Metal1 to TopMetal1 are obstructed over the whole block, and nothing is drawn on TopMetal2.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+Each model is the cell ``vsync`` in functional mode (``scan_en`` and ``test_mode`` low). It has setup and hold arcs from every timed input to ``clk`` or ``cfg_clk``, a clock-to-output arc for every timed output as a table over the output load, and the insertion delay of each clock pin as minimum and maximum clock tree path arcs. Shift mode is not modelled.
+
+Each input's transition is the one that the constraints' driving cell (``sg13g2_buf_2``) gives it with the constraints' 15 fF outside load, applied as an input transition so that no arc contains the driving cell's delay. No load was placed outside the outputs, and the input pin capacitances hold only the block's own wire and cells, because the chip adds its own load and wire. The models carry no derates, so the chip's on-chip variation applies to them as to any cell.
+
+The clock-to-output arcs of a model hold the longest path to each output only. The hold model holds the shortest, with the same setup, hold and clock tree arcs, and must be read as the minimum library beside the model (in OpenSTA, ``read_liberty -max vsync_fast.lib`` and ``read_liberty -min vsync_fast_min.lib``). With the model alone, the test top below read the hold of the AXI4-Lite ready outputs 0.52 ns too good at the slow corner and 0.19 ns at the fast corner.
+
+A pin capacitance lumps the port's wire. The ``clk`` port wire is about 0.12 pF, and through the constraints' ``sg13g2_buf_2`` the model reads the clock at the block's pin up to 22 ps (slow) and 16 ps (fast) later than the flat timing does. Inputs on ``clk`` therefore read that much better in setup and worse in hold, and outputs on ``clk`` the reverse.
+
+Checks
+~~~~~~
+
+``make check-views`` runs three checks on the built views, and ``make check-views-bad`` runs each on spoiled copies, which must fail for the spoiled reason.
+
+======================== ================================================================= =====================================================
+target                   checks                                                            result
+======================== ================================================================= =====================================================
+``check-views-lef``      every netlist port is a pin on its plan edge and layer, supply    PASS, 232 signal pins (160 west, 34 south, 38 north),
+                         pins only on TopMetal1, what the GDS draws on Metal1 to           70 supply straps
+                         TopMetal1 covered by obstructions or pins, nothing on TopMetal2
+``check-views-pins``     each LEF pin equals a GDS pin shape of its layer and carries      PASS, 234 pins against 302 pin shapes and 234 labels
+                         its label there, and every GDS pin shape and label is a LEF pin
+``check-views-top``      the models against flat timing of the same test top               PASS at slow and fast, see below
+``check-views-bad``      a pin moved to another edge, a pin renamed, an obstruction on     each spoiled view rejected
+                         TopMetal2, one clock-to-output arc 0.2 ns slower
+======================== ================================================================= =====================================================
+
+The test top instances the block with a ``sg13g2_dfrbp_1`` on the chip side of every port except the two clocks and the two test pins, which are held low. Each input is launched through a ``sg13g2_buf_2``, each clock pin is driven by one, and each pin carries 15 fF of outside load. The chip registers are clocked at the mean arrival of the block's own registers (3.23 ns on ``clk`` and 3.74 ns on ``cfg_clk`` at the slow corner, 1.38 ns and 1.55 ns at the fast corner), and their clock-to-output (inputs) and setup time (outputs) are set to the port budgets of the constraints, with 0 for hold, so that every slack is measured against the budget. The clocks, their uncertainties and the reset exceptions are those of the constraints, without derates. The same top is timed once with the abstract and the models and once with the final netlist and the corner's SPEF, in which each port's wire joins the top-level net to its chip-side pin, and the worst setup and hold slacks of each port are compared.
+
+====== ================= =================================== ================================== =======
+corner slacks compared   worst setup difference              worst hold difference              verdict
+====== ================= =================================== ================================== =======
+slow   432, at 228 ports +21.8 ps (``s_axis_fft_tdata[21]``) -21.7 ps (``s_axis_ref_tdata[7]``) PASS
+fast   432, at 228 ports +16.2 ps (``s_axis_ref_tvalid``)    -16.3 ps (``s_axis_fft_tlast``)    PASS
+====== ================= =================================== ================================== =======
+
+A positive difference means that the model reads more slack than the flat timing. Ports on ``cfg_clk`` agree within 2.3 ps, and the differences on ``clk`` come from the clock pin's lumped wire described above. The tolerance is 25 ps, half the constraints' hold uncertainty of 50 ps. Twenty-four slacks are untimed in both views and are not compared: both slacks of the unread inputs (``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axis_ref_tdata[31:28]``) and of the constant outputs (``s_axil_bresp[0]``, ``s_axil_rresp``), and the hold of both resets, which the constraints exclude.
+
+The typical models are built and compared with their committed copies by sign-off, but are not checked in the test top. Shift mode is not checked at the chip level, since the models describe functional mode only.
