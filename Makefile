@@ -8,6 +8,7 @@ JOBS ?= 8
 -include scripts/power.mk
 -include scripts/views.mk
 -include scripts/pictures.mk
+-include scripts/mutants.mk
 
 .PHONY: ci ci-function lock signoff
 

@@ -15,7 +15,7 @@ The sign-off command passes on the routed design (`SIGNOFF PASS`, run record 15)
 | tracker updates after the last beat | at most 128 cycles | 44 (83 at `NUM_TX` = 6) | bench runs; `make sim-gap` |
 | bit-exact output against the model | every run | every run passes on RTL, synthesised and final netlists | sign-off run of run record 15 (bench, gatesim) |
 | line and branch coverage | 90% | 100% and 100% with three exclusions, each with its reason in signoff/vsync.toml | run record 15 |
-| mutants caught | 85% (control 70%) | passes | run record 15 |
+| mutants caught | 85% (control 70%) | 93.3% (control 85%); the survivors are proved equivalent by `make mutant-proofs` | sign-off mutation check; `make mutant-proofs` |
 | placed cells | about 31,000 | 47,962 (42,196 logic cells) | run record 15 |
 | outline | frozen die | 2,610.24 x 657.72 um (1,716,807 um2), goal met | run record 15 |
 | setup, slow corner, extracted | no violation | +0.060 ns | run record 15 |
@@ -42,7 +42,7 @@ Open and weaknesses:
 - Half-load power is 59.97% of full load, 0.03 points inside the limit, against an aim of about 57%. What remains is power that runs for every subcarrier at both loads (run record 15). Gating the sequencer's counters was tried and dropped.
 - The port-register skew is 0.402 ns, just over the aim of 0.40 ns (limit 0.5 ns).
 - Not yet rerun on the final design of run 16: `make scan-shift`, `make fourstate` on the netlist, a clean clone's rebuild with comparison, `make signoff` in one go and the release run (`--release`). No release has been made.
-- Mutant survivors are being given tests or equivalence proofs; until they land, the survivors of the mutation check are judged by reading only.
+- The sign-off command still counts mutants 11, 27, 99, 105 and 107 of its draw as survivors (93.3% caught, control 85%). Each of them and mutant 33 is proved equivalent to the RTL by `make mutant-proofs` (Yosys, base case and induction, six of six proved), and `make mutant-proofs-bad` shows each proof rejecting a mutant that changes the ports. The proofs are not part of `make ci`.
 - The project's power simulation runs the final netlist from a zero start only.
 
 ## RTL freeze
