@@ -1,6 +1,9 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
+# make views writes the three power reports of the final database too
+POWER_REPORTS_TARGET ?= final-power-reports
+
 -include model/model.mk
 -include tb/sim.mk
 -include flow/flow.mk
@@ -10,7 +13,7 @@ JOBS ?= 8
 -include scripts/pictures.mk
 -include scripts/mutants.mk
 
-.PHONY: ci ci-function lock signoff
+.PHONY: ci ci-function lock signoff final-power-reports
 
 lock:
 	signoff lock
@@ -32,11 +35,14 @@ FINAL := build/flow/final
 FINAL_POWER := POWER_DIR=build/power/final POWER_SOURCE_DB=$(FINAL)/vsync.odb POWER_SPEF=$(FINAL)/vsync.spef
 signoff: final
 	@failed=""; \
-	$(MAKE) views || failed="$$failed views"; \
-	signoff run signoff/vsync.toml -j $(JOBS) --out build/signoff/vsync || failed="$$failed signoff"; \
+	$(MAKE) views POWER_REPORTS_TARGET= || failed="$$failed views"; \
+	signoff run signoff/vsync.toml -j $(JOBS) --record --out build/signoff/vsync || failed="$$failed signoff"; \
 	$(MAKE) fourstate || failed="$$failed fourstate"; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL)/vsync.v || failed="$$failed scan-shift"; \
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v $(FINAL)/vsync.odb" || failed="$$failed gated-share"; \
 	$(MAKE) power-estimate $(FINAL_POWER) || failed="$$failed power-estimate"; \
 	$(MAKE) power-reports $(FINAL_POWER) || failed="$$failed power-reports"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+final-power-reports: $(VIEWS_DESIGN_TARGET)
+	$(MAKE) power-reports $(FINAL_POWER)
