@@ -67,20 +67,20 @@ Clocks
 
 ``clk`` (120 MHz) and ``cfg_clk`` (60 MHz) must come from one source, and ``cfg_clk`` must rise with every second rising edge of ``clk`` at the block's pins (specification, "Clocks, resets and modes"). Both have a 50% duty cycle. The constraints time every path between the two clocks as synchronous, with an uncertainty between them that is 100 ps larger than within one clock (setup 0.35 ns against 0.25 ns, hold 0.15 ns against 0.05 ns). Those 100 ps are the chip's budget for the alignment, so the rising edges of ``clk`` and ``cfg_clk`` must reach the two pins within 100 ps of each other, in either order and at every corner. Both clocks must run whenever either reset is asserted.
 
-Each clock has its own tree inside the block. The insertion delay below is the clock's arrival at the block's registers after its edge at the pin. It was measured with one corner per OpenROAD session on the final database, the extracted SPEF scaled for that corner as ``make views`` scales it, and constraints/func.sdc with ``::clock_tree_built`` set. The mean is the constraints' own ``mean_clock_arrival``, and the earliest and latest are single registers, each taken midway between its early and late arrival under the constraints' 5% derates. Clock gates and the SRAMs' clock pins are not counted. The pin's transition is that of the constraints' driving cell (``sg13g2_buf_2``), applied as a transition as in the Liberty models. The last column keeps that cell in the path, as the constraints and sign-off do, and is later by that cell's delay into the pin's wire, which is long on ``clk``.
+Each clock has its own tree inside the block. The insertion delay below is the clock's arrival at the block's registers after its edge at the pin. ``make clock-arrival`` (scripts/clock_arrival.tcl) measures it with one corner per OpenROAD session on the final database, the extracted SPEF scaled for that corner as ``make views`` scales it, and constraints/func.sdc with ``::clock_tree_built`` set. Each register's arrival is the constraints' own measure, midway between its early and late arrival under the 5% derates, and the mean is the constraints' ``mean_clock_arrival``. Clock gates and the SRAMs' clock pins are not counted. The pin's transition is that of the constraints' driving cell (``sg13g2_buf_2``), applied as a transition as in the Liberty models. The last column keeps that cell in the path, as the constraints and sign-off do, and is later by that cell's delay into the pin's wire, which is long on ``clk``.
 
 =========== ======= ========= ======== ======== ====== ====== =================
 clock       corner  registers mean, ns earliest latest spread with driving cell
 =========== ======= ========= ======== ======== ====== ====== =================
-``clk``     slow    3160      2.79     1.87     3.28   1.42   3.10
-``clk``     typical 3160      1.79     1.19     2.12   0.92   1.96
-``clk``     fast    3160      1.22     0.82     1.46   0.65   1.32
-``cfg_clk`` slow    120       3.55     3.18     3.72   0.54   3.60
-``cfg_clk`` typical 120       2.20     1.96     2.31   0.35   2.23
-``cfg_clk`` fast    120       1.46     1.30     1.54   0.24   1.49
+``clk``     slow    3160      2.81     2.48     3.28   0.80   3.11
+``clk``     typical 3160      1.80     1.59     2.11   0.52   1.97
+``clk``     fast    3160      1.23     1.08     1.46   0.38   1.33
+``cfg_clk`` slow    120       3.54     3.17     3.72   0.54   3.59
+``cfg_clk`` typical 120       2.19     1.95     2.31   0.35   2.23
+``cfg_clk`` fast    120       1.46     1.30     1.54   0.24   1.48
 =========== ======= ========= ======== ======== ====== ====== =================
 
-(ns, final database of run record 15.) The spread is the block's own skew, which its timing closes, and the chip need not balance it. The chip must balance two things. The two clock pins must be aligned with each other within the 100 ps above. Each chip register that launches into a port of the block or captures from one must be clocked at the pin's edge plus the mean insertion delay of its clock at that corner, because the constraints set every port budget against the block's register nearest that mean. The Liberty models carry these delays as clock tree path arcs. The mean of ``cfg_clk`` is 0.76 ns later than that of ``clk`` at the slow corner, 0.41 ns at the typical and 0.24 ns at the fast corner, and the block's timing already counts that difference on every path between the two clocks. A chip tree that balanced the two pins by their insertion delays would therefore break the alignment.
+(ns, ``make clock-arrival`` on the final database of run record 15.) The spread is the block's own skew, which its timing closes, and the chip need not balance it. The chip must balance two things. The two clock pins must be aligned with each other within the 100 ps above. Each chip register that launches into a port of the block or captures from one must be clocked at the pin's edge plus the mean insertion delay of its clock at that corner, because the constraints set every port budget against the block's register nearest that mean. The Liberty models carry these delays as clock tree path arcs. The mean of ``cfg_clk`` is 0.73 ns later than that of ``clk`` at the slow corner, 0.40 ns at the typical and 0.23 ns at the fast corner, and the block's timing already counts that difference on every path between the two clocks. A chip tree that balanced the two pins by their insertion delays would therefore break the alignment.
 
 Resets
 ------
@@ -149,7 +149,7 @@ half load 21.228         8.615         6.240 27.468 60.0%
 idle      3.363          2.509         0.001 3.364  9.5%
 ========= ============== ============= ===== ====== ==================
 
-(mW, ``make power-reports`` on the final database of run record 15 and its extraction.) Half load meets the specification's limit of 60% of full load with 59.97%, only 0.03 points inside it, and idle meets its limit of 15% with 9.5%. The simulation has no cell delays, so glitch power is left out. The reports (full_load.rpt, half_load.rpt, idle.rpt and summary.rpt) break each run down by unit, clock gate and SRAM, and ``make signoff`` writes them for the final database into build/power/final/reports.
+(mW, ``make power-reports`` on the final database of run record 15 and its extraction.) Half load meets the specification's limit of 60% of full load with 59.97%, only 0.03 points inside it, and idle meets its limit of 15% with 9.5%. The simulation has no cell delays, so glitch power is left out. The reports (full_load.rpt, half_load.rpt, idle.rpt and summary.rpt) break each run down by unit, clock gate and SRAM, and ``make views`` and ``make signoff`` write them for the final database into build/power/final/reports.
 
 Views
 -----
@@ -173,7 +173,7 @@ parasitics                   ``vsync_slow.spef`` and so on          slow, typ,  
 power reports                full load, half load, idle             typ         no
 ============================ ====================================== =========== ===============
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM's fast model). The SPEF of each corner is the final extraction with its capacitance scaled by 1.12, 1 and 0.88, as sign-off scales it. The constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl) for the mean clock arrival of the port budgets, so an STA session that reads them needs that file. The power reports come from ``make power-reports`` (see "Power"). The LEF and pin checks and the test top were run again on the views of run record 15 (``make check-views``) and passed, with worst differences of 17.5 ps at the slow and 11.8 ps at the fast corner. The tables below are from the first run of the checks, on the views of run 11 (run record 12).
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM's fast model). The SPEF of each corner is the final extraction with its capacitance scaled by 1.12, 1 and 0.88, as sign-off scales it. The constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl) for the mean clock arrival of the port budgets, so an STA session that reads them needs that file. The power reports come from ``make power-reports`` (see "Power"). The checks below were run on the views of run record 15.
 
 Abstract
 ~~~~~~~~
@@ -187,9 +187,9 @@ Each model is the cell ``vsync`` in functional mode (``scan_en`` and ``test_mode
 
 Each input's transition is the one that the constraints' driving cell (``sg13g2_buf_2``) gives it with the constraints' 15 fF outside load, applied as an input transition so that no arc contains the driving cell's delay. No load was placed outside the outputs, and the input pin capacitances hold only the block's own wire and cells, because the chip adds its own load and wire. The models carry no derates, so the chip's on-chip variation applies to them as to any cell.
 
-The clock-to-output arcs of a model hold the longest path to each output only. The hold model holds the shortest, with the same setup, hold and clock tree arcs, and must be read as the minimum library beside the model (in OpenSTA, ``read_liberty -max vsync_fast.lib`` and ``read_liberty -min vsync_fast_min.lib``). With the model alone, the test top below read the hold of the AXI4-Lite ready outputs 0.52 ns too good at the slow corner and 0.19 ns at the fast corner.
+The clock-to-output arcs of a model hold the longest path to each output only. The hold model holds the shortest, with the same setup, hold and clock tree arcs, and must be read as the minimum library beside the model (in OpenSTA, ``read_liberty -max vsync_fast.lib`` and ``read_liberty -min vsync_fast_min.lib``). With the model alone, the test top below read the hold of the AXI4-Lite ready outputs 0.52 ns too good at the slow corner and 0.19 ns at the fast corner. That comparison was made on the views of run 11 (run record 12) and has not been repeated.
 
-A pin capacitance lumps the port's wire. The ``clk`` port wire is about 0.12 pF, and through the constraints' ``sg13g2_buf_2`` the model reads the clock at the block's pin up to 22 ps (slow) and 16 ps (fast) later than the flat timing does. Inputs on ``clk`` therefore read that much better in setup and worse in hold, and outputs on ``clk`` the reverse.
+A pin capacitance lumps the port's wire. The ``clk`` port wire is about 0.12 pF, and through the constraints' ``sg13g2_buf_2`` the model reads the clock at the block's pin up to about 18 ps (slow) and 12 ps (fast) later than the flat timing does. Inputs on ``clk`` therefore read that much better in setup and worse in hold, and outputs on ``clk`` the reverse.
 
 Checks
 ~~~~~~
@@ -209,15 +209,15 @@ target                   checks                                                 
                          TopMetal2, one clock-to-output arc 0.2 ns slower
 ======================== ================================================================= =====================================================
 
-The test top instances the block with a ``sg13g2_dfrbp_1`` on the chip side of every port except the two clocks and the two test pins, which are held low. Each input is launched through a ``sg13g2_buf_2``, each clock pin is driven by one, and each pin carries 15 fF of outside load. The chip registers are clocked at the mean arrival of the block's own registers (3.23 ns on ``clk`` and 3.74 ns on ``cfg_clk`` at the slow corner, 1.38 ns and 1.55 ns at the fast corner), and their clock-to-output (inputs) and setup time (outputs) are set to the port budgets of the constraints, with 0 for hold, so that every slack is measured against the budget. The clocks, their uncertainties and the reset exceptions are those of the constraints, without derates. The same top is timed once with the abstract and the models and once with the final netlist and the corner's SPEF, in which each port's wire joins the top-level net to its chip-side pin, and the worst setup and hold slacks of each port are compared.
+The test top instances the block with a ``sg13g2_dfrbp_1`` on the chip side of every port except the two clocks and the two test pins, which are held low. Each input is launched through a ``sg13g2_buf_2``, each clock pin is driven by one, and each pin carries 15 fF of outside load. The chip registers are clocked at the mean arrival of the block's own registers (3.19 ns on ``clk`` and 3.67 ns on ``cfg_clk`` at the slow corner, 1.37 ns and 1.52 ns at the fast corner), and their clock-to-output (inputs) and setup time (outputs) are set to the port budgets of the constraints, with 0 for hold, so that every slack is measured against the budget. The clocks, their uncertainties and the reset exceptions are those of the constraints, without derates. The same top is timed once with the abstract and the models and once with the final netlist and the corner's SPEF, in which each port's wire joins the top-level net to its chip-side pin, and the worst setup and hold slacks of each port are compared.
 
 ====== ================= =================================== ================================== =======
 corner slacks compared   worst setup difference              worst hold difference              verdict
 ====== ================= =================================== ================================== =======
-slow   432, at 228 ports +21.8 ps (``s_axis_fft_tdata[21]``) -21.7 ps (``s_axis_ref_tdata[7]``) PASS
-fast   432, at 228 ports +16.2 ps (``s_axis_ref_tvalid``)    -16.3 ps (``s_axis_fft_tlast``)    PASS
+slow   432, at 228 ports +17.5 ps (``s_axis_fft_tdata[27]``) -17.3 ps (``s_axis_ref_tdata[25]``) PASS
+fast   432, at 228 ports +11.8 ps (``s_axis_fft_tdata[21]``) -11.8 ps (``scan_in[1]``)           PASS
 ====== ================= =================================== ================================== =======
 
-A positive difference means that the model reads more slack than the flat timing. Ports on ``cfg_clk`` agree within 2.3 ps, and the differences on ``clk`` come from the clock pin's lumped wire described above. The tolerance is 25 ps, half the constraints' hold uncertainty of 50 ps. Twenty-four slacks are untimed in both views and are not compared: both slacks of the unread inputs (``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axis_ref_tdata[31:28]``) and of the constant outputs (``s_axil_bresp[0]``, ``s_axil_rresp``), and the hold of both resets, which the constraints exclude.
+A positive difference means that the model reads more slack than the flat timing. Ports on ``cfg_clk`` agree within 1.1 ps, and the differences on ``clk`` come from the clock pin's lumped wire described above. The tolerance is 25 ps, half the constraints' hold uncertainty of 50 ps. Twenty-four slacks are untimed in both views and are not compared: both slacks of the unread inputs (``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axis_ref_tdata[31:28]``) and of the constant outputs (``s_axil_bresp[0]``, ``s_axil_rresp``), and the hold of both resets, which the constraints exclude.
 
 The typical models are built and compared with their committed copies by sign-off, but are not checked in the test top. Shift mode is not checked at the chip level, since the models describe functional mode only.

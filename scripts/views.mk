@@ -76,3 +76,18 @@ pin-map:
 	  > $(PIN_MAP_DIR)/pin_map.log 2>&1 || { tail -5 $(PIN_MAP_DIR)/pin_map.log; exit 1; }
 	@grep '^pin_map:' $(PIN_MAP_DIR)/pin_map.log
 	@cat $(PIN_MAP_DIR)/pin_map.rst
+
+# insertion delay of each clock at each corner for the integration notes
+CLOCK_ARRIVAL_DIR ?= build/clock_arrival
+
+.PHONY: clock-arrival
+clock-arrival:
+	@mkdir -p $(CLOCK_ARRIVAL_DIR)
+	@for corner in slow typ fast; do \
+	  CLOCK_ARRIVAL_CORNER=$$corner CLOCK_ARRIVAL_DIR=$(CLOCK_ARRIVAL_DIR) FINAL_DIR=$(FINAL_DIR) \
+	    openroad -no_init -threads 1 -exit scripts/clock_arrival.tcl > $(CLOCK_ARRIVAL_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(CLOCK_ARRIVAL_DIR)/$$corner.log; exit 1; }; \
+	  test $$(grep -c '^clock_arrival:' $(CLOCK_ARRIVAL_DIR)/$$corner.log) = 2 \
+	    || { echo "clock-arrival: $$corner gave no figure for each clock"; exit 1; }; \
+	  grep '^clock_arrival:' $(CLOCK_ARRIVAL_DIR)/$$corner.log; \
+	done

@@ -63,7 +63,8 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make sim-gap` | the workload at `NUM_TX` 2 and 6, outside the sign-off bench |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement into build/flow |
 | `make final` | on from placement: scan stitching, clock tree, global and detailed routing, the ECO repair on the extracted routes, fill, final database and GDS |
-| `make views` | hand-off views of the final database in build/flow/views: abstract LEF, a Liberty timing model and the SPEF of each corner (each corner in an OpenROAD session of its own), netlist, GDS and constraints |
+| `make views` | hand-off views of the final database in build/flow/views: abstract LEF, a Liberty timing model and the SPEF of each corner (each corner in an OpenROAD session of its own), netlist, GDS and constraints, and the three power reports in build/power/final/reports |
+| `make check-views`, `make pin-map`, `make clock-arrival` | the views read as the integrator reads them, and the pin map and clock insertion delays of the integration notes |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the own checks on the final netlist: four-state, scan shift, gated share and the power ratios |
 
 ## Layout of the repository
