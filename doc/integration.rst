@@ -187,7 +187,7 @@ Each model is the cell ``vsync`` in functional mode (``scan_en`` and ``test_mode
 
 Each input's transition is the one that the constraints' driving cell (``sg13g2_buf_2``) gives it with the constraints' 15 fF outside load, applied as an input transition so that no arc contains the driving cell's delay. No load was placed outside the outputs, and the input pin capacitances hold only the block's own wire and cells, because the chip adds its own load and wire. The models carry no derates, so the chip's on-chip variation applies to them as to any cell.
 
-The clock-to-output arcs of a model hold the longest path to each output only. The hold model holds the shortest, with the same setup, hold and clock tree arcs, and must be read as the minimum library beside the model (in OpenSTA, ``read_liberty -max vsync_fast.lib`` and ``read_liberty -min vsync_fast_min.lib``). With the model alone, the test top below read the hold of the AXI4-Lite ready outputs 0.52 ns too good at the slow corner and 0.19 ns at the fast corner. That comparison was made on the views of run 11 (run record 12) and has not been repeated.
+The clock-to-output arcs of a model hold the longest path to each output only. The hold model holds the shortest, with the same setup, hold and clock tree arcs, and must be read as the minimum library beside the model (in OpenSTA, ``read_liberty -max vsync_fast.lib`` and ``read_liberty -min vsync_fast_min.lib``). With the model alone (the model also read as the minimum library), the test top below read the hold of the AXI4-Lite ready outputs up to 0.46 ns too good at the slow corner and 0.20 ns at the fast corner.
 
 A pin capacitance lumps the port's wire. The ``clk`` port wire is about 0.12 pF, and through the constraints' ``sg13g2_buf_2`` the model reads the clock at the block's pin up to about 18 ps (slow) and 12 ps (fast) later than the flat timing does. Inputs on ``clk`` therefore read that much better in setup and worse in hold, and outputs on ``clk`` the reverse.
 
