@@ -91,3 +91,21 @@ clock-arrival:
 	    || { echo "clock-arrival: $$corner gave no figure for each clock"; exit 1; }; \
 	  grep '^clock_arrival:' $(CLOCK_ARRIVAL_DIR)/$$corner.log; \
 	done
+
+# a build against another, such as a clean clone's, result by result
+COMPARE_FLOW_DIR ?=
+
+.PHONY: compare-builds compare-builds-bad
+compare-builds:
+	@test -n "$(COMPARE_FLOW_DIR)" || { echo "compare-builds: set COMPARE_FLOW_DIR to the other build's flow folder"; exit 1; }
+	python3 scripts/compare_builds.py $(FLOW_DIR) $(COMPARE_FLOW_DIR)
+
+# a moved coordinate must be found, a new SPEF date must not
+compare-builds-bad:
+	python3 scripts/spoil_build.py $(FLOW_DIR) build/compare_bad/flow
+	@if python3 scripts/compare_builds.py $(FLOW_DIR) build/compare_bad/flow > build/compare_bad/compare.log 2>&1; then \
+	  echo "compare-builds-bad: the spoiled build compared equal"; exit 1; fi
+	@cat build/compare_bad/compare.log
+	@grep -q 'final/vsync.gds .*DIFFERENT' build/compare_bad/compare.log && grep -q 'final/vsync.spef .*equal' build/compare_bad/compare.log \
+	  && grep -q 'FAIL 1 of' build/compare_bad/compare.log || { echo "compare-builds-bad: failed for another reason"; exit 1; }
+	@echo "compare-builds-bad: the moved coordinate was found and the new date ignored, as they must be"
