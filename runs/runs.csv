@@ -31,3 +31,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,stdcell_area_um2,cell_a
 15c_tx2_run11_cts_no_insertion_delay_distance_200,2026-12-23,9e6ce19-dirty,cts,-0.05,-0.14,0.04,,,659931,978811,
 15d_tx2_run11_cts_no_insertion_delay_buffers_4_8,2026-12-23,9e6ce19-dirty,cts,-0.19,-0.22,0.00,,,660432,979312,
 16_tx2_rebuilt_clock_structure,2026-12-23,ffecac2,signoff,0.060,0.00,0.022,0,0,668987,987867,47962
+17_tx2_clean_clone_make_signoff,2026-12-23,ebd26ce,signoff,0.060,0.00,0.022,0,0,668987,987867,47962

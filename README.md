@@ -4,7 +4,7 @@ Vernonia-SYNC is the synchronisation engine of a multistatic OFDM radar node. It
 
 ![placement by unit](runs/placement_units.png)
 
-The sign-off command passes on the routed design (`SIGNOFF PASS`, run record 15), and every target of the requirements is met on the routed design with extracted parasitics. Half-load power meets its limit of 60% by 0.03 points only. The RTL changed after the freeze for the clock gating, with the power reports as the reason (run records 14 and 15).
+The sign-off command passes on the routed design (`SIGNOFF PASS`, run records 15 and 16), and every target of the requirements is met on the routed design with extracted parasitics. `make signoff` from a clean clone rebuilt the same design and passed with every own check, and the release run passed (run record 16). This is release 1.0. Half-load power meets its limit of 60% by 0.03 points only. The RTL changed after the freeze for the clock gating, with the power reports as the reason (run records 14 and 15).
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ The sign-off command passes on the routed design (`SIGNOFF PASS`, run record 15)
 | tracker updates after the last beat | at most 128 cycles | 44 (83 at `NUM_TX` = 6) | bench runs; `make sim-gap` |
 | bit-exact output against the model | every run | every run passes on RTL, synthesised and final netlists | sign-off run of run record 15 (bench, gatesim) |
 | line and branch coverage | 90% | 100% and 100% with three exclusions, each with its reason in signoff/vsync.toml | run record 15 |
-| mutants caught | 85% (control 70%) | 93.3% (control 85%); the survivors are proved equivalent by `make mutant-proofs` | sign-off mutation check; `make mutant-proofs` |
+| mutants caught | 85% (control 70%) | 90% (control 85%) in the whole runs, 93.3% in the release run, which sets mutant 33 aside; the survivors are proved equivalent by `make mutant-proofs` | run records 15 and 16; `make mutant-proofs` |
 | placed cells | about 31,000 | 47,962 (42,196 logic cells) | run record 15 |
 | outline | frozen die | 2,610.24 x 657.72 um (1,716,807 um2), goal met | run record 15 |
 | setup, slow corner, extracted | no violation | +0.060 ns | run record 15 |
@@ -30,19 +30,22 @@ The sign-off command passes on the routed design (`SIGNOFF PASS`, run record 15)
 | flops behind clock gates | at least 90% | 94.45% (3,098 of 3,280) | run record 15, `make gated-share` |
 | hand-off views | checked | LEF, pin and test-top checks pass (17.5 ps slow, 11.8 ps fast, tolerance 25 ps) | run record 15, `make check-views` |
 | standard-cell area | | 668,987 um2 | run record 15 |
+| `make signoff` from a clean clone | SIGNOFF PASS and every own check | passed, results equal to run 16 (8 of 8) | run record 16, `make compare-builds` |
+| release run | SIGNOFF PASS with `--release` | 31 passed | run record 16 |
 
-The figures come from the design of run 16, built by the flow of commit ffecac2 (`make final`) and judged by the whole sign-off run of run record 15 (figures in runs/signoff.csv). The README and records of that run were committed after it; the design files did not change.
+The figures come from the design of run 16, built by the flow of commit ffecac2 (`make final`) and judged by the whole sign-off run of run record 15 (figures in runs/signoff.csv). Run 17, `make signoff` in a clean clone of commit ebd26ce, rebuilt it with an equal netlist, DEF, extraction, GDS and views, and gave the same figures (run record 16). The design files have not changed since commit ffecac2.
 
 ## Status
 
-Closed: specification and interface (doc/), design review with the review of the clock-gating change (G1 to G8), reference model and vectors, RTL, testbench, constraints, synthesis, floorplan, grid, scan, clock tree with its own balancing, routing, ECO, GDS, hand-off views with their checks, power reports by unit and clock-gate level, integration notes, and a whole sign-off run that passes. signoff/pending is empty.
+Closed: specification and interface (doc/), design review with the review of the clock-gating change (G1 to G8), reference model and vectors, RTL, testbench, constraints, synthesis, floorplan, grid, scan, clock tree with its own balancing, routing, ECO, GDS, hand-off views with their checks, power reports by unit and clock-gate level, integration notes, `make signoff` from a clean clone (SIGNOFF PASS, four-state, scan shift through all eight chains, gated share and both power ratios pass), and the release run (`signoff run --release`, SIGNOFF PASS). signoff/pending is empty.
 
 Open and weaknesses:
 
 - Half-load power is 59.97% of full load, 0.03 points inside the limit, against an aim of about 57%. What remains is power that runs for every subcarrier at both loads (run record 15). Gating the sequencer's counters was tried and dropped.
 - The port-register skew is 0.402 ns, just over the aim of 0.40 ns (limit 0.5 ns).
-- Not yet rerun on the final design of run 16: `make scan-shift`, `make fourstate` on the netlist, a clean clone's rebuild with comparison, `make signoff` in one go and the release run (`--release`). No release has been made.
-- The sign-off command still counts mutants 11, 27, 99, 105 and 107 of its draw as survivors (93.3% caught, control 85%). Each of them and mutant 33 is proved equivalent to the RTL by `make mutant-proofs` (Yosys, base case and induction, six of six proved), and `make mutant-proofs-bad` shows each proof rejecting a mutant that changes the ports. The proofs are not part of `make ci`.
+- `make fourstate` simulates the RTL, not the final netlist.
+- The typical-corner timing models are compared with their committed copies by sign-off but are not checked in the test top. Scan capture is not timed and no test patterns exist.
+- The sign-off command still counts mutants 11, 27 and 33 (90% caught) and control mutants 99, 105 and 107 (85%) of its draw as survivors. The release run sets mutant 33 aside by its own rule (93.3%). Each of the six is proved equivalent to the RTL by `make mutant-proofs` (Yosys, base case and induction, six of six proved), and `make mutant-proofs-bad` shows each proof rejecting a mutant that changes the ports. The proofs are not part of `make ci`.
 - The project's power simulation runs the final netlist from a zero start only.
 
 ## RTL freeze
@@ -64,6 +67,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make place` | synthesis, floorplan, power grid, global and detailed placement into build/flow |
 | `make final` | on from placement: scan stitching, clock tree, global and detailed routing, the ECO repair on the extracted routes, fill, final database and GDS |
 | `make views` | hand-off views of the final database in build/flow/views: abstract LEF, a Liberty timing model and the SPEF of each corner (each corner in an OpenROAD session of its own), netlist, GDS and constraints, and the three power reports in build/power/final/reports |
+| `make compare-builds COMPARE_FLOW_DIR=...` | the final results of this build against another build's, such as a clean clone's |
 | `make check-views`, `make pin-map`, `make clock-arrival` | the views read as the integrator reads them, and the pin map and clock insertion delays of the integration notes |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the own checks on the final netlist: four-state, scan shift, gated share and the power ratios |
 
