@@ -69,7 +69,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make views` | hand-off views of the final database in build/flow/views: abstract LEF, a Liberty timing model and the SPEF of each corner (each corner in an OpenROAD session of its own), netlist, GDS and constraints, and the three power reports in build/power/final/reports |
 | `make compare-builds COMPARE_FLOW_DIR=...` | the final results of this build against another build's, such as a clean clone's |
 | `make check-views`, `make pin-map`, `make clock-arrival` | the views read as the integrator reads them, and the pin map and clock insertion delays of the integration notes |
-| `make signoff` | the flow to GDS, the whole sign-off run, then the own checks on the final netlist: four-state, scan shift, gated share and the power ratios |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run (recording its figures in runs/signoff.csv), then the own checks: four-state, scan shift through every chain of the final netlist, gated share, the power ratios and the three power reports |
 
 ## Layout of the repository
 
