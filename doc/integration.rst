@@ -204,20 +204,21 @@ target                   checks                                                 
                          TopMetal1 covered by obstructions or pins, nothing on TopMetal2
 ``check-views-pins``     each LEF pin equals a GDS pin shape of its layer and carries      PASS, 234 pins against 302 pin shapes and 234 labels
                          its label there, and every GDS pin shape and label is a LEF pin
-``check-views-top``      the models against flat timing of the same test top               PASS at slow and fast, see below
+``check-views-top``      the models against flat timing of the same test top               PASS at slow, typical and fast, see below
 ``check-views-bad``      a pin moved to another edge, a pin renamed, an obstruction on     each spoiled view rejected
                          TopMetal2, one clock-to-output arc 0.2 ns slower
 ======================== ================================================================= =====================================================
 
-The test top instances the block with a ``sg13g2_dfrbp_1`` on the chip side of every port except the two clocks and the two test pins, which are held low. Each input is launched through a ``sg13g2_buf_2``, each clock pin is driven by one, and each pin carries 15 fF of outside load. The chip registers are clocked at the mean arrival of the block's own registers (3.19 ns on ``clk`` and 3.67 ns on ``cfg_clk`` at the slow corner, 1.37 ns and 1.52 ns at the fast corner), and their clock-to-output (inputs) and setup time (outputs) are set to the port budgets of the constraints, with 0 for hold, so that every slack is measured against the budget. The clocks, their uncertainties and the reset exceptions are those of the constraints, without derates. The same top is timed once with the abstract and the models and once with the final netlist and the corner's SPEF, in which each port's wire joins the top-level net to its chip-side pin, and the worst setup and hold slacks of each port are compared.
+The test top instances the block with a ``sg13g2_dfrbp_1`` on the chip side of every port except the two clocks and the two test pins, which are held low. Each input is launched through a ``sg13g2_buf_2``, each clock pin is driven by one, and each pin carries 15 fF of outside load. The chip registers are clocked at the mean arrival of the block's own registers (3.19 ns on ``clk`` and 3.67 ns on ``cfg_clk`` at the slow corner, 2.02 ns and 2.27 ns at the typical and 1.37 ns and 1.52 ns at the fast corner), and their clock-to-output (inputs) and setup time (outputs) are set to the port budgets of the constraints, with 0 for hold, so that every slack is measured against the budget. The clocks, their uncertainties and the reset exceptions are those of the constraints, without derates. The same top is timed once with the abstract and the models and once with the final netlist and the corner's SPEF, in which each port's wire joins the top-level net to its chip-side pin, and the worst setup and hold slacks of each port are compared.
 
 ====== ================= =================================== ================================== =======
 corner slacks compared   worst setup difference              worst hold difference              verdict
 ====== ================= =================================== ================================== =======
 slow   432, at 228 ports +17.5 ps (``s_axis_fft_tdata[27]``) -17.3 ps (``s_axis_ref_tdata[25]``) PASS
+typ    432, at 228 ports +15.9 ps (``s_axis_fft_tdata[11]``) -15.8 ps (``s_axis_ref_tdata[9]``)  PASS
 fast   432, at 228 ports +11.8 ps (``s_axis_fft_tdata[21]``) -11.8 ps (``scan_in[1]``)           PASS
 ====== ================= =================================== ================================== =======
 
 A positive difference means that the model reads more slack than the flat timing. Ports on ``cfg_clk`` agree within 1.1 ps, and the differences on ``clk`` come from the clock pin's lumped wire described above. The tolerance is 25 ps, half the constraints' hold uncertainty of 50 ps. Twenty-four slacks are untimed in both views and are not compared: both slacks of the unread inputs (``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axis_ref_tdata[31:28]``) and of the constant outputs (``s_axil_bresp[0]``, ``s_axil_rresp``), and the hold of both resets, which the constraints exclude.
 
-The typical models are built and compared with their committed copies by sign-off, but are not checked in the test top. Shift mode is not checked at the chip level, since the models describe functional mode only.
+Shift mode is not checked at the chip level, since the models describe functional mode only.

@@ -61,4 +61,4 @@ Release run
 Not run
 -------
 
-The typical-corner timing models are compared with their committed copies by sign-off but are not checked in the test top. The capture cycle of scan is not timed and no test patterns exist. The aims of about 57% at half load and 0.40 ns of port-register skew stay missed (59.97% and 0.402 ns, run record 15), inside their limits of 60% and 0.5 ns.
+The test top of ``make check-views`` ran at the slow and fast corners only. The typical corner was checked afterwards on the same views and passed (15.9 ps setup, -15.8 ps hold, tolerance 25 ps), and ``make check-views`` now runs all three. The capture cycle of scan is not timed and no test patterns exist. The aims of about 57% at half load and 0.40 ns of port-register skew stay missed (59.97% and 0.402 ns, run record 15), inside their limits of 60% and 0.5 ns.

@@ -1,6 +1,6 @@
 VIEWS_COMMITTED := views
 VIEWS_CHECK_DIR ?= build/views_check
-VIEWS_CHECK_CORNERS ?= slow fast
+VIEWS_CHECK_CORNERS ?= slow typ fast
 VIEWS_TEXT := vsync.lef $(foreach corner,slow typ fast,vsync_$(corner).lib vsync_$(corner)_min.lib)
 
 .PHONY: views-commit check-views check-views-lef check-views-pins check-views-top check-views-bad

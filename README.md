@@ -28,7 +28,7 @@ The sign-off command passes on the routed design (`SIGNOFF PASS`, run records 15
 | idle power | at most 15% of full load | 9.5% (3.363 of 35.398 mW) | run record 15, `make power-reports` |
 | half-load power | at most 60% of full load | 59.97% (21.228 of 35.398 mW) | run record 15, `make power-reports` |
 | flops behind clock gates | at least 90% | 94.45% (3,098 of 3,280) | run record 15, `make gated-share` |
-| hand-off views | checked | LEF, pin and test-top checks pass (17.5 ps slow, 11.8 ps fast, tolerance 25 ps) | run record 15, `make check-views` |
+| hand-off views | checked | LEF, pin and test-top checks pass (17.5 ps slow, 15.9 ps typical, 11.8 ps fast, tolerance 25 ps) | `make check-views` on the views of run 16 |
 | standard-cell area | | 668,987 um2 | run record 15 |
 | `make signoff` from a clean clone | SIGNOFF PASS and every own check | passed, results equal to run 16 (8 of 8) | run record 16, `make compare-builds` |
 | release run | SIGNOFF PASS with `--release` | 31 passed | run record 16 |
@@ -44,7 +44,7 @@ Open and weaknesses:
 - Half-load power is 59.97% of full load, 0.03 points inside the limit, against an aim of about 57%. What remains is power that runs for every subcarrier at both loads (run record 15). Gating the sequencer's counters was tried and dropped.
 - The port-register skew is 0.402 ns, just over the aim of 0.40 ns (limit 0.5 ns).
 - `make fourstate` simulates the RTL, not the final netlist.
-- The typical-corner timing models are compared with their committed copies by sign-off but are not checked in the test top. Scan capture is not timed and no test patterns exist.
+- Scan capture is not timed and no test patterns exist.
 - The sign-off command still counts mutants 11, 27 and 33 (90% caught) and control mutants 99, 105 and 107 (85%) of its draw as survivors. The release run sets mutant 33 aside by its own rule (93.3%). Each of the six is proved equivalent to the RTL by `make mutant-proofs` (Yosys, base case and induction, six of six proved), and `make mutant-proofs-bad` shows each proof rejecting a mutant that changes the ports. The proofs are not part of `make ci`.
 - The project's power simulation runs the final netlist from a zero start only.
 
