@@ -45,7 +45,7 @@ Open and weaknesses:
 - The port-register skew is 0.402 ns, just over the aim of 0.40 ns (limit 0.5 ns).
 - `make fourstate` simulates the RTL, not the final netlist.
 - Scan capture is not timed and no test patterns exist.
-- The sign-off command still counts mutants 11, 27 and 33 (90% caught) and control mutants 99, 105 and 107 (85%) of its draw as survivors. The release run sets mutant 33 aside by its own rule (93.3%). Each of the six is proved equivalent to the RTL by `make mutant-proofs` (Yosys, base case and induction, six of six proved), and `make mutant-proofs-bad` shows each proof rejecting a mutant that changes the ports. The proofs are not part of `make ci`.
+- The sign-off command still counts mutants 11, 27 and 33 (90% caught) and control mutants 99, 105 and 107 (85%) of its draw as survivors. The release run sets mutant 33 aside by its own rule (93.3%). Each of the six is proved equivalent to the RTL by `make mutant-proofs` (Yosys, base case and induction, six of six proved), and `make mutant-proofs-bad` shows each proof rejecting a mutant that changes the ports. `make ci` runs the proofs.
 - The project's power simulation runs the final netlist from a zero start only.
 
 ## RTL freeze
@@ -60,7 +60,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check |
+| `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant proofs and the gated share |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make sim-gap` | the workload at `NUM_TX` 2 and 6, outside the sign-off bench |
