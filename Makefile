@@ -12,6 +12,8 @@ POWER_REPORTS_TARGET ?= final-power-reports
 -include scripts/views.mk
 -include scripts/pictures.mk
 -include scripts/mutants.mk
+-include scripts/handoff.mk
+-include scripts/scan_ports.mk
 
 .PHONY: ci ci-function lock signoff final-power-reports
 
@@ -38,6 +40,7 @@ signoff: final
 	@failed=""; \
 	$(MAKE) views POWER_REPORTS_TARGET= || failed="$$failed views"; \
 	signoff run signoff/vsync.toml -j $(JOBS) --record --out build/signoff/vsync || failed="$$failed signoff"; \
+	$(MAKE) check-handoff-sdc || failed="$$failed check-handoff-sdc"; \
 	$(MAKE) fourstate || failed="$$failed fourstate"; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL)/vsync.v || failed="$$failed scan-shift"; \
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v $(FINAL)/vsync.odb" || failed="$$failed gated-share"; \

@@ -164,6 +164,8 @@ sizing:
 # session of its own, with the netlist, GDS and constraints beside them. The
 # power reports come from their own target, named in POWER_REPORTS_TARGET
 # once it exists. VIEWS_DESIGN_TARGET= takes build/flow/final as it stands.
+# The constraints that a chip-level session reads without the sign-off
+# command's files come from handoff-sdc.
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_THREADS := 4
 VIEWS_DESIGN_TARGET ?= final
@@ -184,4 +186,5 @@ views: $(VIEWS_DESIGN_TARGET) $(POWER_REPORTS_TARGET)
 	$(PYTHON_EXE) scripts/check_views_lef.py $(VIEW_DIR)/vsync.lef $(FINAL_DIR)
 	cp $(FINAL_DIR)/vsync.v $(FINAL_DIR)/vsync.gds $(VIEW_DIR)/
 	cp $(CONSTRAINTS) $(VIEW_DIR)/
+	$(MAKE) --no-print-directory handoff-sdc
 	@ls -l $(VIEW_DIR)
