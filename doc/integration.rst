@@ -118,6 +118,33 @@ chain input          output          clock       flops wire, um
 
 (Lengths and wire from the log of the scan stage of run record 15.) The longest chain takes 452 shift cycles to load, 18.1 us at 25 MHz. ``make scan-shift`` on the final netlist of run record 15 shifted a pseudo-random pattern through every chain at 40 ns and found each chain's length as stitched, with 3,280 of the netlist's 3,280 flops on chains (``SCAN PASS``).
 
+The Liberty models describe functional mode only, so the timing of the scan ports in shift mode is given here. Each figure is taken against the rising edge of the chain's clock at the block's pin (``clk`` or ``cfg_clk``). The setup time of ``scan_in[i]`` is how long before that edge the input must be stable, and a negative setup time means that the input may still change that long after the edge. The hold time is how long after the edge it must stay stable. ``scan_out[i]`` changes between the minimum and the maximum delay after the edge, with the constraints' 15 fF load on the pin.
+
+===== =========== ====== ========= ======== ============== ==============
+chain clock       corner setup, ns hold, ns output min, ns output max, ns
+===== =========== ====== ========= ======== ============== ==============
+0     ``clk``     slow       -1.26     2.04           3.82           4.40
+0     ``clk``     fast       -0.45     0.96           1.56           1.80
+1     ``clk``     slow       -1.18     1.98           3.66           4.19
+1     ``clk``     fast       -0.42     0.94           1.52           1.73
+2     ``clk``     slow       -1.09     1.90           3.88           4.48
+2     ``clk``     fast       -0.39     0.91           1.59           1.83
+3     ``clk``     slow       -1.21     1.97           4.11           4.68
+3     ``clk``     fast       -0.44     0.93           1.69           1.92
+4     ``clk``     slow       -1.41     2.23           3.95           4.51
+4     ``clk``     fast       -0.53     1.04           1.65           1.88
+5     ``clk``     slow       -1.68     2.49           3.81           4.32
+5     ``clk``     fast       -0.64     1.15           1.65           1.87
+6     ``clk``     slow       -1.16     2.04           3.75           4.23
+6     ``clk``     fast       -0.42     0.96           1.62           1.83
+7     ``cfg_clk`` slow       -2.08     2.94           4.37           4.85
+7     ``cfg_clk`` fast       -0.72     1.25           1.77           1.97
+===== =========== ====== ========= ======== ============== ==============
+
+(ns, ``make scan-port-timing`` with scripts/scan_ports.tcl on the final database of run 16 (run record 15), the design of record of release 1.0. The same target will retake the figures on the database of the next release.) Each corner is timed in its own OpenROAD session with its own libraries, the final extraction scaled for that corner and constraints/shift.sdc with ``::clock_tree_built`` set. The setup time is the latest delay of the data from the input pin to the chain's first flop, plus that flop's setup time and the setup uncertainty, less the earliest arrival of the clock at the flop. The hold time is the latest arrival of the clock, plus the flop's hold time and the hold uncertainty, less the earliest delay of the data. Both therefore include the constraints' 5% OCV derates and their clock uncertainty (0.25 ns for setup, 0.05 ns for hold), and the output delays include the derates. Each input pin's transition is that of the constraints' driving cell, applied as a transition as in the Liberty models, so the clock's edge is taken at the pin itself. The input must be stable for a window of 0.77 to 0.88 ns at the slow corner and 0.49 to 0.55 ns at the fast corner. At both corners the window begins after the pin's edge, because the block's registers are clocked later than the pin by the insertion delay of "Clocks".
+
+The functional models nevertheless carry setup and hold arcs at the scan inputs and clock-to-output arcs at the scan outputs, since the flops' scan inputs are timed in functional mode as well. Those arcs have no derates and no uncertainty, and at the scan inputs the slow and fast models read 0.31 to 0.47 ns less setup and 0.11 to 0.27 ns less hold than the table above. For shift mode the table applies.
+
 Only shift is a mode of the constraints. The capture cycle (``test_mode`` high, ``scan_en`` low) has not been timed at any frequency, and no test patterns have been generated for the block.
 
 Supplies and grid
