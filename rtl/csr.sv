@@ -164,14 +164,17 @@ module csr #(
         gain_t <= '0;
         gain_c <= '0;
       end else begin
-        if (comb_write) begin
+        // config_clk ticks only for a write to this transmitter, so the offset
+        // alone picks the register. The write strobe then drives the gate's
+        // enable and not the 96 data selects.
+        if (offset == 3'd0) begin
           spacing_value <= comb_merged[5:0];
           centre_value <= comb_merged[24:16];
         end
-        if (gain_t_write) begin
+        if (offset == 3'd1) begin
           gain_t <= gain_t_merged;
         end
-        if (gain_c_write) begin
+        if (offset == 3'd2) begin
           gain_c <= gain_c_merged;
         end
       end
