@@ -379,7 +379,13 @@ Clock structure
 
 The gates are placed by a flow step at the end of global placement, which finds them by their cell. Each gate that clocks registers or an SRAM is placed at the mean position of its sinks, so that its gated branch is as short as the group allows. Each unit gate is then placed at the mean position of the gates below it. The tree ahead of a gate thus ends where the gate's own branch starts.
 
-The clock tree is built through the gates with leaf clusters of 8 sinks (the Liberty fanout limit) and buffers every 100 um, without the tree builder's own latency balancing. That balancing placed about 180 ``sg13g2_buf_16`` in chains ahead of the gates, so that they toggled at every load and took 3.3 mW of the 5.2 mW drawn in idle (run records 13 and 14). The flow balances the tree itself instead, with small delay cells on the branches that arrive early. The target is the mean clock arrival of the registers behind two gates (unit and fine) at the slow corner. A register group more than 0.2 ns before it gets a chain of ``sg13g2_dlygate4sd3_1`` cells, about 0.65 ns each, that feeds one ``sg13g2_buf_4``. That buffer takes over the loads of the branch, which after the tree stage are the roots of the group's own leaf tree, so no buffer drives more than 8 sinks. The chain length is the group's lateness rounded to whole cells. The chain sits after the group's fine gate, where it toggles only with the group, or, for the few registers without a gate, ahead of their leaf buffer. No chain makes a group later than the latest register was before balancing. The SRAM clocks are left out and stay early, which favours the SRAMs' 6.4 ns read. The root of ``cfg_clk`` is then delayed to the mean arrival of ``clk``, because the crossings between the two clocks are timed as aligned clocks.
+The clock tree is built in four steps. The tree builder first builds every tree through the gates, with leaf clusters of 8 sinks (the Liberty fanout limit) and buffers every 200 um, and without its own latency balancing. That balancing placed about 180 ``sg13g2_buf_16`` in chains ahead of the gates, so that they toggled at every load (run records 13 and 14).
+
+The upper levels of the trees from the ``clk`` pin and from each unit gate run at both loads, and the tree builder grows H-trees of up to eight levels there for 27 to 150 sinks. They are rebuilt. Their sinks (clock gates, leaf clusters and single registers) are cut along the longer side of their bounding box into groups of 8, all but one of them full, and each group gets a buffer at the centre of its sinks. The group buffers are grouped the same way until at most 8 remain. Registers and clock gates are grouped apart at every level, so that a subtree holds only registers or only gates. A buffer at the ``clk`` pin and one after each unit gate drive the top level, so that the pin sees one buffer's input and a gate's weak output drives one short net.
+
+Every clock buffer is then sized for its load at the slow corner. Nearly every clock net carries less than 60 fF, yet the tree builder puts ``sg13g2_buf_16`` at every level, which draws four times the internal power of ``sg13g2_buf_4``. A buffer that drives only sinks gets ``sg13g2_buf_4`` up to 60 fF, ``sg13g2_buf_8`` up to 120 fF and ``sg13g2_buf_16`` above, which keeps its output transition near 0.13 ns. A buffer that drives further buffers keeps at least ``sg13g2_buf_8``, whose stage delay at the usual 45 fF is within 15 ps of ``sg13g2_buf_16``'s (run record 17).
+
+Last, the flow balances the tree itself, with small delay cells on the branches that arrive early. The target is the mean clock arrival of the registers behind two gates (unit and fine) at the slow corner. A register group more than 0.2 ns earlier than the target gets a chain of ``sg13g2_dlygate4sd3_1`` cells, about 0.65 ns each, and the chain length is the group's earliness rounded to the nearest whole cell. After a fine gate the chain feeds one ``sg13g2_buf_4``, which takes over the loads of the branch (the roots of the group's own leaf tree), so no buffer drives more than 8 sinks, and the chain toggles only with the group. Registers without a gate get their chain ahead of the buffer that drives them. Where every register below a buffer of the rebuilt levels is early, the shortest of their chains sits once ahead of that buffer, and the branches below it take only the rest. No chain makes a group later than the latest register was before balancing. The SRAM clocks are left out and stay early, which favours the SRAMs' 6.4 ns read. The root of ``cfg_clk`` is then delayed to the mean arrival of ``clk``, because the crossings between the two clocks are timed as aligned clocks.
 
 Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down, so one of two) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.
 
