@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. The change of the clock gating and clock structure after the RTL freeze (specification, "Power and clock gating") was reviewed the same way against the requirements and the changed plan, and gave G1 to G8. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. The change of the clock gating and clock structure after the RTL freeze (specification, "Power and clock gating") was reviewed the same way against the requirements and the changed plan, and gave G1 to G8. The rebuilt clock tree of release 1.1 (specification, "Clock structure") was reviewed once more in the same way and gave C1 to C13. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -137,5 +137,71 @@ The plan was reviewed before design work against the requirements alone, by work
      - minor
      - The specification gives 3,280 flops before this change, and the outline stays as frozen.
      - specification text
+
+   * - C1
+     - The rebuilt levels have no repeaters: the buffer at the ``clk`` pin drives group buffers up to about 2.4 mm away, about 0.5 to 0.6 pF on one buffer, with an estimated far-end transition of 0.5 ns and 0.24 ns between its nearest and farthest loads. No electromigration check of the clock nets is stated.
+     - medium
+     - No repeaters. Each rebuilt buffer is sized for its routed load estimate, the skew between the near and far loads of a net is taken up by the balancing, and the transition at every pin is held to the Liberty limits by the sign-off check. Electromigration of the clock nets is not checked by the sign-off command or by the project, and stays a listed weakness.
+     - sign-off electrical and clocks checks in run record 18
+   * - C2
+     - The balancing rounds to 0.65 ns steps, so groups 0.2 to 0.32 ns early get no cell and a group 0.33 ns early ends 0.43 ns late, and the buffer after a chain is never resized.
+     - medium
+     - No change to the rule: the residual spread is what hold repair and the port-register skew check see, and both are checked at every corner. The text now says earliness and gives the rounding.
+     - sign-off clocks and slack checks in run record 18
+   * - C3
+     - From the rounding alone, port-register groups can sit 0.50 ns from the mean, at the limit.
+     - medium
+     - No separate target. The sign-off clocks check measures the port-register skew at every corner on the routed design.
+     - sign-off clocks check in run record 18
+   * - C4
+     - Neighbouring groups 0.75 ns apart fail hold between them, in both modes, with a clock-to-Q of 0.35 ns.
+     - medium
+     - Hold is repaired after the tree with the scan enable free, so shift paths are repaired too, and again on the extracted routes. Sign-off times hold in both modes at every corner.
+     - sign-off slack check in run record 18
+   * - C5
+     - A chain after a fine gate moves the gate's clock pin ahead of its registers and shortens the setup budget of its enable path by the chain's delay.
+     - medium
+     - No change: the enable paths are timed as clock-gating checks by sign-off at the slow corner, and the gate is placed at its sinks.
+     - sign-off slack check in run record 18
+   * - C6
+     - The SRAM clocks stay early, so the SRAMs' address, data and enable inputs lose the margin that the read gains.
+     - medium
+     - No change: the SRAM input paths are timed by sign-off like every other path.
+     - sign-off slack check in run record 18
+   * - C7
+     - The alignment of ``cfg_clk`` to ``clk`` is undefined: which mean, which cell, what step, which corner.
+     - medium
+     - The text now gives it: ``sg13g2_buf_2`` cells of about 0.1 ns at the ``cfg_clk`` pin, until the mean arrival of the ``cfg_clk`` registers agrees with the mean arrival of the ``clk`` registers at the slow corner to about one step. The constraints add 0.35 ns (setup) and 0.15 ns (hold) of uncertainty between the clocks.
+     - sign-off slack check in run record 18
+   * - C8
+     - One chain for each cluster of ungated registers runs at every load: about 15 uW a cluster, 0.6 mW for 41 clusters.
+     - medium
+     - Chains are shared: where every register below a buffer of the rebuilt levels is early, the shortest chain sits once ahead of that buffer.
+     - tree-stage runs x7 and x8 in run record 17
+   * - C9
+     - Halving until a group has at most 8 sinks leaves groups of 4 to 8, 32 first-level buffers for 150 sinks where 19 would do.
+     - low
+     - The cut is by whole groups of 8, so all groups but one are full (150 sinks give 19 groups). The text now says so.
+     - specification text, run record 17
+   * - C10
+     - The place of a chain is undefined for a single register driven straight from a rebuilt level.
+     - low
+     - The text now places it ahead of the buffer that drives the register, on that register's own branch.
+     - specification text
+   * - C11
+     - The sizing text gives no size for a leaf above 120 fF, says wrongly that no trunk stage gets slower, and sizes by loads before routing.
+     - low
+     - The text now names ``sg13g2_buf_16`` above 120 fF and gives the stage delay of ``sg13g2_buf_8``. Loads after routing are held to the Liberty limits by sign-off.
+     - sign-off electrical check in run record 18
+   * - C12
+     - In shift mode every clock gate is open, the SRAM wrapper gates too, so the SRAMs are written from shifting flops.
+     - low
+     - No change, and unchanged from release 1.0: the SRAM contents are undefined after shifting, which the integration notes state.
+     - integration notes, "Test mode and scan"
+   * - C13
+     - The balancing is sized at the slow corner only, and no fast-corner skew check follows it.
+     - low
+     - Sign-off times hold and the port-register skew at the fast corner too, and the integration notes give the insertion delay and spread of each corner.
+     - sign-off slack and clocks checks in run record 18
 
 The budget review could not show a failure of the 60% half-load ratio. It noted that the load-independent share of power (the clock tree up to the fine gates, the map reads and the sequencer) must stay at or below about 20% of full load, and that share is estimated at the first placement. On the routed design the power script read that share as 15.5% (run record 12), yet the half-load ratio came out at 63.4%: once the clock tree is built, the script no longer finds the unit gates behind their buffers, so its share leaves out most of the tree, and the clock tree that toggles at both loads (the trunk ahead of every gate and the branches below the unit gates) took about 5.9 mW at half load (run record 13). The budget in this form did not hold the ratio.

@@ -145,7 +145,7 @@ chain clock       corner setup, ns hold, ns output min, ns output max, ns
 
 The functional models nevertheless carry setup and hold arcs at the scan inputs and clock-to-output arcs at the scan outputs, since the flops' scan inputs are timed in functional mode as well. Those arcs have no derates and no uncertainty, and at the scan inputs the slow and fast models read 0.31 to 0.47 ns less setup and 0.11 to 0.27 ns less hold than the table above. For shift mode the table applies.
 
-Only shift is a mode of the constraints. The capture cycle (``test_mode`` high, ``scan_en`` low) has not been timed at any frequency, and no test patterns have been generated for the block.
+Every clock gate is open in shift mode, the SRAM wrappers' gates too, so the SRAMs see accesses from the shifting registers and their contents are undefined after shifting. Only shift is a mode of the constraints. The capture cycle (``test_mode`` high, ``scan_en`` low) has not been timed at any frequency, and no test patterns have been generated for the block.
 
 Supplies and grid
 -----------------
@@ -195,12 +195,20 @@ Liberty hold model           ``vsync_slow_min.lib`` and so on       slow, typ,  
 netlist with scan chains     ``vsync.v``                                        no
 constraints                  ``func.sdc``, ``shift.sdc``,                       constraints/
                              ``common.sdc``
+hand-off constraints         ``vsync_func.sdc``, ``vsync_shift.sdc``            no
 parasitics                   ``vsync_slow.spef`` and so on          slow, typ,  no
                                                                     fast
 power reports                full load, half load, idle             typ         no
 ============================ ====================================== =========== ===============
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM's fast model). The SPEF of each corner is the final extraction with its capacitance scaled by 1.12, 1 and 0.88, as sign-off scales it. The constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl) for the mean clock arrival of the port budgets, so an STA session that reads them needs that file. The power reports come from ``make power-reports`` (see "Power"). The checks below were run on the views of run record 15.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM's fast model). The SPEF of each corner is the final extraction with its capacitance scaled by 1.12, 1 and 0.88, as sign-off scales it. The project's constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl) for the mean clock arrival of the port budgets, so an STA session that reads them needs that file. The hand-off constraints below need nothing else. The power reports come from ``make power-reports`` (see "Power"). The checks below were run on the views of run record 15.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes ``vsync_func.sdc`` and ``vsync_shift.sdc`` from the final database (``make handoff-sdc``, scripts/handoff_sdc.tcl). Each holds its mode's constraints as sign-off reads them with the clock tree built, written by OpenSTA's ``write_sdc``. They source nothing and hold no procedures, variables or expressions, so any STA session can read them with the final netlist and a corner's libraries and SPEF. Every value is a plain number in ns and pF (``set_units``), and each file keeps its mode's case analysis on ``scan_en`` and ``test_mode``. The port budgets count from the mean clock arrival at the block's registers, so every port delay names one register clock pin of the final netlist with ``-reference_pin``, and one file serves every corner. The pin is the register nearest the mean arrival at the slow and fast corners together. Sign-off times one corner per session and takes the register nearest that corner's mean, so port slacks read with these files can differ from sign-off's by a few picoseconds, while register-to-register slacks are identical. Names are given with the block as the top design, so a chip-level session adds the block's instance path. The ``set_driving_cell`` and 15 fF ``set_load`` lines describe the outside of the budgets and give way to the chip's own nets.
+
+``make check-handoff-sdc`` reads each file in standalone OpenSTA with ``source`` disabled, at the slow and fast corners in both modes, and compares the worst setup and hold slack per clock and per port group, and each port's own slack, with a session that reads the project's constraints. The tolerance is 0.01 ps on register slacks, 2.5 ps on port slacks and none on the number of timed ports. ``make check-handoff-sdc-bad`` shows it failing on a copy with the FFT input delays 0.5 ns later, on a copy without the ``irq`` delays and on a copy that sources the sign-off file.
 
 Abstract
 ~~~~~~~~

@@ -385,7 +385,7 @@ The upper levels of the trees from the ``clk`` pin and from each unit gate run a
 
 Every clock buffer is then sized for its load at the slow corner. Nearly every clock net carries less than 60 fF, yet the tree builder puts ``sg13g2_buf_16`` at every level, which draws four times the internal power of ``sg13g2_buf_4``. A buffer that drives only sinks gets ``sg13g2_buf_4`` up to 60 fF, ``sg13g2_buf_8`` up to 120 fF and ``sg13g2_buf_16`` above, which keeps its output transition near 0.13 ns. A buffer that drives further buffers keeps at least ``sg13g2_buf_8``, whose stage delay at the usual 45 fF is within 15 ps of ``sg13g2_buf_16``'s (run record 17).
 
-Last, the flow balances the tree itself, with small delay cells on the branches that arrive early. The target is the mean clock arrival of the registers behind two gates (unit and fine) at the slow corner. A register group more than 0.2 ns earlier than the target gets a chain of ``sg13g2_dlygate4sd3_1`` cells, about 0.65 ns each, and the chain length is the group's earliness rounded to the nearest whole cell. After a fine gate the chain feeds one ``sg13g2_buf_4``, which takes over the loads of the branch (the roots of the group's own leaf tree), so no buffer drives more than 8 sinks, and the chain toggles only with the group. Registers without a gate get their chain ahead of the buffer that drives them. Where every register below a buffer of the rebuilt levels is early, the shortest of their chains sits once ahead of that buffer, and the branches below it take only the rest. No chain makes a group later than the latest register was before balancing. The SRAM clocks are left out and stay early, which favours the SRAMs' 6.4 ns read. The root of ``cfg_clk`` is then delayed to the mean arrival of ``clk``, because the crossings between the two clocks are timed as aligned clocks.
+Last, the flow balances the tree itself, with small delay cells on the branches that arrive early. The target is the mean clock arrival of the registers behind two gates (unit and fine) at the slow corner. A register group more than 0.2 ns earlier than the target gets a chain of ``sg13g2_dlygate4sd3_1`` cells, about 0.65 ns each, and the chain length is the group's earliness rounded to the nearest whole cell. After a fine gate the chain feeds one ``sg13g2_buf_4``, which takes over the loads of the branch (the roots of the group's own leaf tree), so no buffer drives more than 8 sinks, and the chain toggles only with the group. Registers without a gate get their chain ahead of the buffer that drives them. Where every register below a buffer of the rebuilt levels is early, the shortest of their chains sits once ahead of that buffer, and the branches below it take only the rest. No chain makes a group later than the latest register was before balancing. The SRAM clocks are left out and stay early, which favours the SRAMs' 6.4 ns read. The root of ``cfg_clk`` is then delayed by ``sg13g2_buf_2`` cells of about 0.1 ns at its pin, until the mean arrival of its registers agrees with that of the ``clk`` registers at the slow corner to about one cell, because the crossings between the two clocks are timed as aligned clocks.
 
 Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down, so one of two) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.
 

@@ -32,3 +32,13 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,stdcell_area_um2,cell_a
 15d_tx2_run11_cts_no_insertion_delay_buffers_4_8,2026-12-23,9e6ce19-dirty,cts,-0.19,-0.22,0.00,,,660432,979312,
 16_tx2_rebuilt_clock_structure,2026-12-23,ffecac2,signoff,0.060,0.00,0.022,0,0,668987,987867,47962
 17_tx2_clean_clone_make_signoff,2026-12-23,ebd26ce,signoff,0.060,0.00,0.022,0,0,668987,987867,47962
+18a_tx2_cts_tree_of_release_1_0,2026-12-23,0199b1e-dirty,cts,-0.08,-0.08,0.01,,,665307,984187,
+18b_tx2_cts_sink_buffer_derate,2026-12-23,0199b1e-dirty,cts,-0.08,-0.08,0.01,,,665286,984166,
+18c_tx2_cts_distance_200,2026-12-23,0199b1e-dirty,cts,0.07,0.00,0.03,,,656243,975123,
+18d_tx2_cts_sized_buffers,2026-12-23,0199b1e-dirty,cts,-0.03,-0.03,0.03,,,638385,957265,
+18e_tx2_cts_sized_distance_200,2026-12-23,0199b1e-dirty,cts,0.04,0.00,0.05,,,632652,951532,
+18f_tx2_cts_root_buffer_at_pin,2026-12-23,0199b1e-dirty,cts,0.03,0.00,0.05,,,632597,951477,
+18g_tx2_cts_tree_of_release_1_0_new_placement,2026-12-23,0199b1e-dirty,cts,-0.20,-0.20,0.05,,,666010,984890,
+18h_tx2_cts_rebuilt_upper_levels,2026-12-23,0199b1e-dirty,cts,0.04,0.00,0.04,,,635132,954012,
+18i_tx2_cts_registers_grouped_at_top,2026-12-23,0199b1e-dirty,cts,0.02,0.00,0.03,,,631249,950129,
+18j_tx2_cts_grouped_shared_chains,2026-12-23,0199b1e-dirty,cts,0.08,0.00,0.01,,,630338,949218,
