@@ -1,11 +1,9 @@
 set role $::env(CHECK_HANDOFF_ROLE)
 
-# Register paths must agree to rounding. Port delays count from one register
-# clock pin at every corner, while sign-off takes at each corner the register
-# nearest that corner's mean arrival, so port slacks move by the difference in
-# clock arrival between the two pins (up to 1.7 ps on the final database of run 16).
+# Each corner's file names the reference pin that sign-off takes at that
+# corner, so register and port slacks must agree to the written digits.
 set register_tolerance_ps 0.01
-set port_tolerance_ps 2.5
+set port_tolerance_ps 0.1
 
 # port groups of constraints/common.sdc
 set groups {

@@ -7,19 +7,19 @@ HANDOFF_BAD_DIR = $(HANDOFF_CHECK_DIR)/bad
 
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-bad
 
-# one self-contained SDC for each mode, from FINAL_DIR as it stands
+# one self-contained SDC for each mode and corner, from FINAL_DIR as it stands
 handoff-sdc:
 	@test -s $(FINAL_DIR)/vsync.odb || { echo "handoff-sdc: no $(FINAL_DIR)/vsync.odb"; exit 1; }
 	@mkdir -p $(VIEW_DIR)
-	@for mode in $(HANDOFF_MODES); do \
+	@for run in $(HANDOFF_RUNS); do \
 	  start=$$(date +%s); \
-	  rm -f $(VIEW_DIR)/vsync_$$mode.sdc; \
-	  HANDOFF_MODE=$$mode VIEW_DIR=$(VIEW_DIR) FINAL_DIR=$(FINAL_DIR) \
-	    openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(VIEW_DIR)/handoff_$$mode.log 2>&1 \
-	    || { tail -20 $(VIEW_DIR)/handoff_$$mode.log; exit 1; }; \
-	  test -s $(VIEW_DIR)/vsync_$$mode.sdc || { echo "handoff-sdc: no SDC for $$mode"; exit 1; }; \
-	  grep '^handoff_sdc:' $(VIEW_DIR)/handoff_$$mode.log; \
-	  echo "handoff-sdc: $$mode: $$(( $$(date +%s) - start )) s"; \
+	  rm -f $(VIEW_DIR)/vsync_$$run.sdc; \
+	  HANDOFF_MODE=$${run%_*} HANDOFF_CORNER=$${run#*_} VIEW_DIR=$(VIEW_DIR) FINAL_DIR=$(FINAL_DIR) \
+	    openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(VIEW_DIR)/handoff_$$run.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/handoff_$$run.log; exit 1; }; \
+	  test -s $(VIEW_DIR)/vsync_$$run.sdc || { echo "handoff-sdc: no SDC for $$run"; exit 1; }; \
+	  grep '^handoff_sdc:' $(VIEW_DIR)/handoff_$$run.log; \
+	  echo "handoff-sdc: $$run: $$(( $$(date +%s) - start )) s"; \
 	done
 
 # handoff_session ROLE, DIR, SDC: figures of the mode and corner in the shell
@@ -43,7 +43,7 @@ check-handoff-sdc:
 	  $(call handoff_session,reference,$(HANDOFF_CHECK_DIR),) & \
 	done; wait; \
 	for run in $(HANDOFF_RUNS); do \
-	  $(call handoff_session,handoff,$(HANDOFF_CHECK_DIR),$(VIEW_DIR)/vsync_$${run%_*}.sdc) & \
+	  $(call handoff_session,handoff,$(HANDOFF_CHECK_DIR),$(VIEW_DIR)/vsync_$$run.sdc) & \
 	done; wait; \
 	echo "check-handoff-sdc: sessions $$(( $$(date +%s) - start )) s"; \
 	$(call handoff_compare,$(HANDOFF_CHECK_DIR),$(HANDOFF_RUNS),$(HANDOFF_CHECK_DIR)) | tee $(HANDOFF_CHECK_DIR)/compare.log; \
@@ -57,20 +57,20 @@ check-handoff-sdc-bad:
 	@test -s $(HANDOFF_CHECK_DIR)/func_slow.reference || { echo "check-handoff-sdc-bad: run check-handoff-sdc first"; exit 1; }
 	@mkdir -p $(HANDOFF_BAD_DIR)/late $(HANDOFF_BAD_DIR)/dropped $(HANDOFF_BAD_DIR)/sourced
 	sed -e '/-max .*\[get_ports {s_axis_fft_/s/^set_input_delay 3\.0000 /set_input_delay 3.5000 /' \
-	  $(VIEW_DIR)/vsync_func.sdc > $(HANDOFF_BAD_DIR)/late/vsync_func.sdc
-	sed -e '/_delay .*\[get_ports {irq}\]$$/d' $(VIEW_DIR)/vsync_func.sdc > $(HANDOFF_BAD_DIR)/dropped/vsync_func.sdc
-	sed -e '2a source /opt/signoff/sdc.tcl' $(VIEW_DIR)/vsync_func.sdc > $(HANDOFF_BAD_DIR)/sourced/vsync_func.sdc
+	  $(VIEW_DIR)/vsync_func_slow.sdc > $(HANDOFF_BAD_DIR)/late/vsync_func_slow.sdc
+	sed -e '/_delay .*\[get_ports {irq}\]$$/d' $(VIEW_DIR)/vsync_func_slow.sdc > $(HANDOFF_BAD_DIR)/dropped/vsync_func_slow.sdc
+	sed -e '2a source /opt/signoff/sdc.tcl' $(VIEW_DIR)/vsync_func_slow.sdc > $(HANDOFF_BAD_DIR)/sourced/vsync_func_slow.sdc
 	@for spoil in late dropped sourced; do \
-	  cmp -s $(VIEW_DIR)/vsync_func.sdc $(HANDOFF_BAD_DIR)/$$spoil/vsync_func.sdc \
+	  cmp -s $(VIEW_DIR)/vsync_func_slow.sdc $(HANDOFF_BAD_DIR)/$$spoil/vsync_func_slow.sdc \
 	    && { echo "check-handoff-sdc-bad: the $$spoil copy is not spoiled"; exit 1; }; \
 	done; \
 	run=func_slow; \
-	$(call handoff_session,handoff,$(HANDOFF_BAD_DIR)/late,$(HANDOFF_BAD_DIR)/late/vsync_func.sdc) & \
-	$(call handoff_session,handoff,$(HANDOFF_BAD_DIR)/dropped,$(HANDOFF_BAD_DIR)/dropped/vsync_func.sdc) & \
+	$(call handoff_session,handoff,$(HANDOFF_BAD_DIR)/late,$(HANDOFF_BAD_DIR)/late/vsync_func_slow.sdc) & \
+	$(call handoff_session,handoff,$(HANDOFF_BAD_DIR)/dropped,$(HANDOFF_BAD_DIR)/dropped/vsync_func_slow.sdc) & \
 	wait; \
-	if $(call handoff_session,handoff,$(HANDOFF_BAD_DIR)/sourced,$(HANDOFF_BAD_DIR)/sourced/vsync_func.sdc); then \
+	if $(call handoff_session,handoff,$(HANDOFF_BAD_DIR)/sourced,$(HANDOFF_BAD_DIR)/sourced/vsync_func_slow.sdc); then \
 	  echo "check-handoff-sdc-bad: the sourced copy was read"; exit 1; fi; \
-	grep "vsync_func.sdc: line 3: command source is not in the portable set" $(HANDOFF_BAD_DIR)/sourced/$$run.handoff.log \
+	grep "vsync_func_slow.sdc: line 3: command source is not in the portable set" $(HANDOFF_BAD_DIR)/sourced/$$run.handoff.log \
 	  || { tail -5 $(HANDOFF_BAD_DIR)/sourced/$$run.handoff.log; echo "check-handoff-sdc-bad: the sourced copy failed for another reason"; exit 1; }; \
 	expect_fail() { \
 	  spoil=$$1; reason="$$2"; log=$(HANDOFF_BAD_DIR)/$$spoil/compare.log; \
