@@ -67,20 +67,20 @@ Clocks
 
 ``clk`` (120 MHz) and ``cfg_clk`` (60 MHz) must come from one source, and ``cfg_clk`` must rise with every second rising edge of ``clk`` at the block's pins (specification, "Clocks, resets and modes"). Both have a 50% duty cycle. The constraints time every path between the two clocks as synchronous, with an uncertainty between them that is 100 ps larger than within one clock (setup 0.35 ns against 0.25 ns, hold 0.15 ns against 0.05 ns). Those 100 ps are the chip's budget for the alignment, so the rising edges of ``clk`` and ``cfg_clk`` must reach the two pins within 100 ps of each other, in either order and at every corner. Both clocks must run whenever either reset is asserted.
 
-Each clock has its own tree inside the block. The insertion delay below is the clock's arrival at the block's registers after its edge at the pin. ``make clock-arrival`` (scripts/clock_arrival.tcl) measures it with one corner per OpenROAD session on the final database, the extracted SPEF scaled for that corner as ``make views`` scales it, and constraints/func.sdc with ``::clock_tree_built`` set. Each register's arrival is the constraints' own measure, midway between its early and late arrival under the 5% derates, and the mean is the constraints' ``mean_clock_arrival``. Clock gates and the SRAMs' clock pins are not counted. The pin's transition is that of the constraints' driving cell (``sg13g2_buf_2``), applied as a transition as in the Liberty models. The last column keeps that cell in the path, as the constraints and sign-off do, and is later by that cell's delay into the pin's wire, which is long on ``clk``.
+Each clock has its own tree inside the block. The insertion delay below is the clock's arrival at the block's registers after its edge at the pin. ``make clock-arrival`` (scripts/clock_arrival.tcl) measures it with one corner per OpenROAD session on the final database, the extracted SPEF scaled for that corner as ``make views`` scales it, and constraints/func.sdc with ``::clock_tree_built`` set. Each register's arrival is the constraints' own measure, midway between its early and late arrival under the 5% derates, and the mean is the constraints' ``mean_clock_arrival``. Clock gates and the SRAMs' clock pins are not counted. The pin's transition is that of the constraints' driving cell (``sg13g2_buf_2``), applied as a transition as in the Liberty models. The last column keeps that cell in the path, as the constraints and sign-off do, and is later by that cell's delay into the pin.
 
 =========== ======= ========= ======== ======== ====== ====== =================
 clock       corner  registers mean, ns earliest latest spread with driving cell
 =========== ======= ========= ======== ======== ====== ====== =================
-``clk``     slow    3160      2.81     2.48     3.28   0.80   3.11
-``clk``     typical 3160      1.80     1.59     2.11   0.52   1.97
-``clk``     fast    3160      1.23     1.08     1.46   0.38   1.33
-``cfg_clk`` slow    120       3.54     3.17     3.72   0.54   3.59
-``cfg_clk`` typical 120       2.19     1.95     2.31   0.35   2.23
-``cfg_clk`` fast    120       1.46     1.30     1.54   0.24   1.48
+``clk``     slow    3160      2.00     1.78     2.48   0.70   2.06
+``clk``     typical 3160      1.27     1.14     1.56   0.42   1.31
+``clk``     fast    3160      0.85     0.77     1.06   0.29   0.87
+``cfg_clk`` slow    120       2.31     1.89     2.52   0.63   2.36
+``cfg_clk`` typical 120       1.44     1.17     1.56   0.40   1.47
+``cfg_clk`` fast    120       0.95     0.78     1.04   0.26   0.97
 =========== ======= ========= ======== ======== ====== ====== =================
 
-(ns, ``make clock-arrival`` on the final database of run record 15.) The spread is the block's own skew, which its timing closes, and the chip need not balance it. The chip must balance two things. The two clock pins must be aligned with each other within the 100 ps above. Each chip register that launches into a port of the block or captures from one must be clocked at the pin's edge plus the mean insertion delay of its clock at that corner, because the constraints set every port budget against the block's register nearest that mean. The Liberty models carry these delays as clock tree path arcs. The mean of ``cfg_clk`` is 0.73 ns later than that of ``clk`` at the slow corner, 0.40 ns at the typical and 0.23 ns at the fast corner, and the block's timing already counts that difference on every path between the two clocks. A chip tree that balanced the two pins by their insertion delays would therefore break the alignment.
+(ns, ``make clock-arrival`` on the final database of run 18, run record 18.) The spread is the block's own skew, which its timing closes, and the chip need not balance it. The chip must balance two things. The two clock pins must be aligned with each other within the 100 ps above. Each chip register that launches into a port of the block or captures from one must be clocked at the pin's edge plus the mean insertion delay of its clock at that corner, because the constraints set every port budget against the block's register nearest that mean. The Liberty models carry these delays as clock tree path arcs. The mean of ``cfg_clk`` is 0.31 ns later than that of ``clk`` at the slow corner, 0.17 ns at the typical and 0.11 ns at the fast corner, and the block's timing already counts that difference on every path between the two clocks. A chip tree that balanced the two pins by their insertion delays would therefore break the alignment.
 
 Resets
 ------
@@ -106,44 +106,44 @@ Test mode and scan
 ===== ============== =============== =========== ===== ========
 chain input          output          clock       flops wire, um
 ===== ============== =============== =========== ===== ========
-0     ``scan_in[0]`` ``scan_out[0]`` ``clk``     451   8,164
-1     ``scan_in[1]`` ``scan_out[1]`` ``clk``     451   8,159
-2     ``scan_in[2]`` ``scan_out[2]`` ``clk``     452   7,468
-3     ``scan_in[3]`` ``scan_out[3]`` ``clk``     451   11,747
-4     ``scan_in[4]`` ``scan_out[4]`` ``clk``     452   9,597
-5     ``scan_in[5]`` ``scan_out[5]`` ``clk``     451   10,022
-6     ``scan_in[6]`` ``scan_out[6]`` ``clk``     452   9,780
-7     ``scan_in[7]`` ``scan_out[7]`` ``cfg_clk`` 120   2,071
+0     ``scan_in[0]`` ``scan_out[0]`` ``clk``     451   7,935
+1     ``scan_in[1]`` ``scan_out[1]`` ``clk``     451   7,711
+2     ``scan_in[2]`` ``scan_out[2]`` ``clk``     452   7,433
+3     ``scan_in[3]`` ``scan_out[3]`` ``clk``     451   11,139
+4     ``scan_in[4]`` ``scan_out[4]`` ``clk``     452   8,523
+5     ``scan_in[5]`` ``scan_out[5]`` ``clk``     451   10,453
+6     ``scan_in[6]`` ``scan_out[6]`` ``clk``     452   9,261
+7     ``scan_in[7]`` ``scan_out[7]`` ``cfg_clk`` 120   1,821
 ===== ============== =============== =========== ===== ========
 
-(Lengths and wire from the log of the scan stage of run record 15.) The longest chain takes 452 shift cycles to load, 18.1 us at 25 MHz. ``make scan-shift`` on the final netlist of run record 15 shifted a pseudo-random pattern through every chain at 40 ns and found each chain's length as stitched, with 3,280 of the netlist's 3,280 flops on chains (``SCAN PASS``).
+(Lengths and wire from the log of the scan stage of run 18, run record 18.) The longest chain takes 452 shift cycles to load, 18.1 us at 25 MHz. ``make scan-shift`` on the final netlist of run 18 shifted a pseudo-random pattern through every chain at 40 ns and found each chain's length as stitched, with 3,280 of the netlist's 3,280 flops on chains (``SCAN PASS``).
 
 The Liberty models describe functional mode only, so the timing of the scan ports in shift mode is given here. Each figure is taken against the rising edge of the chain's clock at the block's pin (``clk`` or ``cfg_clk``). The setup time of ``scan_in[i]`` is how long before that edge the input must be stable, and a negative setup time means that the input may still change that long after the edge. The hold time is how long after the edge it must stay stable. ``scan_out[i]`` changes between the minimum and the maximum delay after the edge, with the constraints' 15 fF load on the pin.
 
 ===== =========== ====== ========= ======== ============== ==============
 chain clock       corner setup, ns hold, ns output min, ns output max, ns
 ===== =========== ====== ========= ======== ============== ==============
-0     ``clk``     slow       -1.26     2.04           3.82           4.40
-0     ``clk``     fast       -0.45     0.96           1.56           1.80
-1     ``clk``     slow       -1.18     1.98           3.66           4.19
-1     ``clk``     fast       -0.42     0.94           1.52           1.73
-2     ``clk``     slow       -1.09     1.90           3.88           4.48
-2     ``clk``     fast       -0.39     0.91           1.59           1.83
-3     ``clk``     slow       -1.21     1.97           4.11           4.68
-3     ``clk``     fast       -0.44     0.93           1.69           1.92
-4     ``clk``     slow       -1.41     2.23           3.95           4.51
-4     ``clk``     fast       -0.53     1.04           1.65           1.88
-5     ``clk``     slow       -1.68     2.49           3.81           4.32
-5     ``clk``     fast       -0.64     1.15           1.65           1.87
-6     ``clk``     slow       -1.16     2.04           3.75           4.23
-6     ``clk``     fast       -0.42     0.96           1.62           1.83
-7     ``cfg_clk`` slow       -2.08     2.94           4.37           4.85
-7     ``cfg_clk`` fast       -0.72     1.25           1.77           1.97
+0     ``clk``     slow       -1.20     1.88           2.84           3.28
+0     ``clk``     fast       -0.35     0.81           1.14           1.31
+1     ``clk``     slow       -1.21     1.89           2.82           3.25
+1     ``clk``     fast       -0.36     0.81           1.12           1.29
+2     ``clk``     slow       -1.04     1.74           3.31           3.92
+2     ``clk``     fast       -0.29     0.75           1.28           1.51
+3     ``clk``     slow       -1.04     1.74           3.14           3.60
+3     ``clk``     fast       -0.29     0.75           1.30           1.48
+4     ``clk``     slow       -0.92     1.64           3.29           3.80
+4     ``clk``     fast       -0.24     0.71           1.35           1.56
+5     ``clk``     slow       -1.03     1.78           3.08           3.51
+5     ``clk``     fast       -0.29     0.76           1.30           1.49
+6     ``clk``     slow       -0.53     1.28           2.97           3.38
+6     ``clk``     fast       -0.09     0.57           1.26           1.43
+7     ``cfg_clk`` slow       -0.98     1.72           3.14           3.50
+7     ``cfg_clk`` fast       -0.26     0.74           1.27           1.41
 ===== =========== ====== ========= ======== ============== ==============
 
-(ns, ``make scan-port-timing`` with scripts/scan_ports.tcl on the final database of run 16 (run record 15), the design of record of release 1.0. The same target will retake the figures on the database of the next release.) Each corner is timed in its own OpenROAD session with its own libraries, the final extraction scaled for that corner and constraints/shift.sdc with ``::clock_tree_built`` set. The setup time is the latest delay of the data from the input pin to the chain's first flop, plus that flop's setup time and the setup uncertainty, less the earliest arrival of the clock at the flop. The hold time is the latest arrival of the clock, plus the flop's hold time and the hold uncertainty, less the earliest delay of the data. Both therefore include the constraints' 5% OCV derates and their clock uncertainty (0.25 ns for setup, 0.05 ns for hold), and the output delays include the derates. Each input pin's transition is that of the constraints' driving cell, applied as a transition as in the Liberty models, so the clock's edge is taken at the pin itself. The input must be stable for a window of 0.77 to 0.88 ns at the slow corner and 0.49 to 0.55 ns at the fast corner. At both corners the window begins after the pin's edge, because the block's registers are clocked later than the pin by the insertion delay of "Clocks".
+(ns, ``make scan-port-timing`` with scripts/scan_ports.tcl on the final database of run 18, run record 18.), the design of record of release 1.0. The same target will retake the figures on the database of the next release.) Each corner is timed in its own OpenROAD session with its own libraries, the final extraction scaled for that corner and constraints/shift.sdc with ``::clock_tree_built`` set. The setup time is the latest delay of the data from the input pin to the chain's first flop, plus that flop's setup time and the setup uncertainty, less the earliest arrival of the clock at the flop. The hold time is the latest arrival of the clock, plus the flop's hold time and the hold uncertainty, less the earliest delay of the data. Both therefore include the constraints' 5% OCV derates and their clock uncertainty (0.25 ns for setup, 0.05 ns for hold), and the output delays include the derates. Each input pin's transition is that of the constraints' driving cell, applied as a transition as in the Liberty models, so the clock's edge is taken at the pin itself. The input must be stable for a window of 0.68 to 0.75 ns at the slow corner and 0.45 to 0.48 ns at the fast corner. At both corners the window begins after the pin's edge, because the block's registers are clocked later than the pin by the insertion delay of "Clocks".
 
-The functional models nevertheless carry setup and hold arcs at the scan inputs and clock-to-output arcs at the scan outputs, since the flops' scan inputs are timed in functional mode as well. Those arcs have no derates and no uncertainty, and at the scan inputs the slow and fast models read 0.31 to 0.47 ns less setup and 0.11 to 0.27 ns less hold than the table above. For shift mode the table applies.
+The functional models nevertheless carry setup and hold arcs at the scan inputs and clock-to-output arcs at the scan outputs, since the flops' scan inputs are timed in functional mode as well. Those arcs have no derates and no uncertainty, and on the views of run 16 the slow and fast models read 0.31 to 0.47 ns less setup and 0.11 to 0.27 ns less hold at the scan inputs than the scan-port table of that design. That comparison was not repeated on run 18. For shift mode the table applies.
 
 Every clock gate is open in shift mode, the SRAM wrappers' gates too, so the SRAMs see accesses from the shifting registers and their contents are undefined after shifting. Only shift is a mode of the constraints. The capture cycle (``test_mode`` high, ``scan_en`` low) has not been timed at any frequency, and no test patterns have been generated for the block.
 
@@ -171,12 +171,12 @@ The three power reports give the block's power at the typical corner (1.20 V, 25
 ========= ============== ============= ===== ====== ==================
 run       standard cells clock network SRAMs block  cells to full load
 ========= ============== ============= ===== ====== ==================
-full load 35.398         11.942        9.462 44.860 100.0%
-half load 21.228         8.615         6.240 27.468 60.0%
-idle      3.363          2.509         0.001 3.364  9.5%
+full load 27.892         4.555         9.462 37.354 100.0%
+half load 15.879         3.317         6.240 22.119 56.9%
+idle      1.599          0.747         0.001 1.600  5.7%
 ========= ============== ============= ===== ====== ==================
 
-(mW, ``make power-reports`` on the final database of run record 15 and its extraction.) Half load meets the specification's limit of 60% of full load with 59.97%, only 0.03 points inside it, and idle meets its limit of 15% with 9.5%. The simulation has no cell delays, so glitch power is left out. The reports (full_load.rpt, half_load.rpt, idle.rpt and summary.rpt) break each run down by unit, clock gate and SRAM, and ``make views`` and ``make signoff`` write them for the final database into build/power/final/reports.
+(mW, ``make power-reports`` on the final database of run 18 and its extraction, run record 18.) Half load is 56.93% of full load against the specification's limit of 60%, and idle 5.7% against 15%. The simulation has no cell delays, so glitch power is left out. The reports (full_load.rpt, half_load.rpt, idle.rpt and summary.rpt) break each run down by unit, clock gate and SRAM, and ``make views`` and ``make signoff`` write them for the final database into build/power/final/reports.
 
 Views
 -----
@@ -195,20 +195,20 @@ Liberty hold model           ``vsync_slow_min.lib`` and so on       slow, typ,  
 netlist with scan chains     ``vsync.v``                                        no
 constraints                  ``func.sdc``, ``shift.sdc``,                       constraints/
                              ``common.sdc``
-hand-off constraints         ``vsync_func.sdc``, ``vsync_shift.sdc``            no
+hand-off constraints         ``vsync_func_slow.sdc`` and so on      slow, fast  no
 parasitics                   ``vsync_slow.spef`` and so on          slow, typ,  no
                                                                     fast
 power reports                full load, half load, idle             typ         no
 ============================ ====================================== =========== ===============
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM's fast model). The SPEF of each corner is the final extraction with its capacitance scaled by 1.12, 1 and 0.88, as sign-off scales it. The project's constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl) for the mean clock arrival of the port budgets, so an STA session that reads them needs that file. The hand-off constraints below need nothing else. The power reports come from ``make power-reports`` (see "Power"). The checks below were run on the views of run record 15.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM's fast model). The SPEF of each corner is the final extraction with its capacitance scaled by 1.12, 1 and 0.88, as sign-off scales it. The project's constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl) for the mean clock arrival of the port budgets, so an STA session that reads them needs that file. The hand-off constraints below need nothing else. The power reports come from ``make power-reports`` (see "Power"). The checks below were run on the views of run 18 (run record 18).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-``make views`` writes ``vsync_func.sdc`` and ``vsync_shift.sdc`` from the final database (``make handoff-sdc``, scripts/handoff_sdc.tcl). Each holds its mode's constraints as sign-off reads them with the clock tree built, written by OpenSTA's ``write_sdc``. They source nothing and hold no procedures, variables or expressions, so any STA session can read them with the final netlist and a corner's libraries and SPEF. Every value is a plain number in ns and pF (``set_units``), and each file keeps its mode's case analysis on ``scan_en`` and ``test_mode``. The port budgets count from the mean clock arrival at the block's registers, so every port delay names one register clock pin of the final netlist with ``-reference_pin``, and one file serves every corner. The pin is the register nearest the mean arrival at the slow and fast corners together. Sign-off times one corner per session and takes the register nearest that corner's mean, so port slacks read with these files can differ from sign-off's by a few picoseconds, while register-to-register slacks are identical. Names are given with the block as the top design, so a chip-level session adds the block's instance path. The ``set_driving_cell`` and 15 fF ``set_load`` lines describe the outside of the budgets and give way to the chip's own nets.
+``make views`` writes ``vsync_func_slow.sdc``, ``vsync_func_fast.sdc``, ``vsync_shift_slow.sdc`` and ``vsync_shift_fast.sdc`` from the final database (``make handoff-sdc``, scripts/handoff_sdc.tcl). Each holds its mode's constraints as sign-off reads them at that corner with the clock tree built, written by OpenSTA's ``write_sdc``. They source nothing and hold no procedures, variables or expressions, so any STA session can read them with the final netlist and the corner's libraries and SPEF. Every value is a plain number in ns and pF (``set_units``), and each file keeps its mode's case analysis on ``scan_en`` and ``test_mode``. The port budgets count from the mean clock arrival at the block's registers, so every port delay names with ``-reference_pin`` the register clock pin nearest that mean at the file's corner, the pin that sign-off takes there. It differs between corners, hence one file per corner. Names are given with the block as the top design, so a chip-level session adds the block's instance path. The ``set_driving_cell`` and 15 fF ``set_load`` lines describe the outside of the budgets and give way to the chip's own nets.
 
-``make check-handoff-sdc`` reads each file in standalone OpenSTA with ``source`` disabled, at the slow and fast corners in both modes, and compares the worst setup and hold slack per clock and per port group, and each port's own slack, with a session that reads the project's constraints. The tolerance is 0.01 ps on register slacks, 2.5 ps on port slacks and none on the number of timed ports. ``make check-handoff-sdc-bad`` shows it failing on a copy with the FFT input delays 0.5 ns later, on a copy without the ``irq`` delays and on a copy that sources the sign-off file.
+``make check-handoff-sdc`` reads each file in standalone OpenSTA with ``source`` disabled, at its corner, and compares the worst setup and hold slack per clock and per port group, and each port's own slack, with a session that reads the project's constraints. The tolerance is 0.01 ps on register slacks, 0.1 ps (the written digits) on port slacks and none on the number of timed ports. On run 18 every figure agreed to 0.00 ps. ``make check-handoff-sdc-bad`` shows it failing on a copy with the FFT input delays 0.5 ns later, on a copy without the ``irq`` delays and on a copy that sources the sign-off file.
 
 Abstract
 ~~~~~~~~
@@ -222,9 +222,9 @@ Each model is the cell ``vsync`` in functional mode (``scan_en`` and ``test_mode
 
 Each input's transition is the one that the constraints' driving cell (``sg13g2_buf_2``) gives it with the constraints' 15 fF outside load, applied as an input transition so that no arc contains the driving cell's delay. No load was placed outside the outputs, and the input pin capacitances hold only the block's own wire and cells, because the chip adds its own load and wire. The models carry no derates, so the chip's on-chip variation applies to them as to any cell.
 
-The clock-to-output arcs of a model hold the longest path to each output only. The hold model holds the shortest, with the same setup, hold and clock tree arcs, and must be read as the minimum library beside the model (in OpenSTA, ``read_liberty -max vsync_fast.lib`` and ``read_liberty -min vsync_fast_min.lib``). With the model alone (the model also read as the minimum library), the test top below read the hold of the AXI4-Lite ready outputs up to 0.46 ns too good at the slow corner and 0.20 ns at the fast corner.
+The clock-to-output arcs of a model hold the longest path to each output only. The hold model holds the shortest, with the same setup, hold and clock tree arcs, and must be read as the minimum library beside the model (in OpenSTA, ``read_liberty -max vsync_fast.lib`` and ``read_liberty -min vsync_fast_min.lib``). With the model alone (the model also read as the minimum library), the test top below read the hold of the AXI4-Lite ready outputs up to 0.46 ns too good at the slow corner and 0.20 ns at the fast corner on the views of run 16. That reading was not repeated on run 18.
 
-A pin capacitance lumps the port's wire. The ``clk`` port wire is about 0.12 pF, and through the constraints' ``sg13g2_buf_2`` the model reads the clock at the block's pin up to about 18 ps (slow) and 12 ps (fast) later than the flat timing does. Inputs on ``clk`` therefore read that much better in setup and worse in hold, and outputs on ``clk`` the reverse.
+A pin capacitance lumps the port's wire. Each clock pin drives one buffer beside the pin, so that wire is short, and the models read the clock at the block's pins within 3 ps of the flat timing (see "Checks").
 
 Checks
 ~~~~~~
@@ -244,16 +244,16 @@ target                   checks                                                 
                          TopMetal2, one clock-to-output arc 0.2 ns slower
 ======================== ================================================================= =====================================================
 
-The test top instances the block with a ``sg13g2_dfrbp_1`` on the chip side of every port except the two clocks and the two test pins, which are held low. Each input is launched through a ``sg13g2_buf_2``, each clock pin is driven by one, and each pin carries 15 fF of outside load. The chip registers are clocked at the mean arrival of the block's own registers (3.19 ns on ``clk`` and 3.67 ns on ``cfg_clk`` at the slow corner, 2.02 ns and 2.27 ns at the typical and 1.37 ns and 1.52 ns at the fast corner), and their clock-to-output (inputs) and setup time (outputs) are set to the port budgets of the constraints, with 0 for hold, so that every slack is measured against the budget. The clocks, their uncertainties and the reset exceptions are those of the constraints, without derates. The same top is timed once with the abstract and the models and once with the final netlist and the corner's SPEF, in which each port's wire joins the top-level net to its chip-side pin, and the worst setup and hold slacks of each port are compared.
+The test top instances the block with a ``sg13g2_dfrbp_1`` on the chip side of every port except the two clocks and the two test pins, which are held low. Each input is launched through a ``sg13g2_buf_2``, each clock pin is driven by one, and each pin carries 15 fF of outside load. The chip registers are clocked at the mean arrival of the block's own registers (2.13 ns on ``clk`` and 2.43 ns on ``cfg_clk`` at the slow corner, 1.35 ns and 1.51 ns at the typical and 0.90 ns and 1.01 ns at the fast corner), and their clock-to-output (inputs) and setup time (outputs) are set to the port budgets of the constraints, with 0 for hold, so that every slack is measured against the budget. The clocks, their uncertainties and the reset exceptions are those of the constraints, without derates. The same top is timed once with the abstract and the models and once with the final netlist and the corner's SPEF, in which each port's wire joins the top-level net to its chip-side pin, and the worst setup and hold slacks of each port are compared.
 
-====== ================= =================================== ================================== =======
-corner slacks compared   worst setup difference              worst hold difference              verdict
-====== ================= =================================== ================================== =======
-slow   432, at 228 ports +17.5 ps (``s_axis_fft_tdata[27]``) -17.3 ps (``s_axis_ref_tdata[25]``) PASS
-typ    432, at 228 ports +15.9 ps (``s_axis_fft_tdata[11]``) -15.8 ps (``s_axis_ref_tdata[9]``)  PASS
-fast   432, at 228 ports +11.8 ps (``s_axis_fft_tdata[21]``) -11.8 ps (``scan_in[1]``)           PASS
-====== ================= =================================== ================================== =======
+====== ================= ================================= ================================= =======
+corner slacks compared   worst setup difference            worst hold difference             verdict
+====== ================= ================================= ================================= =======
+slow   432, at 228 ports -2.4 ps (``s_axil_wdata[6]``)     +2.2 ps (``s_axil_wdata[6]``)     PASS
+typ    432, at 228 ports -2.6 ps (``s_axil_wdata[6]``)     +1.6 ps (``s_axil_wdata[6]``)     PASS
+fast   432, at 228 ports -1.7 ps (``s_axil_wdata[6]``)     +1.5 ps (``s_axil_wdata[6]``)     PASS
+====== ================= ================================= ================================= =======
 
-A positive difference means that the model reads more slack than the flat timing. Ports on ``cfg_clk`` agree within 1.1 ps, and the differences on ``clk`` come from the clock pin's lumped wire described above. The tolerance is 25 ps, half the constraints' hold uncertainty of 50 ps. Twenty-four slacks are untimed in both views and are not compared: both slacks of the unread inputs (``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axis_ref_tdata[31:28]``) and of the constant outputs (``s_axil_bresp[0]``, ``s_axil_rresp``), and the hold of both resets, which the constraints exclude.
+A positive difference means that the model reads more slack than the flat timing. Every port agrees within 2.6 ps. The tolerance is 25 ps, half the constraints' hold uncertainty of 50 ps. Twenty-four slacks are untimed in both views and are not compared: both slacks of the unread inputs (``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axis_ref_tdata[31:28]``) and of the constant outputs (``s_axil_bresp[0]``, ``s_axil_rresp``), and the hold of both resets, which the constraints exclude.
 
 Shift mode is not checked at the chip level, since the models describe functional mode only.
