@@ -1,7 +1,7 @@
 Vernonia-SYNC integration notes
 ===============================
 
-The block is delivered as one flat hard macro of 2,610.24 x 657.72 um for the node's baseband chip. It sits between the FFT engine on its south side and the range-Doppler processor on its north side, and the demodulator, the configuration bus, the clocks and the resets reach it from the west. Its ports, registers and reset behaviour are specified in the interface specification. Unless another source is named, every figure here was taken from the final database of run record 15 (``make final``) and from the checks named with each table.
+The block is delivered as one flat hard macro of 2,610.24 x 657.72 um for the node's baseband chip. It sits between the FFT engine on its south side and the range-Doppler processor on its north side, and the demodulator, the configuration bus, the clocks and the resets reach it from the west. Its ports, registers and reset behaviour are specified in the interface specification. Unless another source is named, every figure here was taken from the final database of run 18 (run record 18, ``make final``) and from the checks named with each table.
 
 Pins
 ----
@@ -161,7 +161,7 @@ net     layer     straps     width   first x    last x     pitch   low y  high y
 
 TopMetal2 is left to the chip, and the abstract has nothing on it. The chip's grid must reach the straps from TopMetal2, and every strap should be fed, because sign-off computes the block's own drop with each rail fed at all 35 of its straps. Metal1 to TopMetal1 are obstructed over the whole block.
 
-The specification's limit of 3% static IR drop per rail applies to the whole path from the chip's supply to the cells, so the drops of the chip's grid and the block's grid add. The block's own worst static drop, fed from its TopMetal1 pins, is 0.87 mV (0.07%) in the sign-off run of run record 15, so the chip's grid may drop up to 35.1 mV (2.93%) of the 36 mV (3% of 1.20 V) up to the straps.
+The specification's limit of 3% static IR drop per rail applies to the whole path from the chip's supply to the cells, so the drops of the chip's grid and the block's grid add. The block's own worst static drop, fed from its TopMetal1 pins, is 0.79 mV (0.07%) in the sign-off run of run record 18, so the chip's grid may drop up to 35.2 mV (2.93%) of the 36 mV (3% of 1.20 V) up to the straps.
 
 Power
 -----
@@ -181,7 +181,7 @@ idle      1.599          0.747         0.001 1.600  5.7%
 Views
 -----
 
-``make views`` writes the views below from the final database into build/flow/views. The timing views of each corner are written in an OpenROAD session that holds that corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The abstract and the Liberty models are small text views and are also committed in views/, each with a first line that names its generator. ``make views-commit`` refreshes them, and the sign-off run compares every committed copy with the one it builds. The copies in views/ are those of the final database of run record 15, and its sign-off run found all seven equal to the ones it built.
+``make views`` writes the views below from the final database into build/flow/views. The timing views of each corner are written in an OpenROAD session that holds that corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The abstract and the Liberty models are small text views and are also committed in views/, each with a first line that names its generator. ``make views-commit`` refreshes them, and the sign-off run compares every committed copy with the one it builds. The copies in views/ are those of the final database of run 18, and its sign-off run (run record 18) found all seven equal to the ones it built.
 
 ============================ ====================================== =========== ===============
 view                         files                                  corners     committed
