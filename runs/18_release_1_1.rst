@@ -59,7 +59,26 @@ Power
 
 ``make power-reports`` on the final database of run 18 with its extraction gives 27.892, 15.879 and 1.599 mW of standard-cell power at full load, half load and idle, 56.93% and 5.7% of full load, under the aims of 57% and 10% of this release. The tree-stage estimate of the same flow was 56.9% (run record 17). The margin under the 57% aim is 0.07 point, so it can move with a metal ECO; the specification's limit of 60% has 3 points.
 
-Not finished in this record
+Clean clone and release run
 ---------------------------
 
-The result of the clean clone's sign-off run and the comparison of the two builds with ``make compare-builds``, and the release run, are given below once they end.
+In the clone (run 19) ``make signoff`` ended with exit code 0: ``SIGNOFF PASS vsync: 30 passed``, the hand-off SDC check, four-state, scan shift (3,280 of 3,280 flops), gated share (94.45%) and both power ratios (0.569 and 0.057) passed, and the figures that its sign-off run recorded equal those of run 18. ``make compare-builds COMPARE_FLOW_DIR=/var/cache/clean18/build/flow`` compared the two builds:
+
+::
+
+   compare_builds: final/vsync.v          equal (5311304 and 5311304 bytes)
+   compare_builds: final/vsync.def        equal (46907331 and 46907331 bytes)
+   compare_builds: final/vsync.spef       equal (1737894 and 1737894 lines, *DATE left out)
+   compare_builds: final/vsync.gds        equal (5053535 and 5053535 records, BGNLIB and BGNSTR dates left out)
+   compare_builds: views/vsync.lef        equal (41389 and 41389 bytes)
+   compare_builds: views/vsync_slow.lib   equal (169227 and 169227 bytes)
+   compare_builds: views/vsync_typ.lib    equal (169225 and 169225 bytes)
+   compare_builds: views/vsync_fast.lib   equal (169230 and 169230 bytes)
+   compare_builds: PASS 8 results equal
+
+``signoff run signoff/vsync.toml -j 8 --release`` on the design of run 18, after the whole run had recorded its figures, gave ``SIGNOFF PASS vsync: 31 passed`` with ``record`` 18 of 18. A first release run, started before the new figures were recorded, failed ``record`` only, because the figures of release 1.0 were still in runs/signoff.csv. At a release of this size the command leaves out the kit's extra DRC rules; the whole runs of both builds ran them and passed. The release run's mutation draw equalled the whole run's (27 of 30, control 17 of 20).
+
+Not run
+-------
+
+The typical corner of the hand-off SDC is not written or checked. The hold of the ready outputs with the model alone and the comparison of the functional models' scan arcs with the scan-port table were not repeated on run 18. Electromigration of the clock nets is not checked. The capture cycle of scan is not timed and no test patterns exist.

@@ -39,10 +39,12 @@ The sign-off command passes on the routed design of release 1.1 (`SIGNOFF PASS`,
 | hand-off views | checked | LEF, pin and test-top checks pass (2.4 ps slow, 2.6 ps typical, 1.7 ps fast, tolerance 25 ps) | `make check-views` on the views of run 18 |
 | hand-off SDC | readable without the sign-off files, same slacks | `make check-handoff-sdc` PASS, 0.00 ps at both corners and modes; `check-handoff-sdc-bad` rejects three spoiled copies | run record 18 |
 | standard-cell area | | 632,645 um2 | run record 18 |
-| `make signoff` from a clean clone | SIGNOFF PASS and every own check, equal results | see run record 18 | run record 18, `make compare-builds` |
-| release run | SIGNOFF PASS with `--release` | see run record 18 | run record 18 |
+| `make signoff` from a clean clone | SIGNOFF PASS and every own check, equal results | passed (exit code 0), results equal to run 18 (8 of 8) | run record 18, `make compare-builds` |
+| release run | SIGNOFF PASS with `--release` | 31 passed, record 18 of 18 | run record 18 |
 
-The figures come from the design of run 18, built by the flow of commit 2be983e (`make final`) and judged by the whole sign-off run of run record 18 (figures in runs/signoff.csv).
+The figures come from the design of run 18, built by the flow of commit 2be983e (`make final`) and judged by the whole sign-off run of run record 18 (figures in runs/signoff.csv). Run 19, `make signoff` in a clean clone, rebuilt it with an equal netlist, DEF, extraction, GDS and views.
+
+Closed in release 1.1: half load at most 57% (56.93%), idle at most 10% (5.7%), full-load power not above release 1.0's (27.892 mW), gated share (94.45%), the self-contained hand-off SDC with its check, scan-port timing in shift mode, and the release table. Open: the port-register skew aim of 0.40 ns (0.419 ns).
 
 ## Status
 
