@@ -11,7 +11,7 @@ The sign-off command passes on the routed design of release 1.1 (`SIGNOFF PASS`,
 | release | commit | run records | headline figures | rebuild |
 |---|---|---|---|---|
 | 1.0 | 0199b1e | 15, 16 | SIGNOFF PASS 30; setup +0.060 ns, hold +0.022 ns; full load 35.398 mW, half load 59.97%, idle 9.5% | `git checkout 0199b1e && make signoff` |
-| 1.1 | the commit whose message begins "Release 1.1" (design and flow of commit 2be983e) | 17, 18 | SIGNOFF PASS 30; setup +0.088 ns, hold +0.011 ns; full load 27.892 mW, half load 56.93%, idle 5.7%; port-register skew 0.419 ns | check out that commit, then `make signoff` |
+| 1.1 | 43eb52f (design and flow of commit 2be983e) | 17, 18 | SIGNOFF PASS 30; setup +0.088 ns, hold +0.011 ns; full load 27.892 mW, half load 56.93%, idle 5.7%; port-register skew 0.419 ns | `git checkout 43eb52f && make signoff` |
 
 ## Targets and results
 
