@@ -92,6 +92,9 @@ address      name             access reset      fields
 0x00C        ``IRQ_ENABLE``   rw     0          event bits
 0x010        ``SYMBOLS``      ro     0          15:0 received symbols, 31:16 dropped symbols
 0x014        ``PARAMS``       ro     ``NUM_TX`` 3:0 ``NUM_TX``
+0x018        ``LOCK_LIMIT``   rw     0          15:0 timing limit, 31:16 carrier limit, in 2^-16 turn (ECO 1)
+0x01C        ``LOCK_CTRL``    rw     0          3:0 ``COUNT``, passing updates needed, 0 turns detection off (ECO 1)
+0x020        ``LOCK_STATUS``  ro     0          bit t ``LOCKED`` of transmitter t (ECO 1)
 0x100+0x20t  ``TXt_COMB``     rw     0x01000001 5:0 ``SPACING``, 24:16 ``CENTRE``
 0x104+0x20t  ``TXt_GAIN_T``   rw     0          15:0 ``K_SLOPE``, 31:16 ``K_DRIFT``
 0x108+0x20t  ``TXt_GAIN_C``   rw     0          15:0 ``K_PHASE``, 31:16 ``K_FREQ``
@@ -103,6 +106,8 @@ address      name             access reset      fields
 ============ ================ ====== ========== =========================================
 
 ``ACTIVE`` bits at or above ``NUM_TX`` are not stored. ``STATUS.RUNNING`` is set while the engine is enabled and aligned, and ``STATUS.FLUSH`` while a flush pass runs. ``SYMBOLS`` counters wrap. ``TXt_ANGLES`` holds the angles of the last tracker run of transmitter t, with zero for a sum that was zero.
+
+``LOCK_LIMIT``, ``LOCK_CTRL`` and ``LOCK_STATUS`` were added by ECO 1 in release 1.2, and release 1.1 reads them as unused addresses. Their rules are in the specification, section "Lock detection". ``LOCK_STATUS`` bits at or above ``NUM_TX`` read as zero, and bits 31:4 of ``LOCK_CTRL`` are not stored.
 
 Event bits, in ``IRQ_STATUS`` and ``IRQ_ENABLE``:
 
@@ -116,6 +121,7 @@ bit   name           set when
 4     ``SYM_LEN``    a symbol was dropped for its length
 5     ``SHORT_GAP``  a symbol was dropped because it started early
 6     ``BAD_INDEX``  a received symbol's map held an illegal index
+7     ``LOCK``       a ``LOCK_STATUS`` bit changed (ECO 1)
 ===== ============== =======================================================
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
@@ -149,6 +155,18 @@ Requests that meet
      - the engine still flushes and becomes disabled, then enables
    * - map commit in the cycle of the map take
      - the map is taken
+   * - ``LOCK_LIMIT`` or ``LOCK_CTRL`` write between a symbol's last beat and the end of its tracker update (ECO 1)
+     - held with its response until the update is done, then acts from the next symbol
+   * - read of ``LOCK_STATUS`` during a tracker update (ECO 1)
+     - returns the bits of the previous symbol; the bits of the symbol take effect together in the cycle in which ``SYMBOL`` is raised
+   * - write-one-to-clear of ``LOCK`` that acts at the ``cfg_clk`` edge at which a new ``LOCK`` event sets the bit (ECO 1)
+     - the bit stays set, as for every event
+   * - ``ACTIVE(t)`` cleared, or the engine disabled, in the cycle in which an update of t takes effect (ECO 1)
+     - the clear wins: the run count of t stays 0 and ``LOCKED(t)`` is 0
+   * - ``LOCK_CTRL`` write outside an update (ECO 1)
+     - ``LOCK_STATUS`` follows the new ``COUNT`` at once, against the run counts held, with a ``LOCK`` event if a bit changes
+   * - symbol dropped while transmitters are locked (ECO 1)
+     - run counts and ``LOCK_STATUS`` unchanged; the next received symbol skips the carrier loops and clears the run counts of its active transmitters
 
 The slave handles one write and one read at a time. ``AWREADY`` and ``WREADY`` accept the address and the data of a write in either order. ``BVALID`` follows once the register file has performed the write, and ``RVALID`` once it has returned the data.
 

@@ -143,6 +143,32 @@ All four states of a transmitter are cleared when the engine is enabled and when
 
 The gains in force for a symbol are those held by the register file at the symbol's last beat. A gain write that arrives between that beat and the end of the symbol's tracker update is held, with its response, until the update is done, and then acts from the next symbol.
 
+Lock detection
+~~~~~~~~~~~~~~
+
+*Added by ECO 1 (release 1.2). Release 1.1 has no lock detection, and its register file has no* ``LOCK_*`` *registers.*
+
+The node's software learns from one register, ``LOCK_STATUS``, when the tracker of each transmitter has settled, without reading its four states after every symbol. Two registers set the rule: ``LOCK_LIMIT`` holds a timing limit in bits 15:0 and a carrier limit in bits 31:16, in units of 2^-16 turn, and ``LOCK_CTRL.COUNT`` (bits 3:0) is the number of consecutive passing updates needed. Both reset to 0, and a ``COUNT`` of 0 turns detection off. Each transmitter t has a run count ``run(t)`` of 4 bits, which is internal, and a bit ``LOCKED(t)`` in ``LOCK_STATUS``.
+
+An update of an active transmitter (one that was active in the received symbol, see "Symbol validity") passes when both of its loops ran and both innovations are small. With ``e1`` the timing innovation and ``e`` the carrier innovation of the update (section "Tracker"), each a 24-bit signed value in units of 2^-24 turn, and ``|x|`` the magnitude of such a value (so ``|-2^23|`` is 2^23):
+
+::
+
+   pass   = timing loop ran and carrier loop ran
+            and |e1| <= TIMING_LIMIT x 256
+            and |e|  <= CARRIER_LIMIT x 256
+   run(t) = min(run(t) + 1, 15)   after a passing update of t
+   run(t) = 0                     after any other update of t
+   LOCKED(t) = COUNT != 0 and run(t) >= COUNT and CTRL.ACTIVE(t) = 1 and STATUS.DISABLED = 0
+
+A limit of 0 passes only innovations of exactly zero, and the largest limit, 0xFFFF (0xFFFF00 after the multiply by 256), passes every innovation, since ``|e|`` is at most 2^23. The first update after a transmitter is activated or the engine is enabled never passes, because previous-valid is clear and the carrier loop is skipped. A transmitter that was not active in the symbol is not updated, and its run count is unchanged.
+
+The run count of t is 0 at the core reset, is cleared whenever the states of t are cleared (the engine is enabled, or t is activated), and is held at 0 while ``CTRL.ACTIVE(t)`` is 0 and while the engine is disabled (``STATUS.DISABLED`` is 1). The hold wins over an update of t that takes effect in the same cycle. ``LOCKED(t)`` is therefore 0 from the cycle in which ``ACTIVE(t)`` is cleared or ``STATUS.DISABLED`` is set. A symbol that is dropped updates no tracker, so it leaves every run count and ``LOCKED`` bit unchanged: lock describes the tracker states, and a drop leaves those unchanged too. The drop clears every previous-valid bit, so the next received symbol skips the carrier loops, and that update clears the run counts.
+
+The run counts of a symbol's updates take effect together in the cycle in which ``SYMBOL`` is raised, so that ``LOCK_STATUS`` agrees with the tracker states that ``SYMBOL`` announces, and a read of ``LOCK_STATUS`` during the update returns the bits of the previous symbol. A write to ``LOCK_LIMIT`` or ``LOCK_CTRL`` that arrives between a symbol's last beat and the end of its tracker update is held, with its response, until the update is done, and acts from the next symbol, as a gain write does. Every transmitter of one symbol is thus judged by one limit and count, and the result follows from register values that the software knows. A ``LOCK_CTRL`` write outside an update changes ``LOCKED`` at once, from the cycle in which the new ``COUNT`` is in the register, against the run counts then held.
+
+Event ``LOCK`` (bit 7 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) is raised in each cycle in which ``LOCK_STATUS`` differs from its value in the cycle before, whatever the cause: an update (then in the cycle of ``SYMBOL``), a ``LOCK_CTRL`` write, an ``ACTIVE`` bit cleared by a ``CTRL`` write (in the cycle in which the new ``CTRL`` value is in the register) or the engine becoming disabled (with ``IDLE``). An activation or an enable never changes ``LOCKED``, since the run count is already 0 then. The core reset clears every bit without an event, since the ``clk`` domain's events are lost during that reset.
+
 Correction
 ~~~~~~~~~~
 
