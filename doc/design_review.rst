@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. The change of the clock gating and clock structure after the RTL freeze (specification, "Power and clock gating") was reviewed the same way against the requirements and the changed plan, and gave G1 to G8. The rebuilt clock tree of release 1.1 (specification, "Clock structure") was reviewed once more in the same way and gave C1 to C13. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. The change of the clock gating and clock structure after the RTL freeze (specification, "Power and clock gating") was reviewed the same way against the requirements and the changed plan, and gave G1 to G8. The rebuilt clock tree of release 1.1 (specification, "Clock structure") was reviewed once more in the same way and gave C1 to C13. The lock detection of ECO 1 (specification, "Lock detection") was reviewed once against the requirements and the changed specification alone, and gave L1 to L12. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -203,5 +203,64 @@ The plan was reviewed before design work against the requirements alone, by work
      - low
      - Sign-off times hold and the port-register skew at the fast corner too, and the integration notes give the insertion delay and spread of each corner.
      - sign-off slack and clocks checks in run record 18
-
+   * - L1
+     - A ``LOCK_LIMIT`` or ``LOCK_CTRL`` write held during an update meets a core reset, which must assert by e5, or a configuration reset.
+     - high
+     - The specification states that the held write meets a reset as a held gain write does: the closing of the port for a core reset releases it and it is performed before the ``clk`` domain's reset. The configuration reset follows its existing rule for a write whose request has reached the register file.
+     - bench run ``lock_modes`` (core reset while locked). No run holds a lock write across either reset, so that case is not tested.
+   * - L2
+     - ``ACTIVE(t)`` cleared after t's slot and set again before ``SYMBOL`` commits a pass judged on states that the activation has cleared.
+     - high
+     - A clear or hold of t from the start of its slot to the ``SYMBOL`` cycle cancels t's update, and a pass adds one to the run count held in the ``SYMBOL`` cycle. The RTL keeps a cancel flag for the slot and clears the pending pass.
+     - not tested: the model takes the whole update in the ``SYMBOL`` cycle, and the slot's cycles are an open delay of the specification, so the generator cannot place the race
+   * - L3
+     - The cycle in which a held ``LOCK_CTRL`` write acts, and so the ``COUNT`` that forms ``LOCK_STATUS`` in the ``SYMBOL`` cycle, is not given.
+     - medium
+     - The held write acts after the ``SYMBOL`` cycle. The symbol is judged and its ``LOCK_STATUS`` formed with the old values, and the write then changes ``LOCKED`` like a write outside an update.
+     - bench run ``lock_events`` (writes held during an update, chosen so that the result does not depend on the cycle)
+   * - L4
+     - The cycle in which a register write takes effect, and so the cycle of a ``LOCK`` event from a ``CTRL`` or ``LOCK_CTRL`` write, is not given.
+     - medium
+     - Any write that is not held is in the register from cycle H + 5, and ``LOCKED`` follows it in that cycle.
+     - bench runs ``lock`` and ``lock_events``, which read the result at least 40 cycles later
+   * - L5
+     - The gap schedule, the size and the gating of the new registers are not stated.
+     - medium
+     - Lock detection adds no cycle to the gap schedule. The size, gating and scan of the added registers are given in run record 19.
+     - every bench run (tracker figure 44, 83 at ``NUM_TX`` 6), ``make gated-share`` and ``make scan-shift`` in run record 19
+   * - L6
+     - The verification plan has no lock cases.
+     - medium
+     - Runs ``lock``, ``lock_modes`` and ``lock_events`` were added, and each check is shown failing on vectors from a spoiled model (``make sim-bad``).
+     - bench runs ``lock``, ``lock_modes``, ``lock_events``
+   * - L7
+     - ``LOCK`` can be set with no net change, and the software's own writes raise it, so a handler that reads and then clears can miss a change.
+     - low
+     - The specification gives the service order: clear ``LOCK``, then read ``LOCK_STATUS`` and compare with the software's copy.
+     - specification text
+   * - L8
+     - It is not said that the run counts go on while ``COUNT`` is 0 or that a ``LOCK_LIMIT`` write leaves them.
+     - low
+     - Both are stated, and the list of clearing causes is stated to be complete.
+     - bench run ``lock`` (``COUNT`` written from 0 after passing updates)
+   * - L9
+     - A gap of more than 640 cycles, which also clears previous-valid, is not named, nor is ``LOCKED`` during a stopped stream.
+     - low
+     - Both are stated.
+     - bench run ``modes`` (a pause longer than a symbol period, now with ``LOCK_STATUS`` read after every symbol)
+   * - L10
+     - The event table of the specification has no ``LOCK`` row, the limit fields have no names and the timing limit's unit is unclear.
+     - low
+     - The ``LOCK`` row was added, the fields are named ``TIMING_LIMIT`` and ``CARRIER_LIMIT``, and the interface gives the units.
+     - specification and interface text
+   * - L11
+     - The row for a read of ``LOCK_STATUS`` during an update ignores an ``ACTIVE`` clear, and a disable cannot meet an update.
+     - low
+     - The row now returns the bits held before ``SYMBOL`` with any ``ACTIVE`` clear applied, and the disable case was dropped.
+     - bench run ``lock_events`` (read during every update)
+   * - L12
+     - Activation is not defined as a change of the stored bit from 0 to 1.
+     - low
+     - The specification defines it so, as the register file has always done.
+     - bench run ``lock_modes`` (``ACTIVE`` set again while locked)
 The budget review could not show a failure of the 60% half-load ratio. It noted that the load-independent share of power (the clock tree up to the fine gates, the map reads and the sequencer) must stay at or below about 20% of full load, and that share is estimated at the first placement. On the routed design the power script read that share as 15.5% (run record 12), yet the half-load ratio came out at 63.4%: once the clock tree is built, the script no longer finds the unit gates behind their buffers, so its share leaves out most of the tree, and the clock tree that toggles at both loads (the trunk ahead of every gate and the branches below the unit gates) took about 5.9 mW at half load (run record 13). The budget in this form did not hold the ratio.

@@ -141,7 +141,7 @@ chain clock       corner setup, ns hold, ns output min, ns output max, ns
 7     ``cfg_clk`` fast       -0.26     0.74           1.27           1.41
 ===== =========== ====== ========= ======== ============== ==============
 
-(ns, ``make scan-port-timing`` with scripts/scan_ports.tcl on the final database of run 18, run record 18.), the design of record of release 1.0. The same target will retake the figures on the database of the next release.) Each corner is timed in its own OpenROAD session with its own libraries, the final extraction scaled for that corner and constraints/shift.sdc with ``::clock_tree_built`` set. The setup time is the latest delay of the data from the input pin to the chain's first flop, plus that flop's setup time and the setup uncertainty, less the earliest arrival of the clock at the flop. The hold time is the latest arrival of the clock, plus the flop's hold time and the hold uncertainty, less the earliest delay of the data. Both therefore include the constraints' 5% OCV derates and their clock uncertainty (0.25 ns for setup, 0.05 ns for hold), and the output delays include the derates. Each input pin's transition is that of the constraints' driving cell, applied as a transition as in the Liberty models, so the clock's edge is taken at the pin itself. The input must be stable for a window of 0.68 to 0.75 ns at the slow corner and 0.45 to 0.48 ns at the fast corner. At both corners the window begins after the pin's edge, because the block's registers are clocked later than the pin by the insertion delay of "Clocks".
+(ns, from ``make scan-port-timing`` with scripts/scan_ports.tcl on the final database of run 18, which is the design of release 1.1, run record 18.) Each corner is timed in its own OpenROAD session with its own libraries, the final extraction scaled for that corner and constraints/shift.sdc with ``::clock_tree_built`` set. The setup time is the latest delay of the data from the input pin to the chain's first flop, plus that flop's setup time and the setup uncertainty, less the earliest arrival of the clock at the flop. The hold time is the latest arrival of the clock, plus the flop's hold time and the hold uncertainty, less the earliest delay of the data. Both therefore include the constraints' 5% OCV derates and their clock uncertainty (0.25 ns for setup, 0.05 ns for hold), and the output delays include the derates. Each input pin's transition is that of the constraints' driving cell, applied as a transition as in the Liberty models, so the clock's edge is taken at the pin itself. The input must be stable for a window of 0.68 to 0.75 ns at the slow corner and 0.45 to 0.48 ns at the fast corner. At both corners the window begins after the pin's edge, because the block's registers are clocked later than the pin by the insertion delay of "Clocks".
 
 The functional models nevertheless carry setup and hold arcs at the scan inputs and clock-to-output arcs at the scan outputs, since the flops' scan inputs are timed in functional mode as well. Those arcs have no derates and no uncertainty, and on the views of run 16 the slow and fast models read 0.31 to 0.47 ns less setup and 0.11 to 0.27 ns less hold at the scan inputs than the scan-port table of that design. That comparison was not repeated on run 18. For shift mode the table applies.
 

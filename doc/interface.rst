@@ -92,7 +92,7 @@ address      name             access reset      fields
 0x00C        ``IRQ_ENABLE``   rw     0          event bits
 0x010        ``SYMBOLS``      ro     0          15:0 received symbols, 31:16 dropped symbols
 0x014        ``PARAMS``       ro     ``NUM_TX`` 3:0 ``NUM_TX``
-0x018        ``LOCK_LIMIT``   rw     0          15:0 timing limit, 31:16 carrier limit, in 2^-16 turn (ECO 1)
+0x018        ``LOCK_LIMIT``   rw     0          15:0 ``TIMING_LIMIT``, 31:16 ``CARRIER_LIMIT`` (ECO 1)
 0x01C        ``LOCK_CTRL``    rw     0          3:0 ``COUNT``, passing updates needed, 0 turns detection off (ECO 1)
 0x020        ``LOCK_STATUS``  ro     0          bit t ``LOCKED`` of transmitter t (ECO 1)
 0x100+0x20t  ``TXt_COMB``     rw     0x01000001 5:0 ``SPACING``, 24:16 ``CENTRE``
@@ -107,7 +107,7 @@ address      name             access reset      fields
 
 ``ACTIVE`` bits at or above ``NUM_TX`` are not stored. ``STATUS.RUNNING`` is set while the engine is enabled and aligned, and ``STATUS.FLUSH`` while a flush pass runs. ``SYMBOLS`` counters wrap. ``TXt_ANGLES`` holds the angles of the last tracker run of transmitter t, with zero for a sum that was zero.
 
-``LOCK_LIMIT``, ``LOCK_CTRL`` and ``LOCK_STATUS`` were added by ECO 1 in release 1.2, and release 1.1 reads them as unused addresses. Their rules are in the specification, section "Lock detection". ``LOCK_STATUS`` bits at or above ``NUM_TX`` read as zero, and bits 31:4 of ``LOCK_CTRL`` are not stored.
+``LOCK_LIMIT``, ``LOCK_CTRL`` and ``LOCK_STATUS`` were added by ECO 1 in release 1.2, and release 1.1 reads them as unused addresses. The limits are in units of 2^-16 turn (of phase slope per subcarrier for the timing limit). Their rules are in the specification, section "Lock detection". ``LOCK_STATUS`` bits at or above ``NUM_TX`` read as zero, and bits 31:4 of ``LOCK_CTRL`` are not stored.
 
 Event bits, in ``IRQ_STATUS`` and ``IRQ_ENABLE``:
 
@@ -158,11 +158,11 @@ Requests that meet
    * - ``LOCK_LIMIT`` or ``LOCK_CTRL`` write between a symbol's last beat and the end of its tracker update (ECO 1)
      - held with its response until the update is done, then acts from the next symbol
    * - read of ``LOCK_STATUS`` during a tracker update (ECO 1)
-     - returns the bits of the previous symbol; the bits of the symbol take effect together in the cycle in which ``SYMBOL`` is raised
+     - returns the bits held before ``SYMBOL``, with any clear of an ``ACTIVE`` bit applied. The bits of the symbol take effect together in the cycle in which ``SYMBOL`` is raised
    * - write-one-to-clear of ``LOCK`` that acts at the ``cfg_clk`` edge at which a new ``LOCK`` event sets the bit (ECO 1)
      - the bit stays set, as for every event
-   * - ``ACTIVE(t)`` cleared, or the engine disabled, in the cycle in which an update of t takes effect (ECO 1)
-     - the clear wins: the run count of t stays 0 and ``LOCKED(t)`` is 0
+   * - ``ACTIVE(t)`` cleared, or t activated, between t's tracker slot and the ``SYMBOL`` cycle (ECO 1)
+     - the update of t is cancelled, its run count becomes 0 and ``LOCKED(t)`` is 0
    * - ``LOCK_CTRL`` write outside an update (ECO 1)
      - ``LOCK_STATUS`` follows the new ``COUNT`` at once, against the run counts held, with a ``LOCK`` event if a bit changes
    * - symbol dropped while transmitters are locked (ECO 1)

@@ -150,7 +150,7 @@ Lock detection
 
 The node's software learns from one register, ``LOCK_STATUS``, when the tracker of each transmitter has settled, without reading its four states after every symbol. Two registers set the rule: ``LOCK_LIMIT`` holds a timing limit in bits 15:0 and a carrier limit in bits 31:16, in units of 2^-16 turn, and ``LOCK_CTRL.COUNT`` (bits 3:0) is the number of consecutive passing updates needed. Both reset to 0, and a ``COUNT`` of 0 turns detection off. Each transmitter t has a run count ``run(t)`` of 4 bits, which is internal, and a bit ``LOCKED(t)`` in ``LOCK_STATUS``.
 
-An update of an active transmitter (one that was active in the received symbol, see "Symbol validity") passes when both of its loops ran and both innovations are small. With ``e1`` the timing innovation and ``e`` the carrier innovation of the update (section "Tracker"), each a 24-bit signed value in units of 2^-24 turn, and ``|x|`` the magnitude of such a value (so ``|-2^23|`` is 2^23):
+An update of an active transmitter (one that was active in the received symbol, see "Symbol validity") passes when both of its loops ran and both innovations are small. The innovations are ``e1`` of the timing loop, after the multiply by ``inv(d)``, and ``e`` of the carrier loop (section "Tracker"). Each is a 24-bit signed value in the units of its loop's states, and ``|x|`` is the magnitude of such a value (so ``|-2^23|`` is 2^23). ``TIMING_LIMIT`` and ``CARRIER_LIMIT`` are the two fields of ``LOCK_LIMIT``:
 
 ::
 
@@ -161,13 +161,17 @@ An update of an active transmitter (one that was active in the received symbol, 
    run(t) = 0                     after any other update of t
    LOCKED(t) = COUNT != 0 and run(t) >= COUNT and CTRL.ACTIVE(t) = 1 and STATUS.DISABLED = 0
 
-A limit of 0 passes only innovations of exactly zero, and the largest limit, 0xFFFF (0xFFFF00 after the multiply by 256), passes every innovation, since ``|e|`` is at most 2^23. The first update after a transmitter is activated or the engine is enabled never passes, because previous-valid is clear and the carrier loop is skipped. A transmitter that was not active in the symbol is not updated, and its run count is unchanged.
+A limit of 0 passes only innovations of exactly zero, and the largest limit, 0xFFFF (0xFFFF00 after the multiply by 256), passes every innovation, since ``|e|`` is at most 2^23. The first update after a transmitter is activated or the engine is enabled never passes, because previous-valid is clear and the carrier loop is skipped. So does the first update after a dropped symbol or a gap of more than 640 cycles. A transmitter that was not active in the symbol is not updated, and its run count is unchanged. The run counts go on counting while ``COUNT`` is 0, so a ``COUNT`` written later can give ``LOCKED`` at once, and a ``LOCK_LIMIT`` write leaves them as they are until the next update.
 
-The run count of t is 0 at the core reset, is cleared whenever the states of t are cleared (the engine is enabled, or t is activated), and is held at 0 while ``CTRL.ACTIVE(t)`` is 0 and while the engine is disabled (``STATUS.DISABLED`` is 1). The hold wins over an update of t that takes effect in the same cycle. ``LOCKED(t)`` is therefore 0 from the cycle in which ``ACTIVE(t)`` is cleared or ``STATUS.DISABLED`` is set. A symbol that is dropped updates no tracker, so it leaves every run count and ``LOCKED`` bit unchanged: lock describes the tracker states, and a drop leaves those unchanged too. The drop clears every previous-valid bit, so the next received symbol skips the carrier loops, and that update clears the run counts.
+The run count of t is 0 at the core reset, is cleared whenever the states of t are cleared (the engine is enabled, or t is activated, which is a change of the stored ``ACTIVE(t)`` from 0 to 1), and is held at 0 while ``CTRL.ACTIVE(t)`` is 0 and while the engine is disabled (``STATUS.DISABLED`` is 1). Nothing else clears it. The hold wins over an update of t that takes effect in the same cycle. ``LOCKED(t)`` is therefore 0 from the cycle in which ``ACTIVE(t)`` is cleared or ``STATUS.DISABLED`` is set. A symbol that is dropped updates no tracker, so it leaves every run count and ``LOCKED`` bit unchanged: lock describes the tracker states, and a drop leaves those unchanged too. The drop clears every previous-valid bit, so the next received symbol skips the carrier loops, and that update clears the run counts.
 
-The run counts of a symbol's updates take effect together in the cycle in which ``SYMBOL`` is raised, so that ``LOCK_STATUS`` agrees with the tracker states that ``SYMBOL`` announces, and a read of ``LOCK_STATUS`` during the update returns the bits of the previous symbol. A write to ``LOCK_LIMIT`` or ``LOCK_CTRL`` that arrives between a symbol's last beat and the end of its tracker update is held, with its response, until the update is done, and acts from the next symbol, as a gain write does. Every transmitter of one symbol is thus judged by one limit and count, and the result follows from register values that the software knows. A ``LOCK_CTRL`` write outside an update changes ``LOCKED`` at once, from the cycle in which the new ``COUNT`` is in the register, against the run counts then held.
+Each update is judged in its transmitter's tracker slot, and the run counts of a symbol's updates take effect together in the cycle in which ``SYMBOL`` is raised, so that ``LOCK_STATUS`` agrees with the tracker states that ``SYMBOL`` announces. A pass adds one to the run count held in that cycle. If ``ACTIVE(t)`` is 0 in any cycle from t's slot to the ``SYMBOL`` cycle, or t is activated in that time, the update of t is cancelled and its run count stays 0, because the states that it judged are gone. A read of ``LOCK_STATUS`` during the update returns the bits held before ``SYMBOL``, those of the previous symbol with any clear of an ``ACTIVE`` bit applied. Lock detection adds no cycle to the gap schedule, and ``SYMBOL`` is raised in the same cycle as without it.
 
-Event ``LOCK`` (bit 7 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) is raised in each cycle in which ``LOCK_STATUS`` differs from its value in the cycle before, whatever the cause: an update (then in the cycle of ``SYMBOL``), a ``LOCK_CTRL`` write, an ``ACTIVE`` bit cleared by a ``CTRL`` write (in the cycle in which the new ``CTRL`` value is in the register) or the engine becoming disabled (with ``IDLE``). An activation or an enable never changes ``LOCKED``, since the run count is already 0 then. The core reset clears every bit without an event, since the ``clk`` domain's events are lost during that reset.
+A write to ``LOCK_LIMIT`` or ``LOCK_CTRL`` that arrives while a gain write would be held (section "Tracker") is held in the same way, with its response, and acts after the cycle in which ``SYMBOL`` is raised. The symbol's updates are thus judged, and its ``LOCK_STATUS`` formed, with the values of before the write, and every transmitter of one symbol is judged by one limit and count that the software knows. A held write meets a core reset as a held gain write does: the closing of the configuration port releases it, and it is performed before the ``clk`` domain's reset asserts. Any write to the register file that is not held is in the register from cycle H + 5, with H as in "Enable and disable", and ``LOCKED`` follows a new ``COUNT`` or ``ACTIVE`` bit in that same cycle, against the run counts then held, and follows ``STATUS.DISABLED`` in the cycle in which it is set.
+
+Event ``LOCK`` (bit 7 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) is raised in each cycle in which ``LOCK_STATUS`` differs from its value in the cycle before, whatever the cause: an update (then in the cycle of ``SYMBOL``), a ``LOCK_CTRL`` write, an ``ACTIVE`` bit cleared by a ``CTRL`` write (in the cycle in which the new ``CTRL`` value is in the register) or the engine becoming disabled (with ``IDLE``). An activation or an enable never changes ``LOCKED``, since the run count is already 0 then. The core reset clears every bit without an event, since the ``clk`` domain's events are lost during that reset. ``LOCKED`` is kept while the FFT stream stops, since only an update or a clear changes a run count.
+
+``LOCK`` can be set with no net change of ``LOCK_STATUS`` since it was last read, for example when a bit falls and rises again, and the software's own ``CTRL`` and ``LOCK_CTRL`` writes raise it too. An interrupt handler should therefore clear ``LOCK`` first, then read ``LOCK_STATUS`` and compare it with its own copy, so that no change between the two accesses is missed.
 
 Correction
 ~~~~~~~~~~
@@ -272,6 +276,7 @@ event            raised when
 ``SHORT_GAP``    a symbol is dropped because it started early
 ``BAD_INDEX``    a received symbol's map holds an index of ``NUM_TX`` or more
                  on a subcarrier whose null flag is clear
+``LOCK``         a ``LOCK_STATUS`` bit has changed (ECO 1, see "Lock detection")
 ================ ============================================================
 
 Events are raised in the ``clk`` domain, carried to the ``cfg_clk`` domain as levels held until acknowledged, and set the matching bit of ``IRQ_STATUS``. A bad index is treated as a null.
@@ -420,17 +425,20 @@ Verification
 
 The reference model (model/vsync_model.py) implements every rule of this specification cycle by cycle, and its generator (model/gen_vectors.py) writes the testbench's vectors into tests/cases. The generator runs each script under an early and a late value of every delay that this specification leaves open, and keeps a script only when both give the same expected results. The self-checking testbench (tb/vsync_tb.sv) replays the vectors, compares every corrected beat, register read and write response, and checks the reset windows, the AXI4-Lite and AXI4-Stream rules and the latency on its own.
 
-========== ====================================================================================
-run        content
-========== ====================================================================================
-workload   full load at the full symbol rate, ending with a flush; gives the throughput, latency and tracker figures and the full-load activity
-halfload   the same with one of the two transmitters active; half-load activity
-idle       enabled with clocks running and no symbols; idle activity
-combs      interleaved and contiguous combs, timing offset and drift, a slope that wraps past half a turn at spacing 4, full-scale inputs with reciprocals above 1, illegal indices
-modes      mask changes both ways, the first symbol after reset and after enable, a pause longer than a symbol period, disable with flush, refused and accepted comb writes, maps sent while disabled, unused addresses
-maps       late, short and long maps, a late map committed in the cycle of the dropped symbol's first beat, a reset in mid-map and over a committed map, symbols that are short, long, one beat long or have a missing beat, a short gap
-resets     each reset alone in mid-traffic and both together at their minimum lengths, placed in each cycle of a configuration transfer, with an access at each release
-align      symbols starting on both clk phases against cfg_clk, and a write-one-to-clear swept across a new event
-========== ====================================================================================
+=========== ====================================================================================
+run         content
+=========== ====================================================================================
+workload    full load at the full symbol rate, ending with a flush; gives the throughput, latency and tracker figures and the full-load activity
+halfload    the same with one of the two transmitters active; half-load activity
+idle        enabled with clocks running and no symbols; idle activity
+combs       interleaved and contiguous combs, timing offset and drift, a slope that wraps past half a turn at spacing 4, full-scale inputs with reciprocals above 1, illegal indices
+modes       mask changes both ways, the first symbol after reset and after enable, a pause longer than a symbol period, disable with flush, refused and accepted comb writes, maps sent while disabled, unused addresses
+maps        late, short and long maps, a late map committed in the cycle of the dropped symbol's first beat, a reset in mid-map and over a committed map, symbols that are short, long, one beat long or have a missing beat, a short gap
+resets      each reset alone in mid-traffic and both together at their minimum lengths, placed in each cycle of a configuration transfer, with an access at each release
+align       symbols starting on both clk phases against cfg_clk, and a write-one-to-clear swept across a new event
+lock        lock detection with timing offset, drift and carrier frequency: lock gained after exactly ``COUNT`` updates, lost on a timing step and regained, ``COUNT`` of 15, 1 and 0 written outside an update, saturation, limits of 0 and 0xFFFF (ECO 1)
+lock_modes  ``ACTIVE`` cleared and set again while locked, a dropped symbol, a disable with its flush and the core reset while locked (ECO 1)
+lock_events ``LOCK`` on every update and ``LOCK_CTRL`` write, a write-one-to-clear of ``LOCK`` placed from 4 cycles before to 4 after the update's edge at both ``cfg_clk`` phases, ``LOCK_STATUS`` read during every update, ``LOCK_LIMIT`` and ``LOCK_CTRL`` writes held during an update, byte strobes and unstored bits (ECO 1)
+=========== ====================================================================================
 
 ``make sim-gap`` runs the workload at ``NUM_TX`` of 2 and 6 outside the sign-off bench. The project's own checks cover what the sign-off command does not: ``make fourstate`` (an Icarus run from an all-unknown start in which no control output may be unknown after the resets), ``make gated-share`` (the share of flops behind clock gates, at least 90%) and ``make scan-shift`` (a shift simulation through every chain of the stitched netlist). Each has a target ending in ``-bad`` that runs it on a spoiled input and must fail.

@@ -96,6 +96,7 @@ if {$role in {reference handoff}} {
   set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
   dict set libs slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_name}_slow_1p08V_125C.lib]
   dict set libs fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_name}_fast_1p32V_m55C.lib]
+  dict set libs typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_name}_typ_1p20V_25C.lib]
 
   # The hand-off file is read as an integrator reads it: the netlist in
   # OpenSTA, with nothing sourced. The reference is read as sign-off reads the
@@ -110,7 +111,7 @@ if {$role in {reference handoff}} {
     }
     read_verilog $final_dir/vsync.v
     link_design vsync
-    read_spef $final_dir/vsync.$corner.spef
+    read_spef [expr {$corner eq "typ" ? "$final_dir/vsync.spef" : "$final_dir/vsync.$corner.spef"}]
 
     # a query that matches nothing only warns, so a warning fails here
     sta::redirect_string_begin
@@ -127,7 +128,7 @@ if {$role in {reference handoff}} {
       read_liberty $lib
     }
     read_db $final_dir/vsync.odb
-    read_spef $final_dir/vsync.$corner.spef
+    read_spef [expr {$corner eq "typ" ? "$final_dir/vsync.spef" : "$final_dir/vsync.$corner.spef"}]
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
   }

@@ -1,5 +1,5 @@
 HANDOFF_MODES := func shift
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typ fast
 HANDOFF_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_THREADS := 4
 HANDOFF_CHECK_DIR ?= build/handoff_check

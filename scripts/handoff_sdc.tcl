@@ -10,11 +10,12 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner $::env(HANDOFF_CORNER)
 dict set libs slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_name}_slow_1p08V_125C.lib]
 dict set libs fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_name}_fast_1p32V_m55C.lib]
+dict set libs typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_name}_typ_1p20V_25C.lib]
 foreach lib [dict get $libs $corner] {
   read_liberty $lib
 }
 read_db $final_dir/vsync.odb
-read_spef $final_dir/vsync.$corner.spef
+read_spef [expr {$corner eq "typ" ? "$final_dir/vsync.spef" : "$final_dir/vsync.$corner.spef"}]
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc

@@ -8,6 +8,10 @@ POWER_MODELS := $(POWER_DIR)/cells.v tb/models/sg13g2_slgcp_1.v \
                 $(POWER_SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                 $(POWER_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# the bench and its vectors; a patched copy's for an ECO
+POWER_BENCH ?= tb/vsync_tb.sv
+POWER_CASES ?=
+
 # ten symbol periods from the second symbol, past reset and configuration
 POWER_FROM_NS ?= 10416.25
 POWER_TO_NS ?= 63747.45
@@ -31,19 +35,19 @@ $(POWER_DIR)/cells.v: $(POWER_LIBERTY)
 	  || { tail -5 $(POWER_DIR)/cells.log; exit 1; }
 
 # the netlist under the bench, with the Liberty cell models and the kit's SRAM model
-$(POWER_DIR)/gate/Vpower_dump: $(POWER_MODELS) $(POWER_DIR)/vsync.v tb/vsync_tb.sv tb/power_dump.sv
+$(POWER_DIR)/gate/Vpower_dump: $(POWER_MODELS) $(POWER_DIR)/vsync.v $(POWER_BENCH) tb/power_dump.sv
 	@mkdir -p $(POWER_DIR)/gate
 	verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module power_dump \
-	  --Mdir $(POWER_DIR)/gate/obj -o ../Vpower_dump $(POWER_MODELS) $(POWER_DIR)/vsync.v tb/vsync_tb.sv tb/power_dump.sv \
+	  --Mdir $(POWER_DIR)/gate/obj -o ../Vpower_dump $(POWER_MODELS) $(POWER_DIR)/vsync.v $(POWER_BENCH) tb/power_dump.sv \
 	  > $(POWER_DIR)/gate/build.log 2>&1 || { tail -20 $(POWER_DIR)/gate/build.log; exit 1; }
 
 # each run once in full for its verdict, and once dumped over the window
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/gate/Vpower_dump
-	$< +test=$* +period_ns=$(POWER_PERIOD) > $(POWER_DIR)/$*.verdict.log 2>&1; \
+	$< +test=$* $(if $(POWER_CASES),+cases=$(POWER_CASES)) +period_ns=$(POWER_PERIOD) > $(POWER_DIR)/$*.verdict.log 2>&1; \
 	verdict=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^ *$$' $(POWER_DIR)/$*.verdict.log | tail -n 1); \
 	[ "$$verdict" = "BENCH PASS" ] || { echo "power: $* fails on the netlist ($(POWER_DIR)/$*.verdict.log)"; exit 1; }
-	$< +test=$* +period_ns=$(POWER_PERIOD) +dump_file=$@ +dump_from_ns=$(POWER_FROM_NS) +dump_to_ns=$(POWER_TO_NS) \
+	$< +test=$* $(if $(POWER_CASES),+cases=$(POWER_CASES)) +period_ns=$(POWER_PERIOD) +dump_file=$@ +dump_from_ns=$(POWER_FROM_NS) +dump_to_ns=$(POWER_TO_NS) \
 	  > $(POWER_DIR)/$*.dump.log 2>&1 || { tail -5 $(POWER_DIR)/$*.dump.log; exit 1; }
 
 power_env = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) \

@@ -1,0 +1,158 @@
+source flow/scripts/load.tcl
+source flow/scripts/extracted.tcl
+set ::clock_tree_built 1
+load_stage $pnr_dir/patch.odb
+set reports $pnr_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+proc extract {database name} {
+  global pnr_dir
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $pnr_dir/$name.spef
+  exec openroad -no_init -threads 4 -exit flow/scripts/extract.tcl > $pnr_dir/$name.extract.log 2>@1
+  read_extracted $pnr_dir/$name.spef
+}
+
+proc report_stage {name} {
+  global reports
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $reports/${name}_setup_slow.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/${name}_hold_fast.rpt
+}
+
+proc net_signatures {} {
+  global block
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# estimates for the new and changed nets, extraction for the rest
+estimate_parasitics -placement
+extract $pnr_dir/patch.odb route_before
+puts "ECO 1: before repair"
+report_stage route_before
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# the nets that the patch stage changed, read from its list, are touched in
+# this session so that the incremental router takes them up
+set touched {}
+foreach name [split [string trim [exec cat $pnr_dir/reports/patch_nets.txt]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set touched $name 1
+}
+
+# only the cells of the patch may be resized or removed by the repair
+set start_cells {}
+set patched {}
+foreach name [split [string trim [exec cat $pnr_dir/reports/patch_cells.txt]] "\n"] {
+  dict set patched $name 1
+}
+set kept {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [[$inst getMaster] getName]
+  if {![dict exists $patched [$inst getName]] && ![$inst isFixed]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+set before [net_signatures]
+
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 25
+repair_timing -setup -setup_margin 0.02 -sequence unbuffer,sizeup,swap
+repair_timing -hold -hold_margin 0.05
+repair_design -slew_margin 10 -cap_margin 25
+repair_timing -setup -setup_margin 0.02 -sequence unbuffer,sizeup,swap
+set_case_analysis 0 [get_ports scan_en]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+
+# only new cells move
+set locked {}
+foreach inst $kept {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# the wires of every net whose pins changed, in the patch or in the repair,
+# are routed again
+set after [net_signatures]
+set rerouted 0
+set rerouted_names {}
+dict for {name pins} $after {
+  if {![dict exists $touched $name] && [dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted_names $name
+  incr rerouted
+}
+set added [expr {[llength [$block getInsts]] - [dict size $start_cells]}]
+puts "ECO 1: repair added $added cells, $rerouted nets to route again"
+set listing [open $reports/route_nets.txt w]
+puts $listing [join $rerouted_names "\n"]
+close $listing
+
+global_route -end_incremental -congestion_report_file $reports/congestion_route.rpt
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# rerouted long nets can break antenna rules again
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/route_antennas.rpt
+save_stage route
+
+extract $pnr_dir/route.odb route_after
+puts "ECO 1: after repair"
+report_design_area
+report_stage route_after
