@@ -12,7 +12,7 @@ ECO_START := build/flow/final/vsync.odb
 ECO_SOURCES = design.json Makefile $(shell git ls-files rtl model tb tests flow constraints formal scripts 2>/dev/null || \
   find rtl model tb tests flow constraints formal scripts -type f)
 
-.PHONY: eco1-source eco1-synth eco1-plan eco1-patch eco1-route eco1 eco1-views eco1-sim
+.PHONY: eco1-source eco1-synth eco1-plan eco1-patch eco1-route eco1-repair eco1 eco1-views eco1-sim
 
 # the patched copy, its vectors from the patched generator, and a design file
 # for the sign-off command whose paths lead into the copy
@@ -45,7 +45,7 @@ ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 eco1-plan: final eco1-synth
 	@mkdir -p $(ECO_PNR)
-	@stamp=$$($(call input_hash,$(NETLIST) $(ECO_DIR)/synth/vsync.v $(PNR_DIR)/final.stamp eco/cones.py eco/scripts/cells.tcl)); \
+	@stamp=$$($(call input_hash,$(NETLIST) $(ECO_DIR)/synth/vsync.v $(PNR_DIR)/final.stamp eco/cones.py eco/scripts/cells.tcl $(ECO_LIBERTY))); \
 	if [ -f $(ECO_DIR)/plan.tcl ] && [ "$$(cat $(ECO_DIR)/plan.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "eco1-plan: inputs unchanged"; \
 	else \
@@ -58,7 +58,7 @@ eco1-plan: final eco1-synth
 	  ECO_START=$(ECO_START) ECO_CELLS=$(ECO_DIR)/start_cells.txt openroad -no_init -exit eco/scripts/cells.tcl \
 	    > $(ECO_DIR)/start_cells.log 2>&1 || { tail -5 $(ECO_DIR)/start_cells.log; exit 1; }; \
 	  python3 eco/cones.py --old $(ECO_DIR)/old.json --new $(ECO_DIR)/new.json --database-cells $(ECO_DIR)/start_cells.txt \
-	    --plan $(ECO_DIR)/plan.tcl --report $(ECO_DIR)/plan.txt || exit 1; \
+	    --plan $(ECO_DIR)/plan.tcl --report $(ECO_DIR)/plan.txt --liberty $(ECO_LIBERTY) || exit 1; \
 	  echo $$stamp > $(ECO_DIR)/plan.stamp; \
 	fi
 
@@ -71,7 +71,7 @@ define eco_stage
 	else \
 	  rm -f $(ECO_PNR)/$(1).stamp; \
 	  start=$$(date +%s); \
-	  PNR_DIR=$(ECO_PNR) FINAL_DIR=$(ECO_FINAL) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_DIR)/plan.tcl \
+	  PNR_DIR=$(ECO_PNR) FINAL_DIR=$(ECO_FINAL) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_DIR)/plan.tcl ECO_CELLS=$(ECO_DIR)/start_cells.txt \
 	    $(OPENROAD) eco/scripts/$(1).tcl > $(ECO_PNR)/$(1).log 2>&1 || { tail -30 $(ECO_PNR)/$(1).log; exit 1; }; \
 	  echo $$stamp > $(ECO_PNR)/$(1).stamp; \
 	  echo "eco $(1): $$(( $$(date +%s) - start )) s"; \
@@ -85,8 +85,12 @@ eco1-patch: eco1-plan
 eco1-route: eco1-patch
 	$(call eco_stage,route,$(ECO_PNR)/patch.stamp flow/scripts/extract.tcl flow/scripts/extracted.tcl)
 
-eco1: eco1-route
-	$(call eco_stage,final,$(ECO_PNR)/route.stamp flow/scripts/extracted.tcl)
+# the last violations, on the extracted routes
+eco1-repair: eco1-route
+	$(call eco_stage,repair,$(ECO_PNR)/route.stamp flow/scripts/extract.tcl flow/scripts/extracted.tcl)
+
+eco1: eco1-repair
+	$(call eco_stage,final,$(ECO_PNR)/repair.stamp flow/scripts/extracted.tcl)
 	@if [ ! -f $(ECO_FINAL)/vsync.gds ] || [ $(ECO_PNR)/final.stamp -nt $(ECO_FINAL)/vsync.gds ]; then \
 	  start=$$(date +%s); \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \

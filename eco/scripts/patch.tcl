@@ -33,6 +33,15 @@ proc net_signatures {} {
   return $signatures
 }
 set before [net_signatures]
+# fill cells are taken out for the new cells, and the final stage puts back
+# every one that still fits, so that the fill of untouched rows is unchanged
+set fill_list [open $reports/start_fill.txt w]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    puts $fill_list "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+}
+close $fill_list
 remove_fillers
 
 # plain flops of the new netlist become their scan twins, as at the floorplan
@@ -368,6 +377,42 @@ foreach inst $new_cells {
   }
 }
 
+# The new loads of each old net hang behind one buffer at the net's driver,
+# so that the old paths see one small load and no long wire. Without it the
+# added loads on unbuffered decode nets cost an old path 0.4 ns of setup
+# after routing.
+set isolated 0
+set new_loads {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || ![dict exists $start_nets [$net getName]]} {
+      continue
+    }
+    dict lappend new_loads [$net getName] $iterm
+  }
+}
+dict for {name iterms} $new_loads {
+  set net [$block findNet $name]
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco1_isolate_[incr isolated]"]
+  lappend new_cells $buffer
+  lassign [centre [lindex $drivers 0]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block "eco1_isolate_net_$isolated"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+}
+
 # A new clock sink joins the tree of its source at the nearest net with room
 # under the fanout limit of 8 whose sinks are of its own kind (gates with
 # gates, registers with registers), as the rebuilt tree keeps them apart.
@@ -591,6 +636,7 @@ puts $report "inputs rewired $rewired"
 puts $report "registers removed [llength $eco_removed]"
 puts $report "cells swept [llength $swept]"
 puts $report "inputs moved to a buffered copy of their net $retapped"
+puts $report "old nets whose new loads hang behind a buffer $isolated"
 foreach entry $swept {
   puts $report "  swept $entry"
 }

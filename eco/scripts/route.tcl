@@ -43,12 +43,6 @@ proc net_signatures {} {
   return $signatures
 }
 
-# estimates for the new and changed nets, extraction for the rest
-estimate_parasitics -placement
-extract $pnr_dir/patch.odb route_before
-puts "ECO 1: before repair"
-report_stage route_before
-
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -72,37 +66,60 @@ foreach name [split [string trim [exec cat $pnr_dir/reports/patch_nets.txt]] "\n
   dict set touched $name 1
 }
 
-# only the cells of the patch may be resized or removed by the repair
+# estimates for the new and changed nets, extraction for the rest
+estimate_parasitics -placement
+extract $pnr_dir/patch.odb route_before
+puts "ECO 1: before repair"
+report_stage route_before
+
+# The repair buffers and sizes freely, with no buffer removal, and every
+# cell of the start database that it resized then gets its old master back,
+# so that only new cells change. A dont_touch on the old cells would also
+# stop buffers in front of their pins, which the hold repair of the new scan
+# paths needs (RSZ-3006).
+# cells of the start database, which keep their masters and places
 set start_cells {}
-set patched {}
-foreach name [split [string trim [exec cat $pnr_dir/reports/patch_cells.txt]] "\n"] {
-  dict set patched $name 1
-}
-set kept {}
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [[$inst getMaster] getName]
-  if {![dict exists $patched [$inst getName]] && ![$inst isFixed]} {
-    $inst setDoNotTouch 1
-    lappend kept $inst
+foreach line [split [string trim [exec cat $::env(ECO_CELLS)]] "\n"] {
+  lassign [split $line] name master
+  if {![string match sg13g2_fill_* $master] && [$block findInst $name] ne "NULL"} {
+    dict set start_cells $name [[[$block findInst $name] getMaster] getName]
   }
 }
+set cells_before [llength [$block getInsts]]
 set before [net_signatures]
 
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 25
-repair_timing -setup -setup_margin 0.02 -sequence unbuffer,sizeup,swap
-repair_timing -hold -hold_margin 0.05
-repair_design -slew_margin 10 -cap_margin 25
-repair_timing -setup -setup_margin 0.02 -sequence unbuffer,sizeup,swap
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 25
+repair_timing -setup -setup_margin 0.02 -match_cell_footprint -sequence sizeup,swap
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 25
+repair_timing -setup -setup_margin 0.02 -match_cell_footprint -sequence sizeup,swap
 set_case_analysis 0 [get_ports scan_en]
-foreach inst $kept {
-  $inst setDoNotTouch 0
+
+set db [ord::get_db]
+set reverted 0
+set missing {}
+dict for {name master} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend missing $name
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [$db findMaster $master]
+    incr reverted
+  }
 }
+puts "ECO 1: $reverted resized start cells given back their masters, [llength $missing] start cells removed by the repair"
+if {[llength $missing] > 0} {
+  error "the repair removed start cells: [lrange $missing 0 9]"
+}
+set kept [lmap inst [$block getInsts] {expr {[dict exists $start_cells [$inst getName]] ? $inst : [continue]}}]
 
 # only new cells move
 set locked {}
 foreach inst $kept {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -130,7 +147,7 @@ dict for {name pins} $after {
   lappend rerouted_names $name
   incr rerouted
 }
-set added [expr {[llength [$block getInsts]] - [dict size $start_cells]}]
+set added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "ECO 1: repair added $added cells, $rerouted nets to route again"
 set listing [open $reports/route_nets.txt w]
 puts $listing [join $rerouted_names "\n"]

@@ -1,0 +1,158 @@
+source flow/scripts/load.tcl
+source flow/scripts/extracted.tcl
+set ::clock_tree_built 1
+load_stage $pnr_dir/route.odb
+set reports $pnr_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+proc extract {database name} {
+  global pnr_dir
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $pnr_dir/$name.spef
+  exec openroad -no_init -threads 4 -exit flow/scripts/extract.tcl > $pnr_dir/$name.extract.log 2>@1
+  read_extracted $pnr_dir/$name.spef
+}
+
+proc report_stage {name} {
+  global reports
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $reports/${name}_setup_slow.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/${name}_hold_fast.rpt
+}
+
+proc net_signatures {} {
+  global block
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# estimates for the new and changed nets, extraction for the rest
+estimate_parasitics -placement
+extract $pnr_dir/route.odb repair_before
+puts "ECO 1: routed, before the repair on extracted parasitics"
+report_stage repair_before
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# The repair buffers and sizes freely, with no buffer removal, and every
+# cell of the start database that it resized then gets its old master back,
+# so that only new cells change. A dont_touch on the old cells would also
+# stop buffers in front of their pins, which the hold repair of the new scan
+# paths needs (RSZ-3006).
+# cells of the start database, which keep their masters and places
+set start_cells {}
+foreach line [split [string trim [exec cat $::env(ECO_CELLS)]] "\n"] {
+  lassign [split $line] name master
+  if {![string match sg13g2_fill_* $master] && [$block findInst $name] ne "NULL"} {
+    dict set start_cells $name [[[$block findInst $name] getMaster] getName]
+  }
+}
+set cells_before [llength [$block getInsts]]
+set before [net_signatures]
+
+unset_case_analysis [get_ports scan_en]
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 25
+repair_timing -setup -setup_margin 0.02 -match_cell_footprint -sequence sizeup,swap,buffer
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.02 -match_cell_footprint
+repair_timing -setup -setup_margin 0.02 -match_cell_footprint -sequence sizeup,swap,buffer
+set_case_analysis 0 [get_ports scan_en]
+
+set db [ord::get_db]
+set reverted 0
+set missing {}
+dict for {name master} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend missing $name
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [$db findMaster $master]
+    incr reverted
+  }
+}
+puts "ECO 1: $reverted resized start cells given back their masters, [llength $missing] start cells removed by the repair"
+if {[llength $missing] > 0} {
+  error "the repair removed start cells: [lrange $missing 0 9]"
+}
+set kept [lmap inst [$block getInsts] {expr {[dict exists $start_cells [$inst getName]] ? $inst : [continue]}}]
+
+# only new cells move
+set locked {}
+foreach inst $kept {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# the wires of every net whose pins changed, in the patch or in the repair,
+# are routed again
+set after [net_signatures]
+set rerouted 0
+set rerouted_names {}
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted_names $name
+  incr rerouted
+}
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "ECO 1: repair added $added cells, $rerouted nets to route again"
+set listing [open $reports/repair_nets.txt w]
+puts $listing [join $rerouted_names "\n"]
+close $listing
+
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter 64 -verbose 1
+
+# rerouted long nets can break antenna rules again
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/repair_antennas.rpt
+save_stage repair
+
+extract $pnr_dir/repair.odb repair_after
+puts "ECO 1: after the repair on extracted parasitics"
+report_design_area
+report_stage repair_after
