@@ -103,5 +103,232 @@ reason = "micro_angle is called only with the constant step numbers 0 to 11 of t
 [frozen]
 start = "build/flow/final/vsync.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = [
+  "_160095_",
+  "_160205_",
+  "_160207_",
+  "_160209_",
+  "_160239_",
+  "_160241_",
+  "_160245_",
+  "_160247_",
+  "_160250_",
+  "_160264_",
+  "_160266_",
+  "_160270_",
+  "_160287_",
+  "_160289_",
+  "_160291_",
+  "_160306_",
+  "_160308_",
+  "_160311_",
+  "_160323_",
+  "_160325_",
+  "_160329_",
+  "_160358_",
+  "_160359_",
+  "_160364_",
+  "_160366_",
+  "_160368_",
+  "_160371_",
+  "_160376_",
+  "_160377_",
+  "_160379_",
+  "_160380_",
+  "_160391_",
+  "_160393_",
+  "_160443_",
+  "_160446_",
+  "_160448_",
+  "_160450_",
+  "_160455_",
+  "_160462_",
+  "_160465_",
+  "_160475_",
+  "_160476_",
+  "_160498_",
+  "_160500_",
+  "_160502_",
+  "_160504_",
+  "_160567_",
+  "_160569_",
+  "_160590_",
+  "_160592_",
+  "_160594_",
+  "_160596_",
+  "_160617_",
+  "_160619_",
+  "_160621_",
+  "_160623_",
+  "_160625_",
+  "_160640_",
+  "_160642_",
+  "_160656_",
+  "_160658_",
+  "_160660_",
+  "_160662_",
+  "_160678_",
+  "_160679_",
+  "_160689_",
+  "_160691_",
+  "_160693_",
+  "_160695_",
+  "_160727_",
+  "_160730_",
+  "_160732_",
+  "_160734_",
+  "_160737_",
+  "_160752_",
+  "_160770_",
+  "_160772_",
+  "_160775_",
+  "_160810_",
+  "_160825_",
+  "_160827_",
+  "_160829_",
+  "_160833_",
+  "_160835_",
+  "_160841_",
+  "_160843_",
+  "_160845_",
+  "_160857_",
+  "_160859_",
+  "_160861_",
+  "_160863_",
+  "_160865_",
+  "_160881_",
+  "_160884_",
+  "_160887_",
+  "_160889_",
+  "_160891_",
+  "_160894_",
+  "_160934_",
+  "_160937_",
+  "_160962_",
+  "_160965_",
+  "_160969_",
+  "_160971_",
+  "_160973_",
+  "_160983_",
+  "_160985_",
+  "_160987_",
+  "_160991_",
+  "_160993_",
+  "_161003_",
+  "_161016_",
+  "_161018_",
+  "_161020_",
+  "_161033_",
+  "_161034_",
+  "_161045_",
+  "_161047_",
+  "_161049_",
+  "_161051_",
+  "_161062_",
+  "_161063_",
+  "_161073_",
+  "_161075_",
+  "_161077_",
+  "_161079_",
+  "_161099_",
+  "_161101_",
+  "_161103_",
+  "_161105_",
+  "_161107_",
+  "_161140_",
+  "_161170_",
+  "_161171_",
+  "_161173_",
+  "_161200_",
+  "_161201_",
+  "_161203_",
+  "_161388_",
+  "_163012_",
+  "_163013_",
+  "_163280_",
+  "_163282_",
+  "_163283_",
+  "_163435_",
+  "_163450_",
+  "_163452_",
+  "eco1_clock_leaf_1",
+  "eco1_clock_leaf_2",
+  "eco1_clock_leaf_3",
+  "eco1_clock_leaf_4",
+  "eco1_clock_split_1",
+  "eco1_clock_split_2",
+  "eco1_clock_split_3",
+  "hold11128",
+  "hold11287",
+  "place7883",
+  "place7886",
+  "place7935",
+  "place7958",
+  "place8022",
+  "place8041",
+  "place8078",
+  "u_axil_slave.event_seen[7]$_DFF_PN0_",
+  "u_axil_slave.irq_enable[7]$_DFF_PN0_",
+  "u_axil_slave.irq_status[7]$_DFF_PN0_",
+  "u_csr.event_pending[6]$_DFF_PN0_",
+  "u_csr.event_pending[7]$_DFF_PN0_",
+  "u_csr.lock_count[0]$_DFFE_PN0P_",
+  "u_csr.lock_count[1]$_DFFE_PN0P_",
+  "u_csr.lock_count[2]$_DFFE_PN0P_",
+  "u_csr.lock_count[3]$_DFFE_PN0P_",
+  "u_csr.lock_limit[0]$_DFFE_PN0P_",
+  "u_csr.lock_limit[10]$_DFFE_PN0P_",
+  "u_csr.lock_limit[11]$_DFFE_PN0P_",
+  "u_csr.lock_limit[12]$_DFFE_PN0P_",
+  "u_csr.lock_limit[13]$_DFFE_PN0P_",
+  "u_csr.lock_limit[14]$_DFFE_PN0P_",
+  "u_csr.lock_limit[15]$_DFFE_PN0P_",
+  "u_csr.lock_limit[16]$_DFFE_PN0P_",
+  "u_csr.lock_limit[17]$_DFFE_PN0P_",
+  "u_csr.lock_limit[18]$_DFFE_PN0P_",
+  "u_csr.lock_limit[19]$_DFFE_PN0P_",
+  "u_csr.lock_limit[1]$_DFFE_PN0P_",
+  "u_csr.lock_limit[20]$_DFFE_PN0P_",
+  "u_csr.lock_limit[21]$_DFFE_PN0P_",
+  "u_csr.lock_limit[22]$_DFFE_PN0P_",
+  "u_csr.lock_limit[23]$_DFFE_PN0P_",
+  "u_csr.lock_limit[24]$_DFFE_PN0P_",
+  "u_csr.lock_limit[25]$_DFFE_PN0P_",
+  "u_csr.lock_limit[26]$_DFFE_PN0P_",
+  "u_csr.lock_limit[27]$_DFFE_PN0P_",
+  "u_csr.lock_limit[28]$_DFFE_PN0P_",
+  "u_csr.lock_limit[29]$_DFFE_PN0P_",
+  "u_csr.lock_limit[2]$_DFFE_PN0P_",
+  "u_csr.lock_limit[30]$_DFFE_PN0P_",
+  "u_csr.lock_limit[31]$_DFFE_PN0P_",
+  "u_csr.lock_limit[3]$_DFFE_PN0P_",
+  "u_csr.lock_limit[4]$_DFFE_PN0P_",
+  "u_csr.lock_limit[5]$_DFFE_PN0P_",
+  "u_csr.lock_limit[6]$_DFFE_PN0P_",
+  "u_csr.lock_limit[7]$_DFFE_PN0P_",
+  "u_csr.lock_limit[8]$_DFFE_PN0P_",
+  "u_csr.lock_limit[9]$_DFFE_PN0P_",
+  "u_csr.u_control_gate.u_cell",
+  "u_csr.u_lock_control_gate.u_cell",
+  "u_csr.u_lock_limit_gate.u_cell",
+  "u_tracker.g_state[1].u_state.u_freq_gate.u_cell",
+  "u_tracker.u_lock_detect.cancelled$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.carrier_small$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.g_run[0].run[0]$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.g_run[0].run[1]$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.g_run[0].run[2]$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.g_run[0].run[3]$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.g_run[0].u_run_gate.u_cell",
+  "u_tracker.u_lock_detect.g_run[1].run[0]$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.g_run[1].run[1]$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.g_run[1].run[2]$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.g_run[1].run[3]$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.g_run[1].u_run_gate.u_cell",
+  "u_tracker.u_lock_detect.locked_previous[0]$_DFF_PN0_",
+  "u_tracker.u_lock_detect.locked_previous[1]$_DFF_PN0_",
+  "u_tracker.u_lock_detect.pass[0]$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.pass[1]$_DFFE_PN0P_",
+  "u_tracker.u_lock_detect.u_check_gate.u_cell",
+  "u_tracker.u_lock_detect.u_status_gate.u_cell",
+]
 reason = "ECO 1 removes the cells of the changed cones that no longer drive anything, and adds the lock-detection flops and their clock gates and leaf buffers as new clock-tree sinks. The list below is written by make eco1-frozen (eco/frozen_except.py) from the report of the patch stage"

@@ -43,24 +43,14 @@ proc net_signatures {} {
   return $signatures
 }
 
-# estimates for the new and changed nets, extraction for the rest
-estimate_parasitics -placement
+# The repair times every net as extracted. Placement estimates or an
+# incremental global route during the repair re-estimate the nets that it
+# visits, and then hid the hold misses of the new register reads (-0.023 ns
+# extracted) from it, so the router is started only after the edits.
 extract $pnr_dir/route.odb repair_before
 puts "ECO 1: routed, before the repair on extracted parasitics"
 report_stage repair_before
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
-
-# The repair buffers and sizes freely, with no buffer removal, and every
-# cell of the start database that it resized then gets its old master back,
-# so that only new cells change. A dont_touch on the old cells would also
-# stop buffers in front of their pins, which the hold repair of the new scan
-# paths needs (RSZ-3006).
 # cells of the start database, which keep their masters and places
 set start_cells {}
 foreach line [split [string trim [exec cat $::env(ECO_CELLS)]] "\n"] {
@@ -72,11 +62,9 @@ foreach line [split [string trim [exec cat $::env(ECO_CELLS)]] "\n"] {
 set cells_before [llength [$block getInsts]]
 set before [net_signatures]
 
+# setup and slew are met after routing, so only hold is repaired
 unset_case_analysis [get_ports scan_en]
-repair_design -match_cell_footprint -slew_margin 10 -cap_margin 25
-repair_timing -setup -setup_margin 0.02 -match_cell_footprint -sequence sizeup,swap,buffer
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.02 -match_cell_footprint
-repair_timing -setup -setup_margin 0.02 -match_cell_footprint -sequence sizeup,swap,buffer
 set_case_analysis 0 [get_ports scan_en]
 
 set db [ord::get_db]
@@ -97,11 +85,10 @@ puts "ECO 1: $reverted resized start cells given back their masters, [llength $m
 if {[llength $missing] > 0} {
   error "the repair removed start cells: [lrange $missing 0 9]"
 }
-set kept [lmap inst [$block getInsts] {expr {[dict exists $start_cells [$inst getName]] ? $inst : [continue]}}]
 
 # only new cells move
 set locked {}
-foreach inst $kept {
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -114,28 +101,40 @@ foreach inst $locked {
 check_placement
 global_connect
 
-# the wires of every net whose pins changed, in the patch or in the repair,
-# are routed again
+# every net whose pins changed or moved is touched once the incremental
+# router runs, so that it takes them up, and its wires are routed again
 set after [net_signatures]
-set rerouted 0
-set rerouted_names {}
+set changed {}
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
+  lappend changed $name
+}
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "ECO 1: repair added $added cells, [llength $changed] nets to route again"
+set listing [open $reports/repair_nets.txt w]
+puts $listing [join $changed "\n"]
+close $listing
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+foreach name $changed {
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  lappend rerouted_names $name
-  incr rerouted
 }
-set added [expr {[llength [$block getInsts]] - $cells_before}]
-puts "ECO 1: repair added $added cells, $rerouted nets to route again"
-set listing [open $reports/repair_nets.txt w]
-puts $listing [join $rerouted_names "\n"]
-close $listing
-
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter 64 -verbose 1
 
