@@ -70,7 +70,7 @@ names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ara
 reason = "registers are word aligned, and bits 31:28 of a map word are ignored, as the interface specification states"
 
 [power]
-workload = "test=workload +cases=build/eco/src/tests/cases"
+workload = "test=workload,cases=cases"
 
 # the outline frozen with the RTL (specification, "RTL freeze")
 [[goal]]

@@ -52,6 +52,17 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# every signal net with two pins or more must carry wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "[llength $unrouted] nets are not routed: [lrange $unrouted 0 9]"
+}
+
 write_db $final_dir/vsync.odb
 write_def $final_dir/vsync.def
 write_verilog -remove_cells $fill_cells $final_dir/vsync.v

@@ -62,6 +62,37 @@ foreach line [split [string trim [exec cat $::env(ECO_CELLS)]] "\n"] {
 set cells_before [llength [$block getInsts]]
 set before [net_signatures]
 
+# The incremental router takes up a net whose pins change while it runs.
+# A net made before it started has no guides, and the detailed router then
+# leaves it unrouted, so such a net is made again under its own name.
+proc touch_net {net} {
+  global block
+  if {[llength [$net getGuides]] == 0 && [llength [$net getBTerms]] == 0} {
+    set name [$net getName]
+    set type [$net getSigType]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  } else {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 # setup and slew are met after routing, so only hold is repaired
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.02 -match_cell_footprint
@@ -101,8 +132,7 @@ foreach inst $locked {
 check_placement
 global_connect
 
-# every net whose pins changed or moved is touched once the incremental
-# router runs, so that it takes them up, and its wires are routed again
+# every net whose pins changed or moved is routed again
 set after [net_signatures]
 set changed {}
 dict for {name pins} $after {
@@ -124,16 +154,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 foreach name $changed {
-  set net [$block findNet $name]
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  touch_net [$block findNet $name]
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter 64 -verbose 1

@@ -43,6 +43,37 @@ proc net_signatures {} {
   return $signatures
 }
 
+# The incremental router takes up a net whose pins change while it runs.
+# A net made before it started has no guides, and the detailed router then
+# leaves it unrouted, so such a net is made again under its own name.
+proc touch_net {net} {
+  global block
+  if {[llength [$net getGuides]] == 0 && [llength [$net getBTerms]] == 0} {
+    set name [$net getName]
+    set type [$net getSigType]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  } else {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -50,19 +81,14 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
-# the nets that the patch stage changed, read from its list, are touched in
-# this session so that the incremental router takes them up
+# the nets that the patch stage changed, read from its list
 set touched {}
 foreach name [split [string trim [exec cat $pnr_dir/reports/patch_nets.txt]] "\n"] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  touch_net $net
   dict set touched $name 1
 }
 
