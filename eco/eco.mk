@@ -132,6 +132,21 @@ eco1-signoff: eco1-views
 eco1-targets:
 	python3 eco/targets.py build/power/final/reports $(ECO_DIR)/power/final/reports
 
+# a full load 0.2 mW above release 1.1 must fail
+.PHONY: eco1-targets-bad
+eco1-targets-bad:
+	@mkdir -p $(ECO_DIR)/targets_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  row = re.search(r"^full load +\S+ +(\S+)", text, re.M); \
+	  print(text[:row.start(1)] + f"{float(row.group(1)) + 0.2:.3f}" + text[row.end(1):], end="")' \
+	  build/power/final/reports/summary.rpt > $(ECO_DIR)/targets_bad/summary.rpt
+	@if python3 eco/targets.py build/power/final/reports $(ECO_DIR)/targets_bad > $(ECO_DIR)/targets_bad/targets.log 2>&1; then \
+	  cat $(ECO_DIR)/targets_bad/targets.log; echo "eco1-targets-bad: a rise of 0.2 mW passed"; exit 1; fi
+	@cat $(ECO_DIR)/targets_bad/targets.log
+	@grep -q "full load rise +0.200 mW (at most 0.1) FAIL" $(ECO_DIR)/targets_bad/targets.log \
+	  || { echo "eco1-targets-bad: failed for another reason"; exit 1; }
+	@echo "eco1-targets-bad: rejected, as it must be"
+
 # the except list of ECO 1's [frozen] table, from the patch report
 .PHONY: eco1-frozen
 eco1-frozen:

@@ -275,6 +275,24 @@ foreach inst $new_cells {
   }
 }
 
+# A new gate that clocks eight registers or fewer drives them from its own
+# weak output, so it stands at their centre. Placed between them and its
+# enable logic, one gate gave its four flops 196 ps of clock slew.
+foreach gate $new_gates {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] > 0 && [llength $xs] <= 8} {
+    $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+}
+
 # clock domain of each clock net, traced from the ports through buffers,
 # delay cells and the clock pins of gates
 proc clock_nets {port} {
