@@ -7,8 +7,10 @@ register output, port and constant gets the same random words in both netlists, 
 from the Liberty functions of its cells, and a register, clock gate, macro or output port whose inputs
 take other values has changed. Each changed input gets the new netlist's driver, and the cone behind it is
 built from cells of the routed database where the old netlist has a net with the same values whose driver
-the database still holds, and from new cells where it has none. Simulation only chooses what to carry:
-the equivalence check of the sign-off command proves the result against the new netlist.
+the database still holds, and from new cells where it has none. A net that a new register reaches is
+always built new, and two nets count as equal only where they agree in every mode of the words, uniform
+and biased. Simulation only chooses what to carry: the equivalence check of the sign-off command proves
+the result against the new netlist.
 """
 
 import argparse
@@ -19,6 +21,7 @@ import sys
 from collections import Counter
 
 PATTERN_BITS = 32768
+MODES = 12
 MASK = (1 << PATTERN_BITS) - 1
 
 SEQUENTIAL = re.compile(r"^(sg13g2_s?dfr\w*|sg13g2_dl\w*rq\w*|sg13g2_\w*lgcp\w*|RM_IHPSG13_\w+)$")
@@ -48,14 +51,25 @@ def liberty_functions(paths):
     return functions
 
 
-def word(label):
-    # the same random word for a leaf of either netlist
-    digest = b""
-    counter = 0
-    while len(digest) * 8 < PATTERN_BITS:
-        digest += hashlib.sha256(f"{label}/{counter}".encode()).digest()
-        counter += 1
-    return int.from_bytes(digest[:PATTERN_BITS // 8], "little")
+def word(label, mode=0):
+    # the same random word for a leaf of either netlist; modes above 0 bias each leaf towards 0 or 1, so
+    # that conditions which uniform words almost never meet, such as one address, are met too
+    def uniform(text):
+        digest = b""
+        counter = 0
+        while len(digest) * 8 < PATTERN_BITS:
+            digest += hashlib.sha256(f"{text}/{counter}".encode()).digest()
+            counter += 1
+        return int.from_bytes(digest[:PATTERN_BITS // 8], "little")
+
+    if mode == 0:
+        return uniform(label)
+    choice = hashlib.sha256(f"{label}/bias/{mode}".encode()).digest()[0]
+    depth = 1 + choice % 6
+    value = uniform(f"{label}/{mode}/0")
+    for index in range(1, depth):
+        value &= uniform(f"{label}/{mode}/{index}")
+    return value ^ MASK if choice & 0x80 else value
 
 
 def database_name(name):
@@ -99,6 +113,7 @@ class Netlist:
                         if isinstance(bit, int):
                             self.driver[bit] = ("cell", name, pin)
         self.signature_of = {}
+        self.mode = 0
 
     def root(self, bit):
         # through buffers to the driving logic
@@ -136,10 +151,10 @@ class Netlist:
         if source is None:
             return 0, []
         if source[0] == "port":
-            return word(f"port {source[1]}"), []
+            return word(f"port {source[1]}", self.mode), []
         cell = self.cells[source[1]]
         if is_sequential(cell["type"]):
-            return word(f"register {source[1]} {source[2]}"), []
+            return word(f"register {source[1]} {source[2]}", self.mode), []
         values = {}
         pending = []
         for pin, bits in cell["connections"].items():
@@ -190,6 +205,7 @@ class Netlist:
                 return net(self.ports[key[1]][1])
             return net(self.cells[key[0]]["connections"][key[1]][0])
 
+        self.reaches_net = net
         return endpoint
 
     def endpoints(self, table):
@@ -206,6 +222,21 @@ class Netlist:
                 result[("port", label)] = self.signature(bit, table)
         return result
 
+    def keys(self, table):
+        # every net's values in each mode, kept as digests: two nets are taken as equal only where
+        # they agree in every mode
+        net_keys = {}
+        endpoint_keys = {}
+        for mode in range(MODES):
+            self.mode = mode
+            self.signature_of = {}
+            for key, value in self.endpoints(table).items():
+                endpoint_keys.setdefault(key, []).append(hashlib.sha1(value.to_bytes(PATTERN_BITS // 8, "little")).digest())
+            for bit, value in self.signature_of.items():
+                net_keys.setdefault(bit, []).append(hashlib.sha1(value.to_bytes(PATTERN_BITS // 8, "little")).digest())
+        self.signature_of = {bit: tuple(values) for bit, values in net_keys.items() if len(values) == MODES}
+        return {key: tuple(values) for key, values in endpoint_keys.items()}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -220,25 +251,26 @@ def main():
     table = liberty_functions(arguments.liberty)
     old = Netlist(arguments.old)
     new = Netlist(arguments.new)
-    old_endpoints = old.endpoints(table)
-    new_endpoints = new.endpoints(table)
+    old_endpoints = old.keys(table)
+    new_endpoints = new.keys(table)
 
     database = {}
     for line in open(arguments.database_cells):
         name, master = line.split()
         database[name] = master
 
-    # old nets by signature, where the database still holds their driver
+    # Old nets of logic by signature, where the database still holds their driver. A register output or
+    # a port is not offered: logic whose words equal one of them differs where they did not look, as a
+    # hold multiplexer (enable ? data : q) does for a rare write.
     old_net = {}
     for bit, value in old.signature_of.items():
         if not isinstance(bit, int) or value in old_net:
             continue
         source = old.driver.get(bit)
-        if source is None:
+        if source is None or source[0] == "port":
             continue
-        if source[0] == "port":
-            old_net[value] = ("port", source[1])
-        elif not BUFFER.match(old.cells[source[1]]["type"]):
+        cell_type = old.cells[source[1]]["type"]
+        if not BUFFER.match(cell_type) and not is_sequential(cell_type):
             name, pin = source[1], source[2]
             stored = database.get(database_name(name), "")
             if base_type(stored.replace("sdfr", "dfr")) == base_type(old.cells[name]["type"]):
@@ -291,7 +323,9 @@ def main():
             return f"new {{{instance(name)}}} {pin}"
         if is_sequential(new.cells[name]["type"]):
             return f"pin {{{database_name(name)}}} {pin}"
-        if value in old_net:
+        # a net that a new register reaches has no old equal: where the words say otherwise, the new
+        # register is masked by a condition that they did not meet
+        if value in old_net and not new.reaches_net(bit):
             kind = old_net[value]
             return f"port {{{kind[1]}}}" if kind[0] == "port" else f"pin {{{database_name(kind[1])}}} {kind[2]}"
         if name not in cells:

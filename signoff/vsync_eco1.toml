@@ -150,6 +150,11 @@ except = [
   "_160500_",
   "_160502_",
   "_160504_",
+  "_160510_",
+  "_160540_",
+  "_160542_",
+  "_160544_",
+  "_160546_",
   "_160567_",
   "_160569_",
   "_160590_",
@@ -182,6 +187,10 @@ except = [
   "_160770_",
   "_160772_",
   "_160775_",
+  "_160785_",
+  "_160797_",
+  "_160799_",
+  "_160801_",
   "_160810_",
   "_160825_",
   "_160827_",
@@ -261,11 +270,19 @@ except = [
   "hold11128",
   "hold11287",
   "place7883",
+  "place7884",
+  "place7885",
   "place7886",
   "place7935",
+  "place7936",
+  "place7937",
   "place7958",
+  "place7959",
   "place8022",
+  "place8040",
   "place8041",
+  "place8042",
+  "place8043",
   "place8078",
   "u_axil_slave.event_seen[7]$_DFF_PN0_",
   "u_axil_slave.irq_enable[7]$_DFF_PN0_",
