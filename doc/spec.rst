@@ -331,6 +331,8 @@ Each transmitter costs about 2,700 logic cells, against the plan's 1,600, and th
 
 The flow then synthesises without the ABC pass of the synthesis script (``SYNTH_ARGS = -noabc``), because that pass built the 40-bit accumulator adders as ripple chains (run record 03). At ``NUM_TX`` of 2 this gave 41,136 logic cells, 3,278 flops and 90 clock gates, and the frozen RTL gives 42,162 logic cells (532,846 um2), 3,280 flops and 90 clock gates.
 
+ECO 1 (release 1.2) adds the lock detection to the routed design of release 1.1 without a new floorplan. Its RTL synthesises to 143 logic cells, 54 flops and 6 clock gates more than that of release 1.1 (42,468 logic cells and 3,334 flops against 42,325 and 3,280, in the synthesis reports of ``make synth`` and ``make eco1-synth``). The ECO carries only the cones of the changed registers into the routed database, and the cells that it adds and removes are given in run record 19.
+
 The core is a 4:1 rectangle sized for 53% utilisation at the first floorplan, counting the cells with their scan flops and the four SRAMs. The cells take 524,902 um2, the swap to scan flops adds 47,581 um2 and the SRAMs 318,880 um2 (4 x 416.64 x 191.34 um), so the core needs (524,902 + 47,581 + 318,880) / 0.53 = 1,681,817 um2, which is 2,594 x 648 um at 4:1. Rounded up to whole rows of 3.78 um and then to four times that height in sites of 0.48 um, the core is 172 rows by 5,418 sites, 2,600.64 x 650.16 um.
 
 The four SRAMs form one strip along the north edge of the core, from the west end, in the order ``u_map0``, ``u_map1``, ``u_qbuf0``, ``u_qbuf1``, in orientation R0 so that their pins face south towards the logic. The strip is about 1,700 um long, and the logic fills the band below it and the full height east of it, in data-flow order from west to east. The FFT input pins lie on the south edge under the map SRAMs, the corrected output on the north edge east of the strip, and every other pin on the west edge.
@@ -367,7 +369,7 @@ func     0           0             ``clk`` 8.333 ns, ``cfg_clk`` 16.666 ns
 shift    1           1             both 40 ns (25 MHz)
 ======== =========== ============= ====================================
 
-In shift mode every clock gate is open through its test enable and every reset synchroniser is bypassed, so the flops' resets follow the (inactive) reset ports. Scan chains do not mix clocks. The 3,280 flops of the frozen RTL give eight chains, seven on ``clk`` and one on ``cfg_clk``.
+In shift mode every clock gate is open through its test enable and every reset synchroniser is bypassed, so the flops' resets follow the (inactive) reset ports. Scan chains do not mix clocks. The 3,280 flops of the frozen RTL give eight chains, seven on ``clk`` and one on ``cfg_clk``. ECO 1 stitches each of its 54 flops into the chain of its own clock, just ahead of the nearest flop, so that release 1.2 has 3,334 flops on the same eight chains.
 
 Power and clock gating
 ----------------------

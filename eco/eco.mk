@@ -151,3 +151,12 @@ eco1-targets-bad:
 .PHONY: eco1-frozen
 eco1-frozen:
 	python3 eco/frozen_except.py $(ECO_PNR)/reports/patch.txt signoff/vsync_eco1.toml
+
+# the cells that ECO 1 added and removed, over the placement of its database
+.PHONY: eco1-picture
+eco1-picture: eco1
+	$(MAKE) --no-print-directory pictures PICTURE_DB=$(ECO_FINAL)/vsync.odb PICTURE_DIR=$(ECO_DIR)/pictures
+	ECO_CELLS=$(ECO_DIR)/start_cells.txt ECO_FINAL_DB=$(ECO_FINAL)/vsync.odb ECO_START=$(ECO_START) \
+	  ECO_PICTURE_DATA=$(ECO_DIR)/pictures/changes.tsv openroad -no_init -exit eco/picture.tcl > $(ECO_DIR)/pictures/changes.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/pictures/changes.log; exit 1; }
+	$(or $(PYTHON_EXE),python3) eco/picture.py $(ECO_DIR)/pictures/picture_cells.tsv $(ECO_DIR)/pictures/changes.tsv $(ECO_DIR)/pictures/eco1_changes.png

@@ -44,3 +44,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,stdcell_area_um2,cell_a
 18j_tx2_cts_grouped_shared_chains,2026-12-23,0199b1e-dirty,cts,0.08,0.00,0.01,,,630338,949218,
 18_tx2_release_1_1_clock_tree,2026-12-23,2be983e,signoff,0.088,0.00,0.011,0,0,632645,951525,47354
 19_tx2_release_1_1_clean_clone,2026-12-23,2be983e,signoff,0.088,0.00,0.011,0,0,632645,951525,47354
+20_tx2_release_1_2_eco1,2026-12-24,38491b0,signoff,0.093,0.00,0.021,0,0,643288,962168,48175
+21_tx2_release_1_2_clean_clone,2026-12-24,38491b0,signoff,0.093,0.00,0.021,0,0,643288,962168,48175

@@ -4,7 +4,8 @@ Vernonia-SYNC is the synchronisation engine of a multistatic OFDM radar node. It
 
 ![placement by unit](runs/placement_units.png)
 
-The sign-off command passes on the routed design of release 1.1 (`SIGNOFF PASS`, run record 18), and every target of the requirements is met on the routed design with extracted parasitics. Release 1.1 rebuilt the clock tree for the half-load ratio (run record 17): half load is 56.9% of full load, against the specification's limit of 60% and this release's aim of 57%, and full-load standard-cell power fell from 35.398 to 27.892 mW.
+Release 1.2 is ECO 1: lock detection (registers `LOCK_LIMIT`, `LOCK_CTRL` and `LOCK_STATUS`, event `LOCK`) carried into the routed design of release 1.1 as a functional ECO, with the RTL and bench change as a patch in eco/ and the design of release 1.1 rebuilt unchanged by `make final`. The sign-off command passes on both: `vsync` on release 1.1 and `vsync_eco1` on ECO 1's database, with its [frozen] table against release 1.1 (run record 19). Every target is met except the ECO's own aim for half-load power, 57.04% of full load against 57% (the specification's limit is 60%).
+![cells added and removed by ECO 1](runs/eco1_changes.png)
 
 ## Releases
 
@@ -12,48 +13,54 @@ The sign-off command passes on the routed design of release 1.1 (`SIGNOFF PASS`,
 |---|---|---|---|---|
 | 1.0 | 0199b1e | 15, 16 | SIGNOFF PASS 30; setup +0.060 ns, hold +0.022 ns; full load 35.398 mW, half load 59.97%, idle 9.5% | `git checkout 0199b1e && make signoff` |
 | 1.1 | 43eb52f (design and flow of commit 2be983e) | 17, 18 | SIGNOFF PASS 30; setup +0.088 ns, hold +0.011 ns; full load 27.892 mW, half load 56.93%, idle 5.7%; port-register skew 0.419 ns | `git checkout 43eb52f && make signoff` |
+| 1.2 | RELEASE_COMMIT (ECO 1 of commit 38491b0 on release 1.1) | 19 | SIGNOFF PASS 30 (vsync) and 31 (vsync_eco1); ECO 1: 994 cells added, 173 removed, none moved or resized; setup +0.093 ns, hold +0.021 ns; full load 27.965 mW, half load 57.04% (aim 57% missed), idle 5.9%; port-register skew 0.415 ns | `git checkout RELEASE_COMMIT && make signoff` |
 
 ## Targets and results
 
-| target | specification or release aim | measured | source |
-|---|---|---|---|
-| throughput | 1 subcarrier per cycle | 1.000 | bench run `workload` |
-| correction latency | at most 12 cycles | 11 | every bench run |
-| tracker updates after the last beat | at most 128 cycles | 44 (83 at `NUM_TX` = 6) | bench runs; `make sim-gap` |
-| bit-exact output against the model | every run | every run passes on RTL, synthesised and final netlists | run record 18 (bench, gatesim) |
-| line and branch coverage | 90% | 100% and 100% with three exclusions, each with its reason in signoff/vsync.toml | run record 18 |
-| mutants caught | 85% (control 70%) | 90% (27 of 30) and control 85% (17 of 20) in the whole run of run record 18, which set mutants 2, 17 and 23 aside by the command's rule; the survivors 11, 27, 32, 99, 105 and 107 are proved equivalent by `make mutant-proofs`. The draw can differ between runs. | run record 18 |
-| placed cells | about 31,000 | 47,354 (42,314 logic cells) | run record 18 |
-| outline | frozen die | 2,610.24 x 657.72 um (1,716,807 um2), goal met | run record 18 |
-| setup, slow corner, extracted | no violation | +0.088 ns | run record 18 |
-| hold, all corners, extracted | no violation | +0.011 ns | run record 18 |
-| DRC, LVS, antennas, routing, equivalence, crossings | clean | clean | run record 18 |
-| slew, capacitance, fanout | Liberty and SDC limits | none over | run record 18 |
-| port-register skew | 500 ps with macros (aim 0.40 ns) | 0.419 ns, aim missed | run record 18 |
-| clock insertion delay, skew, slew | (figures) | 2.36 ns, 0.70 ns, 104 ps | run record 18 |
-| IR drop | at most 3% per rail | 0.07% | run record 18 |
-| idle power | at most 15% of full load (aim 10%) | 5.7% (1.599 of 27.892 mW) | run record 18, `make power-reports` |
-| half-load power | at most 60% of full load (aim 57%) | 56.93% (15.879 of 27.892 mW) | run record 18, `make power-reports` |
-| full-load standard-cell power | not above 35.398 mW | 27.892 mW | run record 18, `make power-reports` |
-| flops behind clock gates | at least 90% | 94.45% (3,098 of 3,280) | run record 18, `make gated-share` |
-| hand-off views | checked | LEF, pin and test-top checks pass (2.4 ps slow, 2.6 ps typical, 1.7 ps fast, tolerance 25 ps) | `make check-views` on the views of run 18 |
-| hand-off SDC | readable without the sign-off files, same slacks | `make check-handoff-sdc` PASS, 0.00 ps at both corners and modes; `check-handoff-sdc-bad` rejects three spoiled copies | run record 18 |
-| standard-cell area | | 632,645 um2 | run record 18 |
-| `make signoff` from a clean clone | SIGNOFF PASS and every own check, equal results | passed (exit code 0), results equal to run 18 (8 of 8) | run record 18, `make compare-builds` |
-| release run | SIGNOFF PASS with `--release` | 31 passed, record 18 of 18 | run record 18 |
+The figures are those of release 1.2, ECO 1's final database of run 20, built by `make signoff` from commit 38491b0 and judged by the whole sign-off run of `vsync_eco1` (figures in runs/signoff.csv), with release 1.1's in the same run for comparison. Run 21, `make signoff` in a clean clone, gave equal results at both levels.
 
-The figures come from the design of run 18, built by the flow of commit 2be983e (`make final`) and judged by the whole sign-off run of run record 18 (figures in runs/signoff.csv). Run 19, `make signoff` in a clean clone, rebuilt it with an equal netlist, DEF, extraction, GDS and views.
+| target | specification or release aim | release 1.1 (run 20) | release 1.2 (run 20) | source |
+|---|---|---|---|---|
+| throughput | 1 subcarrier per cycle | 1.000 | 1.000 | bench run `workload` |
+| correction latency | at most 12 cycles | 11 | 11 | every bench run |
+| tracker updates after the last beat | at most 128 cycles | 44 | 44 | bench runs |
+| bit-exact output against the model | every run | 8 runs on RTL, synthesised and final netlists | 11 runs (8 and `lock`, `lock_modes`, `lock_events`) on RTL, synthesised and final netlists | sign-off bench and gatesim |
+| line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off coverage, three exclusions with reasons |
+| mutants caught | 85% (control 70%) | 90% (control 85%) | 90%, 27 of 30 (control 85%, 17 of 20); survivors 0, 12, 29 (control 101, 109, 111); `make mutant-proofs-eco1` proves 12, 29, 109, 111 and fails on 0 and 101 | run record 19 |
+| placed cells | about 31,000 | 47,354 | 48,175 (42,451 logic cells) | sign-off size and placement |
+| outline, pins, macros, grid | frozen | unchanged | unchanged ([frozen] ports, pins, pin order, outline; macros and grid checks) | sign-off frozen |
+| unchanged cells moved or resized | none | | 0 moved, 0 resized; 994 added, 173 removed, 2,170 nets rerouted | sign-off frozen figures |
+| setup, slow corner, extracted | no violation | +0.088 ns | +0.093 ns | sign-off slack |
+| hold, all corners, extracted | no violation | +0.011 ns | +0.021 ns | sign-off slack |
+| timing exceptions | no new one | 4 | 4 | sign-off exceptions |
+| DRC, LVS, antennas, routing, equivalence, crossings | clean | clean | clean | sign-off |
+| port-register skew | 0.5 ns (aim 0.40 ns) | 0.419 ns | 0.415 ns, aim missed | sign-off clocks |
+| clock insertion delay, skew, slew | (figures) | 2.36 ns, 0.70 ns, 104 ps | 2.36 ns, 1.26 ns, 137 ps | sign-off clocks |
+| IR drop | at most 3% per rail | 0.07% | 0.07% | sign-off ir |
+| idle power | at most 15% (aim 10%) of full load | 5.7% | 5.9% (1.657 of 27.965 mW) | `make power-reports` |
+| half-load power | at most 60% (aim 57%) of full load | 56.93% | 57.04% (15.950 of 27.965 mW), aim missed | `make power-reports`, `make eco1-targets` |
+| full-load standard-cell power | ECO 1 at most 0.1 mW above 27.892 mW | 27.892 mW | 27.965 mW (+0.073 mW) | `make power-reports`, `make eco1-targets` |
+| flops behind clock gates | at least 90% | 94.45% | 94.42% (of 3,334) | `make gated-share` |
+| scan | every flop on a chain | 3,280 of 3,280 | 3,334 of 3,334 | `make scan-shift` |
+| hand-off SDC | same slacks, slow, typical and fast | 0.00 ps | 0.00 ps at all six files | `make check-handoff-sdc` |
+| hand-off views | checked | pass | LEF, pins and test top pass | `make check-views FLOW_DIR=build/eco` |
+| standard-cell area | | 632,645 um2 | 643,288 um2 | sign-off |
+| `make signoff` from a clean clone | equal results | equal (8 of 8) | equal (8 of 8); both runs end at `make eco1-targets` | `make compare-builds` |
+| release run | SIGNOFF PASS with `--release` | RESULT_RELEASE_11 | RESULT_RELEASE_12 | run record 19 |
 
-Closed in release 1.1: half load at most 57% (56.93%), idle at most 10% (5.7%), full-load power not above release 1.0's (27.892 mW), gated share (94.45%), the self-contained hand-off SDC with its check, scan-port timing in shift mode, and the release table. Open: the port-register skew aim of 0.40 ns (0.419 ns).
+Closed in release 1.2: the lock detection as a functional ECO on the routed design with its own sign-off and [frozen] table, full load within 0.1 mW of release 1.1, the typical-corner hand-off SDC, and the naming of release 1.1's worst hold path (run record 19). Open: the half-load aim of 57% (57.04%, signoff/pending row eco1_half_load_aim), the port-register skew aim of 0.40 ns (0.415 ns), and `make signoff` therefore ends with `failed: eco1-signoff` at `make eco1-targets`.
 
 ## Status
 
-Closed: specification and interface (doc/), design review with the reviews of the clock-gating change (G1 to G8) and of the rebuilt clock tree (C1 to C13), reference model and vectors, RTL, testbench, constraints, synthesis, floorplan, grid, scan, clock tree with its rebuilt upper levels, sizing and own balancing, routing, ECO, GDS, hand-off views and self-contained hand-off SDC with their checks, scan-port timing in shift mode, power reports by unit and clock-gate level, integration notes, and the whole sign-off of release 1.1 with every own check.
+Closed: specification and interface (doc/), design review with the reviews of the clock-gating change (G1 to G8), the rebuilt clock tree (C1 to C13) and lock detection (L1 to L12), reference model and vectors, RTL, testbench, constraints, synthesis, floorplan, grid, scan, clock tree, routing, ECO repair, GDS, hand-off views and self-contained hand-off SDC at three corners with their checks, scan-port timing in shift mode, power reports by unit and clock-gate level, integration notes of release 1.2, the whole sign-off of release 1.1, and ECO 1 with its whole sign-off.
 
 Open and weaknesses:
 
-- The port-register skew is 0.419 ns, inside the 0.5 ns limit, and misses the aim of 0.40 ns (0.402 ns in release 1.0). It is listed in signoff/pending.
-- Hold margin is +0.011 ns at the fast corner, half that of release 1.0.
+- Half load is 57.04% of full load on release 1.2, over the aim of 57% that release 1.1 met. ECO 1 adds 0.058 mW at every load, mostly in clock power of its new sinks (run record 19). It is listed in signoff/pending.
+- The port-register skew is 0.415 ns, inside the 0.5 ns limit, and misses the aim of 0.40 ns. It is listed in signoff/pending.
+- The new gates of ECO 1 take their clock from upper levels of the tree, and the clock skew that sign-off reports rose from 0.70 to 1.26 ns. 49 of the 54 new flops went into scan chain 0 (500 flops).
+- `make mutant-proofs-eco1` fails on survivors 0 and 101 of ECO 1's draw, which were judged unobservable by reading the RTL only and have no better test. The cancel race of the lock detection (design review L2) is not modelled or tested.
+- The cone matching of `make eco1-plan` is a simulation heuristic; the sign-off equivalence check proves its result.
 - Electromigration of the clock nets is not checked by the sign-off command or by the project (design review C1).
 - `make fourstate` simulates the RTL, not the final netlist.
 - Scan capture is not timed and no test patterns exist.
@@ -72,7 +79,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant proofs and the gated share |
+| `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant proofs and the gated share; and for ECO 1 the patched copy's model tests, lock, design, bench, coverage and mutants of signoff/vsync_eco1.toml and its early run on the synthesised netlist |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make sim-gap` | the workload at `NUM_TX` 2 and 6, outside the sign-off bench |
@@ -82,7 +89,12 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make compare-builds COMPARE_FLOW_DIR=...` | the final results of this build against another build's, such as a clean clone's |
 | `make check-views`, `make pin-map`, `make clock-arrival`, `make scan-port-timing` | the views read as the integrator reads them, and the pin map, clock insertion delays and scan-port timing of the integration notes |
 | `make handoff-sdc`, `make check-handoff-sdc` | the self-contained SDC of each mode and corner (part of `make views`), and its check against the project's constraints |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run (recording its figures in runs/signoff.csv), then the own checks: the hand-off SDC check, four-state, scan shift through every chain of the final netlist, gated share, the power ratios and the three power reports |
+| `make signoff` | release 1.1: the flow to GDS, the hand-off views, the whole sign-off run of signoff/vsync.toml (recording its figures in runs/signoff.csv), then the own checks: the hand-off SDC check, four-state, scan shift through every chain of the final netlist, gated share, the power ratios and the three power reports; then the same for ECO 1 (`make eco1-signoff`) with signoff/vsync_eco1.toml and the ECO's power targets |
+| `make eco1` | ECO 1 on the final database of release 1.1: the patched copy of the sources in build/eco/src (`eco1-source`), its synthesis (`eco1-synth`), the cone plan (`eco1-plan`), then the stages patch, route, repair and final to ECO 1's database and GDS in build/eco/final |
+| `make eco1-views`, `make eco1-signoff` | ECO 1's hand-off views in build/eco/views (committed in views/eco1 by `make views-commit FLOW_DIR=build/eco VIEWS_COMMITTED=views/eco1`), and its sign-off with every own check |
+| `make eco1-frozen` | writes the except list of the [frozen] table of signoff/vsync_eco1.toml from the patch report |
+| `make eco1-targets`, `make eco1-targets-bad` | ECO 1's power against release 1.1 (full load at most 0.1 mW more, half load at most 57% and idle at most 10% of full load), and the same check rejecting a full load 0.2 mW higher |
+| `make mutant-proofs-eco1` | the equivalence proofs of ECO 1's mutation survivors (formal/mutants_eco1.txt) |
 
 ## Layout of the repository
 
@@ -95,5 +107,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configurations of releases 1.1 (vsync) and 1.2 (vsync_eco1), locked limits and the pending list |
+| eco/ | ECO 1: the patch, the cone planner and the Tcl stages on the routed database |
+| views/ | committed abstract and Liberty models of release 1.1, and of release 1.2 in views/eco1/ |
 | runs/ | run table, run records and the placement and clock-tree pictures |
