@@ -154,6 +154,11 @@ The clone (run 21) was made from the main checkout at the start of the session w
 
 (netlist, DEF, extraction, GDS, abstract and the three Liberty models). Both ``make signoff`` runs gave ``SIGNOFF PASS vsync: 30 passed`` and ``SIGNOFF PASS vsync_eco1: 31 passed`` with every own check passing except ``make eco1-targets`` (half load 0.5704), and both ended with ``make signoff: failed: eco1-signoff``.
 
+Release run
+-----------
+
+On the release commit 6d94293, with a clean checkout, ``signoff run --release`` gave ``SIGNOFF PASS vsync: 31 passed`` and ``SIGNOFF PASS vsync_eco1: 32 passed``, each with ``record 18 of 18 items passed`` against the figures of run 20 in runs/signoff.csv. ``.ci/run`` in a fresh clone of the same commit with an empty ``HOME`` passed in 618 s, with ECO 1's model tests, its lock, design, bench, coverage and mutants and its early run on the synthesised netlist.
+
 Not done and weaknesses
 -----------------------
 

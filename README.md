@@ -13,7 +13,7 @@ Release 1.2 is ECO 1: lock detection (registers `LOCK_LIMIT`, `LOCK_CTRL` and `L
 |---|---|---|---|---|
 | 1.0 | 0199b1e | 15, 16 | SIGNOFF PASS 30; setup +0.060 ns, hold +0.022 ns; full load 35.398 mW, half load 59.97%, idle 9.5% | `git checkout 0199b1e && make signoff` |
 | 1.1 | 43eb52f (design and flow of commit 2be983e) | 17, 18 | SIGNOFF PASS 30; setup +0.088 ns, hold +0.011 ns; full load 27.892 mW, half load 56.93%, idle 5.7%; port-register skew 0.419 ns | `git checkout 43eb52f && make signoff` |
-| 1.2 | RELEASE_COMMIT (ECO 1 of commit 38491b0 on release 1.1) | 19 | SIGNOFF PASS 30 (vsync) and 31 (vsync_eco1); ECO 1: 994 cells added, 173 removed, none moved or resized; setup +0.093 ns, hold +0.021 ns; full load 27.965 mW, half load 57.04% (aim 57% missed), idle 5.9%; port-register skew 0.415 ns | `git checkout RELEASE_COMMIT && make signoff` |
+| 1.2 | 6d94293 (ECO 1 of commit 38491b0 on release 1.1) | 19 | SIGNOFF PASS 30 (vsync) and 31 (vsync_eco1); ECO 1: 994 cells added, 173 removed, none moved or resized; setup +0.093 ns, hold +0.021 ns; full load 27.965 mW, half load 57.04% (aim 57% missed), idle 5.9%; port-register skew 0.415 ns | `git checkout 6d94293 && make signoff` (ends at `make eco1-targets`, half load 57.04%) |
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ The figures are those of release 1.2, ECO 1's final database of run 20, built by
 | hand-off views | checked | pass | LEF, pins and test top pass | `make check-views FLOW_DIR=build/eco` |
 | standard-cell area | | 632,645 um2 | 643,288 um2 | sign-off |
 | `make signoff` from a clean clone | equal results | equal (8 of 8) | equal (8 of 8); both runs end at `make eco1-targets` | `make compare-builds` |
-| release run | SIGNOFF PASS with `--release` | RESULT_RELEASE_11 | RESULT_RELEASE_12 | run record 19 |
+| release run | SIGNOFF PASS with `--release` | 31 passed, record 18 of 18 | 32 passed, record 18 of 18 | `signoff run --release` on commit 6d94293, run record 19 |
 
 Closed in release 1.2: the lock detection as a functional ECO on the routed design with its own sign-off and [frozen] table, full load within 0.1 mW of release 1.1, the typical-corner hand-off SDC, and the naming of release 1.1's worst hold path (run record 19). Open: the half-load aim of 57% (57.04%, signoff/pending row eco1_half_load_aim), the port-register skew aim of 0.40 ns (0.415 ns), and `make signoff` therefore ends with `failed: eco1-signoff` at `make eco1-targets`.
 
@@ -79,7 +79,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant proofs and the gated share; and for ECO 1 the patched copy's model tests, lock, design, bench, coverage and mutants of signoff/vsync_eco1.toml and its early run on the synthesised netlist |
+| `make ci` | the test command that CI runs (618 s from a clean clone of commit 6d94293): lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant proofs and the gated share; and for ECO 1 the patched copy's model tests, lock, design, bench, coverage and mutants of signoff/vsync_eco1.toml and its early run on the synthesised netlist |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make sim-gap` | the workload at `NUM_TX` 2 and 6, outside the sign-off bench |
