@@ -33,7 +33,7 @@ handoff_session = CHECK_HANDOFF_ROLE=$(1) CHECK_HANDOFF_MODE=$${run%_*} CHECK_HA
 handoff_compare = CHECK_HANDOFF_ROLE=compare CHECK_HANDOFF_RUNS="$(2)" \
   CHECK_HANDOFF_REFERENCE_DIR=$(1) CHECK_HANDOFF_DIR=$(3) sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
 
-# The sessions of every mode and corner run at once, four here, each with one
+# The sessions of every mode and corner run at once, six here, each with one
 # corner as sign-off loads them.
 # A session that fails leaves no figures, which the comparison reports.
 check-handoff-sdc:
