@@ -5,6 +5,7 @@ Vernonia-SYNC is the synchronisation engine of a multistatic OFDM radar node. It
 ![placement by unit](runs/placement_units.png)
 
 Release 1.2 is ECO 1: lock detection (registers `LOCK_LIMIT`, `LOCK_CTRL` and `LOCK_STATUS`, event `LOCK`) carried into the routed design of release 1.1 as a functional ECO, with the RTL and bench change as a patch in eco/ and the design of release 1.1 rebuilt unchanged by `make final`. The sign-off command passes on both: `vsync` on release 1.1 and `vsync_eco1` on ECO 1's database, with its [frozen] table against release 1.1 (run record 19). Every target is met except the ECO's own aim for half-load power, 57.04% of full load against 57% (the specification's limit is 60%).
+
 ![cells added and removed by ECO 1](runs/eco1_changes.png)
 
 ## Releases
