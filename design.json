@@ -15,6 +15,7 @@
     "rtl/acc_bank.sv",
     "rtl/cordic_vector.sv",
     "rtl/track_state.sv",
+    "rtl/lock_detect.sv",
     "rtl/tracker.sv",
     "rtl/rotator.sv",
     "rtl/vsync.sv"
@@ -62,7 +63,10 @@
       "+test=modes",
       "+test=maps",
       "+test=resets",
-      "+test=align"
+      "+test=align",
+      "+test=lock",
+      "+test=lock_modes",
+      "+test=lock_events"
     ]
   },
   "spec": "doc/spec.rst",

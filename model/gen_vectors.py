@@ -25,6 +25,14 @@ K_DRIFT = 6554
 K_PHASE = 58982
 K_FREQ = 19661
 
+# lock detection in the runs of the other rules: 1/64 turn on both loops, three passing updates
+LOCK_LIMIT = 0x0400 | 0x0400 << 16
+LOCK_COUNT = 3
+
+# every symbol is followed by a LOCK_STATUS read, after its update under either timing bound
+LOCK_READ = 96
+LOCK_BIT = 1 << model.EVENT_BITS["LOCK"]
+
 # extreme reciprocal and input pairs that saturate the quotient
 CORNERS = (
     (2047, 0, 32767, 0),
@@ -227,6 +235,11 @@ class Run:
     def irq(self, cycle):
         return self.add(cycle, "IRQ")
 
+    # a clear of IRQ_STATUS placed shift cycles from the edge at which the update of the last symbol before cycle
+    # sets its events, which the testbench measures on the symbol before that
+    def timed_clear(self, cycle, shift, data):
+        return self.add(cycle, "W1C", shift & FULL, data)
+
     def reset(self, cycle, which, length):
         return self.add(cycle, "RST", which, length)
 
@@ -245,12 +258,14 @@ class Run:
         self.add(cycle, "FFT", len(self.fft) - 1, beats, last)
 
 
-def symbol(run, scene, start, reference, beats=model.SUBCARRIERS, last=model.SUBCARRIERS - 1):
+def symbol(run, scene, start, reference, beats=model.SUBCARRIERS, last=model.SUBCARRIERS - 1, lock_read=LOCK_READ):
     run.send_symbol(start, scene.receive(reference, start / PERIOD), beats, last)
-    return start + beats - 1
+    end = start + beats - 1
+    run.read(end + 1 + lock_read, model.LOCK_STATUS)
+    return end
 
 
-def configure(run, scene, cycle, irq_enable, gains=None):
+def configure(run, scene, cycle, irq_enable, gains=None, lock=(LOCK_LIMIT, LOCK_COUNT)):
     run.write(cycle, model.IRQ_ENABLE, irq_enable)
     cycle += STEP
     for tx in range(run.num_tx):
@@ -259,7 +274,9 @@ def configure(run, scene, cycle, irq_enable, gains=None):
         run.write(cycle + STEP, tx_address(tx, model.TX_GAIN_T), gain_t)
         run.write(cycle + 2 * STEP, tx_address(tx, model.TX_GAIN_C), gain_c)
         cycle += 3 * STEP
-    return cycle
+    run.write(cycle, model.LOCK_LIMIT, lock[0])
+    run.write(cycle + STEP, model.LOCK_CTRL, lock[1])
+    return cycle + 2 * STEP
 
 
 def spread_gains(num_tx):
@@ -271,11 +288,11 @@ def spread_gains(num_tx):
     return gains
 
 
-def start_engine(run, scene, cycle, active, irq_enable, gains=None):
+def start_engine(run, scene, cycle, active, irq_enable, gains=None, lock=(LOCK_LIMIT, LOCK_COUNT)):
     first = scene.reference()
     run.send_map(cycle, first)
     commit = cycle + MAP_CYCLES
-    cycle = configure(run, scene, cycle, irq_enable, gains)
+    cycle = configure(run, scene, cycle, irq_enable, gains, lock)
     run.read(cycle, model.PARAMS)
     run.write(cycle + STEP, model.CTRL, 1 | active << 8)
     stub = max(cycle + 4 * STEP, commit + MARGIN + 8 - model.MAP_TAKE_GAP)
@@ -329,7 +346,7 @@ def finish(run):
             if line.mask and (None in values or (values[0] ^ values[1]) & line.mask):
                 problems.append(f"{where}: read gives {values} under the two timing bounds")
             command.b = (values[0] or 0) & line.mask
-        elif command.op == "WR":
+        elif command.op in ("WR", "W1C"):
             # a write that a configuration reset drops has no response, and the bench abandons it
             responses = {result.responses.get(index) for result in results} - {None}
             if len(responses) > 1:
@@ -418,9 +435,10 @@ def build_load(name, num_tx, seed, count=36, active=None):
         end = begin + model.SUBCARRIERS - 1
         run.irq(end + 1 + 160)
         state_reads(run, end, n)
+        run.read(end + 1 + 240, model.IRQ_STATUS)
         if n % 6 == 5:
-            run.read(end + 1 + 240, model.SYMBOLS)
-        run.write(end + 1 + 300, model.IRQ_STATUS, event_mask("SYMBOL"))
+            run.read(end + 1 + 270, model.SYMBOLS)
+        run.write(end + 1 + 300, model.IRQ_STATUS, event_mask("SYMBOL", "LOCK"))
         run.irq(end + 1 + 400)
     finish_cycle = disable_and_flush(run, starts[-1], active)
     run.read(finish_cycle, model.IRQ_STATUS)
@@ -474,10 +492,12 @@ def build_combs(name, num_tx, seed):
         run.read(end + 1 + 150, tx_address(0, model.TX_SLOPE))
         run.read(end + 1 + 200, tx_address(0, model.TX_ANGLES))
         run.read(end + 1 + 250, tx_address(strong, (model.TX_PHASE, model.TX_FREQ, model.TX_DRIFT)[n % 3]))
+        run.read(end + 1 + 290, model.IRQ_STATUS)
         if n == 0:
             run.irq(end + 1 + 300)
             run.write(end + 1 + 340, model.IRQ_STATUS, irq_enable)
             run.irq(end + 1 + 420)
+        run.write(end + 1 + 380, model.IRQ_STATUS, LOCK_BIT)
     finish_cycle = disable_and_flush(run, starts[-1], run.all)
     run.read(finish_cycle, model.IRQ_STATUS)
     run.end(finish_cycle + 64)
@@ -506,7 +526,7 @@ def build_modes(name, num_tx, seed):
     run.write(cycle + 3 * STEP, tx_address(0, model.TX_GAIN_T), K_SLOPE | K_DRIFT << 16)
     run.write(cycle + 4 * STEP, tx_address(7, model.TX_GAIN_T), 0xFFFFFFFF)
     run.read(cycle + 5 * STEP, tx_address(7, model.TX_GAIN_T))
-    run.read(cycle + 6 * STEP, 0x018)
+    run.read(cycle + 6 * STEP, 0x024)
     run.write(cycle + 7 * STEP, model.CTRL, 1 | 0x3F << 8)
     run.read(cycle + 8 * STEP, model.CTRL)
     # an unused address that differs from TX0_GAIN_T only in bit 9
@@ -527,7 +547,8 @@ def build_modes(name, num_tx, seed):
         run.send_map(begin + MAP_DELAY, reference)
         state_reads(run, end, n, tx=1, angles=False)
         run.read(end + 1 + 260, model.SYMBOLS)
-        run.write(end + 1 + 320, model.IRQ_STATUS, event_mask("SYMBOL"))
+        run.read(end + 1 + 290, model.IRQ_STATUS)
+        run.write(end + 1 + 320, model.IRQ_STATUS, event_mask("SYMBOL", "LOCK"))
         if n == 2:
             run.write(end + 1 + 40, model.CTRL, 1 | without << 8)
         if n == 4:
@@ -828,7 +849,7 @@ def build_resets(name, num_tx, seed):
         send(begin)
 
         # the write in flight meets the reset, then an access right after the release
-        run.write(transfer, model.IRQ_ENABLE, (number * 0x15 + 3) & 0x7F)
+        run.write(transfer, model.IRQ_ENABLE, (number * 0x15 + 3) & model.EVENT_FIELDS)
         run.reset(asserted, which, length)
         run.write(release, model.IRQ_ENABLE, irq_enable)
         run.read(release, model.IRQ_ENABLE)
@@ -877,7 +898,7 @@ def build_align(name, num_tx, seed):
     reference = first
     for half in range(2):
         for n in range(19):
-            end = symbol(run, scene, begin, reference)
+            end = symbol(run, scene, begin, reference, lock_read=140)
             reference = scene.reference()
             run.send_map(begin + MAP_DELAY, reference)
             gap = end + 1
@@ -889,7 +910,7 @@ def build_align(name, num_tx, seed):
                 # the clear of the old SYMBOL bit sweeps across the new event, one cfg_clk cycle a symbol
                 run.write(gap + 36 + 4 * (n - 3) + 2 * half, model.IRQ_STATUS, symbol_bit)
                 run.read(gap + 200, model.IRQ_STATUS, FULL & ~symbol_bit)
-            run.write(gap + 300, model.IRQ_STATUS, 0x7F)
+            run.write(gap + 300, model.IRQ_STATUS, model.EVENT_FIELDS)
             run.irq(gap + 400)
             begin += PERIOD
         begin += 1
@@ -921,6 +942,230 @@ def build_align(name, num_tx, seed):
     run.end(disable_and_flush(run, begin - PERIOD, run.all))
     return run
 
+# lock detection with the realistic tracker: gain and loss, counts and limits, then ACTIVE, drop, disable and reset
+
+LOCK_REALISTIC = 8 | 32 << 16
+LOCK_LIMIT_MAX = 0xFFFF | 0xFFFF << 16
+
+# near critical damping on both loops, so the innovations settle within about ten symbols
+LOCK_GAINS = (49152 | 29491 << 16, 58982 | 32768 << 16)
+
+
+def restart(run, scene, cycle, active):
+    first = scene.reference()
+    run.send_map(cycle, first)
+    run.write(cycle + STEP, model.CTRL, 1 | active << 8)
+    stub = max(cycle + 3 * STEP, cycle + MAP_CYCLES + MARGIN + 8 - model.MAP_TAKE_GAP)
+    run.send_symbol(stub, scene.receive(scene.reference(), stub / PERIOD), 1, 0)
+    return first, stub + 1 + GAP
+
+
+class LockStream:
+    def __init__(self, run, scene, first, begin):
+        self.run = run
+        self.scene = scene
+        self.reference = first
+        self.begin = begin
+
+    def send(self, beats=model.SUBCARRIERS, last=model.SUBCARRIERS - 1):
+        run = self.run
+        end = symbol(run, self.scene, self.begin, self.reference, beats, last)
+        self.reference = self.scene.reference()
+        run.send_map(self.begin + MAP_DELAY, self.reference)
+        run.irq(end + 1 + 160)
+        run.read(end + 1 + 200, model.IRQ_STATUS)
+        run.write(end + 1 + 260, model.IRQ_STATUS, model.EVENT_FIELDS)
+        run.irq(end + 1 + 330)
+        self.begin += PERIOD
+        return end
+
+    def stream(self, count):
+        for _ in range(count):
+            end = self.send()
+        return end
+
+    # write outside an update, in the next symbol's beats, and read the result at once
+    def lock_write(self, end, address, data):
+        run = self.run
+        run.write(end + 1 + 360, address, data)
+        run.read(end + 1 + 400, address)
+        run.read(end + 1 + 440, model.LOCK_STATUS)
+        run.irq(end + 1 + 480)
+
+
+def lock_start(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    rng = run.rng
+    scene = Scene(num_tx, rng, interleaved_layout(num_tx), [random_link(rng) for _ in range(num_tx)])
+    first, begin = start_engine(run, scene, 64, run.all, LOCK_BIT, [LOCK_GAINS] * num_tx, (LOCK_REALISTIC, 4))
+    return run, scene, LockStream(run, scene, first, begin)
+
+
+def build_lock(name, num_tx, seed):
+    run, scene, lock = lock_start(name, num_tx, seed)
+
+    # lock gained after four passing updates, lost on a timing step of one sample, regained
+    lock.stream(16)
+    for link in scene.links:
+        link.delay += 1.0
+    end = lock.stream(16)
+
+    # COUNT of 15, 1 and 0 against the run counts held, then 15 consecutive passes
+    for count in (15, 1, 0):
+        lock.lock_write(end, model.LOCK_CTRL, count)
+        end = lock.stream(1)
+    lock.lock_write(end, model.LOCK_CTRL, 15)
+    end = lock.stream(17)
+
+    # limits of 0, a timing limit of 0xFFFF with a carrier limit of 0, both at 0xFFFF across a timing step
+    lock.lock_write(end, model.LOCK_CTRL, 1)
+    end = lock.stream(1)
+    lock.lock_write(end, model.LOCK_LIMIT, 0)
+    end = lock.stream(3)
+    lock.lock_write(end, model.LOCK_LIMIT, 0xFFFF)
+    end = lock.stream(3)
+    lock.lock_write(end, model.LOCK_LIMIT, LOCK_LIMIT_MAX)
+    end = lock.stream(2)
+    for link in scene.links:
+        link.delay -= 1.0
+    end = lock.stream(2)
+    lock.lock_write(end, model.LOCK_LIMIT, LOCK_REALISTIC)
+    end = lock.stream(1)
+    lock.lock_write(end, model.LOCK_CTRL, 4)
+    lock.stream(4)
+    run.end(disable_and_flush(run, lock.begin - PERIOD, run.all))
+    return run
+
+
+def build_lock_modes(name, num_tx, seed):
+    run, scene, lock = lock_start(name, num_tx, seed)
+    end = lock.stream(14)
+
+    # ACTIVE of transmitter 1 cleared while locked, set again two symbols later
+    run.write(end + 1 + 360, model.CTRL, 1 | (run.all & ~2) << 8)
+    run.read(end + 1 + 400, model.LOCK_STATUS)
+    run.irq(end + 1 + 440)
+    end = lock.stream(2)
+    run.write(end + 1 + 40, model.CTRL, 1 | run.all << 8)
+    lock.stream(14)
+
+    # dropped symbol while locked, then the carrier loops skip on the next one
+    lock.send(300, 299)
+    lock.stream(8)
+
+    # disable while locked: LOCKED holds through the flush and clears with IDLE
+    last = lock.begin - PERIOD
+    cycle = disable_and_flush(run, last, run.all)
+    idle = last + model.SUBCARRIERS + GAP + model.SUBCARRIERS
+    run.read(idle - 100, model.LOCK_STATUS)
+    run.irq(idle + 40)
+    run.read(idle + 160, model.IRQ_STATUS)
+    run.write(idle + 200, model.IRQ_STATUS, model.EVENT_FIELDS)
+    run.read(idle + 240, model.LOCK_STATUS)
+    lock.reference, lock.begin = restart(run, scene, cycle + 64, run.all)
+    end = lock.stream(14)
+
+    # core reset while locked clears LOCK_STATUS and the lock registers without an event
+    reset = end + 1 + 400
+    run.reset(reset, 1, 8)
+    release = reset + 16
+    run.irq(release + 8)
+    run.read(release + STEP, model.LOCK_STATUS)
+    run.read(release + 2 * STEP, model.LOCK_LIMIT)
+    run.read(release + 3 * STEP, model.LOCK_CTRL)
+    run.read(release + 4 * STEP, model.IRQ_STATUS)
+    cycle = configure(run, scene, release + 5 * STEP, LOCK_BIT, [LOCK_GAINS] * num_tx, (LOCK_REALISTIC, 4))
+    lock.reference, lock.begin = restart(run, scene, cycle, run.all)
+    lock.stream(14)
+    run.end(disable_and_flush(run, lock.begin - PERIOD, run.all))
+    return run
+
+
+# lock events against the configuration port: a clear of LOCK swept across a new change at both event phases,
+# reads and writes during an update, saturation of the run counts, writes to the addresses beside the lock
+# registers
+
+LOCK_SHIFTS = ((-4, -2, 0, 2, 4, 0, -2), (-4, -2, 0, 2, 4, 0, 2))
+
+
+def build_lock_events(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    rng = run.rng
+    scene = Scene(num_tx, rng, interleaved_layout(num_tx), [random_link(rng) for _ in range(num_tx)])
+    symbol_bit = event_mask("SYMBOL")
+    first, begin = start_engine(run, scene, 64, run.all, symbol_bit, lock=(LOCK_LIMIT_MAX, 1))
+    current = [first]
+
+    def send(start, beats=model.SUBCARRIERS, last=model.SUBCARRIERS - 1, shift=None, during=None):
+        end = start + beats - 1
+        if shift is not None:
+            run.timed_clear(end + 2, shift, LOCK_BIT)
+        if during is None:
+            run.read(end + 1, model.LOCK_STATUS)
+        else:
+            run.write(end + 1, *during)
+        symbol(run, scene, start, current[0], beats, last, lock_read=150)
+        current[0] = scene.reference()
+        run.send_map(start + MAP_DELAY, current[0])
+        run.read(end + 1 + 200, model.IRQ_STATUS)
+        run.write(end + 1 + 300, model.IRQ_STATUS, symbol_bit)
+        run.irq(end + 1 + 420)
+        return end
+
+    # COUNT is raised after every update to one above the run counts, so each update sets LOCKED and each
+    # write clears it, up to the saturated count of 15
+    update = 0
+    for shifts in LOCK_SHIFTS:
+        for n in range(len(shifts) + 1):
+            update += 1
+            end = send(begin, shift=shifts[n - 1] if n else None)
+            if 2 <= update <= model.RUN_LIMIT:
+                run.write(end + 1 + 340, model.LOCK_CTRL, update)
+                run.read(end + 1 + 380, model.LOCK_STATUS)
+            begin += PERIOD
+        begin += 1
+    run.write(end + 1 + 340, model.IRQ_STATUS, LOCK_BIT)
+    end = send(begin)
+    begin += PERIOD
+
+    # drop with the run counts saturated, the next update skips the carrier loops, the one after passes
+    run.write(end + 1 + 340, model.LOCK_CTRL, 1)
+    end = send(begin, 300, 299)
+    begin += PERIOD
+    for _ in range(2):
+        end = send(begin)
+        begin += PERIOD
+
+    # LOCK_CTRL and LOCK_LIMIT written during an update are held until it is done
+    run.write(end + 1 + 340, model.IRQ_STATUS, LOCK_BIT)
+    end = send(begin, during=(model.LOCK_CTRL, 2))
+    begin += PERIOD
+    run.write(end + 1 + 340, model.IRQ_STATUS, LOCK_BIT)
+    end = send(begin, during=(model.LOCK_LIMIT, 0))
+    begin += PERIOD
+    end = send(begin)
+    begin += PERIOD
+
+    # byte strobes and unstored bits
+    run.write(end + 1 + 340, model.LOCK_LIMIT, FULL, 0x3)
+    run.read(end + 1 + 380, model.LOCK_LIMIT)
+    run.write(end + 1 + 420, model.LOCK_CTRL, 0xFFFFFFF7)
+    run.read(end + 1 + 460, model.LOCK_CTRL)
+
+    # writes to the read-only and unused addresses around the lock registers change neither of them
+    for address in (model.SYMBOLS, model.STATUS, model.PARAMS, model.LOCK_STATUS + 4):
+        end = send(begin)
+        begin += PERIOD
+        run.write(end + 1 + 340, address, FULL)
+        run.read(end + 1 + 380, model.LOCK_LIMIT)
+        run.read(end + 1 + 420, model.LOCK_CTRL)
+        run.read(end + 1 + 460, address)
+    for _ in range(2):
+        end = send(begin)
+        begin += PERIOD
+    run.end(disable_and_flush(run, begin - PERIOD, run.all))
+    return run
+
 
 RUNS = (
     ("workload", build_workload),
@@ -931,6 +1176,9 @@ RUNS = (
     ("maps", build_maps),
     ("resets", build_resets),
     ("align", build_align),
+    ("lock", build_lock),
+    ("lock_modes", build_lock_modes),
+    ("lock_events", build_lock_events),
 )
 
 
@@ -947,6 +1195,9 @@ def generate(num_tx, seed, folder, only=None):
               f"{len(run.out)} output beats, {dropped} dropped, END at {run.lines[-1].command.cycle}")
 
 
+SPOILS = ("clear", "flush", "drop", "wrap")
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench vectors from the reference model")
     parser.add_argument("--num-tx", type=int, default=4, choices=range(2, 7))
@@ -955,14 +1206,19 @@ def main():
                                                       "cases"))
     parser.add_argument("--run", action="append", help="generate only this run (repeatable)")
     parser.add_argument("--check", action="store_true", help="compare with the vectors in --out instead of writing")
-    parser.add_argument("--spoil", action="store_true",
-                        help="expect a write-one-to-clear to win over a new event of its bit and a flush that starts "
-                             "at once one cycle late, for the testbench's rejection target")
+    parser.add_argument("--spoil", nargs="*", choices=SPOILS,
+                        help="spoil the model for the testbench's rejection target, with every spoil when none is "
+                             "named: a write-one-to-clear wins over a new event of its bit (clear), a flush that "
+                             "starts at once starts one cycle late (flush), a dropped symbol clears the run counts "
+                             "(drop), a run count wraps past 15 (wrap)")
     arguments = parser.parse_args()
 
-    if arguments.spoil:
-        model.EVENT_BEFORE_CLEAR = True
-        model.FLUSH_START += 1
+    if arguments.spoil is not None:
+        spoils = arguments.spoil or SPOILS
+        model.EVENT_BEFORE_CLEAR = "clear" in spoils
+        model.FLUSH_START += int("flush" in spoils)
+        model.DROP_CLEARS_RUNS = "drop" in spoils
+        model.RUN_WRAPS = "wrap" in spoils
 
     if not arguments.check:
         generate(arguments.num_tx, arguments.seed, arguments.out, arguments.run)

@@ -23,6 +23,10 @@ EVENT_RAISE = 1
 # at a shared edge the clear is applied first, so the new event wins
 EVENT_BEFORE_CLEAR = False
 
+# a dropped symbol leaves the run counts as they are, and a run count saturates
+DROP_CLEARS_RUNS = False
+RUN_WRAPS = False
+
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 QUARTER_TURN = 16384
 ROTATION_GAIN = 19898
@@ -33,6 +37,9 @@ IRQ_STATUS = 0x008
 IRQ_ENABLE = 0x00C
 SYMBOLS = 0x010
 PARAMS = 0x014
+LOCK_LIMIT = 0x018
+LOCK_CTRL = 0x01C
+LOCK_STATUS = 0x020
 TX_BASE = 0x100
 TX_STRIDE = 0x20
 TX_COMB = 0x00
@@ -54,7 +61,12 @@ EVENT_BITS = {
     "SYM_LEN": 4,
     "SHORT_GAP": 5,
     "BAD_INDEX": 6,
+    "LOCK": 7,
 }
+EVENT_FIELDS = 0xFF
+
+RUN_LIMIT = 15
+LIMIT_SCALE = 256
 
 OKAY = 0
 SLVERR = 2
@@ -127,33 +139,73 @@ def inverse_spacing(spacing):
     return ((1 << 17) + spacing) // (2 * spacing)
 
 
-def timing_update(tau, delta, slope_angle, spacing, k_slope, k_drift):
+def timing_innovation(tau, delta, slope_angle, spacing):
     tau_predicted = wrap(tau + delta, 24)
     error = wrap((slope_angle << 8) - spacing * tau_predicted, 24)
-    error = rnd(error * inverse_spacing(spacing), 16)
+    return tau_predicted, rnd(error * inverse_spacing(spacing), 16)
+
+
+def timing_update(tau, delta, slope_angle, spacing, k_slope, k_drift):
+    tau_predicted, error = timing_innovation(tau, delta, slope_angle, spacing)
     tau = wrap(tau_predicted + rnd(error * k_slope, 16), 24)
     delta = wrap(delta + rnd(error * k_drift, 16), 24)
     return tau, delta
 
 
+def carrier_innovation(freq, drift_angle):
+    return wrap((drift_angle << 8) - freq, 24)
+
+
 def carrier_update(phi, freq, drift_angle, k_phase, k_freq):
-    error = wrap((drift_angle << 8) - freq, 24)
+    error = carrier_innovation(freq, drift_angle)
     phi = wrap(phi + freq + rnd(error * k_phase, 16), 24)
     freq = wrap(freq + rnd(error * k_freq, 16), 24)
     return phi, freq
 
 
-def track_transmitter(states, slope_sum, drift_sum, previous_valid, spacing, gain_t, gain_c):
+def track_with_innovations(states, slope_sum, drift_sum, previous_valid, spacing, gain_t, gain_c):
     tau, delta, phi, freq = states
+    timing_error = carrier_error = None
     x, y, zero = normalise(*slope_sum)
     slope_angle = 0 if zero else vector_angle(x, y)
     if not zero:
+        timing_error = timing_innovation(tau, delta, slope_angle, spacing)[1]
         tau, delta = timing_update(tau, delta, slope_angle, spacing, gain_t & 0xFFFF, gain_t >> 16)
     x, y, zero = normalise(*drift_sum)
     drift_angle = 0 if zero else vector_angle(x, y)
     if previous_valid and not zero:
+        carrier_error = carrier_innovation(freq, drift_angle)
         phi, freq = carrier_update(phi, freq, drift_angle, gain_c & 0xFFFF, gain_c >> 16)
-    return [tau, delta, phi, freq], [slope_angle, drift_angle]
+    return [tau, delta, phi, freq], [slope_angle, drift_angle], (timing_error, carrier_error)
+
+
+def track_transmitter(states, slope_sum, drift_sum, previous_valid, spacing, gain_t, gain_c):
+    states, angles, _ = track_with_innovations(states, slope_sum, drift_sum, previous_valid, spacing, gain_t, gain_c)
+    return states, angles
+
+
+# lock rule: both loops ran and both innovations within their limits, limits in 2^-16 turn
+def update_passes(innovations, limit):
+    timing_error, carrier_error = innovations
+    if timing_error is None or carrier_error is None:
+        return False
+    timing_limit = (limit & 0xFFFF) * LIMIT_SCALE
+    carrier_limit = (limit >> 16 & 0xFFFF) * LIMIT_SCALE
+    return abs(timing_error) <= timing_limit and abs(carrier_error) <= carrier_limit
+
+
+def next_run(run, passed):
+    if not passed:
+        return 0
+    if RUN_WRAPS:
+        return (run + 1) & RUN_LIMIT
+    return min(run + 1, RUN_LIMIT)
+
+
+def locked_bits(runs, count, active, disabled):
+    if count == 0 or disabled:
+        return 0
+    return sum(1 << tx for tx, run in enumerate(runs) if active >> tx & 1 and run >= count)
 
 
 def correction_angle(phi, tau, position, centre):
@@ -300,6 +352,11 @@ def status_edge(raised):
     return even_at_or_after(raised + 1)
 
 
+# the cycle in which the SYMBOL bit of a symbol that ended in cycle last is first seen set
+def symbol_seen(last, symbol_delay):
+    return status_edge(last + 1 + symbol_delay) + 1
+
+
 class Engine:
     def __init__(self, num_tx, timing=EARLY):
         assert 2 <= num_tx <= 6
@@ -350,6 +407,10 @@ class Engine:
         self.ready_from = 0
         self.mask_written = None
         self.updating = {}
+        self.lock_limit = 0
+        self.lock_count = 0
+        self.runs = [0] * n
+        self.lock_previous = 0
         beats = self.result.beats
         while beats and beats[-1][0] >= cycle:
             beats.pop()
@@ -401,6 +462,12 @@ class Engine:
             return (self.received & 0xFFFF) | (self.dropped & 0xFFFF) << 16
         if address == PARAMS:
             return n
+        if address == LOCK_LIMIT:
+            return self.lock_limit
+        if address == LOCK_CTRL:
+            return self.lock_count
+        if address == LOCK_STATUS:
+            return self.lock_status()
         tx, offset = tx_register(address)
         if tx is None or tx >= n:
             return 0
@@ -441,7 +508,13 @@ class Engine:
             self.irq_status &= ~(data & mask)
             return OKAY
         if address == IRQ_ENABLE:
-            self.irq_enable = merge(self.irq_enable) & 0x7F
+            self.irq_enable = merge(self.irq_enable) & EVENT_FIELDS
+            return OKAY
+        if address == LOCK_LIMIT:
+            self.lock_limit = merge(self.lock_limit)
+            return OKAY
+        if address == LOCK_CTRL:
+            self.lock_count = merge(self.lock_count) & 0xF
             return OKAY
         tx, offset = tx_register(address)
         if tx is None or tx >= n:
@@ -470,6 +543,7 @@ class Engine:
             self.hazard(cycle, f"transmitter {tx} activated while its states serve the "
                                + ", ".join(in_use))
         self.states[tx] = [0, 0, 0, 0]
+        self.runs[tx] = 0
         self.previous_valid[tx] = False
         self.note(cycle, f"activate {tx}")
 
@@ -478,6 +552,7 @@ class Engine:
     def enable_engine(self, cycle):
         n = self.num_tx
         self.states = [[0, 0, 0, 0] for _ in range(n)]
+        self.runs = [0] * n
         self.previous_valid = [False] * n
         self.mode = "align"
         self.disable_seen = False
@@ -618,6 +693,8 @@ class Engine:
         self.rx.receiving = False
         self.dropped += 1
         self.previous_valid = [False] * self.num_tx
+        if DROP_CLEARS_RUNS:
+            self.runs = [0] * self.num_tx
         self.note(cycle, f"symbol dropped {cause}")
         self.raise_event(cycle + EVENT_RAISE, cause)
 
@@ -684,11 +761,30 @@ class Engine:
         for tx in range(self.num_tx):
             if not rx.mask >> tx & 1:
                 continue
-            self.states[tx], self.angles[tx] = track_transmitter(
+            self.states[tx], self.angles[tx], innovations = track_with_innovations(
                 self.states[tx], rx.slope[tx], rx.drift[tx], rx.previous_valid[tx], self.comb[tx] & 0x3F,
                 *gains[tx])
+            passed = update_passes(innovations, self.lock_limit)
+            self.runs[tx] = next_run(self.runs[tx], passed)
+            self.note(cycle, f"update of {tx}: innovations {innovations}, run {self.runs[tx]}")
         self.received += 1
         self.raise_event(cycle, "SYMBOL")
+
+    # lock detection
+
+    def lock_status(self):
+        return locked_bits(self.runs, self.lock_count, self.active, self.mode == "disabled")
+
+    def lock_cycle(self, cycle):
+        disabled = self.mode == "disabled"
+        for tx in range(self.num_tx):
+            if disabled or not self.active >> tx & 1:
+                self.runs[tx] = 0
+        status = self.lock_status()
+        if status != self.lock_previous:
+            self.raise_event(cycle, "LOCK")
+            self.note(cycle, f"LOCK_STATUS {self.lock_previous:x} to {status:x}")
+        self.lock_previous = status
 
     def start_pass(self, cycle, symbol):
         n = self.num_tx
@@ -753,7 +849,13 @@ class Engine:
         timing = self.timing
         plans = []
         free = 0
+        ends = [command.cycle + command.c for command in commands if command.op == "FFT" and command.c < command.b]
         for line, command in enumerate(commands):
+            if command.op == "W1C":
+                last = max(end for end in ends if end <= command.cycle)
+                plans.append(self.plan_timed_clear(line, command, last, free))
+                free = plans[-1][0] - INTERRUPT_WRITE + timing.transfer
+                continue
             if command.op not in ("WR", "RD"):
                 continue
             start = even_at_or_after(max(command.cycle, free))
@@ -792,6 +894,16 @@ class Engine:
                     free = max(free, even_at_or_after(reopen))
             plans.append((effect, line, command, performed))
         return plans
+
+    # a clear of IRQ_STATUS timed against the edge at which the events of the update of the last symbol are set,
+    # the edge being measured on the symbol before
+    def plan_timed_clear(self, line, command, last, free):
+        shift = wrap(command.a, 32)
+        start = symbol_seen(last, self.timing.symbol) + shift - INTERRUPT_WRITE
+        if start & 1 or start < free or start <= command.cycle:
+            self.hazard(command.cycle, f"timed clear cannot start at cycle {start}")
+        write = Command(command.cycle, "WR", IRQ_STATUS, command.b, 0xF | PRESENT_TOGETHER)
+        return start + INTERRUPT_WRITE, line, write, True
 
     def run(self, commands, fft, maps):
         timing = self.timing
@@ -867,6 +979,7 @@ class Engine:
 
             if not in_reset:
                 self.stream(cycle, beats_at.get(cycle))
+                self.lock_cycle(cycle)
 
             for line in checks.get(cycle, ()):
                 result.irq[line] = int(self.irq_level())
@@ -881,6 +994,13 @@ class Engine:
         if not performed:
             self.result.responses[line] = None
             self.note(cycle, f"write to {command.a:03x} dropped by the configuration reset")
+            return
+        # a lock write that meets an update acts in the cycle after it, so LOCK_STATUS first shows the symbol judged
+        # by the values it was received with
+        if command.a in (LOCK_LIMIT, LOCK_CTRL) and self.updating:
+            done = max(self.updating) + 1
+            self.note(cycle, f"write to {command.a:03x} held until cycle {done}")
+            self.schedule(done, 2, self.transfer, line, command, performed, engine=False)
             return
         self.result.responses[line] = self.write_register(cycle, command.a, command.b, command.c & 0xF)
 

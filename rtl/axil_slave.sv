@@ -34,8 +34,8 @@ module axil_slave (
   input  logic [31:0] response_data,
   input  logic        response_error,
 
-  input  logic [6:0]  event_pending,
-  output logic [6:0]  event_seen,
+  input  logic [7:0]  event_pending,
+  output logic [7:0]  event_seen,
   output logic        irq
 );
 
@@ -190,8 +190,8 @@ module axil_slave (
   logic read_data_clk;
   logic read_response_done;
   logic read_capture;
-  logic [6:0] irq_status;
-  logic [6:0] irq_enable;
+  logic [7:0] irq_status;
+  logic [7:0] irq_enable;
 
   assign read_response_done = s_axil_rvalid & s_axil_rready;
   assign read_capture = (issue_read & read_local) | (complete & ~request_write);
@@ -232,7 +232,7 @@ module axil_slave (
     if (!cfg_reset_n) begin
       read_data <= '0;
     end else if (issue_read && read_local) begin
-      read_data <= (read_address == IRQ_STATUS_ADDRESS) ? {25'd0, irq_status} : {25'd0, irq_enable};
+      read_data <= (read_address == IRQ_STATUS_ADDRESS) ? {24'd0, irq_status} : {24'd0, irq_enable};
     end else begin
       read_data <= response_data;
     end
@@ -254,15 +254,15 @@ module axil_slave (
   // interrupt registers
   logic       write_status;
   logic       write_enable;
-  logic [6:0] clear_mask;
-  logic [6:0] irq_status_next;
-  logic [6:0] irq_enable_next;
+  logic [7:0] clear_mask;
+  logic [7:0] irq_status_next;
+  logic [7:0] irq_enable_next;
 
   assign write_status = issue_write & (write_address == IRQ_STATUS_ADDRESS) & write_strobe[0];
   assign write_enable = issue_write & (write_address == IRQ_ENABLE_ADDRESS) & write_strobe[0];
-  assign clear_mask = write_status ? write_data[6:0] : 7'd0;
+  assign clear_mask = write_status ? write_data[7:0] : 8'd0;
   assign irq_status_next = (irq_status & ~clear_mask) | event_pending;
-  assign irq_enable_next = write_enable ? write_data[6:0] : irq_enable;
+  assign irq_enable_next = write_enable ? write_data[7:0] : irq_enable;
 
   always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin

@@ -2,6 +2,7 @@ module csr #(
   parameter int NUM_TX = 4
 ) (
   input  logic                  clk,
+  input  logic                  lock_event_clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
   input  logic                  cfg_reset_n,
@@ -16,9 +17,9 @@ module csr #(
   output logic [31:0]           response_data,
   output logic                  response_error,
 
-  input  logic [6:0]            event_raise,
-  input  logic [6:0]            event_seen,
-  output logic [6:0]            event_pending,
+  input  logic [7:0]            event_raise,
+  input  logic [7:0]            event_seen,
+  output logic [7:0]            event_pending,
 
   output logic                  enable,
   output logic [NUM_TX-1:0]     active,
@@ -29,6 +30,8 @@ module csr #(
   output logic [16*NUM_TX-1:0]  gain_drift,
   output logic [16*NUM_TX-1:0]  gain_phase,
   output logic [16*NUM_TX-1:0]  gain_freq,
+  output logic [31:0]           lock_limit,
+  output logic [3:0]            lock_count,
 
   input  logic                  status_disabled,
   input  logic                  status_running,
@@ -41,7 +44,8 @@ module csr #(
   input  logic [24*NUM_TX-1:0]  phi,
   input  logic [24*NUM_TX-1:0]  freq,
   input  logic [16*NUM_TX-1:0]  slope_angle,
-  input  logic [16*NUM_TX-1:0]  drift_angle
+  input  logic [16*NUM_TX-1:0]  drift_angle,
+  input  logic [NUM_TX-1:0]     lock_status
 );
 
   // address decode
@@ -51,6 +55,7 @@ module csr #(
   logic       transmitter_valid;
   logic       gain_address;
   logic       comb_address;
+  logic       lock_address;
 
   assign transmitter_block = request_address[9:8] == 2'b01;
   assign transmitter = request_address[7:5];
@@ -58,16 +63,17 @@ module csr #(
   assign transmitter_valid = transmitter_block & (32'(transmitter) < NUM_TX);
   assign comb_address = transmitter_valid & (offset == 3'd0);
   assign gain_address = transmitter_valid & ((offset == 3'd1) | (offset == 3'd2));
+  assign lock_address = (request_address == 8'h06) | (request_address == 8'h07);
 
-  // gain writes wait while a tracker run is in progress, so the gains in force are those of the
-  // symbol's last beat. a closing port lets them through, since the core reset follows.
+  // gain and lock rule writes wait while a tracker run is in progress, so the values in force are
+  // those of the symbol's last beat. a closing port lets them through, since the core reset follows.
   logic stall;
   logic act;
   logic act_write;
   logic act_read;
   logic refused;
 
-  assign stall = request_write & gain_address & tracker_busy & ~port_closed;
+  assign stall = request_write & (gain_address | lock_address) & tracker_busy & ~port_closed;
   assign act = request & ~acknowledge & cfg_reset_n & ~stall;
   assign act_write = act & request_write;
   assign act_read = act & ~request_write;
@@ -188,6 +194,53 @@ module csr #(
     assign gain_freq[16*t +: 16] = gain_c[31:16];
   end
 
+  // lock rule. Its gates take the response register's clock, which ticks on every request that
+  // acts, so that the free-running clock carries no new load.
+  logic        response_clk;
+  logic        lock_limit_write;
+  logic        lock_control_write;
+  logic        lock_limit_clk;
+  logic        lock_control_clk;
+  logic [31:0] lock_limit_merged;
+  logic [31:0] lock_control_value;
+  logic [3:0]  lock_count_merged;
+
+  assign lock_limit_write = act_write & (request_address == 8'h06);
+  assign lock_control_write = act_write & (request_address == 8'h07);
+  assign lock_limit_merged = merge(lock_limit, request_data, request_strobe);
+  assign lock_control_value = {28'd0, lock_count};
+  assign lock_count_merged = request_strobe[0] ? request_data[3:0] : lock_count;
+
+  clock_gate u_lock_limit_gate (
+    .clk         (response_clk),
+    .enable      (lock_limit_write),
+    .test_enable (test_mode),
+    .gated_clk   (lock_limit_clk)
+  );
+
+  clock_gate u_lock_control_gate (
+    .clk         (response_clk),
+    .enable      (lock_control_write),
+    .test_enable (test_mode),
+    .gated_clk   (lock_control_clk)
+  );
+
+  always_ff @(posedge lock_limit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_limit <= '0;
+    end else begin
+      lock_limit <= lock_limit_merged;
+    end
+  end
+
+  always_ff @(posedge lock_control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_count <= '0;
+    end else begin
+      lock_count <= lock_count_merged;
+    end
+  end
+
   // symbol counters
   logic        counter_clk;
   logic [15:0] received_count;
@@ -210,12 +263,21 @@ module csr #(
     end
   end
 
-  // events stay pending until the cfg_clk side has seen them, and a new event wins over the clear
+  // events stay pending until the cfg_clk side has seen them, and a new event wins over the clear.
+  // The lock event's bit takes lock_event_clk, which ticks while the event is raised or pending.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_pending <= '0;
+      event_pending[6:0] <= '0;
     end else begin
-      event_pending <= event_raise | (event_pending & ~event_seen);
+      event_pending[6:0] <= event_raise[6:0] | (event_pending[6:0] & ~event_seen[6:0]);
+    end
+  end
+
+  always_ff @(posedge lock_event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_pending[7] <= 1'b0;
+    end else begin
+      event_pending[7] <= event_raise[7] | (event_pending[7] & ~event_seen[7]);
     end
   end
 
@@ -251,12 +313,13 @@ module csr #(
         8'h01: read_value = {29'd0, status_flush, status_running, status_disabled};
         8'h04: read_value = {dropped_count, received_count};
         8'h05: read_value = 32'(NUM_TX);
+        8'h06: read_value = lock_limit;
+        8'h07: read_value = lock_control_value;
+        8'h08: read_value = 32'(lock_status);
         default: read_value = '0;
       endcase
     end
   end
-
-  logic response_clk;
 
   clock_gate u_response_gate (
     .clk         (clk),

@@ -24,7 +24,14 @@ module tracker #(
   output logic [24*NUM_TX-1:0] freq,
   output logic [16*NUM_TX-1:0] slope_angle,
   output logic [16*NUM_TX-1:0] drift_angle,
-  output logic                 done
+  output logic                 done,
+  input  logic [31:0]          lock_limit,
+  input  logic [3:0]           lock_count,
+  input  logic [NUM_TX-1:0]    configured,
+  input  logic                 disabled,
+  output logic [NUM_TX-1:0]    locked,
+  output logic                 lock_changed,
+  output logic                 lock_clock_request
 );
 
   // Vector 2t is the slope sum of transmitter t and vector 2t + 1 its drift sum. They enter the
@@ -419,6 +426,35 @@ module tracker #(
   end
 
   assign state_data = (phase[8] ? tau_p : addend) + product;
+
+  // lock detection. Operand a holds the carrier innovation e in steps 2 and 3 and the timing
+  // innovation e1 from step 6 on.
+  lock_detect #(
+    .NUM_TX (NUM_TX)
+  ) u_lock_detect (
+    .gap_clk       (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .timing_limit  (lock_limit[15:0]),
+    .carrier_limit (lock_limit[31:16]),
+    .count         (lock_count),
+    .active        (configured),
+    .disabled      (disabled),
+    .clear_all     (clear_all),
+    .clear_tx      (clear_tx),
+    .updated       (active),
+    .innovation    (operand_a),
+    .carrier_check (phase[3] & slot_active),
+    .timing_check  (phase[7] & slot_active),
+    .loops_ran     (timing_ok & carrier_ok),
+    .update_select (slot_select),
+    .slot_begin    (phase[0] & slot_active),
+    .slot_valid    (slot_active),
+    .update_end    (phase[9] & last_slot),
+    .locked        (locked),
+    .lock_changed  (lock_changed),
+    .clock_request (lock_clock_request)
+  );
 
   for (genvar t = 0; t < NUM_TX; t++) begin : g_state
     logic timing_write;

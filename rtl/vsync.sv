@@ -78,8 +78,8 @@ module vsync #(
   logic        acknowledge;
   logic [31:0] response_data;
   logic        response_error;
-  logic [6:0]  event_pending;
-  logic [6:0]  event_seen;
+  logic [7:0]  event_pending;
+  logic [7:0]  event_seen;
 
   axil_slave u_axil_slave (
     .cfg_clk         (cfg_clk),
@@ -148,11 +148,18 @@ module vsync #(
   logic                  event_symbol_length;
   logic                  event_short_gap;
   logic                  event_bad_index;
+  logic [31:0]           lock_limit;
+  logic [3:0]            lock_count;
+  logic [NUM_TX-1:0]     lock_status;
+  logic                  lock_changed;
+  logic                  lock_clock_request;
+  logic                  gap_clk;
 
   csr #(
     .NUM_TX (NUM_TX)
   ) u_csr (
     .clk             (clk),
+    .lock_event_clk  (gap_clk),
     .rst_n           (core_reset_n),
     .test_mode       (test_mode),
     .cfg_reset_n     (cfg_reset_n),
@@ -165,7 +172,7 @@ module vsync #(
     .acknowledge     (acknowledge),
     .response_data   (response_data),
     .response_error  (response_error),
-    .event_raise     ({event_bad_index, event_short_gap, event_symbol_length, event_map_late,
+    .event_raise     ({lock_changed, event_bad_index, event_short_gap, event_symbol_length, event_map_late,
                        event_map_error, event_idle, tracker_done}),
     .event_seen      (event_seen),
     .event_pending   (event_pending),
@@ -178,6 +185,8 @@ module vsync #(
     .gain_drift      (gain_drift),
     .gain_phase      (gain_phase),
     .gain_freq       (gain_freq),
+    .lock_limit      (lock_limit),
+    .lock_count      (lock_count),
     .status_disabled (status_disabled),
     .status_running  (status_running),
     .status_flush    (status_flush),
@@ -189,7 +198,8 @@ module vsync #(
     .phi             (phi),
     .freq            (freq),
     .slope_angle     (slope_angle),
-    .drift_angle     (drift_angle)
+    .drift_angle     (drift_angle),
+    .lock_status     (lock_status)
   );
 
   // sequencer
@@ -274,7 +284,6 @@ module vsync #(
 
   // unit clocks
   logic front_clk;
-  logic gap_clk;
   logic back_clk;
 
   clock_gate u_front_gate (
@@ -284,9 +293,11 @@ module vsync #(
     .gated_clk   (front_clk)
   );
 
+  // The gap clock also runs while the lock detection asks for it or its event is pending, so
+  // that its registers and the event's bit stay off the free-running clock.
   clock_gate u_gap_gate (
     .clk         (clk),
-    .enable      (gap_clock_on),
+    .enable      (gap_clock_on | lock_clock_request | event_pending[7]),
     .test_enable (test_mode),
     .gated_clk   (gap_clk)
   );
@@ -574,7 +585,14 @@ module vsync #(
     .freq           (freq),
     .slope_angle    (slope_angle),
     .drift_angle    (drift_angle),
-    .done           (tracker_done)
+    .done           (tracker_done),
+    .lock_limit     (lock_limit),
+    .lock_count     (lock_count),
+    .configured     (active),
+    .disabled       (status_disabled),
+    .locked         (lock_status),
+    .lock_changed   (lock_changed),
+    .lock_clock_request (lock_clock_request)
   );
 
   // correction

@@ -71,8 +71,8 @@ max = 12
 figure = "bench_max_tracker_cycles"
 max = 128
 
-# outline frozen with the RTL: die 2,610.24 x 657.72 um, a 4:1 core at 53% starting utilisation
+# release 2.0 derivative: a 4:1 outline at 53% starting utilisation, derived from the recovered area and
+# frozen at its RTL freeze; it must be at least 3% smaller than the die of releases 1.x (1,716,807 um2)
 [[goal]]
 figure = "die_area_um2"
-min = 1716700
-max = 1716900
+max = 1660000

@@ -58,26 +58,33 @@ sim-gap: $(SIM_BUILD)/tx2/Vvsync_tb $(SIM_BUILD)/tx6/Vvsync_tb
 	$(call sim_run,$(SIM_BUILD)/tx6/Vvsync_tb,+test=workload_tx6); \
 	exit $$failed
 
-# vectors from a spoiled model, in which a write-one-to-clear that meets a new event of its bit clears it and a
-# flush that starts at once starts a cycle late: both runs must fail, and only on those checks. A flush that the
-# script no longer names at its cycle is taken for the pass of the symbol beside it, hence the latency error.
+# vectors from a spoiled model, in which a write-one-to-clear that meets a new event of its bit clears it (clear),
+# a flush that starts at once starts a cycle late (flush), a dropped symbol clears the run counts (drop) and a run
+# count wraps past 15 (wrap). Each run must fail, and only on the checks named for its spoils. A flush that the
+# script no longer names at its cycle is taken for the pass of the symbol beside it, hence the latency error. The
+# lock and lock_modes runs enable only the LOCK event, so their irq follows that bit.
 SIM_SPOILED = $(SIM_BUILD)/spoiled
+SIM_BAD_RUNS = "align:clear flush:irq 1, expected 0|read of 008" \
+               "modes:clear flush:no output pass starts at cycle|leaves 12 cycles after incoming beat 0" \
+               "lock:wrap:LOCKED bits|LOCK event bit|irq [01], expected [01]" \
+               "lock_modes:drop:LOCKED bits|LOCK event bit|irq [01], expected [01]" \
+               "lock_events:clear:LOCK event bit"
 
 .PHONY: sim-bad
 sim-bad: $(SIM_BUILD)/rtl/Vvsync_tb
-	mkdir -p $(SIM_SPOILED)
-	python3 model/gen_vectors.py --num-tx $(NUM_TX) --seed $(VECTOR_SEED) --out $(SIM_SPOILED) --run align --run modes \
-	  --spoil > $(SIM_SPOILED)/generate.log
 	@failed=0; \
-	for expected in "align:irq 1, expected 0|read of 008" "modes:no output pass starts at cycle|leaves 12 cycles after incoming beat 0"; do \
-	  run=$${expected%%:*}; pattern=$${expected#*:}; log=$(SIM_SPOILED)/run.$$run.log; \
-	  $< +test=$$run +cases=$(SIM_SPOILED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	for expected in $(SIM_BAD_RUNS); do \
+	  run=$${expected%%:*}; rest=$${expected#*:}; spoils=$${rest%%:*}; pattern=$${rest#*:}; \
+	  folder=$(SIM_SPOILED)/$$run; log=$$folder/run.$$run.log; mkdir -p $$folder; \
+	  python3 model/gen_vectors.py --num-tx $(NUM_TX) --seed $(VECTOR_SEED) --out $$folder --run $$run \
+	    --spoil $$spoils > $$folder/generate.log || { echo "sim-bad: no spoiled $$run vectors"; failed=1; continue; }; \
+	  $< +test=$$run +cases=$$folder +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  if grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log; then \
 	    echo "sim-bad: the spoiled $$run run did not fail ($$log)"; failed=1; \
 	  elif ! grep '^ERROR' $$log | grep -q -E "$$pattern" || grep '^ERROR' $$log | grep -q -v -E "$$pattern"; then \
 	    echo "sim-bad: the spoiled $$run run failed for another reason ($$log)"; grep -m 5 '^ERROR' $$log; failed=1; \
 	  else \
-	    grep '^ERROR' $$log; echo "sim-bad: the spoiled $$run run was rejected, as it must be"; \
+	    grep '^ERROR' $$log; echo "sim-bad: the spoiled $$run run ($$spoils) was rejected, as it must be"; \
 	  fi; \
 	done; \
 	exit $$failed

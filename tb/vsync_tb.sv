@@ -25,8 +25,15 @@ module vsync_tb;
   localparam longint TRACKER_BOUND = 115;
 
   localparam logic [9:0] ADDR_CTRL = 10'h000;
+  localparam logic [9:0] ADDR_IRQ_STATUS = 10'h008;
   localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h00C;
   localparam logic [9:0] ADDR_PARAMS = 10'h014;
+  localparam logic [9:0] ADDR_LOCK_STATUS = 10'h020;
+  localparam int LOCK_EVENT = 7;
+
+  // a write to IRQ_STATUS placed against a measured event edge, address and data together
+  localparam int INTERRUPT_WRITE_CYCLES = 3;
+  localparam logic [31:0] TIMED_WRITE_CHECK = 32'h0000_010F;
 
   localparam logic [39:0] OUT_EMPTY = 40'hFF_FFFF_FFFF;
   localparam logic [32:0] WORD_EMPTY = 33'h1_0000_0000;
@@ -87,6 +94,7 @@ module vsync_tb;
     OP_CMP,
     OP_IRQ,
     OP_PAS,
+    OP_W1C,
     OP_END
   } opcode_t;
 
@@ -156,6 +164,7 @@ module vsync_tb;
   logic [31:0] transfer_mask [QUEUE_SLOTS];
   longint      transfer_cycle [QUEUE_SLOTS];
   int          transfer_line [QUEUE_SLOTS];
+  bit          transfer_timed [QUEUE_SLOTS];
   int transfer_head;
   int transfer_tail;
 
@@ -194,7 +203,7 @@ module vsync_tb;
   logic [1:0]  previous_rresp;
 
   // register shadows
-  logic [6:0] irq_enable_shadow;
+  logic [7:0] irq_enable_shadow;
   bit enable_shadow;
   bit enable_aligned;
 
@@ -233,7 +242,10 @@ module vsync_tb;
   longint pass_latency;
   bit  latency_measured;
 
-  // tracker figure
+  // tracker figure, and the irq rise that places timed writes
+  longint last_symbol_end;
+  longint rise_offset;
+  bit  rise_known;
   bit  tracker_armed;
   longint tracker_last_beat;
   longint tracker_max;
@@ -339,6 +351,7 @@ module vsync_tb;
         "CMP": op = OP_CMP;
         "IRQ": op = OP_IRQ;
         "PAS": op = OP_PAS;
+        "W1C": op = OP_W1C;
         "END": op = OP_END;
         default: stop_now($sformatf("%s line %0d has an unknown opcode: %s", path, line_number, line));
       endcase
@@ -581,6 +594,10 @@ module vsync_tb;
       bus_check = transfer_check[transfer_head];
       bus_mask = transfer_mask[transfer_head];
       bus_line = transfer_line[transfer_head];
+      if (transfer_timed[transfer_head] && clock_edge != transfer_cycle[transfer_head]) begin
+        report_error($sformatf("timed write of IRQ_STATUS (script line %0d) starts at cycle %0d, placed at %0d",
+                               bus_line, clock_edge, transfer_cycle[transfer_head]));
+      end
       transfer_head = (transfer_head + 1) % QUEUE_SLOTS;
       start_transfer(clock_edge);
     end
@@ -622,7 +639,7 @@ module vsync_tb;
     end
     if (response == 2'b00 && bus_check[0]) begin
       if (bus_address == ADDR_IRQ_ENABLE) begin
-        irq_enable_shadow = bus_data[6:0];
+        irq_enable_shadow = bus_data[7:0];
       end
       if (bus_address == ADDR_CTRL) begin
         if (bus_data[0] && !enable_shadow) begin
@@ -658,7 +675,16 @@ module vsync_tb;
     if (response != 2'b00) begin
       report_error($sformatf("read of %h (script line %0d): rresp %0d", bus_address, bus_line, response));
     end
-    if ((data & bus_mask) != (bus_check & bus_mask)) begin
+    if ((data & bus_mask) == (bus_check & bus_mask)) begin
+      return;
+    end
+    if (bus_address == ADDR_LOCK_STATUS) begin
+      report_error($sformatf("read of %h (script line %0d): LOCKED bits %b, expected %b", bus_address, bus_line,
+                             data[5:0], bus_check[5:0]));
+    end else if (bus_address == ADDR_IRQ_STATUS && ((data ^ bus_check) & bus_mask) == 1 << LOCK_EVENT) begin
+      report_error($sformatf("read of %h (script line %0d): LOCK event bit %0d, expected %0d (%h, expected %h)",
+                             bus_address, bus_line, data[LOCK_EVENT], bus_check[LOCK_EVENT], data, bus_check));
+    end else begin
       report_error($sformatf("read of %h (script line %0d): %h, expected %h under mask %h", bus_address, bus_line,
                              data, bus_check, bus_mask));
     end
@@ -790,6 +816,22 @@ module vsync_tb;
         transfer_mask[transfer_tail] = c;
         transfer_cycle[transfer_tail] = cycle;
         transfer_line[transfer_tail] = script_line[index];
+        transfer_timed[transfer_tail] = 0;
+        transfer_tail = (transfer_tail + 1) % QUEUE_SLOTS;
+      end
+      OP_W1C: begin
+        if (!rise_known) begin
+          stop_now($sformatf("script line %0d places a write against an irq rise, and none was measured",
+                             script_line[index]));
+        end
+        transfer_write[transfer_tail] = 1;
+        transfer_address[transfer_tail] = ADDR_IRQ_STATUS;
+        transfer_data[transfer_tail] = b;
+        transfer_check[transfer_tail] = TIMED_WRITE_CHECK | (c & 32'h30);
+        transfer_mask[transfer_tail] = 0;
+        transfer_cycle[transfer_tail] = last_symbol_end + rise_offset + longint'($signed(a)) - INTERRUPT_WRITE_CYCLES;
+        transfer_line[transfer_tail] = script_line[index];
+        transfer_timed[transfer_tail] = 1;
         transfer_tail = (transfer_tail + 1) % QUEUE_SLOTS;
       end
       OP_RST: begin
@@ -917,10 +959,11 @@ module vsync_tb;
           $display("note cycle %0d: no irq rise since the symbol that ended at cycle %0d", sample, tracker_last_beat);
           tracker_armed = 0;
         end
-        if (!irq && irq_enable_shadow == 7'h01 && enable_shadow && sample > core_release_edge + 4) begin
+        if (!irq && irq_enable_shadow == 8'h01 && enable_shadow && sample > core_release_edge + 4) begin
           tracker_armed = 1;
           tracker_last_beat = sample;
         end
+        last_symbol_end = sample;
       end else begin
         run_beats++;
       end
@@ -1096,6 +1139,8 @@ module vsync_tb;
       if (!tracker_measured || elapsed > tracker_max) begin
         tracker_max = elapsed;
       end
+      rise_offset = elapsed;
+      rise_known = 1;
       tracker_measured = 1;
       if (elapsed > TRACKER_BOUND) begin
         report_error($sformatf("irq rose %0d cycles after the last beat at cycle %0d, beyond the specified %0d",
@@ -1299,6 +1344,9 @@ module vsync_tb;
     pass_latency = 0;
     latency_measured = 0;
 
+    last_symbol_end = 0;
+    rise_offset = 0;
+    rise_known = 0;
     tracker_armed = 0;
     tracker_last_beat = 0;
     tracker_max = 0;

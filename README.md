@@ -4,7 +4,7 @@ Vernonia-SYNC is the synchronisation engine of a multistatic OFDM radar node. It
 
 ![placement by unit](runs/placement_units.png)
 
-Release 1.2 is ECO 1: lock detection (registers `LOCK_LIMIT`, `LOCK_CTRL` and `LOCK_STATUS`, event `LOCK`) carried into the routed design of release 1.1 as a functional ECO, with the RTL and bench change as a patch in eco/ and the design of release 1.1 rebuilt unchanged by `make final`. The sign-off command passes on both: `vsync` on release 1.1 and `vsync_eco1` on ECO 1's database, with its [frozen] table against release 1.1 (run record 20). Every target of the ECO is met, half-load power at 56.98% of full load against the aim of 57%, and `make signoff` ends without a failure. The first build of ECO 1 (run record 19) missed that aim, and the second takes the new clock sinks off the free-running clock tree. The port-register skew aim of 0.40 ns stays open (0.413 ns, limit 0.5 ns).
+The main branch holds the design of release 1.2 with ECO 1's lock detection (registers `LOCK_LIMIT`, `LOCK_CTRL` and `LOCK_STATUS`, event `LOCK`) in its RTL, testbench and vectors, and moves towards release 2.0, a derivative with the logic area recovered, spare cells and a smaller outline. Release 1.2 carried ECO 1 into the routed database of release 1.1 as a functional ECO. Its patch, ECO scripts and sign-off configuration are no longer in main and are rebuilt from the release commit. The figures below are those of release 1.2 until release 2.0 is signed off.
 
 ![cells added and removed by ECO 1](runs/eco1_changes.png)
 
@@ -17,6 +17,8 @@ Release 1.2 is ECO 1: lock detection (registers `LOCK_LIMIT`, `LOCK_CTRL` and `L
 | 1.2, first build | 6d94293 (ECO 1 of commit 38491b0 on release 1.1) | 19 | SIGNOFF PASS 30 (vsync) and 31 (vsync_eco1); ECO 1: 994 cells added, 173 removed, none moved or resized; setup +0.093 ns, hold +0.021 ns; full load 27.965 mW, half load 57.04% (aim 57% missed), idle 5.9%; port-register skew 0.415 ns; superseded by the build below | `git checkout 6d94293 && make signoff` (ends at `make eco1-targets`, half load 57.04%) |
 | 1.2 | a14e7fd (ECO 1 of commit d50bce9 on release 1.1) | 19, 20 | SIGNOFF PASS 30 (vsync) and 31 (vsync_eco1); ECO 1: 1,032 cells added, 175 removed, none moved or resized; setup +0.093 ns, hold +0.031 ns; full load 27.931 mW, half load 56.98%, idle 5.8%; port-register skew 0.413 ns | `git checkout a14e7fd && make signoff` |
 
+Each release was signed off against the limits of its time, held in its own commit's signoff/ folder, and is rebuilt from its own commit. Release 1.2's ECO scripts, patch and sign-off configuration of `vsync_eco1` exist only there.
+
 ## Targets and results
 
 The figures are those of release 1.2, ECO 1's final database of run 22, built by `make signoff` from commit d50bce9 and judged by the whole sign-off run of `vsync_eco1` (figures in runs/signoff.csv), with release 1.1's in the same run for comparison. Run 23, `make signoff` in a clean clone, gave equal results at both levels.
@@ -28,7 +30,7 @@ The figures are those of release 1.2, ECO 1's final database of run 22, built by
 | tracker updates after the last beat | at most 128 cycles | 44 | 44 | bench runs |
 | bit-exact output against the model | every run | 8 runs on RTL, synthesised and final netlists | 11 runs (8 and `lock`, `lock_modes`, `lock_events`) on RTL, synthesised and final netlists | sign-off bench and gatesim |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off coverage, three exclusions with reasons |
-| mutants caught | 85% (control 70%) | 90% (control 85%) | 90%, 27 of 30 (control 85%, 17 of 20); survivors 0, 12, 29 (control 101, 109, 111); `make mutant-proofs-eco1` proves 0, 12, 29, 109, 111 and leaves 101 unproved by induction | run record 20 |
+| mutants caught | 85% (control 70%) | 90% (control 85%) | 90%, 27 of 30 (control 85%, 17 of 20); survivors 0, 12, 29 (control 101, 109, 111); `make mutant-proofs-eco1` of commit a14e7fd proves 0, 12, 29, 109, 111 and leaves 101 unproved by induction | run record 20 |
 | placed cells | about 31,000 | 47,354 | 48,211 (42,466 logic cells) | sign-off size and placement |
 | outline, pins, macros, grid | frozen | unchanged | unchanged ([frozen] ports, pins, pin order, outline; macros and grid checks) | sign-off frozen |
 | unchanged cells moved or resized | none | | 0 moved, 0 resized; 1,032 added, 175 removed, 2,259 nets rerouted | sign-off frozen figures |
@@ -61,8 +63,7 @@ Open and weaknesses:
 - Half load meets the aim of 57% by 0.02 point (56.98%). ECO 1 still adds 0.020 mW in idle, in three ungated `cfg_clk` flops and in clock nets of release 1.1 that its route stage rerouted (run record 20).
 - The port-register skew is 0.413 ns, inside the 0.5 ns limit, and misses the aim of 0.40 ns. It is listed in signoff/pending.
 - The clock skew that sign-off reports is 0.91 ns on release 1.2 against 0.70 ns on release 1.1. 49 of the 54 new flops went into scan chain 0 (500 flops).
-- `make mutant-proofs-eco1` leaves survivor 101 of ECO 1's draw unproved (1,018 bits not proved by induction over the whole design at depth 4), and no longer proves release 1.1's `clear_all` survivor for the same reason. By reading of the RTL, survivor 101 changes only power, and it has no better test. The cancel race of the lock detection (design review L2) is not modelled or tested.
-- The cone matching of `make eco1-plan` is a simulation heuristic; the sign-off equivalence check proves its result.
+- Survivor 101 (`gap_hold` bit 0 inverted) and the `clear_all` survivor of release 1.1 are not proved: induction over the whole design at depth 4 leaves 1,018 bits unproved. In main they stand in formal/mutants_open.txt (`make mutant-proofs-open`, outside CI) and in signoff/pending. By reading of the RTL, survivor 101 changes only power, and it has no better test. The cancel race of the lock detection (design review L2) is not modelled or tested.
 - Electromigration of the clock nets is not checked by the sign-off command or by the project (design review C1).
 - `make fourstate` simulates the RTL, not the final netlist.
 - Scan capture is not timed and no test patterns exist.
@@ -81,7 +82,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (536 s from a clean clone of commit 1fcf071 with an empty `HOME`): lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant proofs and the gated share; and for ECO 1 the patched copy's model tests, lock, design, bench, coverage and mutants of signoff/vsync_eco1.toml and its early run on the synthesised netlist |
+| `make ci` | the test command that CI runs (536 s from a clean clone of commit 1fcf071 with an empty `HOME`): lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant proofs and the gated share |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make sim-gap` | the workload at `NUM_TX` 2 and 6, outside the sign-off bench |
@@ -91,12 +92,8 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make compare-builds COMPARE_FLOW_DIR=...` | the final results of this build against another build's, such as a clean clone's |
 | `make check-views`, `make pin-map`, `make clock-arrival`, `make scan-port-timing` | the views read as the integrator reads them, and the pin map, clock insertion delays and scan-port timing of the integration notes |
 | `make handoff-sdc`, `make check-handoff-sdc` | the self-contained SDC of each mode and corner (part of `make views`), and its check against the project's constraints |
-| `make signoff` | release 1.1: the flow to GDS, the hand-off views, the whole sign-off run of signoff/vsync.toml (recording its figures in runs/signoff.csv), then the own checks: the hand-off SDC check, four-state, scan shift through every chain of the final netlist, gated share, the power ratios and the three power reports; then the same for ECO 1 (`make eco1-signoff`) with signoff/vsync_eco1.toml and the ECO's power targets |
-| `make eco1` | ECO 1 on the final database of release 1.1: the patched copy of the sources in build/eco/src (`eco1-source`), its synthesis (`eco1-synth`), the cone plan (`eco1-plan`), then the stages patch, route, repair and final to ECO 1's database and GDS in build/eco/final |
-| `make eco1-views`, `make eco1-signoff` | ECO 1's hand-off views in build/eco/views (committed in views/eco1 by `make views-commit FLOW_DIR=build/eco VIEWS_COMMITTED=views/eco1`), and its sign-off with every own check |
-| `make eco1-frozen` | writes the except list of the [frozen] table of signoff/vsync_eco1.toml from the patch report |
-| `make eco1-targets`, `make eco1-targets-bad` | ECO 1's power against release 1.1 (full load at most 0.1 mW more, half load at most 57% and idle at most 10% of full load), and the same check rejecting a full load 0.2 mW higher |
-| `make mutant-proofs-eco1` | the equivalence proofs of ECO 1's mutation survivors (formal/mutants_eco1.txt) |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run of signoff/vsync.toml (recording its figures in runs/signoff.csv), then the own checks: the hand-off SDC check, four-state, scan shift through every chain of the final netlist, gated share, the power ratios and the three power reports |
+| `make mutant-proofs`, `make mutant-proofs-open` | the equivalence proofs of the mutation survivors (formal/mutants.txt, in CI), and those whose proof over the whole design is still open (formal/mutants_open.txt, outside CI) |
 
 ## Layout of the repository
 
@@ -109,7 +106,6 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of releases 1.1 (vsync) and 1.2 (vsync_eco1), locked limits and the pending list |
-| eco/ | ECO 1: the patch, the cone planner and the Tcl stages on the routed database |
-| views/ | committed abstract and Liberty models of release 1.1, and of release 1.2 in views/eco1/ |
+| signoff/ | sign-off configuration, locked limits and the pending list |
+| views/ | committed abstract and Liberty models of release 1.1 |
 | runs/ | run table, run records and the placement and clock-tree pictures |
