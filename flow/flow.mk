@@ -188,3 +188,16 @@ views: $(VIEWS_DESIGN_TARGET) $(POWER_REPORTS_TARGET)
 	cp $(CONSTRAINTS) $(VIEW_DIR)/
 	$(MAKE) --no-print-directory handoff-sdc
 	@ls -l $(VIEW_DIR)
+
+# logic area by unit: the flow's synthesis with the hierarchy kept, for this
+# measurement only (build/flow/units), buffers and ties left out
+UNITS_NETLIST := $(FLOW_DIR)/results/ihp-sg13g2/vsync/units/1_2_yosys.v
+area-units:
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth > /dev/null
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth > $(FLOW_DIR)/synth_units.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/synth_units.log; exit 1; }
+	yosys -q -p "read_liberty -lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  read_verilog $(UNITS_NETLIST); hierarchy -top vsync; write_json $(FLOW_DIR)/units.json" > $(FLOW_DIR)/units_json.log 2>&1 \
+	  || { tail -10 $(FLOW_DIR)/units_json.log; exit 1; }
+	python3 scripts/area_units.py $(FLOW_DIR)/units.json --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --csv $(FLOW_DIR)/area_units.csv | tee $(FLOW_DIR)/area_units.txt
