@@ -52,17 +52,16 @@ set_input_delay {*}$cfg_clk_edge -min 0.0 $axil_inputs
 set_output_delay {*}$cfg_clk_edge -max 8.0 $axil_outputs
 set_output_delay {*}$cfg_clk_edge -min 0.0 $axil_outputs
 
-# scan ports, seven chains on clk and the last one on cfg_clk
+# scan ports. Chains 0 to 6 run on clk. Chain 7 starts on cfg_clk and ends
+# on clk behind its lockup latch.
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$clk_edge -max $scan_budget $clk_scan_inputs
 set_input_delay {*}$clk_edge -min 0.0 $clk_scan_inputs
 set_output_delay {*}$clk_edge -max $scan_budget $clk_scan_outputs
 set_output_delay {*}$clk_edge -min 0.0 $clk_scan_outputs
 set_input_delay {*}$cfg_clk_edge -max $scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$cfg_clk_edge -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_clk_edge -max $scan_budget [get_ports {scan_out[7]}]
-set_output_delay {*}$cfg_clk_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 set reset_inputs [get_ports {rst_n cfg_rst_n}]

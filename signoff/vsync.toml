@@ -68,6 +68,11 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axis_ref_tdata[28]", "s_axis_ref_tdata[29]", "s_axis_ref_tdata[30]", "s_axis_ref_tdata[31]"]
 reason = "registers are word aligned, and bits 31:28 of a map word are ignored, as the interface specification states"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch of scan chain 7 between its cfg_clk flops and its clk flops, open while cfg_clk is low; it drives only a scan data pin"
+
 [power]
 workload = "test=workload"
 

@@ -150,8 +150,20 @@ if {[llength $claimed] != [llength $clk_flops] + [llength $cfg_flops] || [llengt
     [expr {[llength $clk_flops] + [llength $cfg_flops]}] claims"
 }
 
+# eight chains of equal length. The cfg_clk flops head chain 7, whose
+# remainder is the westmost clk flops behind a lockup latch, and the other
+# clk flops fill chains 0 to 6 in strips from west to east.
+set chain_count 8
+set flop_total [expr {[llength $clk_flops] + [llength $cfg_flops]}]
+set chain_length [expr {($flop_total + $chain_count - 1) / $chain_count}]
+set shared [expr {$chain_length - [llength $cfg_flops]}]
+if {$shared < 0} {
+  error "scan: [llength $cfg_flops] cfg_clk flops exceed one chain of $chain_length"
+}
 set by_x [lsort -integer -index 1 [lmap inst $clk_flops {list $inst [lindex [centre $inst] 0]}]]
-set clk_chains 7
+set west_clk [lmap entry [lrange $by_x 0 [expr {$shared - 1}]] {lindex $entry 0}]
+set by_x [lrange $by_x $shared end]
+set clk_chains [expr {$chain_count - 1}]
 set chains {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {$chain * [llength $by_x] / $clk_chains}]
@@ -159,7 +171,26 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set strip [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]
   lappend chains [keep_synchronisers [serpentine $strip 16]]
 }
-lappend chains [keep_synchronisers [serpentine $cfg_flops 8]]
+set cfg_part [keep_synchronisers [serpentine $cfg_flops 8]]
+set clk_part [keep_synchronisers [serpentine $west_clk 8]]
+lappend chains [list {*}$cfg_part {*}$clk_part]
+
+# lockup latch between the two clocks of chain 7. It is open while the
+# cfg_clk of the last cfg_clk flop is low, so the clk flop after it takes the
+# bit that was shifted on the edge before, whatever the skew between the trees.
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set last_cfg [lindex $cfg_part end]
+set lockup [odb::dbInst_create $block $lockup_master scan_lockup_7]
+set lockup_tie [odb::dbInst_create $block $tie_master scan_lockup_7_tie]
+foreach inst [list $lockup $lockup_tie] {
+  $inst setLocation {*}[centre $last_cfg]
+  $inst setPlacementStatus PLACED
+}
+[$lockup findITerm GATE_N] connect [[$last_cfg findITerm CLK] getNet]
+set lockup_high [odb::dbNet_create $block scan_lockup_7_high]
+[$lockup_tie findITerm L_HI] connect $lockup_high
+[$lockup findITerm RESET_B] connect $lockup_high
 
 # scan enable to every flop
 set enable_net [port_buffer scan_en scan_en_buffer]
@@ -174,6 +205,12 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set wire 0
   set last_position {}
   foreach inst [lindex $chains $chain] {
+    if {$chain == $clk_chains && $inst eq [lindex $clk_part 0]} {
+      [$lockup findITerm D] connect $previous
+      set output [$lockup findITerm Q]
+      $output connect [odb::dbNet_create $block scan_lockup_7_q]
+      set previous [$output getNet]
+    }
     [$inst findITerm SCD] connect $previous
     set output [$inst findITerm Q]
     if {[$output getNet] eq "NULL"} {
@@ -187,7 +224,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set last_position $position
   }
   port_buffer scan_out\[$chain\] scan_out_buffer_$chain $previous
-  set clock [expr {$chain < $clk_chains ? "clk" : "cfg_clk"}]
+  set clock [expr {$chain < $clk_chains ? "clk" : "cfg_clk+clk"}]
   set last_flop [lindex [lindex $chains $chain] end]
   puts $lengths [format "chain %d clock %-7s flops %4d wire_um %7.0f first %s last %s" $chain $clock \
     [llength [lindex $chains $chain]] [ord::dbu_to_microns $wire] [[lindex [lindex $chains $chain] 0] getName] [$last_flop getName]]
