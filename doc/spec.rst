@@ -40,7 +40,7 @@ The received value is ``x = xi + j xq`` (Q1.15) and the map entry holds the reci
    qi = sat16(rnd(pi, 10))
    qq = sat16(rnd(pq, 10))
 
-It is written at address k of the current quotient buffer when the subcarrier belongs to a transmitter that is active in symbol n. Null subcarriers, illegal indices and inactive transmitters write nothing.
+``pi`` and ``pq`` need 29 bits before the rounding, since ``pq`` reaches 2^27 for ``xi = xq = -32768`` and ``ri = rq = -2048``. The quotient is written at address k of the current quotient buffer when the subcarrier belongs to a transmitter that is active in symbol n. Null subcarriers, illegal indices and inactive transmitters write nothing.
 
 Correlator inputs
 ~~~~~~~~~~~~~~~~~
@@ -286,9 +286,21 @@ Pipeline
 
 The map reader presents the address of entry k to the SRAM three cycles before beat k arrives. Entries 0 to 3 are read right after the map is taken, and the stream is contiguous within a symbol, so the address of every later entry is known in advance. The index, null flag and active bit are registered and decoded into one-hot enables, which are registered again near each consumer. No clock-gate enable is driven from an SRAM output or through more than a few gates. The map SRAMs are read for every subcarrier of a symbol or pass and are idle only between them, since the null flag and index are only known once read.
 
-The input multiplier takes two stages. The quotient is written into the current buffer, and the quotient of the previous symbol is read from the other buffer in the same cycle window. Each SRAM output is captured by a register placed at the SRAM's pins, because the SRAM's clock-to-output is about 6.4 ns at the slow corner.
+The input multiplier takes two stages after its operand registers, which hold the received value and the reciprocal, the reciprocal recoded into six radix-4 Booth digits per part on its way in. The first stage sums the twelve Booth rows of ``xi*ri`` and ``-xq*rq`` in one adder tree with one carry-propagate adder, and those of ``xi*rq`` and ``xq*ri`` in another, giving ``pi`` and ``pq`` in 29 bits. The second stage rounds and saturates. The quotient is written into the current buffer, and the quotient of the previous symbol is read from the other buffer in the same cycle window. Each SRAM output is captured by a register placed at the SRAM's pins, because the SRAM's clock-to-output is about 6.4 ns at the slow corner.
 
-The correlator's two complex multipliers (slope and drift) take two stages each. The product pair is broadcast to all accumulator banks, and only the bank of the subcarrier's transmitter is clocked.
+The correlator narrows its inputs, selects the neighbour and checks the pair ahead of its operand registers, and then takes two stages. Each conjugate product of ``a`` (the current quotient) and ``b`` (the neighbour or the previous quotient) is formed from three real products, which give the parts of "Correlator inputs" exactly:
+
+::
+
+   common = ai*(bi - bq)
+   re     = common + bq*(ai + aq)
+   im     = common + bi*(aq - ai)
+
+The sums and differences are formed ahead of the operand registers in 13 bits, and the factors ``ai``, ``bi`` and ``bq`` are registered as their six Booth digits. The slope and drift products share the digits, sum and difference of the current quotient. The first stage forms the six real products, each as one adder tree with one carry-propagate adder. ``bq*(ai + aq)`` reaches 2^23 and is kept in 25 bits, the other products in 24. The second stage adds them into the 25-bit parts. The product pair is broadcast to all accumulator banks, and only the bank of the subcarrier's transmitter is clocked. The clock-gate enables of both units are those of release 1.2.
+
+The RTL writes every product as its Booth rows, each with its sign bit inverted and one constant for the sign extension of all rows, because the synthesis script extends both operands of a signed ``*`` to the full product width, which about doubles the partial products. The three-product form is not used in the input stage, since its data sum and difference would sit between the FFT input port and the operand registers.
+
+At ``NUM_TX`` of 2, ``make area-units`` (the flow's synthesis with the hierarchy kept, buffers and ties left out) gives 61,655 um2 for the input stage and 92,329 um2 for the correlator, against 87,360 and 129,357 um2 for release 1.2's four real products per complex product. At placement (``make place``) the worst setup slack at the slow corner is +0.61 ns on the input stage's paths and +0.89 ns on the correlator's, with ideal clocks.
 
 Gap schedule
 ~~~~~~~~~~~~

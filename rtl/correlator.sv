@@ -22,14 +22,52 @@ module correlator #(
 );
 
   // rnd(value, 4) then sat12, only the positive side can overflow
-  function automatic logic [11:0] narrow_operand(input logic signed [15:0] value);
-    logic signed [12:0] rounded;
-    rounded = 13'((17'(value) + 17'sd8 - 17'(value[15])) >> 4);
-    if (rounded > 13'sd2047) begin
+  function automatic logic [11:0] narrow_operand(input logic [15:0] value);
+    logic round_up;
+
+    round_up = value[3] & (~value[15] | (|value[2:0]));
+    if (value[15:4] == 12'h7ff) begin
       narrow_operand = 12'h7ff;
     end else begin
-      narrow_operand = rounded[11:0];
+      narrow_operand = value[15:4] + 12'(round_up);
     end
+  endfunction
+
+  // Products are written out as radix-4 Booth rows, because the synthesis
+  // script extends both operands of a signed * to the product width, which
+  // about doubles its partial products.
+
+  // Booth digits of a 12-bit multiplier, {negative, double, single} for each
+  function automatic logic [17:0] booth_digits(input logic [11:0] multiplier);
+    for (int k = 0; k < 6; k++) begin
+      logic low;
+
+      low = (k == 0) ? 1'b0 : multiplier[2*k-1];
+      booth_digits[3*k] = multiplier[2*k] ^ low;
+      booth_digits[3*k+1] = (multiplier[2*k+1] & ~multiplier[2*k] & ~low) | (~multiplier[2*k+1] & multiplier[2*k] & low);
+      booth_digits[3*k+2] = multiplier[2*k+1];
+    end
+  endfunction
+
+  // 12 x 13 product. Each row has its sign bit inverted, and the start value
+  // stands for the sign extension of all six rows.
+  localparam logic [24:0] BOOTH_OFFSET = 25'h1556000;
+
+  function automatic logic [24:0] booth_product(input logic [17:0] digits, input logic [12:0] multiplicand);
+    logic [13:0] extended;
+    logic [24:0] sum;
+
+    extended = {multiplicand[12], multiplicand};
+    sum = BOOTH_OFFSET;
+    for (int k = 0; k < 6; k++) begin
+      logic [13:0] part;
+
+      for (int i = 0; i < 14; i++) begin
+        part[i] = ((digits[3*k] & extended[i]) | (digits[3*k+1] & ((i == 0) ? 1'b0 : extended[i-1]))) ^ digits[3*k+2];
+      end
+      sum = sum + (25'({~part[13], part[12:0]}) << (2*k)) + (25'(digits[3*k+2]) << (2*k));
+    end
+    booth_product = sum;
   endfunction
 
   logic        any_tx;
@@ -114,18 +152,33 @@ module correlator #(
   assign valid_select = |(in_tx & neighbour_valid);
   assign slope_pair = valid_select & (expected_select == {1'b0, in_position});
 
+  // a x conj(b) from three real products: common = ai (bi - bq),
+  // re = common + bq (ai + aq) and im = common + bi (aq - ai)
+  logic [12:0] current_sum;
+  logic [12:0] current_difference;
+  logic [12:0] neighbour_difference;
+  logic [12:0] previous_difference;
+
+  assign current_sum = {current_i[11], current_i} + {current_q[11], current_q};
+  assign current_difference = {current_q[11], current_q} - {current_i[11], current_i};
+  assign neighbour_difference = {neighbour_select[11], neighbour_select[11:0]} - {neighbour_select[23], neighbour_select[23:12]};
+  assign previous_difference = {previous_i[11], previous_i} - {previous_q[11], previous_q};
+
   // operand registers
-  logic                operand_slope_valid;
-  logic                operand_drift_valid;
-  logic                operand_clk;
-  logic                previous_clk;
-  logic [NUM_TX-1:0]   operand_tx;
-  logic signed [11:0]  operand_current_i;
-  logic signed [11:0]  operand_current_q;
-  logic signed [11:0]  operand_neighbour_i;
-  logic signed [11:0]  operand_neighbour_q;
-  logic signed [11:0]  operand_previous_i;
-  logic signed [11:0]  operand_previous_q;
+  logic              operand_slope_valid;
+  logic              operand_drift_valid;
+  logic              operand_clk;
+  logic              previous_clk;
+  logic [NUM_TX-1:0] operand_tx;
+  logic [17:0]       operand_current_digits;
+  logic [12:0]       operand_current_sum;
+  logic [12:0]       operand_current_difference;
+  logic [17:0]       operand_neighbour_digits_i;
+  logic [17:0]       operand_neighbour_digits_q;
+  logic [12:0]       operand_neighbour_difference;
+  logic [17:0]       operand_previous_digits_i;
+  logic [17:0]       operand_previous_digits_q;
+  logic [12:0]       operand_previous_difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,16 +200,20 @@ module correlator #(
   always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_tx <= '0;
-      operand_current_i <= '0;
-      operand_current_q <= '0;
-      operand_neighbour_i <= '0;
-      operand_neighbour_q <= '0;
+      operand_current_digits <= '0;
+      operand_current_sum <= '0;
+      operand_current_difference <= '0;
+      operand_neighbour_digits_i <= '0;
+      operand_neighbour_digits_q <= '0;
+      operand_neighbour_difference <= '0;
     end else begin
       operand_tx <= in_tx;
-      operand_current_i <= current_i;
-      operand_current_q <= current_q;
-      operand_neighbour_i <= neighbour_select[11:0];
-      operand_neighbour_q <= neighbour_select[23:12];
+      operand_current_digits <= booth_digits(current_i);
+      operand_current_sum <= current_sum;
+      operand_current_difference <= current_difference;
+      operand_neighbour_digits_i <= booth_digits(neighbour_select[11:0]);
+      operand_neighbour_digits_q <= booth_digits(neighbour_select[23:12]);
+      operand_neighbour_difference <= neighbour_difference;
     end
   end
 
@@ -169,29 +226,29 @@ module correlator #(
 
   always_ff @(posedge previous_clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_previous_i <= '0;
-      operand_previous_q <= '0;
+      operand_previous_digits_i <= '0;
+      operand_previous_digits_q <= '0;
+      operand_previous_difference <= '0;
     end else begin
-      operand_previous_i <= previous_i;
-      operand_previous_q <= previous_q;
+      operand_previous_digits_i <= booth_digits(previous_i);
+      operand_previous_digits_q <= booth_digits(previous_q);
+      operand_previous_difference <= previous_difference;
     end
   end
 
-  // partial products
+  // real products, only bq (ai + aq) reaches 2^23 and needs 25 bits
   logic                product_slope_valid;
   logic                product_drift_valid;
   logic                product_tx_clk;
   logic                product_slope_clk;
   logic                product_drift_clk;
   logic [NUM_TX-1:0]   product_tx;
-  logic signed [23:0]  slope_ii;
-  logic signed [23:0]  slope_qq;
-  logic signed [23:0]  slope_qi;
-  logic signed [23:0]  slope_iq;
-  logic signed [23:0]  drift_ii;
-  logic signed [23:0]  drift_qq;
-  logic signed [23:0]  drift_qi;
-  logic signed [23:0]  drift_iq;
+  logic [23:0]         slope_common;
+  logic [24:0]         slope_real_term;
+  logic [23:0]         slope_imaginary_term;
+  logic [23:0]         drift_common;
+  logic [24:0]         drift_real_term;
+  logic [23:0]         drift_imaginary_term;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,15 +284,13 @@ module correlator #(
 
   always_ff @(posedge product_slope_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slope_ii <= '0;
-      slope_qq <= '0;
-      slope_qi <= '0;
-      slope_iq <= '0;
+      slope_common <= '0;
+      slope_real_term <= '0;
+      slope_imaginary_term <= '0;
     end else begin
-      slope_ii <= operand_current_i * operand_neighbour_i;
-      slope_qq <= operand_current_q * operand_neighbour_q;
-      slope_qi <= operand_current_q * operand_neighbour_i;
-      slope_iq <= operand_current_i * operand_neighbour_q;
+      slope_common <= 24'(booth_product(operand_current_digits, operand_neighbour_difference));
+      slope_real_term <= booth_product(operand_neighbour_digits_q, operand_current_sum);
+      slope_imaginary_term <= 24'(booth_product(operand_neighbour_digits_i, operand_current_difference));
     end
   end
 
@@ -248,15 +303,13 @@ module correlator #(
 
   always_ff @(posedge product_drift_clk or negedge rst_n) begin
     if (!rst_n) begin
-      drift_ii <= '0;
-      drift_qq <= '0;
-      drift_qi <= '0;
-      drift_iq <= '0;
+      drift_common <= '0;
+      drift_real_term <= '0;
+      drift_imaginary_term <= '0;
     end else begin
-      drift_ii <= operand_current_i * operand_previous_i;
-      drift_qq <= operand_current_q * operand_previous_q;
-      drift_qi <= operand_current_q * operand_previous_i;
-      drift_iq <= operand_current_i * operand_previous_q;
+      drift_common <= 24'(booth_product(operand_current_digits, operand_previous_difference));
+      drift_real_term <= booth_product(operand_previous_digits_q, operand_current_sum);
+      drift_imaginary_term <= 24'(booth_product(operand_previous_digits_i, operand_current_difference));
     end
   end
 
@@ -302,8 +355,8 @@ module correlator #(
       out_slope_i <= '0;
       out_slope_q <= '0;
     end else begin
-      out_slope_i <= 25'(slope_ii) + 25'(slope_qq);
-      out_slope_q <= 25'(slope_qi) - 25'(slope_iq);
+      out_slope_i <= 25'(signed'(slope_common)) + slope_real_term;
+      out_slope_q <= 25'(signed'(slope_common)) + 25'(signed'(slope_imaginary_term));
     end
   end
 
@@ -319,8 +372,8 @@ module correlator #(
       out_drift_i <= '0;
       out_drift_q <= '0;
     end else begin
-      out_drift_i <= 25'(drift_ii) + 25'(drift_qq);
-      out_drift_q <= 25'(drift_qi) - 25'(drift_iq);
+      out_drift_i <= 25'(signed'(drift_common)) + drift_real_term;
+      out_drift_q <= 25'(signed'(drift_common)) + 25'(signed'(drift_imaginary_term));
     end
   end
 
