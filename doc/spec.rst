@@ -65,7 +65,19 @@ For each subcarrier k of an active transmitter t whose previous-valid bit is set
 Accumulators
 ~~~~~~~~~~~~
 
-Each transmitter has four accumulators of 40 bits (slope I and Q, drift I and Q), cleared at the start of every symbol. Sums are exact. The largest product magnitude is 2^23, so 512 of them need 33 bits.
+Each transmitter has four accumulators (slope I and Q, drift I and Q) in a bank of its own. All four are cleared at the start of every received symbol and when the engine is enabled, and the sums are exact. A product has a magnitude of at most 2^23, which is reached only when all four operands are -2048, and one symbol adds at most 511 slope pairs and 512 drift products to a transmitter. A slope sum is therefore at most 2^32 - 2^23 in magnitude and a drift sum at most 2^32. The bank holds the slope sums in 33 bits and the drift sums in 34, and repeats the sign up to the 40 bits that the normaliser reads. No sum can pass these bounds, because products come only from the beats of a received symbol and every received symbol starts with a clear.
+
+A bank adds a product at the clock edge after the product's cycle at the correlator output, and a sum is complete one cycle after the last product. The slope and drift registers of a bank each have a clock gate, which opens for a product of that kind for the bank's transmitter and for a clear. A clear in the cycle of a product starts the new sum from that product. The clear is a single register in the sequencer. It is loaded with the next value of ``symbol_start | clear_all``, so it equals that term in every cycle, and it drives every bank with no gate in between. It selects after the adders rather than zeroing their input. Its net reaches every bank, and when it fed the carry chains its buffering at placement put it on the worst path of the banks.
+
+==================================== ============== ==============
+figure, ``NUM_TX`` of 2              release 1.2    these banks
+==================================== ============== ==============
+flops per bank                       160            134
+logic area per bank, um2             33,570         26,933
+worst setup slack in the banks, ns   +0.445         +0.534
+==================================== ============== ==============
+
+The areas come from ``make area-units`` with the flow's settings. With only the banks and their clear changed from release 1.2, ``make synth`` gives 41,267 logic cells and 525,231 um2 against 42,485 and 538,062, with 3,271 flops against 3,334. The slack is that of ``make place``, with placement parasitics at the slow corner and ideal clocks. The worst bank path runs from the correlator's transmitter register through the enable of the addend into bit 33 of a drift sum.
 
 Normalisation
 ~~~~~~~~~~~~~
@@ -341,7 +353,7 @@ NUM_TX   logic cells  flops   clock gates
 
 Each transmitter costs about 2,700 logic cells, against the plan's 1,600, and the shared logic (input multiplier, two complex correlator multipliers, vectoring and rotation CORDICs, tracker multiplier and control) about 33,000. At ``NUM_TX`` of 4 the placed design held 49,157 cells, so even ``NUM_TX`` of 2 places about 44,000 cells. ``NUM_TX`` of 2 comes nearest to the planned 31,000 and is the value built. The generic RTL, the model and the vectors still run at every count from 2 to 6, and a simulation at 6 (``make sim-gap``) shows the gap schedule holding, with the ``SYMBOL`` interrupt 83 cycles after the last beat.
 
-The flow then synthesises without the ABC pass of the synthesis script (``SYNTH_ARGS = -noabc``), because that pass built the 40-bit accumulator adders as ripple chains (run record 03). At ``NUM_TX`` of 2 this gave 41,136 logic cells, 3,278 flops and 90 clock gates, and the frozen RTL gives 42,162 logic cells (532,846 um2), 3,280 flops and 90 clock gates.
+The flow then synthesises without the ABC pass of the synthesis script (``SYNTH_ARGS = -noabc``), because that pass maps every adder as a ripple chain (run record 03). The adders then keep the Kogge-Stone structure of the synthesis script until the final mapping. With the accumulator banks described in "Accumulators", ``make synth`` with the pass gave 500,326 um2 of logic against 525,231 um2, but ``make place`` then left 68 endpoints within 0.3 ns of failing against 4, and the banks at +0.04 ns. Han-Carlson adders in place of Kogge-Stone (``SYNTH_OPERATIONS_ARGS``) gave 503,202 um2, with 31 such endpoints and the banks again at +0.04 ns. At ``NUM_TX`` of 2 this gave 41,136 logic cells, 3,278 flops and 90 clock gates, and the frozen RTL gives 42,162 logic cells (532,846 um2), 3,280 flops and 90 clock gates.
 
 ECO 1 (release 1.2) adds the lock detection to the routed design of release 1.1 without a new floorplan. Its RTL synthesises to 160 logic cells, 54 flops and 6 clock gates more than that of release 1.1 (42,485 logic cells and 3,334 flops against 42,325 and 3,280, in the synthesis reports of ``make synth`` and ``make eco1-synth``). The ECO carries only the cones of the changed registers into the routed database, and the cells that it adds and removes are given in run record 20 (and those of its first build in run record 19).
 

@@ -32,7 +32,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 export ABC_AREA = 1
-# the abc pass inside yosys's synth left the 40-bit accumulators as ripple
-# chains, so only the final mapping runs abc
+# the abc pass inside yosys's synth maps every adder as a ripple chain, which
+# missed setup at placement, so only the final mapping runs abc, on the
+# kogge-stone adders of the synthesis script
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 8333

@@ -36,6 +36,7 @@ module symbol_seq #(
   output logic              tracker_busy,
   output logic              clear_all,
   output logic [NUM_TX-1:0] clear_tx,
+  output logic              accumulator_clear,
   output logic              front_clock_on,
   output logic              gap_clock_on,
   output logic              back_clock_on,
@@ -449,6 +450,7 @@ module symbol_seq #(
       gap_hold <= '0;
       clear_all <= 1'b0;
       clear_tx <= '0;
+      accumulator_clear <= 1'b0;
       symbol_start <= 1'b0;
       tracker_start <= 1'b0;
       front_clock_on <= 1'b0;
@@ -489,6 +491,8 @@ module symbol_seq #(
       gap_hold <= gap_hold_next;
       clear_all <= clear_all_next;
       clear_tx <= clear_tx_next;
+      // symbol_start | clear_all in one register, so that placement can put it beside the banks
+      accumulator_clear <= (start_receive & ~fft_last) | clear_all_next;
       symbol_start <= start_receive & ~fft_last;
       tracker_start <= tracker_pending & (received_gap == TRACKER_START);
       front_clock_on <= armed_next | receiving_next | (front_hold_next != 4'd0);

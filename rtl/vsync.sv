@@ -226,6 +226,7 @@ module vsync #(
   logic              tracker_start;
   logic              clear_all;
   logic [NUM_TX-1:0] clear_tx;
+  logic              accumulator_clear;
   logic              front_clock_on;
   logic              gap_clock_on;
   logic              back_clock_on;
@@ -267,6 +268,7 @@ module vsync #(
     .tracker_busy           (tracker_busy),
     .clear_all              (clear_all),
     .clear_tx               (clear_tx),
+    .accumulator_clear      (accumulator_clear),
     .front_clock_on         (front_clock_on),
     .gap_clock_on           (gap_clock_on),
     .back_clock_on          (back_clock_on),
@@ -525,13 +527,10 @@ module vsync #(
     .out_drift_q     (product_drift_q)
   );
 
-  logic                 accumulator_clear;
   logic [40*NUM_TX-1:0] sum_slope_i;
   logic [40*NUM_TX-1:0] sum_slope_q;
   logic [40*NUM_TX-1:0] sum_drift_i;
   logic [40*NUM_TX-1:0] sum_drift_q;
-
-  assign accumulator_clear = symbol_start | clear_all;
 
   for (genvar t = 0; t < NUM_TX; t++) begin : g_bank
     logic slope_enable;
