@@ -117,7 +117,24 @@ i   A[i]  i   A[i]  i   A[i]  i   A[i]
        else:       (x, y, z) = (x - rnd(y, i), y + rnd(x, i), z - A[i])
    angle = z wrapped to 16 bits
 
-The micro-rotation shifts round like every other narrowing. ``x`` grows to about 2^14 x 1.414 x 1.647, so the datapath carries 18 bits.
+The micro-rotation shifts round like every other narrowing. ``x`` grows to about 2^14 x 1.414 x 1.647, so the arithmetic is 18 bits wide. After the pre-rotation ``x`` is positive and below 2^16, and it is held unsigned in 16 bits.
+
+The unit is iterative and converts one vector at a time. A sum enters in 34 bits, which hold 512 products of magnitude 2^23, so the shift of the normalisation is at most 19. The tracker keeps the selected sum at the input for the first two cycles, and the unit does not register it. A vector passes through these cycles:
+
+======= ==========================================================================
+cycle   work
+======= ==========================================================================
+0       leading-bit detection, the shift is registered
+1       the sum is shifted, ``x``, ``y`` and their rounding bits are registered
+2       rounding, pre-rotation and micro-rotation 0 load the loop register
+3 to 7  one loop pass per cycle, micro-rotations 1 and 2 in the first, 9 and 10 in the last
+8       micro-rotations 11 and 12 on ``y`` alone, the direction of 13 and the angle
+9       the angle and the zero flag are in the output register
+======= ==========================================================================
+
+The angle is in the tracker's state register 10 cycles after its vector entered (L = 10). The loop register is busy from cycle 2 to cycle 8, so a vector can enter every six cycles (P = 6). Each pass does two micro-rotations, because two with exact rounding fit in one clock cycle at the slow corner and three do not. A one-hot pass count selects the shifts ``2j + 1`` and ``2j + 2`` of pass ``j``, so each micro-rotation in the loop is one adder with a multiplexed operand. From micro-rotation 9 on, ``rnd(y, i)`` is zero for every normalised input, so ``x`` keeps its value, and micro-rotations 11 and 12 need only 7 and 6 bits of ``y``.
+
+The unit holds 125 flops and synthesises to 31,923 um2 of logic at ``NUM_TX`` of 2, against 56,274 um2 for the ten-stage pipeline of release 1.2, which converted one vector per cycle and registered the 40-bit sums (``make area-units``, the flow's synthesis with the hierarchy kept).
 
 Tracker
 ~~~~~~~
@@ -154,6 +171,28 @@ The slope innovation is formed against ``d`` times the predicted slope and wrapp
 All four states of a transmitter are cleared when the engine is enabled and when the transmitter is activated, that is, when a ``CTRL`` write sets its ``ACTIVE`` bit. A loop starts from zero phase, so the carrier correction holds the output phase of every transmitter at the value that it had in the first symbol tracked.
 
 The gains in force for a symbol are those held by the register file at the symbol's last beat. A gain write that arrives between that beat and the end of the symbol's tracker update is held, with its response, until the update is done, and then acts from the next symbol.
+
+The updates run one transmitter at a time on one shared datapath, in a slot of T = 13 cycles each. The datapath has one 24-bit adder, one multiplier pass of 24 x 9 bits and the registers operand a (24 bits), high sum (31 bits), product and addend (24 bits each). A product of a 24-bit value ``a`` and a 17-bit factor ``b`` takes two passes. The high pass forms ``a x b[16:9]`` into the high sum, and the low pass adds ``a x b[8:0]``, the high sum times 2^9 and the rounding term of ``rnd(..., 16)``. A pass sums five radix-4 Booth rows, their sign corrections and one further operand in carry-save form, and resolves them in one 40-bit adder. The Booth digits of the next pass are registered in place of ``b``, which keeps their encoding off the multiplier path. The product ``d * tau_p`` takes no pass of its own: with the digits of ``-d`` and ``a_s << 8`` as the further operand, a single pass gives the timing innovation ``e`` directly.
+
+===== ======================================================================
+step  work
+===== ======================================================================
+0     ``e = (a_d << 8) - freq`` into operand a
+1     high pass of ``e * K_PHASE``, addend = ``phi + freq``
+2     low pass of ``e * K_PHASE`` into product
+3     high pass of ``e * K_FREQ``, ``phi`` = addend + product, addend = ``freq``
+4     low pass of ``e * K_FREQ`` into product, ``tau + delta`` into operand a
+5     ``e = (a_s << 8) - d * tau_p`` into operand a, ``freq`` = addend + product
+6     high pass of ``e * inv(d)``
+7     low pass, ``e1 = rnd(e * inv(d), 16)`` into operand a
+8     high pass of ``e1 * K_SLOPE``, addend = ``tau + delta``
+9     low pass of ``e1 * K_SLOPE`` into product
+10    high pass of ``e1 * K_DRIFT``, ``tau`` = addend + product, addend = ``delta``
+11    low pass of ``e1 * K_DRIFT`` into product
+12    ``delta`` = addend + product
+===== ======================================================================
+
+A state is written only when its loop runs. Step 0 reads the drift angle and step 5 the slope angle. The lock detection judges the carrier innovation in step 1 and the timing innovation in step 8, while each is in operand a. Release 1.2 had a 24 x 17 multiplier of two stages and T of 10. The tracker without its CORDIC, state registers and lock detection synthesises to 43,509 um2 of logic at ``NUM_TX`` of 2, against 70,373 um2 in release 1.2 (``make area-units``).
 
 Lock detection
 ~~~~~~~~~~~~~~
@@ -317,19 +356,23 @@ At ``NUM_TX`` of 2, ``make area-units`` (the flow's synthesis with the hierarchy
 Gap schedule
 ~~~~~~~~~~~~
 
-============== ==================================================================
-gap cycles     step
-============== ==================================================================
-0 to 9         the correlator and accumulator pipelines drain
-9 to 20        the sums of the active transmitters are normalised and enter the CORDIC, one per cycle
-12             the output pass of the previous symbol has drained, so states may be written
-after L        angles leave the vectoring CORDIC
-then           the tracker updates each transmitter on one shared datapath, T cycles each
-120            the next map is taken and entries 0 to 3 are read
-128            first beat of the next symbol at the earliest
-============== ==================================================================
+====================== =============================================================================
+gap cycles             step
+====================== =============================================================================
+0 to 9                 the correlator and accumulator pipelines drain
+8                      the tracker starts
+9 + 6k                 vector k enters the vectoring CORDIC, the drift sum of transmitter t as vector 2t and its slope sum as vector 2t + 1
+12                     the output pass of the previous symbol has drained, so states may be written
+19 + 6k                the angle of vector k is in its state register
+20 + 13t               the slot of transmitter t starts
+20 + 13 x ``NUM_TX``   all states are written and ``SYMBOL`` is raised
+120                    the next map is taken and entries 0 to 3 are read
+128                    first beat of the next symbol at the earliest
+====================== =============================================================================
 
-The end of the schedule is ``10 + L + 1 + NUM_TX x T``, where L is the CORDIC latency and T the tracker's cycles per transmitter, including the multiply by the inverse spacing. It must be at most 110 at ``NUM_TX`` of 6. The RTL meets it with L of 10 and T of 10 (10 + 10 + 1 + 60 = 81), and the first state is written at gap cycle 24. The CORDIC does one micro-rotation per stage where the operands are 15 or 16 bits wide and two where they are narrower, because one 16-bit micro-rotation with exact rounding takes about 2.5 ns at the slow corner. The tracker's products share one 24 x 17 multiplier of two stages. Folding it onto a 24 x 9 multiplier would save about 1,300 cells but would raise T to 13 or more, so it was not done. The gap cannot be shortened by pipelining across symbols, since the correction of symbol n needs the states updated with symbol n.
+A vector of a transmitter that was not active keeps its place in the sequence but does not enter the CORDIC, and that transmitter's angles keep their values.
+
+The schedule ends in gap cycle 20 + 13 x ``NUM_TX``, which is 46 at ``NUM_TX`` of 2 and 98 at 6, against the limit of 110 at 6. Slot 0 starts in gap cycle 20 so that its step 5 finds the slope angle of transmitter 0, which is in place in gap cycle 25, and its step 0 the drift angle, in place in gap cycle 19. The CORDIC takes 2 x P = 12 cycles per transmitter, one less than T, so the angles of every later transmitter are also in place before its slot reads them. The first state is written in gap cycle 23. In the testbench the interrupt rises 50 cycles after the last beat at ``NUM_TX`` of 2 (``make sim``) and 101 at 6 (``make sim-gap``), three or four cycles after ``SYMBOL`` is raised, depending on the phase of ``cfg_clk``. A shorter slot alone would end the schedule at most one cycle per transmitter earlier, since the CORDIC needs 12. The gap cannot be shortened by pipelining across symbols, since the correction of symbol n needs the states updated with symbol n.
 
 Correction latency
 ~~~~~~~~~~~~~~~~~~
@@ -351,7 +394,7 @@ NUM_TX   logic cells  flops   clock gates
 6        48,272       4,967   130
 ======== ============ ======= ===========
 
-Each transmitter costs about 2,700 logic cells, against the plan's 1,600, and the shared logic (input multiplier, two complex correlator multipliers, vectoring and rotation CORDICs, tracker multiplier and control) about 33,000. At ``NUM_TX`` of 4 the placed design held 49,157 cells, so even ``NUM_TX`` of 2 places about 44,000 cells. ``NUM_TX`` of 2 comes nearest to the planned 31,000 and is the value built. The generic RTL, the model and the vectors still run at every count from 2 to 6, and a simulation at 6 (``make sim-gap``) shows the gap schedule holding, with the ``SYMBOL`` interrupt 83 cycles after the last beat.
+Each transmitter costs about 2,700 logic cells, against the plan's 1,600, and the shared logic (input multiplier, two complex correlator multipliers, vectoring and rotation CORDICs, tracker multiplier and control) about 33,000. At ``NUM_TX`` of 4 the placed design held 49,157 cells, so even ``NUM_TX`` of 2 places about 44,000 cells. ``NUM_TX`` of 2 comes nearest to the planned 31,000 and is the value built. The generic RTL, the model and the vectors still run at every count from 2 to 6, and a simulation at 6 (``make sim-gap``) shows the gap schedule holding, with the ``SYMBOL`` interrupt 101 cycles after the last beat (see "Gap schedule").
 
 The flow then synthesises without the ABC pass of the synthesis script (``SYNTH_ARGS = -noabc``), because that pass maps every adder as a ripple chain (run record 03). The adders then keep the Kogge-Stone structure of the synthesis script until the final mapping. With the accumulator banks described in "Accumulators", ``make synth`` with the pass gave 500,326 um2 of logic against 525,231 um2, but ``make place`` then left 68 endpoints within 0.3 ns of failing against 4, and the banks at +0.04 ns. Han-Carlson adders in place of Kogge-Stone (``SYNTH_OPERATIONS_ARGS``) gave 503,202 um2, with 31 such endpoints and the banks again at +0.04 ns. At ``NUM_TX`` of 2 this gave 41,136 logic cells, 3,278 flops and 90 clock gates, and the frozen RTL gives 42,162 logic cells (532,846 um2), 3,280 flops and 90 clock gates.
 

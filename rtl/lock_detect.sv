@@ -42,7 +42,7 @@ module lock_detect #(
 
   assign zero = {NUM_TX{clear_all | disabled}} | clear_tx | ~active;
 
-  // innovation checks, carrier in step 3 and timing in step 7 of each slot. A clear or hold of
+  // innovation checks, carrier in step 1 and timing in step 8 of each slot. A clear or hold of
   // the transmitter from the start of its slot to the end of the update cancels its pass, since
   // the states that it judged are gone.
   logic              check_clk;
