@@ -394,6 +394,16 @@ proc deep_arrival {} {
   return [mean_arrival $pins]
 }
 
+# net of a buffer's output, or nothing for a buffer whose loads the balancing
+# has taken over
+proc buffer_output_net {pin} {
+  set net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+  if {$net eq "" || $net eq "NULL"} {
+    return ""
+  }
+  return [get_name $net]
+}
+
 # the delay that every early branch below a net still needs, or -1 where
 # a load is not part of such a branch
 proc uniform_need {net} {
@@ -406,8 +416,8 @@ proc uniform_need {net} {
     set ref [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match *df* $ref] && [dict exists $counts $net]} {
       set value [lindex [dict get $counts $net] 1]
-    } elseif {[string match sg13g2_buf* $ref]} {
-      set value [uniform_need [get_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]]]
+    } elseif {[string match sg13g2_buf* $ref] && [set out [buffer_output_net $pin]] ne ""} {
+      set value [uniform_need $out]
     } else {
       set value -1
     }
@@ -433,8 +443,8 @@ proc subtract_need {net amount} {
     dict set counts $net [list $loads [expr {$count - $amount}]]
   }
   foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-    if {[string match sg13g2_buf* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      subtract_need [get_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]] $amount
+    if {[string match sg13g2_buf* [get_property [get_cells -of_objects $pin] ref_name]] && [set out [buffer_output_net $pin]] ne ""} {
+      subtract_need $out $amount
     }
   }
 }
