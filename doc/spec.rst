@@ -377,7 +377,49 @@ The schedule ends in gap cycle 20 + 13 x ``NUM_TX``, which is 46 at ``NUM_TX`` o
 Correction latency
 ~~~~~~~~~~~~~~~~~~
 
-Output beat k leaves 11 cycles after pass cycle k. The quotient read and its pin register take 3 cycles, and the angle ``phi + (k - c) x tau`` is formed from the pre-read index in parallel. The rotation takes 7 stages of two micro-rotations each, with the quarter-turn pre-rotation in the first, and the last stage forms the gain product, rounds, saturates and loads the output register. Three micro-rotations with exact rounding take 7.4 to 8.4 ns at the slow corner after placement, which does not fit the 7.8 ns left of the period, so the plan's 10 cycles became 11, one cycle inside the limit of 12.
+Output beat k leaves 11 cycles after pass cycle k. The quotient of the beat is read in the cycles after pass cycle k and reaches the rotator from the pin register of its quotient buffer in cycle k + 3. The angle is formed from the pre-read index in cycles k to k + 2, so the rotation starts with the quotient.
+
+================ ==========================================================================================
+cycle            step
+================ ==========================================================================================
+k                tau, phi and centre of the beat's transmitter are selected by the one-hot index, and the offset k - c (10 bits) is registered with tau and phi
+k + 1            phi + (k - c) x tau modulo 2^24, from five radix-4 Booth rows of tau and the row of phi in one carry-save tree and one adder. Bits 23 to 7 and the OR of bits 6 to 0 are registered, which is all that the rounding reads
+k + 2            rounding to 16 bits, negation and the choice of the quarter turn, then the start residual and the turn are registered
+k + 3 to k + 9   micro-rotations 2j and 2j + 1 in cycle k + 3 + j. Each stage registers x, y, the residual and the turn
+k + 10           gain product, rounding and saturation into the output register
+k + 11           the corrected beat is at the port
+================ ==========================================================================================
+
+Three micro-rotations with exact rounding take 7.4 to 8.4 ns at the slow corner after placement, which does not fit the 7.8 ns left of the period, so the rotation takes two per stage, and the plan's 10 cycles became 11, one cycle inside the limit of 12.
+
+The x and y values are 18 bits wide in every stage. A quotient has a magnitude of at most 32768 x 1.414 = 46,341, and the 14 micro-rotations grow it by their gain of 1.6468 to 76,313, which needs 18 bits with the sign. The residual is kept inverted, starts at 16 bits and loses 2 bits per stage, down to 4 bits ahead of the last stage. Each stage also holds the inverted sign of its residual in a flop of its own, so that the x and y adders each take half of the sign's fanout.
+
+The quarter turn is applied after micro-rotation 13 and not ahead of the first. The last stage swaps x and y and complements the one that is negated. Because ``rnd`` is odd (``rnd(-v, s) = -rnd(v, s)``), each micro-rotation commutes with a quarter turn, so the result is bit-exact. The +1 of the negation goes into the gain product.
+
+The gain product is the sum of six shifted copies of the operand (19898 = 2^14 + 2^12 - 2^9 - 2^6 - 2^3 + 2^1) and a bias row, which holds 2^14 for the rounding, 19898 for the negation, 3 for the three subtracted copies and -1 for a negative product. Five carry-save levels reduce the seven rows to two, and one adder gives the sum. The saturation does not wait for that adder. The operand itself is compared with the two thresholds below, since ``rnd(53961 x 19898, 15)`` is 32767 and ``rnd(-53963 x 19898, 15)`` is -32768.
+
+=============================== ==============================
+operand (after the negation)    output
+=============================== ==============================
+53962 or more                   32767
+-53964 or less                  -32768
+otherwise                       ``rnd(operand x 19898, 15)``
+=============================== ==============================
+
+The adders of the 28 micro-rotations and of the gain product are Sklansky prefix adders written in the RTL. Synthesis maps ``+`` onto a Kogge-Stone network, which has the same depth and nearly twice the prefix cells. The angle's carry-save tree and the residual steps keep the synthesis adder.
+
+The rotator was measured with ``NUM_TX`` of 2. ``make area-units`` gives its logic area with the flow's synthesis settings and the hierarchy kept, and the slack comes from OpenSTA with placement parasitics on the database of ``make place``.
+
+=============================================== =============== ===============
+figure                                          release 1.2     this design
+=============================================== =============== ===============
+logic area (um2)                                112,515         98,572
+flops                                           542             529
+worst slack into the first stage (ns)           +0.11           +0.37
+worst slack between two rotator registers (ns)  +0.27           +0.58
+=============================================== =============== ===============
+
+The path into the first stage starts at the select and pin registers of the quotient buffers and crosses the block to the rotator, so its slack depends more on the placement than on the rotator.
 
 Size and floorplan
 ------------------

@@ -125,7 +125,10 @@ module csr #(
     end
   end
 
-  // transmitter configuration
+  // transmitter configuration. Each written byte has a clock gate of its own, on the response
+  // register's clock, so the byte strobes need no hold multiplexers and the free-running clock
+  // carries none of these gates.
+  logic        response_clk;
   logic [31:0] comb_value [NUM_TX];
   logic [31:0] gain_t_value [NUM_TX];
   logic [31:0] gain_c_value [NUM_TX];
@@ -135,14 +138,13 @@ module csr #(
     logic        comb_write;
     logic        gain_t_write;
     logic        gain_c_write;
-    logic        config_clk;
+    logic [2:0]  comb_clk;
+    logic [3:0]  gain_t_clk;
+    logic [3:0]  gain_c_clk;
     logic [5:0]  spacing_value;
     logic [8:0]  centre_value;
     logic [31:0] gain_t;
     logic [31:0] gain_c;
-    logic [31:0] comb_merged;
-    logic [31:0] gain_t_merged;
-    logic [31:0] gain_c_merged;
 
     assign selected = act_write & transmitter_block & (transmitter == 3'(t));
     assign comb_write = selected & (offset == 3'd0) & ~refused;
@@ -152,36 +154,82 @@ module csr #(
     assign comb_value[t] = {7'd0, centre_value, 10'd0, spacing_value};
     assign gain_t_value[t] = gain_t;
     assign gain_c_value[t] = gain_c;
-    assign comb_merged = merge(comb_value[t], request_data, request_strobe);
-    assign gain_t_merged = merge(gain_t, request_data, request_strobe);
-    assign gain_c_merged = merge(gain_c, request_data, request_strobe);
 
-    clock_gate u_config_gate (
-      .clk         (clk),
-      .enable      (comb_write | gain_t_write | gain_c_write),
+    // spacing in byte 0, centre in bytes 2 and 3
+    clock_gate u_spacing_gate (
+      .clk         (response_clk),
+      .enable      (comb_write & request_strobe[0]),
       .test_enable (test_mode),
-      .gated_clk   (config_clk)
+      .gated_clk   (comb_clk[0])
     );
 
-    always_ff @(posedge config_clk or negedge rst_n) begin
+    clock_gate u_centre_low_gate (
+      .clk         (response_clk),
+      .enable      (comb_write & request_strobe[2]),
+      .test_enable (test_mode),
+      .gated_clk   (comb_clk[1])
+    );
+
+    clock_gate u_centre_high_gate (
+      .clk         (response_clk),
+      .enable      (comb_write & request_strobe[3]),
+      .test_enable (test_mode),
+      .gated_clk   (comb_clk[2])
+    );
+
+    always_ff @(posedge comb_clk[0] or negedge rst_n) begin
       if (!rst_n) begin
         spacing_value <= 6'd1;
-        centre_value <= 9'd256;
-        gain_t <= '0;
-        gain_c <= '0;
       end else begin
-        // config_clk ticks only for a write to this transmitter, so the offset
-        // alone picks the register. The write strobe then drives the gate's
-        // enable and not the 96 data selects.
-        if (offset == 3'd0) begin
-          spacing_value <= comb_merged[5:0];
-          centre_value <= comb_merged[24:16];
+        spacing_value <= request_data[5:0];
+      end
+    end
+
+    always_ff @(posedge comb_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        centre_value[7:0] <= 8'd0;
+      end else begin
+        centre_value[7:0] <= request_data[23:16];
+      end
+    end
+
+    always_ff @(posedge comb_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        centre_value[8] <= 1'b1;
+      end else begin
+        centre_value[8] <= request_data[24];
+      end
+    end
+
+    // gains, a byte at a time
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      clock_gate u_gain_t_gate (
+        .clk         (response_clk),
+        .enable      (gain_t_write & request_strobe[b]),
+        .test_enable (test_mode),
+        .gated_clk   (gain_t_clk[b])
+      );
+
+      clock_gate u_gain_c_gate (
+        .clk         (response_clk),
+        .enable      (gain_c_write & request_strobe[b]),
+        .test_enable (test_mode),
+        .gated_clk   (gain_c_clk[b])
+      );
+
+      always_ff @(posedge gain_t_clk[b] or negedge rst_n) begin
+        if (!rst_n) begin
+          gain_t[8*b +: 8] <= '0;
+        end else begin
+          gain_t[8*b +: 8] <= request_data[8*b +: 8];
         end
-        if (offset == 3'd1) begin
-          gain_t <= gain_t_merged;
-        end
-        if (offset == 3'd2) begin
-          gain_c <= gain_c_merged;
+      end
+
+      always_ff @(posedge gain_c_clk[b] or negedge rst_n) begin
+        if (!rst_n) begin
+          gain_c[8*b +: 8] <= '0;
+        end else begin
+          gain_c[8*b +: 8] <= request_data[8*b +: 8];
         end
       end
     end
@@ -194,50 +242,46 @@ module csr #(
     assign gain_freq[16*t +: 16] = gain_c[31:16];
   end
 
-  // lock rule. Its gates take the response register's clock, which ticks on every request that
-  // acts, so that the free-running clock carries no new load.
-  logic        response_clk;
+  // lock rule, with byte gates on the response register's clock like the transmitter registers
   logic        lock_limit_write;
   logic        lock_control_write;
-  logic        lock_limit_clk;
+  logic [3:0]  lock_limit_clk;
   logic        lock_control_clk;
-  logic [31:0] lock_limit_merged;
   logic [31:0] lock_control_value;
-  logic [3:0]  lock_count_merged;
 
   assign lock_limit_write = act_write & (request_address == 8'h06);
   assign lock_control_write = act_write & (request_address == 8'h07);
-  assign lock_limit_merged = merge(lock_limit, request_data, request_strobe);
   assign lock_control_value = {28'd0, lock_count};
-  assign lock_count_merged = request_strobe[0] ? request_data[3:0] : lock_count;
 
-  clock_gate u_lock_limit_gate (
-    .clk         (response_clk),
-    .enable      (lock_limit_write),
-    .test_enable (test_mode),
-    .gated_clk   (lock_limit_clk)
-  );
+  for (genvar b = 0; b < 4; b++) begin : g_lock_byte
+    clock_gate u_lock_limit_gate (
+      .clk         (response_clk),
+      .enable      (lock_limit_write & request_strobe[b]),
+      .test_enable (test_mode),
+      .gated_clk   (lock_limit_clk[b])
+    );
+
+    always_ff @(posedge lock_limit_clk[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        lock_limit[8*b +: 8] <= '0;
+      end else begin
+        lock_limit[8*b +: 8] <= request_data[8*b +: 8];
+      end
+    end
+  end
 
   clock_gate u_lock_control_gate (
     .clk         (response_clk),
-    .enable      (lock_control_write),
+    .enable      (lock_control_write & request_strobe[0]),
     .test_enable (test_mode),
     .gated_clk   (lock_control_clk)
   );
-
-  always_ff @(posedge lock_limit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lock_limit <= '0;
-    end else begin
-      lock_limit <= lock_limit_merged;
-    end
-  end
 
   always_ff @(posedge lock_control_clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_count <= '0;
     end else begin
-      lock_count <= lock_count_merged;
+      lock_count <= request_data[3:0];
     end
   end
 

@@ -61,6 +61,7 @@ module qbuf_ctrl #(
 
   logic              write_3;
   logic              select_3;
+  logic              pin1_select_3;
 
   logic stage_1_clk;
   logic stage_2_clk;
@@ -150,11 +151,13 @@ module qbuf_ctrl #(
       correlate_tx <= '0;
       correlate_position <= '0;
       select_3 <= 1'b0;
+      pin1_select_3 <= 1'b0;
     end else begin
       correlate_drift <= drift_2;
       correlate_tx <= tx_2;
       correlate_position <= position_2;
       select_3 <= select_2;
+      pin1_select_3 <= ~select_2;
     end
   end
 
@@ -207,6 +210,11 @@ module qbuf_ctrl #(
     end
   end
 
-  assign previous_quotient = select_3 ? pin0 : pin1;
+  // the select is held twice, the second copy inverted so that synthesis keeps it, and each
+  // copy drives half of the multiplexer. One copy with 32 loads cost about a nanosecond of
+  // buffering on the way to the correction. Both copies are 0 after reset, which is harmless
+  // because the pin registers are then 0 as well and load together with the copies.
+  assign previous_quotient[15:0] = select_3 ? pin0[15:0] : pin1[15:0];
+  assign previous_quotient[31:16] = pin1_select_3 ? pin1[31:16] : pin0[31:16];
 
 endmodule

@@ -41,6 +41,30 @@ module rotator #(
     endcase
   endfunction
 
+  // a + b + carry_in on a Sklansky prefix network. Synthesis maps '+' onto a Kogge-Stone network,
+  // which has the same depth and about twice the prefix cells.
+  function automatic logic [33:0] prefix_add(
+    input logic [33:0] a,
+    input logic [33:0] b,
+    input logic        carry_in
+  );
+    logic [34:0] generate_bit;
+    logic [34:0] propagate;
+    logic [34:0] half_sum;
+    generate_bit = {a & b, carry_in};
+    propagate = {a ^ b, 1'b0};
+    half_sum = propagate;
+    for (int l = 0; l < 6; l++) begin
+      for (int i = 0; i < 35; i++) begin
+        if ((i >> l) & 1) begin
+          generate_bit[i] = generate_bit[i] | (propagate[i] & generate_bit[((i >> l) << l) - 1]);
+          propagate[i] = propagate[i] & propagate[((i >> l) << l) - 1];
+        end
+      end
+    end
+    prefix_add = half_sum[34:1] ^ generate_bit[33:0];
+  endfunction
+
   // value + rnd(operand, shift), or value - rnd(operand, shift) when subtract is set.
   // the rounding increment goes into the carry-in, so each step is a single adder
   function automatic logic signed [17:0] rotate_term(
@@ -59,7 +83,7 @@ module rotator #(
       below_half = (18'd1 << (shift - 5'd1)) - 18'd1;
       round_bit = operand[shift - 5'd1] & (~operand[17] | (|(operand & below_half)));
     end
-    rotate_term = value + (subtract ? ~shifted : shifted) + 18'(subtract ^ round_bit);
+    rotate_term = 18'(prefix_add(34'(value), 34'(subtract ? ~shifted : shifted), subtract ^ round_bit));
   endfunction
 
   // the residual is kept as ~r, so its sign bit is set exactly when r >= 0
@@ -74,36 +98,53 @@ module rotator #(
     end
   endfunction
 
-  // sign of the output before scaling, after the negation of a quarter turn
-  function automatic logic scale_negative(
-    input logic signed [17:0] value,
-    input logic               negate
+  // three rows to two, as {carry, sum}
+  function automatic logic [65:0] carry_save(
+    input logic [32:0] a,
+    input logic [32:0] b,
+    input logic [32:0] c
   );
-    scale_negative = negate ? (~value[17] & (|value)) : value[17];
+    carry_save = {33'((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
-  // rnd(value * 19898, 15) then sat16, negated first when negate is set. The
-  // operand arrives complemented where negate is set, with its sign from
-  // scale_negative, and the +1 of the negation is folded into the bias, so it
-  // costs no adder of its own.
+  // rnd(value * 19898, 15) then sat16, negated first when negate is set. The operand arrives
+  // complemented where negate is set, and the +1 of the negation goes into the bias.
   function automatic logic [15:0] scale_output(
     input logic signed [17:0] complemented,
-    input logic               negate,
-    input logic               negative
+    input logic               negate
   );
+    logic               negative;
     logic signed [32:0] operand;
     logic signed [32:0] bias;
-    logic signed [17:0] scaled;
+    logic [65:0]        first;
+    logic [65:0]        second;
+    logic [65:0]        third;
+    logic [65:0]        fourth;
+    logic [65:0]        fifth;
+    logic [32:0]        total;
+    negative = negate ? (complemented[17] & ~&complemented) : complemented[17];
     operand = 33'(complemented);
-    bias = (negate ? 33'sd19898 : 33'sd0) + 33'sd16384 - 33'(negative);
-    scaled = 18'(((operand <<< 14) + (operand <<< 12) - (operand <<< 9)
-                  - (operand <<< 6) - (operand <<< 3) + (operand <<< 1) + bias) >> 15);
-    if (scaled > 18'sd32767) begin
+
+    // bias: 2^14 for the rounding, 19898 for the negation, 3 for the three subtracted rows,
+    // which are complemented, and -1 for a negative product, which clears bit 0 of the odd sum
+    bias = (negate ? 33'sd36285 : 33'sd16387) ^ 33'(negative);
+
+    first = carry_save(operand << 14, operand << 12, ~(operand << 9));
+    second = carry_save(~(operand << 6), ~(operand << 3), operand << 1);
+    third = carry_save(first[32:0], first[65:33], second[32:0]);
+    fourth = carry_save(second[65:33], bias, third[32:0]);
+    fifth = carry_save(third[65:33], fourth[32:0], fourth[65:33]);
+
+    total = 33'(prefix_add(34'(fifth[32:0]), 34'(fifth[65:33]), 1'b0));
+
+    // saturation is decided from the operand against the thresholds of the rounded product
+    // (53962 and -53964 for the operand value), so that it does not wait for the adders
+    if (complemented >= (negate ? 18'sd53961 : 18'sd53962)) begin
       scale_output = 16'h7fff;
-    end else if (scaled < -18'sd32768) begin
+    end else if (complemented <= (negate ? -18'sd53965 : -18'sd53964)) begin
       scale_output = 16'h8000;
     end else begin
-      scale_output = scaled[15:0];
+      scale_output = total[30:15];
     end
   endfunction
 
@@ -196,32 +237,52 @@ module rotator #(
     end
   end
 
-  // phase ramp, split at bit 12 of tau
-  logic signed [12:0] tau_low;
-  logic [11:0]        offset_wide;
-  logic signed [23:0] ramp_low_next;
-  logic [11:0]        ramp_high_next;
+  // phase ramp phi + (k - c) * tau modulo 2^24, with radix-4 Booth digits of the offset. A
+  // negative row is complemented and its +1 goes into ramp_negate, which fills the row's own
+  // lowest free bit.
+  logic [10:0] booth_bits;
+  logic [23:0] ramp_row [5];
+  logic [23:0] ramp_negate;
+  logic [23:0] ramp;
 
-  assign tau_low = signed'({1'b0, angle_tau[11:0]});
-  assign offset_wide = 12'(angle_offset);
-  assign ramp_low_next = angle_offset * tau_low + angle_phi;
-  assign ramp_high_next = offset_wide * angle_tau[23:12];
+  assign booth_bits = {angle_offset, 1'b0};
 
-  logic [23:0] ramp_low;
-  logic [11:0] ramp_high;
+  always_comb begin
+    ramp_negate = '0;
+    for (int j = 0; j < 5; j++) begin
+      logic        single;
+      logic        double;
+      logic        negate;
+      logic [23:0] magnitude;
+
+      single = booth_bits[2*j+1] ^ booth_bits[2*j];
+      double = (booth_bits[2*j+2] & ~booth_bits[2*j+1] & ~booth_bits[2*j])
+             | (~booth_bits[2*j+2] & booth_bits[2*j+1] & booth_bits[2*j]);
+      negate = booth_bits[2*j+2];
+      magnitude = ({24{single}} & angle_tau) | ({24{double}} & (angle_tau << 1));
+      ramp_row[j] = (magnitude ^ {24{negate}}) << (2 * j);
+      ramp_negate[2*j] = negate;
+    end
+  end
+
+  assign ramp = ramp_row[0] + ramp_row[1] + ramp_row[2] + ramp_row[3] + ramp_row[4]
+              + angle_phi + ramp_negate;
+
+  // only the bits that the rounding to 16 bits reads are kept
+  logic [16:0] theta;
+  logic        theta_sticky;
 
   always_ff @(posedge data_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      ramp_low <= '0;
-      ramp_high <= '0;
+      theta <= '0;
+      theta_sticky <= 1'b0;
     end else begin
-      ramp_low <= ramp_low_next;
-      ramp_high <= ramp_high_next;
+      theta <= ramp[23:7];
+      theta_sticky <= |ramp[6:0];
     end
   end
 
   // angle, rounding and quarter-turn decision
-  logic [23:0]        theta;
   logic               theta_round;
   logic [15:0]        rounded_angle;
   logic signed [16:0] inverted_angle;
@@ -229,9 +290,8 @@ module rotator #(
   logic               turn_minus_next;
   logic signed [15:0] start_residual_next;
 
-  assign theta = {ramp_low[23:12] + ramp_high, ramp_low[11:0]};
-  assign theta_round = theta[7] & (~theta[23] | (|theta[6:0]));
-  assign rounded_angle = theta[23:8] + 16'(theta_round);
+  assign theta_round = theta[0] & (~theta[16] | theta_sticky);
+  assign rounded_angle = theta[16:1] + 16'(theta_round);
   assign inverted_angle = 17'(signed'(rounded_angle)) - 17'sd1;
   assign turn_plus_next = inverted_angle < -17'sd16385;
   assign turn_minus_next = inverted_angle > 17'sd16383;
@@ -247,14 +307,17 @@ module rotator #(
   end
 
   logic signed [15:0] start_residual;
+  logic               start_inverse;
   logic [1:0]         start_turn;
 
   always_ff @(posedge data_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       start_residual <= '0;
+      start_inverse <= 1'b0;
       start_turn <= '0;
     end else begin
       start_residual <= start_residual_next;
+      start_inverse <= ~start_residual_next[15];
       start_turn <= {turn_plus_next, turn_minus_next};
     end
   end
@@ -267,6 +330,7 @@ module rotator #(
     logic signed [17:0] x;
     logic signed [17:0] y;
     logic               direction;
+    logic               inverse;
     logic signed [17:0] next_x;
     logic signed [17:0] next_y;
 
@@ -294,6 +358,16 @@ module rotator #(
 
       assign direction = residual[WIDTH-1];
 
+      // each stage register holds the inverted sign in a flop of its own, so that x and y each
+      // take half of the sign's fanout. Being inverted, synthesis does not merge it with the sign.
+      if (i == 0) begin : g_start_inverse
+        assign inverse = start_inverse;
+      end else if (i % 2 == 0) begin : g_register_inverse
+        assign inverse = g_rotate[i/2].g_angle.inverse;
+      end else begin : g_chain_inverse
+        assign inverse = ~direction;
+      end
+
       if (i < 12) begin : g_step
         logic signed [NEXT_WIDTH-1:0] next_residual;
         assign next_residual = NEXT_WIDTH'(residual_step(16'(residual), micro_angle(i)));
@@ -301,10 +375,11 @@ module rotator #(
     end else begin : g_last
       // only the sign of the last residual is needed
       assign direction = g_micro[12].g_angle.residual < (g_micro[12].direction ? -4'sd3 : 4'sd3);
+      assign inverse = ~direction;
     end
 
     assign next_x = rotate_term(x, y, 5'(i), direction);
-    assign next_y = rotate_term(y, x, 5'(i), ~direction);
+    assign next_y = rotate_term(y, x, 5'(i), inverse);
   end
 
   // stage registers, stage s holds the values ahead of micro-rotation 2s
@@ -326,14 +401,11 @@ module rotator #(
         end
       end
     end else begin : g_output
-      // the last stage holds the outputs ahead of the scaling: swapped and
-      // complemented for the quarter turn, with the sign that the rounding
-      // needs, so that the turn bits no longer fan out into the scaling adders
+      // the last stage holds the outputs ahead of the scaling, swapped and complemented for the
+      // quarter turn, so that the turn bits no longer fan out into the scaling adders
       logic               swap;
       logic signed [17:0] turned_x;
       logic signed [17:0] turned_y;
-      logic               negative_x;
-      logic               negative_y;
 
       assign swap = |g_rotate[s-1].turn;
       assign turned_x = swap ? g_micro[2*s-1].next_y : g_micro[2*s-1].next_x;
@@ -343,13 +415,9 @@ module rotator #(
         if (!rst_n) begin
           x <= '0;
           y <= '0;
-          negative_x <= 1'b0;
-          negative_y <= 1'b0;
         end else begin
           x <= turned_x ^ {18{g_rotate[s-1].turn[1]}};
           y <= turned_y ^ {18{g_rotate[s-1].turn[0]}};
-          negative_x <= scale_negative(turned_x, g_rotate[s-1].turn[1]);
-          negative_y <= scale_negative(turned_y, g_rotate[s-1].turn[0]);
         end
       end
     end
@@ -374,12 +442,15 @@ module rotator #(
 
     if (s < 7) begin : g_angle
       logic signed [WIDTH-1:0] residual;
+      logic                    inverse;
 
       always_ff @(posedge data_clk[s+2] or negedge rst_n) begin
         if (!rst_n) begin
           residual <= '0;
+          inverse <= 1'b0;
         end else begin
           residual <= g_micro[2*s-1].g_angle.g_step.next_residual;
+          inverse <= ~g_micro[2*s-1].g_angle.g_step.next_residual[WIDTH-1];
         end
       end
     end
@@ -390,8 +461,8 @@ module rotator #(
   logic [15:0]        corrected_i;
   logic [15:0]        corrected_q;
 
-  assign corrected_i = scale_output(g_rotate[7].x, g_rotate[7].turn[1], g_rotate[7].g_output.negative_x);
-  assign corrected_q = scale_output(g_rotate[7].y, g_rotate[7].turn[0], g_rotate[7].g_output.negative_y);
+  assign corrected_i = scale_output(g_rotate[7].x, g_rotate[7].turn[1]);
+  assign corrected_q = scale_output(g_rotate[7].y, g_rotate[7].turn[0]);
 
   // port registers
   logic output_clk;
