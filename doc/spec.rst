@@ -478,7 +478,7 @@ func     0           0             ``clk`` 8.333 ns, ``cfg_clk`` 16.666 ns
 shift    1           1             both 40 ns (25 MHz)
 ======== =========== ============= ====================================
 
-In shift mode every clock gate is open through its test enable and every reset synchroniser is bypassed, so the flops' resets follow the (inactive) reset ports. Scan chains do not mix clocks. The 3,280 flops of the frozen RTL give eight chains, seven on ``clk`` and one on ``cfg_clk``. ECO 1 stitches each of its 54 flops into the chain of its own clock, just ahead of the nearest flop, so that release 1.2 has 3,334 flops on the same eight chains.
+In shift mode every clock gate is open through its test enable and every reset synchroniser is bypassed, so the flops' resets follow the (inactive) reset ports. The flops are stitched after placement into eight chains of equal length, to within one flop. Chains 0 to 6 hold ``clk`` flops only, in strips from west to east. Chain 7 starts with every ``cfg_clk`` flop and ends with the westmost ``clk`` flops, and a lockup latch (``scan_lockup_7``, ``sg13g2_dllrq_1``) sits between the two parts. The latch is open while the ``cfg_clk`` of the last ``cfg_clk`` flop is low, so the first ``clk`` flop after it takes the bit shifted on the edge before, whatever the skew between the two trees. ``scan_in[7]`` is therefore timed against ``cfg_clk`` and ``scan_out[7]`` against ``clk``. The second stage of each reset synchroniser follows its first stage in the same chain, so no chain ends on a first stage.
 
 Power and clock gating
 ----------------------
