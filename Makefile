@@ -27,7 +27,7 @@ ci-function:
 # ci-flow runs synthesis through global placement, the early sign-off run on
 # the placed database and the floorplan check, and mutant-proofs the
 # equivalence of the mutants that the bench cannot catch
-ci: model-test ci-function ci-flow fourstate mutant-proofs
+ci: model-test ci-function ci-flow fourstate mutant-proofs properties
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v build/flow/pnr/global_place.odb"
 
 # the whole sign-off from a clean checkout: the flow to GDS, the hand-off

@@ -66,7 +66,8 @@
       "+test=align",
       "+test=lock",
       "+test=lock_modes",
-      "+test=lock_events"
+      "+test=lock_events",
+      "+test=lock_resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. The change of the clock gating and clock structure after the RTL freeze (specification, "Power and clock gating") was reviewed the same way against the requirements and the changed plan, and gave G1 to G8. The rebuilt clock tree of release 1.1 (specification, "Clock structure") was reviewed once more in the same way and gave C1 to C13. The lock detection of ECO 1 (specification, "Lock detection") was reviewed once against the requirements and the changed specification alone, and gave L1 to L12. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. The change of the clock gating and clock structure after the RTL freeze (specification, "Power and clock gating") was reviewed the same way against the requirements and the changed plan, and gave G1 to G8. The rebuilt clock tree of release 1.1 (specification, "Clock structure") was reviewed once more in the same way and gave C1 to C13. The lock detection of ECO 1 (specification, "Lock detection") was reviewed once against the requirements and the changed specification alone, and gave L1 to L12. L13 was found when the bound of the gap clock was written into the specification. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +206,13 @@ The plan was reviewed before design work against the requirements alone, by work
    * - L1
      - A ``LOCK_LIMIT`` or ``LOCK_CTRL`` write held during an update meets a core reset, which must assert by e5, or a configuration reset.
      - high
-     - The specification states that the held write meets a reset as a held gain write does: the closing of the port for a core reset releases it and it is performed before the ``clk`` domain's reset. The configuration reset follows its existing rule for a write whose request has reached the register file.
-     - bench run ``lock_modes`` (core reset while locked). No run holds a lock write across either reset, so that case is not tested.
+     - The specification states that the held write meets a reset as a held gain write does: the closing of the port for a core reset releases it and it is performed before the ``clk`` domain's reset. A configuration reset performs it completely when the update is done, the rule for a write whose request has reached the register file. Release 1.2 drops the held write at a configuration reset, which is open.
+     - bench run ``lock_resets``: each register held, with the core reset alone and both resets together at their minimum lengths placed in every ``cfg_clk`` cycle from the write's handshake to gap cycle 112, so the sweep covers the hold for any L and T that meet the gap schedule. It rejects a register file whose closing port does not release the write (``make sim-lock-resets-bad``). Run ``lock_cfg_resets`` places the configuration reset alone from 4 to 112 cycles after the handshake and fails: the write is lost at every place from 4 to 38 (``make sim-lock-cfg-resets``, outside the sign-off bench). Places 0 and 2 are not run, since the model's two timing bounds disagree there on whether the request has reached the register file.
    * - L2
      - ``ACTIVE(t)`` cleared after t's slot and set again before ``SYMBOL`` commits a pass judged on states that the activation has cleared.
      - high
      - A clear or hold of t from the start of its slot to the ``SYMBOL`` cycle cancels t's update, and a pass adds one to the run count held in the ``SYMBOL`` cycle. The RTL keeps a cancel flag for the slot and clears the pending pass.
-     - not tested: the model takes the whole update in the ``SYMBOL`` cycle, and the slot's cycles are an open delay of the specification, so the generator cannot place the race
+     - property ``lock-cancel`` (``make properties``), proved on the tracker at ``NUM_TX`` of 2 and 6: a cleared ``ACTIVE`` bit, an activation, an enable or a disable in any cycle from the first cycle of t's slot to the ``SYMBOL`` cycle leaves ``LOCKED(t)`` at 0 and the run count at 0. The window is taken from the tracker's own slot signals, so it follows any change of L and T. The tracker's inputs are held to the sequencer's and register file's rules by assumptions. It rejects a copy whose cancel flag is stuck at 0 (``make properties-bad``). The bench does not place the race, because the model takes the whole update in the ``SYMBOL`` cycle.
    * - L3
      - The cycle in which a held ``LOCK_CTRL`` write acts, and so the ``COUNT`` that forms ``LOCK_STATUS`` in the ``SYMBOL`` cycle, is not given.
      - medium
@@ -263,4 +263,10 @@ The plan was reviewed before design work against the requirements alone, by work
      - low
      - The specification defines it so, as the register file has always done.
      - bench run ``lock_modes`` (``ACTIVE`` set again while locked)
+   * - L13
+     - ECO 1 keeps ``u_gap_gate`` open while a ``LOCK`` event is pending, with no bound given. The event is acknowledged only from the ``cfg_clk`` side, so with ``cfg_rst_n`` held low and ``rst_n`` high, an update that changes ``LOCK_STATUS`` keeps the tracker's unit clock running for as long as the configuration reset lasts.
+     - medium
+     - The specification bounds the gate (section "Power and clock gating"): at most 3 cycles after a ``LOCK`` event is raised or the configuration domain leaves reset, and closed for a pending event while that reset lasts. The RTL is not changed yet, so the last rule is open.
+     - property ``gap-gate-bound`` with the configuration port out of reset (``make properties``), which rejects a copy with a pass bit stuck at 1 (``make properties-bad``). Property ``gap-gate-configuration-reset`` with both resets free fails (``make properties-open``): a ``LOCK`` event raised as the configuration reset asserts leaves the gate open while that reset lasts.
+
 The budget review could not show a failure of the 60% half-load ratio. It noted that the load-independent share of power (the clock tree up to the fine gates, the map reads and the sequencer) must stay at or below about 20% of full load, and that share is estimated at the first placement. On the routed design the power script read that share as 15.5% (run record 12), yet the half-load ratio came out at 63.4%: once the clock tree is built, the script no longer finds the unit gates behind their buffers, so its share leaves out most of the tree, and the clock tree that toggles at both loads (the trunk ahead of every gate and the branches below the unit gates) took about 5.9 mW at half load (run record 13). The budget in this form did not hold the ratio.

@@ -212,13 +212,13 @@ An update of an active transmitter (one that was active in the received symbol, 
    run(t) = 0                     after any other update of t
    LOCKED(t) = COUNT != 0 and run(t) >= COUNT and CTRL.ACTIVE(t) = 1 and STATUS.DISABLED = 0
 
-A limit of 0 passes only innovations of exactly zero, and the largest limit, 0xFFFF (0xFFFF00 after the multiply by 256), passes every innovation, since ``|e|`` is at most 2^23. The first update after a transmitter is activated or the engine is enabled never passes, because previous-valid is clear and the carrier loop is skipped. So does the first update after a dropped symbol or a gap of more than 640 cycles. A transmitter that was not active in the symbol is not updated, and its run count is unchanged. The run counts go on counting while ``COUNT`` is 0, so a ``COUNT`` written later can give ``LOCKED`` at once, and a ``LOCK_LIMIT`` write leaves them as they are until the next update.
+A limit of 0 passes only innovations of exactly zero, and the largest limit, 0xFFFF (0xFFFF00 after the multiply by 256), passes every innovation, since ``|e|`` is at most 2^23. The update of the first symbol received after a transmitter is activated or the engine is enabled never passes, because previous-valid is clear and the carrier loop is skipped. So does the first update after a dropped symbol or a gap of more than 640 cycles. An activation between a symbol's last beat and the transmitter's slot comes before that symbol's update, which then runs on the cleared states with the previous-valid bit of its reception, so that update can pass. A transmitter that was not active in the symbol is not updated, and its run count is unchanged. The run counts go on counting while ``COUNT`` is 0, so a ``COUNT`` written later can give ``LOCKED`` at once, and a ``LOCK_LIMIT`` write leaves them as they are until the next update.
 
 The run count of t is 0 at the core reset, is cleared whenever the states of t are cleared (the engine is enabled, or t is activated, which is a change of the stored ``ACTIVE(t)`` from 0 to 1), and is held at 0 while ``CTRL.ACTIVE(t)`` is 0 and while the engine is disabled (``STATUS.DISABLED`` is 1). Nothing else clears it. The hold wins over an update of t that takes effect in the same cycle. ``LOCKED(t)`` is therefore 0 from the cycle in which ``ACTIVE(t)`` is cleared or ``STATUS.DISABLED`` is set. A symbol that is dropped updates no tracker, so it leaves every run count and ``LOCKED`` bit unchanged: lock describes the tracker states, and a drop leaves those unchanged too. The drop clears every previous-valid bit, so the next received symbol skips the carrier loops, and that update clears the run counts.
 
-Each update is judged in its transmitter's tracker slot, and the run counts of a symbol's updates take effect together in the cycle in which ``SYMBOL`` is raised, so that ``LOCK_STATUS`` agrees with the tracker states that ``SYMBOL`` announces. A pass adds one to the run count held in that cycle. If ``ACTIVE(t)`` is 0 in any cycle from t's slot to the ``SYMBOL`` cycle, or t is activated in that time, the update of t is cancelled and its run count stays 0, because the states that it judged are gone. A read of ``LOCK_STATUS`` during the update returns the bits held before ``SYMBOL``, those of the previous symbol with any clear of an ``ACTIVE`` bit applied. Lock detection adds no cycle to the gap schedule, and ``SYMBOL`` is raised in the same cycle as without it.
+Each update is judged in its transmitter's tracker slot, the T cycles of the gap schedule in which the shared datapath updates that transmitter, and the run counts of a symbol's updates take effect together in the cycle in which ``SYMBOL`` is raised, so that ``LOCK_STATUS`` agrees with the tracker states that ``SYMBOL`` announces. A pass adds one to the run count held in that cycle. If ``ACTIVE(t)`` is 0 in any cycle from t's slot to the ``SYMBOL`` cycle, or t is activated in that time, the update of t is cancelled and its run count stays 0, because the states that it judged are gone. A read of ``LOCK_STATUS`` during the update returns the bits held before ``SYMBOL``, those of the previous symbol with any clear of an ``ACTIVE`` bit applied. Lock detection adds no cycle to the gap schedule, and ``SYMBOL`` is raised in the same cycle as without it.
 
-A write to ``LOCK_LIMIT`` or ``LOCK_CTRL`` that arrives while a gain write would be held (section "Tracker") is held in the same way, with its response, and acts after the cycle in which ``SYMBOL`` is raised. The symbol's updates are thus judged, and its ``LOCK_STATUS`` formed, with the values of before the write, and every transmitter of one symbol is judged by one limit and count that the software knows. A held write meets a core reset as a held gain write does: the closing of the configuration port releases it, and it is performed before the ``clk`` domain's reset asserts. Any write to the register file that is not held is in the register from cycle H + 5, with H as in "Enable and disable", and ``LOCKED`` follows a new ``COUNT`` or ``ACTIVE`` bit in that same cycle, against the run counts then held, and follows ``STATUS.DISABLED`` in the cycle in which it is set.
+A write to ``LOCK_LIMIT`` or ``LOCK_CTRL`` that arrives while a gain write would be held (section "Tracker") is held in the same way, with its response, and acts after the cycle in which ``SYMBOL`` is raised. The symbol's updates are thus judged, and its ``LOCK_STATUS`` formed, with the values of before the write, and every transmitter of one symbol is judged by one limit and count that the software knows. A held write meets a reset as a held gain write does (interface specification, "Requests that meet"). Any write to the register file that is not held is in the register from cycle H + 5, with H as in "Enable and disable", and ``LOCKED`` follows a new ``COUNT`` or ``ACTIVE`` bit in that same cycle, against the run counts then held, and follows ``STATUS.DISABLED`` in the cycle in which it is set.
 
 Event ``LOCK`` (bit 7 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) is raised in each cycle in which ``LOCK_STATUS`` differs from its value in the cycle before, whatever the cause: an update (then in the cycle of ``SYMBOL``), a ``LOCK_CTRL`` write, an ``ACTIVE`` bit cleared by a ``CTRL`` write (in the cycle in which the new ``CTRL`` value is in the register) or the engine becoming disabled (with ``IDLE``). An activation or an enable never changes ``LOCKED``, since the run count is already 0 then. The core reset clears every bit without an event, since the ``clk`` domain's events are lost during that reset. ``LOCKED`` is kept while the FFT stream stops, since only an update or a clear changes a run count.
 
@@ -530,6 +530,8 @@ Every clock buffer is then sized for its load at the slow corner. Nearly every c
 Last, the flow balances the tree itself, with small delay cells on the branches that arrive early. The target is the mean clock arrival of the registers behind two gates (unit and fine) at the slow corner. A register group more than 0.2 ns earlier than the target gets a chain of ``sg13g2_dlygate4sd3_1`` cells, about 0.65 ns each, and the chain length is the group's earliness rounded to the nearest whole cell. After a fine gate the chain feeds one ``sg13g2_buf_4``, which takes over the loads of the branch (the roots of the group's own leaf tree), so no buffer drives more than 8 sinks, and the chain toggles only with the group. Registers without a gate get their chain ahead of the buffer that drives them. Where every register below a buffer of the rebuilt levels is early, the shortest of their chains sits once ahead of that buffer, and the branches below it take only the rest. No chain makes a group later than the latest register was before balancing. The SRAM clocks are left out and stay early, which favours the SRAMs' 6.4 ns read. The root of ``cfg_clk`` is then delayed by ``sg13g2_buf_2`` cells of about 0.1 ns at its pin, until the mean arrival of its registers agrees with that of the ``clk`` registers at the slow corner to about one cell, because the crossings between the two clocks are timed as aligned clocks.
 
 ECO 1 (release 1.2) hangs none of its gates or flops of the ``clk`` domain on the free-running part of the ``clk`` tree, since a new sink there draws power at every load and raises the half-load ratio. The gates of ``LOCK_LIMIT`` and ``LOCK_CTRL`` take the clock of the register file's response register (``u_csr.u_response_gate``), which ticks only in a cycle in which a request acts, and every lock write is such a request. The four gates of the lock detection (its innovation checks, the two run counts and the status of the cycle before) and bit 7 of the register file's pending events take the tracker's unit clock behind ``u_gap_gate``. That gate's enable is therefore the sequencer's gap window or a request of the lock detection: a pass or run count of a transmitter that is held at 0 (``ACTIVE`` clear, engine disabled, or its states clearing) that is not yet 0, a ``LOCK_STATUS`` that differs from its value in the cycle before, or a ``LOCK`` event raised or pending. Bit 7 of ``IRQ_STATUS``, ``IRQ_ENABLE`` and the acknowledge of the ``cfg_clk`` side have no gate, like their bits 0 to 6. The first build of ECO 1 hung its gates on the free-running tree and missed the half-load aim of release 1.1 (run record 19), and the second meets it (run record 20).
+
+Outside the sequencer's gap window ``u_gap_gate`` is open only for the lock detection, and only for a bounded time. A transmitter that becomes held at 0 (its ``ACTIVE`` bit cleared, its activation, an enable or a disable) or a change of ``LOCK_STATUS`` can open the gate only in the cycle in which it happens, and the run counts, pass bits and status of the cycle before are loaded at the edge that ends that cycle, so the request ends there. A ``LOCK`` event raised in cycle r keeps the gate open up to cycle r + 3, because the ``cfg_clk`` side takes the pending bit at the first ``cfg_clk`` edge that ends cycle r + 1 or a later cycle, and the bit is cleared at the next ``clk`` edge. The core reset clears a pending event when the ``clk`` domain's reset asserts, and the gate stays closed until that reset ends. A configuration reset holds off the ``cfg_clk`` side, and an event raised during it is delivered when it ends (interface specification, "Configuration reset"). The gate must then stay closed for a pending event while the configuration reset lasts, and may stay open for it from the cycle in which the configuration domain leaves reset (after e2 of the release) up to 3 cycles later. Release 1.2 keeps the gate open for a pending event through the whole configuration reset, so it does not meet this last rule (design review, L13).
 
 Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down, so one of two) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.
 

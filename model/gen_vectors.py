@@ -1167,6 +1167,79 @@ def build_lock_events(name, num_tx, seed):
     return run
 
 
+# a LOCK_LIMIT or LOCK_CTRL write held by the update of a symbol meets a reset placed in every cfg_clk cycle from the
+# write's handshake to two cycles after the latest SYMBOL that the gap schedule allows, so the sweep covers the
+# hold whatever the CORDIC latency and tracker cycles are
+
+HOLD_SWEEP = model.LATE.symbol + 2
+HOLD_PLACES = range(0, HOLD_SWEEP + 1, 2)
+
+
+def held_write(run, cycle, control, number):
+    if control:
+        return run.write(cycle, model.LOCK_CTRL, 1 + number % 15, together=True)
+    return run.write(cycle, model.LOCK_LIMIT, (number + 1) << 16 | 0x5A00, together=True)
+
+
+# resets at their minimum lengths: the core reset alone with either register, and both resets together with the
+# registers in turn. The held write is performed or dropped before the clk domain's reset, which clears it, and the
+# engine is started again for the next place.
+def build_lock_resets(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    scene = Scene(num_tx, run.rng, interleaved_layout(num_tx), [random_link(run.rng) for _ in range(num_tx)])
+    reference = scene.reference()
+    map_index = run.add_map(reference)
+    run.fft.append(scene.receive(reference, 0))
+    cycle = 64
+    number = 0
+    for place in HOLD_PLACES:
+        for which, control in ((1, False), (1, True), (3, place % 4 == 2)):
+            run.add(cycle, "REF", map_index, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+            run.write(cycle + STEP, model.CTRL, 1 | run.all << 8)
+            stub = max(cycle + 3 * STEP, cycle + MAP_CYCLES + MARGIN + 8 - model.MAP_TAKE_GAP)
+            run.add(stub, "FFT", 0, 1, 0)
+            begin = stub + 1 + GAP
+            run.add(begin, "FFT", 0, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+            end = begin + model.SUBCARRIERS - 1
+            held_write(run, end + 1, control, number)
+            run.reset(end + 1 + place, which, 8)
+            release = end + 1 + place + 16
+            run.read(release + STEP, model.LOCK_LIMIT)
+            run.read(release + 2 * STEP, model.LOCK_CTRL)
+            run.read(release + 3 * STEP, model.STATUS)
+            cycle = max(release, end + 1 + HOLD_SWEEP) + 4 * STEP
+            number += 1
+    run.end(cycle)
+    return run
+
+
+# configuration reset alone at its minimum length while the engine runs on: a held write whose request has reached
+# the register file is performed completely, so it is read back after its update. A reset in the first two cfg_clk
+# cycles after the handshake may meet the request before or after it reaches the register file, so the sweep
+# starts at the third.
+def build_lock_cfg_resets(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    scene = Scene(num_tx, run.rng, interleaved_layout(num_tx), [random_link(run.rng) for _ in range(num_tx)])
+    first, begin = start_engine(run, scene, 64, run.all, 0, lock=(0, 0))
+    map_index = run.add_map(first)
+    run.send_symbol(begin, scene.receive(first, begin / PERIOD))
+    number = 0
+    for place in HOLD_PLACES[2:]:
+        for control in (False, True):
+            if number:
+                run.add(begin, "FFT", len(run.fft) - 1, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+            run.add(begin + MAP_DELAY, "REF", map_index, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+            end = begin + model.SUBCARRIERS - 1
+            held_write(run, end + 1, control, number)
+            run.reset(end + 1 + place, 2, 4)
+            run.read(end + 1 + HOLD_SWEEP + 2 * STEP, model.LOCK_LIMIT)
+            run.read(end + 1 + HOLD_SWEEP + 3 * STEP, model.LOCK_CTRL)
+            begin += PERIOD
+            number += 1
+    run.end(disable_and_flush(run, begin - PERIOD, run.all))
+    return run
+
+
 RUNS = (
     ("workload", build_workload),
     ("halfload", build_halfload),
@@ -1185,6 +1258,7 @@ RUNS = (
 def generate(num_tx, seed, folder, only=None):
     plan = [(name, builder, num_tx) for name, builder in RUNS]
     plan += [("workload_tx2", build_workload, 2), ("workload_tx6", build_workload, 6)]
+    plan += [("lock_resets", build_lock_resets, num_tx), ("lock_cfg_resets", build_lock_cfg_resets, num_tx)]
     for number, (name, builder, count) in enumerate(plan):
         if only and name not in only:
             continue

@@ -276,7 +276,6 @@ def byte_mask(strobe):
 @dataclass(frozen=True)
 class Timing:
     accept: int
-    write: int
     read: int
     transfer: int
     symbol: int
@@ -293,10 +292,10 @@ class Timing:
 
 # delays that the specification leaves open, at both ends, so the generator runs both bounds and
 # accepts a run only when their expectations agree
-EARLY = Timing(accept=0, write=2, read=2, transfer=6, symbol=12, idle=1, ready=1,
+EARLY = Timing(accept=0, read=2, transfer=6, symbol=12, idle=1, ready=1,
                output=11, core_close=2, core_assert=4, core_release=2, core_open=4, cfg_close=2,
                cfg_open=2)
-LATE = Timing(accept=6, write=24, read=24, transfer=24, symbol=110, idle=16, ready=4,
+LATE = Timing(accept=6, read=24, transfer=24, symbol=110, idle=16, ready=4,
               output=11, core_close=8, core_assert=18, core_release=6, core_open=8, cfg_close=6,
               cfg_open=6)
 
@@ -368,6 +367,7 @@ class Engine:
         self.cfg_reset = False
         self.epoch = 0
         self.heap = []
+        self.port_closes = []
         self.sequence = 0
         self.result = Result()
         self.reset_core(0)
@@ -873,12 +873,10 @@ class Engine:
             accept = 0 if command.op == "WR" and command.c & PRESENT_TOGETHER else timing.accept
             if command.op == "RD":
                 effect = start + timing.read
-            elif command.a == CTRL:
-                effect = start + accept + CTRL_SEEN
             elif command.a in (IRQ_STATUS, IRQ_ENABLE):
                 effect = start + accept + INTERRUPT_WRITE
             else:
-                effect = start + timing.write
+                effect = start + accept + CTRL_SEEN
             performed = True
             free = start + timing.transfer
 
@@ -927,6 +925,7 @@ class Engine:
         assert end is not None, "no END command"
 
         core, cfg = self.plan_resets(commands)
+        self.port_closes = [(close, reopen) for close, _, _, reopen, _ in core]
         core_assert = {assert_cycle: release for _, assert_cycle, release, _, _ in core}
         core_release = {release for _, _, release, _, _ in core}
         cfg_close = {close: reopen for close, reopen, _ in cfg}
@@ -996,11 +995,15 @@ class Engine:
             self.note(cycle, f"write to {command.a:03x} dropped by the configuration reset")
             return
         # a lock write that meets an update acts in the cycle after it, so LOCK_STATUS first shows the symbol judged
-        # by the values it was received with
-        if command.a in (LOCK_LIMIT, LOCK_CTRL) and self.updating:
-            done = max(self.updating) + 1
-            self.note(cycle, f"write to {command.a:03x} held until cycle {done}")
-            self.schedule(done, 2, self.transfer, line, command, performed, engine=False)
+        # by the values it was received with. The closing of the port for a core reset releases it ahead of that reset.
+        closed = any(close <= cycle < reopen for close, reopen in self.port_closes)
+        if command.a in (LOCK_LIMIT, LOCK_CTRL) and self.updating and not closed:
+            release = max(self.updating) + 1
+            closes = [close for close, _ in self.port_closes if cycle < close < release]
+            if closes:
+                release = min(closes)
+            self.note(cycle, f"write to {command.a:03x} held until cycle {release}")
+            self.schedule(release, 2, self.transfer, line, command, performed, engine=False)
             return
         self.result.responses[line] = self.write_register(cycle, command.a, command.b, command.c & 0xF)
 

@@ -21,3 +21,5 @@ mutant-proofs-bad:
 mutant-proofs-open:
 	python3 formal/prove_mutants.py formal/mutants_open.txt --design $(MUTANT_DESIGN) --out $(MUTANT_PROOF_DIR)/open \
 	  --timeout $(MUTANT_PROOF_TIMEOUT)
+
+-include scripts/properties.mk
