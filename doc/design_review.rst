@@ -206,8 +206,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - L1
      - A ``LOCK_LIMIT`` or ``LOCK_CTRL`` write held during an update meets a core reset, which must assert by e5, or a configuration reset.
      - high
-     - The specification states that the held write meets a reset as a held gain write does: the closing of the port for a core reset releases it and it is performed before the ``clk`` domain's reset. A configuration reset performs it completely when the update is done, the rule for a write whose request has reached the register file. Release 1.2 drops the held write at a configuration reset, which is open.
-     - bench run ``lock_resets``: each register held, with the core reset alone and both resets together at their minimum lengths placed in every ``cfg_clk`` cycle from the write's handshake to gap cycle 112, so the sweep covers the hold for any L and T that meet the gap schedule. It rejects a register file whose closing port does not release the write (``make sim-lock-resets-bad``). Run ``lock_cfg_resets`` places the configuration reset alone from 4 to 112 cycles after the handshake and fails: the write is lost at every place from 4 to 38 (``make sim-lock-cfg-resets``, outside the sign-off bench). Places 0 and 2 are not run, since the model's two timing bounds disagree there on whether the request has reached the register file.
+     - The specification states that the held write meets a reset as a held gain write does: the closing of the port for a core reset releases it and it is performed before the ``clk`` domain's reset. A configuration reset performs it completely when the update is done, the rule for a write whose request has reached the register file. The register file copies a held write's address, data and strobes when it first holds it and performs the write from that copy, acknowledging it only while its own request is still raised, and a later request waits behind it.
+     - bench run ``lock_resets``: each register held, with the core reset alone and both resets together at their minimum lengths placed in every ``cfg_clk`` cycle from the write's handshake to gap cycle 112, so the sweep covers the hold for any L and T that meet the gap schedule. It rejects a register file whose closing port does not release the write (``make sim-lock-resets-bad``). Run ``lock_cfg_resets`` places the configuration reset alone from 4 to 112 cycles after the handshake and passes at every place (``make sim-lock-cfg-resets``, outside the sign-off bench, which holds twelve runs). It rejects a register file that discards the copy at a configuration reset, with the write lost at every place from 4 to 38 (``make sim-lock-cfg-resets-bad``). Held gain writes take the same copy and stall condition but are not placed against a configuration reset by any run. Places 0 and 2 are not run, since the model's two timing bounds disagree there on whether the request has reached the register file.
    * - L2
      - ``ACTIVE(t)`` cleared after t's slot and set again before ``SYMBOL`` commits a pass judged on states that the activation has cleared.
      - high
@@ -266,7 +266,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - L13
      - ECO 1 keeps ``u_gap_gate`` open while a ``LOCK`` event is pending, with no bound given. The event is acknowledged only from the ``cfg_clk`` side, so with ``cfg_rst_n`` held low and ``rst_n`` high, an update that changes ``LOCK_STATUS`` keeps the tracker's unit clock running for as long as the configuration reset lasts.
      - medium
-     - The specification bounds the gate (section "Power and clock gating"): at most 3 cycles after a ``LOCK`` event is raised or the configuration domain leaves reset, and closed for a pending event while that reset lasts. The RTL is not changed yet, so the last rule is open.
-     - property ``gap-gate-bound`` with the configuration port out of reset (``make properties``), which rejects a copy with a pass bit stuck at 1 (``make properties-bad``). Property ``gap-gate-configuration-reset`` with both resets free fails (``make properties-open``): a ``LOCK`` event raised as the configuration reset asserts leaves the gate open while that reset lasts.
+     - The specification bounds the gate (section "Power and clock gating"): at most 3 cycles after a ``LOCK`` event is raised or the configuration domain leaves reset, and closed for a pending event while that reset lasts. The pending bit enters the gate's enable only while the configuration domain is out of reset. An event raised during the reset still sets the bit, because the lock detection asks for the gate in the cycle in which ``LOCK_STATUS`` changes.
+     - property ``gap-gate-bound`` with the configuration port out of reset (``make properties``), which rejects a copy with a pass bit stuck at 1 (``make properties-bad``). Property ``gap-gate-configuration-reset`` with both resets free finds no counterexample but times out after 900 s (``make properties-open``), so the bound with both resets free is not proved. It rejects a copy with the enable of release 1.2 in 14 steps (``make properties-bad``).
 
 The budget review could not show a failure of the 60% half-load ratio. It noted that the load-independent share of power (the clock tree up to the fine gates, the map reads and the sequencer) must stay at or below about 20% of full load, and that share is estimated at the first placement. On the routed design the power script read that share as 15.5% (run record 12), yet the half-load ratio came out at 63.4%: once the clock tree is built, the script no longer finds the unit gates behind their buffers, so its share leaves out most of the tree, and the clock tree that toggles at both loads (the trunk ahead of every gate and the branches below the unit gates) took about 5.9 mW at half load (run record 13). The budget in this form did not hold the ratio.

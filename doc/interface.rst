@@ -158,7 +158,7 @@ Requests that meet
    * - ``LOCK_LIMIT`` or ``LOCK_CTRL`` write between a symbol's last beat and the end of its tracker update (ECO 1)
      - held with its response until the update is done, then acts from the next symbol
    * - gain, ``LOCK_LIMIT`` or ``LOCK_CTRL`` write held for a tracker update when a reset is asserted
-     - ``rst_n``: the closing of the port releases it, and it is performed before the ``clk`` domain's reset asserts, which then clears the register. ``cfg_rst_n`` alone: its request has reached the register file, so it is performed completely when the update is done, and its response is dropped with the slave's state (release 1.2 drops the write, design review L1)
+     - ``rst_n``: the closing of the port releases it, and it is performed before the ``clk`` domain's reset asserts, which then clears the register. ``cfg_rst_n`` alone, asserted after the request has reached the register file: the write is performed completely, in the same cycle as without the reset, and its response is dropped with the slave's state. A request that the slave makes after the reset waits until the held write has been performed
    * - read of ``LOCK_STATUS`` during a tracker update (ECO 1)
      - returns the bits held before ``SYMBOL``, with any clear of an ``ACTIVE`` bit applied. The bits of the symbol take effect together in the cycle in which ``SYMBOL`` is raised
    * - write-one-to-clear of ``LOCK`` that acts at the ``cfg_clk`` edge at which a new ``LOCK`` event sets the bit (ECO 1)

@@ -170,7 +170,7 @@ The slope innovation is formed against ``d`` times the predicted slope and wrapp
 
 All four states of a transmitter are cleared when the engine is enabled and when the transmitter is activated, that is, when a ``CTRL`` write sets its ``ACTIVE`` bit. A loop starts from zero phase, so the carrier correction holds the output phase of every transmitter at the value that it had in the first symbol tracked.
 
-The gains in force for a symbol are those held by the register file at the symbol's last beat. A gain write that arrives between that beat and the end of the symbol's tracker update is held, with its response, until the update is done, and then acts from the next symbol.
+The gains in force for a symbol are those held by the register file at the symbol's last beat. A gain write that arrives between that beat and the end of the symbol's tracker update is held, with its response, until the update is done, and then acts from the next symbol. The register file copies the address, data and strobes of a held write when it first holds it, and performs the write from that copy, because a configuration reset during the update clears the request in the AXI4-Lite slave. The outcome of a held write at each reset is given in the interface specification ("Requests that meet").
 
 The updates run one transmitter at a time on one shared datapath, in a slot of T = 13 cycles each. The datapath has one 24-bit adder, one multiplier pass of 24 x 9 bits and the registers operand a (24 bits), high sum (31 bits), product and addend (24 bits each). A product of a 24-bit value ``a`` and a 17-bit factor ``b`` takes two passes. The high pass forms ``a x b[16:9]`` into the high sum, and the low pass adds ``a x b[8:0]``, the high sum times 2^9 and the rounding term of ``rnd(..., 16)``. A pass sums five radix-4 Booth rows, their sign corrections and one further operand in carry-save form, and resolves them in one 40-bit adder. The Booth digits of the next pass are registered in place of ``b``, which keeps their encoding off the multiplier path. The product ``d * tau_p`` takes no pass of its own: with the digits of ``-d`` and ``a_s << 8`` as the further operand, a single pass gives the timing innovation ``e`` directly.
 
@@ -531,7 +531,7 @@ Last, the flow balances the tree itself, with small delay cells on the branches 
 
 ECO 1 (release 1.2) hangs none of its gates or flops of the ``clk`` domain on the free-running part of the ``clk`` tree, since a new sink there draws power at every load and raises the half-load ratio. The gates of ``LOCK_LIMIT`` and ``LOCK_CTRL`` take the clock of the register file's response register (``u_csr.u_response_gate``), which ticks only in a cycle in which a request acts, and every lock write is such a request. The four gates of the lock detection (its innovation checks, the two run counts and the status of the cycle before) and bit 7 of the register file's pending events take the tracker's unit clock behind ``u_gap_gate``. That gate's enable is therefore the sequencer's gap window or a request of the lock detection: a pass or run count of a transmitter that is held at 0 (``ACTIVE`` clear, engine disabled, or its states clearing) that is not yet 0, a ``LOCK_STATUS`` that differs from its value in the cycle before, or a ``LOCK`` event raised or pending. Bit 7 of ``IRQ_STATUS``, ``IRQ_ENABLE`` and the acknowledge of the ``cfg_clk`` side have no gate, like their bits 0 to 6. The first build of ECO 1 hung its gates on the free-running tree and missed the half-load aim of release 1.1 (run record 19), and the second meets it (run record 20).
 
-Outside the sequencer's gap window ``u_gap_gate`` is open only for the lock detection, and only for a bounded time. A transmitter that becomes held at 0 (its ``ACTIVE`` bit cleared, its activation, an enable or a disable) or a change of ``LOCK_STATUS`` can open the gate only in the cycle in which it happens, and the run counts, pass bits and status of the cycle before are loaded at the edge that ends that cycle, so the request ends there. A ``LOCK`` event raised in cycle r keeps the gate open up to cycle r + 3, because the ``cfg_clk`` side takes the pending bit at the first ``cfg_clk`` edge that ends cycle r + 1 or a later cycle, and the bit is cleared at the next ``clk`` edge. The core reset clears a pending event when the ``clk`` domain's reset asserts, and the gate stays closed until that reset ends. A configuration reset holds off the ``cfg_clk`` side, and an event raised during it is delivered when it ends (interface specification, "Configuration reset"). The gate must then stay closed for a pending event while the configuration reset lasts, and may stay open for it from the cycle in which the configuration domain leaves reset (after e2 of the release) up to 3 cycles later. Release 1.2 keeps the gate open for a pending event through the whole configuration reset, so it does not meet this last rule (design review, L13).
+Outside the sequencer's gap window ``u_gap_gate`` is open only for the lock detection, and only for a bounded time. A transmitter that becomes held at 0 (its ``ACTIVE`` bit cleared, its activation, an enable or a disable) or a change of ``LOCK_STATUS`` can open the gate only in the cycle in which it happens, and the run counts, pass bits and status of the cycle before are loaded at the edge that ends that cycle, so the request ends there. A ``LOCK`` event raised in cycle r keeps the gate open up to cycle r + 3, because the ``cfg_clk`` side takes the pending bit at the first ``cfg_clk`` edge that ends cycle r + 1 or a later cycle, and the bit is cleared at the next ``clk`` edge. The core reset clears a pending event when the ``clk`` domain's reset asserts, and the gate stays closed until that reset ends. A configuration reset holds off the ``cfg_clk`` side, and an event raised during it is delivered when it ends (interface specification, "Configuration reset"). The gate must then stay closed for a pending event while the configuration reset lasts, and may stay open for it from the cycle in which the configuration domain leaves reset (after e2 of the release) up to 3 cycles later. The pending bit therefore opens the gate only while the configuration domain is out of reset. While that reset lasts the bit keeps its value, and an event raised during it still sets the bit, since the lock detection asks for the gate in the cycle in which ``LOCK_STATUS`` changes.
 
 Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down, so one of two) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.
 

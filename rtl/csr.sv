@@ -48,6 +48,24 @@ module csr #(
   input  logic [NUM_TX-1:0]     lock_status
 );
 
+  // held write copy. A gain or lock rule write that stalls is copied here and performed from the
+  // copy, because a configuration reset during the tracker run clears the request and its data in
+  // the AXI4-Lite slave. The copy is acknowledged only while its own request is still raised.
+  logic        held;
+  logic        held_live;
+  logic [9:2]  held_address;
+  logic [31:0] held_data;
+  logic [3:0]  held_strobe;
+  logic        write;
+  logic [9:2]  address;
+  logic [31:0] data;
+  logic [3:0]  strobe;
+
+  assign write = held | request_write;
+  assign address = held ? held_address : request_address;
+  assign data = held ? held_data : request_data;
+  assign strobe = held ? held_strobe : request_strobe;
+
   // address decode
   logic       transmitter_block;
   logic [2:0] transmitter;
@@ -57,35 +75,73 @@ module csr #(
   logic       comb_address;
   logic       lock_address;
 
-  assign transmitter_block = request_address[9:8] == 2'b01;
-  assign transmitter = request_address[7:5];
-  assign offset = request_address[4:2];
+  assign transmitter_block = address[9:8] == 2'b01;
+  assign transmitter = address[7:5];
+  assign offset = address[4:2];
   assign transmitter_valid = transmitter_block & (32'(transmitter) < NUM_TX);
   assign comb_address = transmitter_valid & (offset == 3'd0);
   assign gain_address = transmitter_valid & ((offset == 3'd1) | (offset == 3'd2));
-  assign lock_address = (request_address == 8'h06) | (request_address == 8'h07);
+  assign lock_address = (address == 8'h06) | (address == 8'h07);
 
   // gain and lock rule writes wait while a tracker run is in progress, so the values in force are
   // those of the symbol's last beat. a closing port lets them through, since the core reset follows.
+  logic incoming;
   logic stall;
+  logic capture;
   logic act;
   logic act_write;
   logic act_read;
   logic refused;
 
-  assign stall = request_write & (gain_address | lock_address) & tracker_busy & ~port_closed;
-  assign act = request & ~acknowledge & cfg_reset_n & ~stall;
-  assign act_write = act & request_write;
-  assign act_read = act & ~request_write;
+  assign incoming = request & ~acknowledge & cfg_reset_n;
+  assign stall = write & (gain_address | lock_address) & tracker_busy & ~port_closed;
+  assign capture = incoming & ~held & stall;
+  assign act = (held | incoming) & ~stall;
+  assign act_write = act & write;
+  assign act_read = act & ~write;
   assign refused = comb_address & ~status_disabled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-    end else if (act) begin
+    end else if (act && (held_live || !held)) begin
       acknowledge <= 1'b1;
     end else if (!request) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      held_live <= 1'b0;
+    end else if (capture) begin
+      held <= 1'b1;
+      held_live <= 1'b1;
+    end else begin
+      held <= held & stall;
+      held_live <= held_live & cfg_reset_n;
+    end
+  end
+
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_address <= '0;
+      held_data <= '0;
+      held_strobe <= '0;
+    end else begin
+      held_address <= request_address;
+      held_data <= request_data;
+      held_strobe <= request_strobe;
     end
   end
 
@@ -103,9 +159,9 @@ module csr #(
   logic [31:0] control_value;
   logic [31:0] control_merged;
 
-  assign control_write = act_write & (request_address == 8'h00);
+  assign control_write = act_write & (address == 8'h00);
   assign control_value = {18'd0, 6'(active), 7'd0, enable};
-  assign control_merged = merge(control_value, request_data, request_strobe);
+  assign control_merged = merge(control_value, data, strobe);
   assign activate = control_write ? (control_merged[8 +: NUM_TX] & ~active) : '0;
 
   clock_gate u_control_gate (
@@ -158,21 +214,21 @@ module csr #(
     // spacing in byte 0, centre in bytes 2 and 3
     clock_gate u_spacing_gate (
       .clk         (response_clk),
-      .enable      (comb_write & request_strobe[0]),
+      .enable      (comb_write & strobe[0]),
       .test_enable (test_mode),
       .gated_clk   (comb_clk[0])
     );
 
     clock_gate u_centre_low_gate (
       .clk         (response_clk),
-      .enable      (comb_write & request_strobe[2]),
+      .enable      (comb_write & strobe[2]),
       .test_enable (test_mode),
       .gated_clk   (comb_clk[1])
     );
 
     clock_gate u_centre_high_gate (
       .clk         (response_clk),
-      .enable      (comb_write & request_strobe[3]),
+      .enable      (comb_write & strobe[3]),
       .test_enable (test_mode),
       .gated_clk   (comb_clk[2])
     );
@@ -181,7 +237,7 @@ module csr #(
       if (!rst_n) begin
         spacing_value <= 6'd1;
       end else begin
-        spacing_value <= request_data[5:0];
+        spacing_value <= data[5:0];
       end
     end
 
@@ -189,7 +245,7 @@ module csr #(
       if (!rst_n) begin
         centre_value[7:0] <= 8'd0;
       end else begin
-        centre_value[7:0] <= request_data[23:16];
+        centre_value[7:0] <= data[23:16];
       end
     end
 
@@ -197,7 +253,7 @@ module csr #(
       if (!rst_n) begin
         centre_value[8] <= 1'b1;
       end else begin
-        centre_value[8] <= request_data[24];
+        centre_value[8] <= data[24];
       end
     end
 
@@ -205,14 +261,14 @@ module csr #(
     for (genvar b = 0; b < 4; b++) begin : g_byte
       clock_gate u_gain_t_gate (
         .clk         (response_clk),
-        .enable      (gain_t_write & request_strobe[b]),
+        .enable      (gain_t_write & strobe[b]),
         .test_enable (test_mode),
         .gated_clk   (gain_t_clk[b])
       );
 
       clock_gate u_gain_c_gate (
         .clk         (response_clk),
-        .enable      (gain_c_write & request_strobe[b]),
+        .enable      (gain_c_write & strobe[b]),
         .test_enable (test_mode),
         .gated_clk   (gain_c_clk[b])
       );
@@ -221,7 +277,7 @@ module csr #(
         if (!rst_n) begin
           gain_t[8*b +: 8] <= '0;
         end else begin
-          gain_t[8*b +: 8] <= request_data[8*b +: 8];
+          gain_t[8*b +: 8] <= data[8*b +: 8];
         end
       end
 
@@ -229,7 +285,7 @@ module csr #(
         if (!rst_n) begin
           gain_c[8*b +: 8] <= '0;
         end else begin
-          gain_c[8*b +: 8] <= request_data[8*b +: 8];
+          gain_c[8*b +: 8] <= data[8*b +: 8];
         end
       end
     end
@@ -249,14 +305,14 @@ module csr #(
   logic        lock_control_clk;
   logic [31:0] lock_control_value;
 
-  assign lock_limit_write = act_write & (request_address == 8'h06);
-  assign lock_control_write = act_write & (request_address == 8'h07);
+  assign lock_limit_write = act_write & (address == 8'h06);
+  assign lock_control_write = act_write & (address == 8'h07);
   assign lock_control_value = {28'd0, lock_count};
 
   for (genvar b = 0; b < 4; b++) begin : g_lock_byte
     clock_gate u_lock_limit_gate (
       .clk         (response_clk),
-      .enable      (lock_limit_write & request_strobe[b]),
+      .enable      (lock_limit_write & strobe[b]),
       .test_enable (test_mode),
       .gated_clk   (lock_limit_clk[b])
     );
@@ -265,14 +321,14 @@ module csr #(
       if (!rst_n) begin
         lock_limit[8*b +: 8] <= '0;
       end else begin
-        lock_limit[8*b +: 8] <= request_data[8*b +: 8];
+        lock_limit[8*b +: 8] <= data[8*b +: 8];
       end
     end
   end
 
   clock_gate u_lock_control_gate (
     .clk         (response_clk),
-    .enable      (lock_control_write & request_strobe[0]),
+    .enable      (lock_control_write & strobe[0]),
     .test_enable (test_mode),
     .gated_clk   (lock_control_clk)
   );
@@ -281,7 +337,7 @@ module csr #(
     if (!rst_n) begin
       lock_count <= '0;
     end else begin
-      lock_count <= request_data[3:0];
+      lock_count <= data[3:0];
     end
   end
 
@@ -352,7 +408,7 @@ module csr #(
     if (transmitter_valid) begin
       read_value = transmitter_value;
     end else begin
-      case (request_address)
+      case (address)
         8'h00: read_value = control_value;
         8'h01: read_value = {29'd0, status_flush, status_running, status_disabled};
         8'h04: read_value = {dropped_count, received_count};

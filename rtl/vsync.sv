@@ -296,10 +296,16 @@ module vsync #(
   );
 
   // The gap clock also runs while the lock detection asks for it or its event is pending, so
-  // that its registers and the event's bit stay off the free-running clock.
+  // that its registers and the event's bit stay off the free-running clock. A pending event
+  // opens the gate only outside the configuration reset, which holds its acknowledge low. The
+  // bit keeps its value while the gate is closed and is cleared once the reset has ended.
+  logic lock_event_clock_on;
+
+  assign lock_event_clock_on = event_pending[7] & cfg_reset_n;
+
   clock_gate u_gap_gate (
     .clk         (clk),
-    .enable      (gap_clock_on | lock_clock_request | event_pending[7]),
+    .enable      (gap_clock_on | lock_clock_request | lock_event_clock_on),
     .test_enable (test_mode),
     .gated_clk   (gap_clk)
   );
