@@ -178,6 +178,34 @@ idle      1.619          0.760         0.001 1.620  5.8%
 
 (mW, ``make power-reports`` on the final database of run 22 and its extraction, run record 20.) The last column holds half load and idle against the specification's limits of 60% and 15% of full load. Half load is 56.98% of full load, within the specification's limit and within the aim of 57% that release 1.1 met (56.93%), and idle is 5.8%. Against release 1.1 (run 18), ECO 1 adds 0.039 mW at full load, 0.035 mW at half load and 0.020 mW in idle. The simulation has no cell delays, so glitch power is left out. The reports (full_load.rpt, half_load.rpt, idle.rpt and summary.rpt) break each run down by unit, clock gate and SRAM. ``make signoff`` writes them for ECO 1's final database into build/eco/power/final/reports, and those of release 1.1 into build/power/final/reports.
 
+Spare cells
+-----------
+
+From release 2.0 the block holds 1,312 spare cells in eight islands for metal-only changes: 64 flops, 8 clock gates, 600 logic gates, 400 buffers and the 240 tie cells that hold their inputs (specification, "Spare cells"). They take 15,197 um2, 0.9% of the core, and count in its utilisation. They are part of the final netlist, the DEF and the GDS like any other cell, so the chip's LVS netlist must be the block's final netlist with them. The abstract and the pins do not change.
+
+A later ECO that uses them changes the block's metal and via layers only. Its cells stay where they are, so the chip's base layers of the block are those of the release that placed them. The tie cells stay too, and a spare pin that the ECO needs is taken off its tie net and joined to the new net. A spare flop is clocked once its island's clock gate gets an enable on its ``GATE`` pin, since the gate's clock pin already sits on the built ``clk`` tree.
+
+The islands below are those of the outline of release 1.x, where the stage was first built. The stage finds them afresh on every outline, so their places will move with the outline of release 2.0.
+
+====== ================== ==================
+island x, um              y, um
+====== ================== ==================
+0      149.76 to 197.76   196.56 to 257.04
+1      509.76 to 557.76   196.56 to 257.04
+2      917.76 to 965.76   196.56 to 257.04
+3      1373.76 to 1421.76 196.56 to 257.04
+4      1858.56 to 1906.56 442.26 to 502.74
+5      1882.56 to 1930.56 128.52 to 189.00
+6      2310.72 to 2358.72 461.16 to 521.64
+7      2367.36 to 2415.36 139.86 to 200.34
+====== ================== ==================
+
+(Die coordinates of each island's outline, from the log of the ``spares`` stage of that build.) Islands 0 to 3 lie in the band below the SRAM strip and islands 4 to 7 east of it.
+
+While their enables are tied, the timer carries no clock past the spare gates, so sign-off neither times the spare flops nor counts them among the clock pins. On the final database of that build (``signoff run signoff/vsync.toml --only logic,timing,function --out build/signoff/spares``) the items that the spare cells touch passed without any entry in the sign-off configuration: structure, equivalence, RTL comparison, gate simulation, parasitics, electrical, clocks and constraints. The setup slack of that build missed by 0.013 ns on one tracker path, which no spare cell is on.
+
+A gate whose enable an ECO frees drives the clock pins of its eight flops directly. With every enable freed, the worst of those pins sees a rising transition of 145.7 ps at the typical corner on the extraction of that build, against sign-off's limit of 150 ps, so an ECO should add nothing to a gated clock net of an island. The eight spare gates sit on the free-running ``clk`` tree and toggle at every load. Their share of the power has not been measured, since the power reports were not run on that build.
+
 Views
 -----
 

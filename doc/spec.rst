@@ -535,6 +535,53 @@ Outside the sequencer's gap window ``u_gap_gate`` is open only for the lock dete
 
 Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down, so one of two) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.
 
+Spare cells
+-----------
+
+From release 2.0 the block carries spare cells for later metal-only changes, sized for a change of the size of the lock detection of ECO 1 (160 logic cells, 54 flops and 6 clock gates). They sit in eight islands of equal content, each with one clock gate and the eight flops behind it. The table gives the cells of the sg13g2 library without their ``sg13g2_`` prefix.
+
+============ ========================================================== ========== =====
+kind         cells                                                      per island total
+============ ========================================================== ========== =====
+flop         ``sdfrbpq_1``                                              8          64
+clock gate   ``slgcp_1``                                                1          8
+logic        ``inv_1`` 10, ``inv_2`` 4, ``nand2_1`` 10, ``nor2_1`` 10,  75         600
+             ``and2_1`` 6, ``or2_1`` 6, ``xor2_1`` 5, ``xnor2_1`` 5,
+             ``mux2_1`` 5, ``a21oi_1`` 5, ``o21ai_1`` 5, ``nand3_1`` 2,
+             ``nor3_1`` 2
+buffer       ``buf_1`` 30, ``buf_2`` 12, ``buf_4`` 8                    50         400
+tie          ``tielo`` 29, ``tiehi`` 1                                  30         240
+============ ========================================================== ========== =====
+
+Every input of a spare cell is held by a tie cell of its own island, and no tie cell drives more than 8 pins (the Liberty fanout limit). Outputs are left open, apart from the clock gate's, which clocks the island's eight flops and nothing else.
+
+================ ============ =================================================
+cell             pin          connection
+================ ============ =================================================
+clock gate       ``CLK``      ``clk``, as a sink of its tree
+clock gate       ``GATE``     tied low
+clock gate       ``SCE``      tied low
+clock gate       ``GCLK``     ``CLK`` of the island's eight flops
+flop             ``CLK``      ``GCLK`` of the island's clock gate
+flop             ``D``        tied low
+flop             ``SCD``      tied low
+flop             ``SCE``      tied low
+flop             ``RESET_B``  tied high
+flop             ``Q``        open
+logic, buffer    inputs       tied low
+logic, buffer    output       open
+================ ============ =================================================
+
+The clock gates take ``clk`` itself, so an ECO that drives a gate's enable finds a built and timed clock. They hang on the free-running part of the tree beside the functional gates, so their clock pins toggle at every load (see "Clock structure"). Because their test enable is tied low as well, the spare flops stay unclocked in shift mode too. The timer propagates the tied enables through the gates, so the spare flops carry no clock in either mode and are not timed until an ECO frees a gate. Spare flops are on no scan chain. Their scan enable and scan data are tied low, and an ECO that takes one into a chain must stitch it itself.
+
+Names begin with ``spare_`` and the island number, for example ``spare_3_clock_gate``, ``spare_3_flop_5``, ``spare_3_nand2_1_7`` and ``spare_3_tielo_2``. The nets of island 3 are ``spare_3_gated_clock``, ``spare_3_tie_low_N`` and ``spare_3_tie_high_N``, so that no net takes a cell's name, which a Verilog netlist does not allow. The flow and the project's checks recognise spare cells by that prefix.
+
+The flow stage ``spares`` (flow/scripts/spares.tcl) inserts them after the power grid and before global placement. It finds the outline by query, so it works unchanged on a new floorplan. Each island is 100 sites wide and as many rows high as its cells need with a free site after each cell and 30% to spare (16 rows, 48.00 x 60.48 um, on the outline of release 1.x). An island must lie wholly on rows and keep 20 um (rounded up to whole sites and rows) from any row end, which keeps it out of the SRAMs, their halos and the core edges. The islands are spread over the row area by k-means clustering of points along every row, and each takes the legal position nearest its cluster centre that overlaps no other island. The cells are placed row by row, with the clock gate among its flops, and are fixed and dont_touch, so repair, buffering, scan stitching and the clock tree leave them as they are, and they count in the utilisation. The stage records each island's outline in the database as the property ``spare_island_N`` for the checks.
+
+Three later stages must know them. Global placement leaves the spare clock gates where they are. Scan stitching leaves out every spare flop. The clock tree stage lifts dont_touch from the spare gates and detaches their outputs, so that the tree builder takes each gate as a sink of ``clk`` like any other gate and neither the tree builder nor the delay chains reach the spare flops. Once the tree is balanced, the outputs are joined again and dont_touch is set back.
+
+``make check-spares`` holds the placed and the final database to this section. It counts the spare cells of both by cell and kind against the table above, and fails when one is missing, lies outside its island, is not fixed and dont_touch, when an island leaves the rows or meets a macro, when a pin is connected otherwise than in the table above, or when a spare cell of the final database differs from the placed one in cell, place or orientation. ``make check-spares-bad`` runs it on three copies of the final database, with one spare removed, one moved 100 um out of its island and one output joined to a functional net, and each must fail for that reason.
+
 Verification
 ------------
 
@@ -556,4 +603,4 @@ lock_modes  ``ACTIVE`` cleared and set again while locked, a dropped symbol, a d
 lock_events ``LOCK`` on every update and ``LOCK_CTRL`` write, a write-one-to-clear of ``LOCK`` placed from 4 cycles before to 4 after the update's edge at both ``cfg_clk`` phases, ``LOCK_STATUS`` read during every update, ``LOCK_LIMIT`` and ``LOCK_CTRL`` writes held during an update, byte strobes and unstored bits (ECO 1)
 =========== ====================================================================================
 
-``make sim-gap`` runs the workload at ``NUM_TX`` of 2 and 6 outside the sign-off bench. The project's own checks cover what the sign-off command does not: ``make fourstate`` (an Icarus run from an all-unknown start in which no control output may be unknown after the resets), ``make gated-share`` (the share of flops behind clock gates, at least 90%) and ``make scan-shift`` (a shift simulation through every chain of the stitched netlist). Each has a target ending in ``-bad`` that runs it on a spoiled input and must fail.
+``make sim-gap`` runs the workload at ``NUM_TX`` of 2 and 6 outside the sign-off bench. The project's own checks cover what the sign-off command does not: ``make fourstate`` (an Icarus run from an all-unknown start in which no control output may be unknown after the resets), ``make gated-share`` (the share of flops behind clock gates, at least 90%), ``make scan-shift`` (a shift simulation through every chain of the stitched netlist) and ``make check-spares`` (see "Spare cells"). Each has a target ending in ``-bad`` that runs it on a spoiled input and must fail. The spare flops are counted apart by ``make gated-share``, since their gates never open, and ``make scan-shift`` leaves them out of the flops that the chains must hold.

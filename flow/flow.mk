@@ -16,7 +16,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 SYNTH_INPUTS = design.json flow/config.mk $(RTL_FILES) $(CONSTRAINTS)
 
-.PHONY: synth floorplan pdn global_place place scan cts global_route route eco final views ci-flow sizing check-floorplan check-floorplan-bad ci-checks-bad
+.PHONY: synth floorplan pdn spares global_place place scan cts global_route route eco final views ci-flow sizing check-floorplan check-floorplan-bad ci-checks-bad
 
 # Stages rerun only when the content of their inputs changes: each stamp
 # holds a hash of the inputs, including the stamp of the stage before.
@@ -64,8 +64,12 @@ floorplan: synth
 pdn: floorplan
 	$(call run_stage,pdn,$(PNR_DIR)/floorplan.stamp)
 
-global_place: pdn
-	$(call run_stage,global_place,$(PNR_DIR)/pdn.stamp)
+# spare cells for metal-only changes, fixed in islands ahead of placement
+spares: pdn
+	$(call run_stage,spares,$(PNR_DIR)/pdn.stamp flow/scripts/spare_cells.tcl)
+
+global_place: spares
+	$(call run_stage,global_place,$(PNR_DIR)/spares.stamp)
 
 place: global_place
 	$(call run_stage,place,$(PNR_DIR)/global_place.stamp)

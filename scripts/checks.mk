@@ -71,7 +71,8 @@ fourstate-bad: $(CHECKS_DIR)/fourstate/spoiled.vvp
 SCAN_NETLIST ?= build/flow/scan/vsync.v
 SCAN_MAX_LENGTH ?= 2048
 CHECKS_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-flop_count = $$(grep -c -E '^ *sg13g2_s?df[a-z0-9_]* ' $(1))
+# spare flops are on no chain
+flop_count = $$(grep -E '^ *sg13g2_s?df[a-z0-9_]* ' $(1) | grep -c -v -E '^ *sg13g2_s?df[a-z0-9_]* +spare_')
 
 .PHONY: scan-shift scan-shift-bad
 
@@ -106,3 +107,45 @@ scan-shift-bad: $(CHECKS_DIR)/scan/cells.v
 	@grep -q 'never reaches scan_out' $(CHECKS_DIR)/scan/unstitched.log \
 	  || { echo "scan-shift-bad: failed for another reason"; exit 1; }
 	@echo "scan-shift-bad: rejected, as it must be"
+
+# spare cells of the placed and final databases: counts by kind, islands,
+# placement and connections
+FINAL_ODB ?= build/flow/final/vsync.odb
+SPARES_DIR := $(CHECKS_DIR)/spares
+without_banner = grep -v -e '^OpenROAD ' -e '^Features included' -e '^This program is licensed' -e '^Components of this program'
+
+.PHONY: check-spares check-spares-bad
+
+check-spares:
+	@mkdir -p $(SPARES_DIR)
+	@PLACED_ODB=$(PLACED_ODB) FINAL_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_spares.tcl \
+	  > $(SPARES_DIR)/check.log 2>&1; code=$$?; \
+	$(without_banner) $(SPARES_DIR)/check.log; \
+	[ $$code -eq 0 ] && [ "$$(tail -n 1 $(SPARES_DIR)/check.log)" = "check_spares: PASS" ]
+
+# copies of the final database with one spare removed, one moved out of its
+# island and one output on a functional net, each of which must fail
+SPARES_SPOILS = "removed:kind logic|is missing from" \
+                "moved:lies outside island|changed from" \
+                "connected:is connected to"
+
+check-spares-bad:
+	@mkdir -p $(SPARES_DIR)
+	@SPOIL_SOURCE=$(FINAL_ODB) SPOILED_DIR=$(SPARES_DIR) openroad -no_init -exit scripts/spoil_spares.tcl \
+	  > $(SPARES_DIR)/spoil.log 2>&1 || { tail -5 $(SPARES_DIR)/spoil.log; exit 1; }
+	@failed=0; \
+	for expected in $(SPARES_SPOILS); do \
+	  spoil=$${expected%%:*}; pattern=$${expected#*:}; log=$(SPARES_DIR)/$$spoil.log; \
+	  grep "^$$spoil:" $(SPARES_DIR)/spoil.log; \
+	  if PLACED_ODB=$(PLACED_ODB) FINAL_ODB=$(SPARES_DIR)/spares_$$spoil.odb \
+	      openroad -no_init -exit scripts/check_spares.tcl > $$log 2>&1; then \
+	    echo "check-spares-bad: the $$spoil copy passed"; failed=1; \
+	  elif ! grep -q '^check_spares: FAIL' $$log || ! grep '^  FAIL' $$log | grep -q -E "$$pattern" \
+	      || grep '^  FAIL' $$log | grep -q -v -E "$$pattern"; then \
+	    echo "check-spares-bad: the $$spoil copy failed for another reason ($$log)"; tail -5 $$log; failed=1; \
+	  else \
+	    grep -e '^  FAIL' -e '^check_spares: FAIL' $$log; \
+	    echo "check-spares-bad: the $$spoil copy was rejected, as it must be"; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -118,8 +118,10 @@ proc clock_source {net} {
 set repeaters [dict create]
 set sources [dict create]
 
-# flops and their clock sources
+# flops and their clock sources. Spare flops serve no function until an
+# ECO uses them, and their gates are tied off, so they are counted apart.
 set flops 0
+set spare_flops 0
 set gated 0
 set gates [dict create]
 set ungated [dict create]
@@ -127,6 +129,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[string match spare_* [plain_name $inst]]} {
+    incr spare_flops
     continue
   }
   incr flops
@@ -155,6 +161,7 @@ if {$flops == 0} {
 set share [expr {double($gated) / $flops}]
 puts "design $design"
 puts "flops $flops"
+puts "spare_flops $spare_flops"
 puts "gated_flops $gated"
 puts "clock_gates_used [dict size $gates]"
 puts [format "gated_share %.4f" $share]

@@ -76,16 +76,16 @@ reason = "lockup latch of scan chain 7 between its cfg_clk flops and its clk flo
 [power]
 workload = "test=workload"
 
-# the outline frozen with the RTL (specification, "RTL freeze")
+# the outline of release 2.0, frozen with its RTL (specification, "RTL freeze")
 [[goal]]
 figure = "die_width_um"
-min = 2610.23
-max = 2610.25
+min = 2474.39
+max = 2474.41
 
 [[goal]]
 figure = "die_height_um"
-min = 657.71
-max = 657.73
+min = 623.69
+max = 623.71
 
 # code that the functional runs cannot reach, each named in the coverage report
 [[coverage.exclude]]

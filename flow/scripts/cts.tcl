@@ -3,6 +3,23 @@ load_stage $pnr_dir/scan.odb
 set reports $pnr_dir/reports
 file mkdir $reports
 
+# Spare clock gates join the clk tree as sinks like any other gate, so
+# their dont_touch is lifted for this stage. Their outputs are detached until
+# the tree is balanced, so that the tree builder and the delay chains below
+# never reach the spare flops.
+set spare_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    lappend spare_gates [list $inst $net]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $output disconnect
+  }
+}
+puts "spare clock gates detached: [llength $spare_gates]"
+
 # trees for clk and cfg_clk through the clock gates. Liberty's fanout limit
 # of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. The tree
 # builder's own balancing is left out: it put about 180 sg13g2_buf_16 in
@@ -357,7 +374,7 @@ proc gate_of {pin} {
 # that no fine gate clocks, on the root or below a unit gate
 proc clock_branches {} {
   set branches {}
-  foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+  foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1 && name !~ spare_*" *] {
     set net [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]
     set sinks [clock_sinks $net]
     set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -453,7 +470,7 @@ set margin 0.20
 set step_delay 0.0
 estimate_parasitics -placement
 set target [deep_arrival]
-set ceiling [latest_arrival [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" *] -filter "name == CLK"]]
+set ceiling [latest_arrival [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df* && name !~ spare_*" *] -filter "name == CLK"]]
 puts [format "balance target %.3f ns (registers behind two gates), clk mean %.3f ns" $target [mean_clock_arrival clk slow]]
 for {set pass 0} {$pass < 2} {incr pass} {
   set early_branches {}
@@ -601,6 +618,14 @@ if {$probe > 0} {
   }
 }
 puts [format "cfg_clk delayed by %d buffers of %.3f ns, now %.3f ns before clk" $delay_buffers $step_delay $gap]
+
+# spare gates drive their flops again, and are kept from repair
+foreach entry $spare_gates {
+  lassign $entry inst net
+  [$inst findITerm GCLK] connect $net
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+}
 global_connect
 read_sdc constraints/func.sdc
 estimate_parasitics -placement

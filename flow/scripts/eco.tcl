@@ -73,6 +73,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design -match_cell_footprint -slew_margin 10 -cap_margin 25
 repair_timing -setup -setup_margin 0.02 -match_cell_footprint -sequence unbuffer,sizeup,swap
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+# The slew repair below then took the global routes for a net and stopped
+# when they reached only one of its two loads (RSZ-0074, as in run record 13),
+# so the estimates and the extraction are set again as at the start.
+estimate_parasitics -placement
+read_extracted $pnr_dir/eco_before.spef
 # hold buffers in front of the SRAM inputs can break their slew limit
 repair_design -match_cell_footprint -slew_margin 10 -cap_margin 25
 # and the new buffers are sized for setup

@@ -20,8 +20,8 @@ remove_buffers
 # outline, derived in the specification under "Size and floorplan"
 set site_width 0.48
 set row_height 3.78
-set core_rows 172
-set core_sites 5418
+set core_rows 163
+set core_sites 5135
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 set core_lx $margin_x

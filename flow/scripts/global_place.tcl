@@ -1,5 +1,5 @@
 source flow/scripts/load.tcl
-load_stage $pnr_dir/pdn.odb
+load_stage $pnr_dir/spares.odb
 
 # routing resources as the placer sees them, with Metal2 and Metal3 kept
 # back for pin access under the dense rows
@@ -50,7 +50,7 @@ if {$moved != 2 * 28 + 2 * 32} {
 # clocks registers or an SRAM) at the mean position of its sinks, so that its
 # gated branch is as short as the group allows, then each unit gate at the
 # mean position of the gates below it. The tree ahead of a gate then ends
-# where its branch starts.
+# where its branch starts. Spare gates stay in their islands.
 proc sink_centre {gate} {
   set sum_x 0
   set sum_y 0
@@ -80,7 +80,7 @@ set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set fine_gates {}
 set unit_gates {}
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $gate_master} {
+  if {[$inst getMaster] ne $gate_master || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[clocks_gates $inst]} {

@@ -30,6 +30,9 @@ proc domain_flops {port} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
+      if {[string match spare_* [$inst getName]]} {
+        continue
+      }
       if {[$master findMTerm SCD] ne "NULL"} {
         if {$pin eq "CLK"} {
           lappend flops $inst
@@ -135,13 +138,14 @@ proc port_buffer {port name {source ""}} {
   return $port_net
 }
 
-# chains: seven on clk in strips from west to east, one on cfg_clk
+# chains: seven on clk in strips from west to east, one on cfg_clk. Spare
+# flops, their clock gates and their tied scan pins are left out.
 set clk_flops [domain_flops clk]
 set cfg_flops [domain_flops cfg_clk]
 puts "scan flops: [llength $clk_flops] on clk, [llength $cfg_flops] on cfg_clk"
 # every scan flop on exactly one chain
 set all_flops [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
   set inst
 }]
 set claimed [lsort -unique [list {*}$clk_flops {*}$cfg_flops]]

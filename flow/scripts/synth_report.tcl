@@ -46,11 +46,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set logic_cells [expr {[dict get $counts total] - [dict get $counts buffers] - [dict get $counts ties] - [dict get $counts macros]}]
 
-# outline at 53% with scan flops and sram, 4:1, whole rows and sites
+# spare cells, with one tie cell for every 8 tied inputs
+source flow/scripts/spare_cells.tcl
+set spare_area [expr {$spare_islands * ([master_area $spare_flop_master] * $spare_flops_per_island + [master_area $spare_gate_master])}]
+set spare_inputs [expr {$spare_islands * $spare_flops_per_island * 4 + $spare_islands * 2}]
+foreach {name count} [concat $spare_logic_cells $spare_buffer_cells] {
+  set master [[ord::get_db] findMaster $name]
+  set spare_area [expr {$spare_area + $spare_islands * $count * [master_area $name]}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      incr spare_inputs [expr {$spare_islands * $count}]
+    }
+  }
+}
+set spare_ties [expr {($spare_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+set spare_area [expr {$spare_area + $spare_ties * [master_area sg13g2_tielo]}]
+dict set areas spares $spare_area
+
+# outline at 53% with scan flops, spare cells and sram, 4:1, whole rows and sites
 set utilisation 0.53
 set site_width 0.48
 set row_height 3.78
-set need [expr {([dict get $areas logic] + [dict get $areas scan] + [dict get $areas macros]) / $utilisation}]
+set need [expr {([dict get $areas logic] + [dict get $areas scan] + [dict get $areas spares] + [dict get $areas macros]) / $utilisation}]
 set core_rows [expr {int(ceil(sqrt($need / 4.0) / $row_height))}]
 set core_sites [expr {int(ceil(4.0 * $core_rows * $row_height / $site_width))}]
 
@@ -67,6 +84,7 @@ foreach {key value} [list \
     logic_area_um2 [format %.0f [dict get $areas logic]] \
     buffer_area_um2 [format %.0f [dict get $areas buffers]] \
     scan_area_um2 [format %.0f [dict get $areas scan]] \
+    spare_area_um2 [format %.0f [dict get $areas spares]] \
     macro_area_um2 [format %.0f [dict get $areas macros]] \
     core_rows $core_rows \
     core_sites $core_sites \
