@@ -32,7 +32,7 @@ ci: model-test ci-function ci-flow fourstate mutant-proofs properties
 
 # the whole sign-off from a clean checkout: the flow to GDS, the hand-off
 # views, the command, then the own checks on the final netlist and database
-# with the three power reports. Each runs whatever the others gave, and the
+# (spare cells among them) with the three power reports. Each runs whatever the others gave, and the
 # target fails if any of them failed.
 FINAL := build/flow/final
 FINAL_POWER := POWER_DIR=build/power/final POWER_SOURCE_DB=$(FINAL)/vsync.odb POWER_SPEF=$(FINAL)/vsync.spef
@@ -44,6 +44,7 @@ signoff: final
 	$(MAKE) fourstate || failed="$$failed fourstate"; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL)/vsync.v || failed="$$failed scan-shift"; \
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v $(FINAL)/vsync.odb" || failed="$$failed gated-share"; \
+	$(MAKE) check-spares PLACED_ODB=build/flow/pnr/place.odb FINAL_ODB=$(FINAL)/vsync.odb || failed="$$failed check-spares"; \
 	$(MAKE) power-estimate $(FINAL_POWER) || failed="$$failed power-estimate"; \
 	$(MAKE) power-reports $(FINAL_POWER) || failed="$$failed power-reports"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
