@@ -197,7 +197,7 @@ A state is written only when its loop runs. Step 0 reads the drift angle and ste
 Lock detection
 ~~~~~~~~~~~~~~
 
-*Added by ECO 1 (release 1.2). Release 1.1 has no lock detection, and its register file has no* ``LOCK_*`` *registers.*
+*Added in release 1.2 by ECO 1 and part of the RTL from release 2.0. Release 1.1 has no lock detection, and its register file has no* ``LOCK_*`` *registers.*
 
 The node's software learns from one register, ``LOCK_STATUS``, when the tracker of each transmitter has settled, without reading its four states after every symbol. Two registers set the rule: ``LOCK_LIMIT`` holds a timing limit in bits 15:0 and a carrier limit in bits 31:16, in units of 2^-16 turn, and ``LOCK_CTRL.COUNT`` (bits 3:0) is the number of consecutive passing updates needed. Both reset to 0, and a ``COUNT`` of 0 turns detection off. Each transmitter t has a run count ``run(t)`` of 4 bits, which is internal, and a bit ``LOCKED(t)`` in ``LOCK_STATUS``.
 
@@ -327,7 +327,7 @@ event            raised when
 ``SHORT_GAP``    a symbol is dropped because it started early
 ``BAD_INDEX``    a received symbol's map holds an index of ``NUM_TX`` or more
                  on a subcarrier whose null flag is clear
-``LOCK``         a ``LOCK_STATUS`` bit has changed (ECO 1, see "Lock detection")
+``LOCK``         a ``LOCK_STATUS`` bit has changed (see "Lock detection")
 ================ ============================================================
 
 Events are raised in the ``clk`` domain, carried to the ``cfg_clk`` domain as levels held until acknowledged, and set the matching bit of ``IRQ_STATUS``. A bad index is treated as a null.
@@ -424,25 +424,46 @@ The path into the first stage starts at the select and pin registers of the quot
 Size and floorplan
 ------------------
 
-The trial synthesis of the complete RTL (``make sizing``, slow corner, ABC area script) gave these counts. Logic cells leave out buffers and ties, which the floorplan removes before placement.
+Release 2.0 is an area-recovered derivative of release 1.2, with the lock detection in its RTL and every output bit-exact to release 1.2. Its synthesis, with the flow's settings (``make synth``, slow corner, ABC area script after ``SYNTH_ARGS = -noabc``), gives these counts for each transmitter count (``make sizing``). Logic cells and area leave out buffers and ties, which the floorplan removes before placement.
 
-======== ============ ======= ===========
-NUM_TX   logic cells  flops   clock gates
-======== ============ ======= ===========
-2        38,511       3,179   88
-3        41,181       3,600   98
-4        43,858       4,021   108
-5        45,664       4,544   120
-6        48,272       4,967   130
-======== ============ ======= ===========
+======== ============ ============= ======= ===========
+NUM_TX   logic cells  logic, um2    flops   clock gates
+======== ============ ============= ======= ===========
+2        32,616       422,009       2,890   121
+3        35,046       458,125       3,296   142
+4        38,040       500,040       3,699   163
+5        41,429       567,621       4,105   184
+6        44,339       602,056       4,508   205
+======== ============ ============= ======= ===========
 
-Each transmitter costs about 2,700 logic cells, against the plan's 1,600, and the shared logic (input multiplier, two complex correlator multipliers, vectoring and rotation CORDICs, tracker multiplier and control) about 33,000. At ``NUM_TX`` of 4 the placed design held 49,157 cells, so even ``NUM_TX`` of 2 places about 44,000 cells. ``NUM_TX`` of 2 comes nearest to the planned 31,000 and is the value built. The generic RTL, the model and the vectors still run at every count from 2 to 6, and a simulation at 6 (``make sim-gap``) shows the gap schedule holding, with the ``SYMBOL`` interrupt 101 cycles after the last beat (see "Gap schedule").
+Each transmitter costs about 2,900 logic cells, and the shared logic about 26,800. ``NUM_TX`` of 2 stays nearest to the planned 31,000 placed cells and is the value built. The generic RTL, the model and the vectors still run at every count from 2 to 6, and ``make sim-gap`` shows the gap schedule holding at 6 (see "Gap schedule").
 
-The flow then synthesises without the ABC pass of the synthesis script (``SYNTH_ARGS = -noabc``), because that pass maps every adder as a ripple chain (run record 03). The adders then keep the Kogge-Stone structure of the synthesis script until the final mapping. With the accumulator banks described in "Accumulators", ``make synth`` with the pass gave 500,326 um2 of logic against 525,231 um2, but ``make place`` then left 68 endpoints within 0.3 ns of failing against 4, and the banks at +0.04 ns. Han-Carlson adders in place of Kogge-Stone (``SYNTH_OPERATIONS_ARGS``) gave 503,202 um2, with 31 such endpoints and the banks again at +0.04 ns. At ``NUM_TX`` of 2 this gave 41,136 logic cells, 3,278 flops and 90 clock gates, and the frozen RTL gives 42,162 logic cells (532,846 um2), 3,280 flops and 90 clock gates.
+Release 1.2's RTL gives 42,485 logic cells and 538,062 um2 with the same settings, so release 2.0 has 21.6% less logic area. The table below gives the area of each unit with the hierarchy kept for the measurement (``make area-units``, the flow's settings, buffers and ties left out). Kept boundaries stop some optimisation, so its totals lie above the flat figures.
 
-ECO 1 (release 1.2) adds the lock detection to the routed design of release 1.1 without a new floorplan. Its RTL synthesises to 160 logic cells, 54 flops and 6 clock gates more than that of release 1.1 (42,485 logic cells and 3,334 flops against 42,325 and 3,280, in the synthesis reports of ``make synth`` and ``make eco1-synth``). The ECO carries only the cones of the changed registers into the routed database, and the cells that it adds and removes are given in run record 20 (and those of its first build in run record 19).
+=================================== ============ ============
+unit                                release 1.2  release 2.0
+=================================== ============ ============
+tracker with its CORDIC and states  143,620      93,452
+of which vectoring CORDIC           56,274       32,485
+correlator                          129,357      92,091
+rotator                             112,515      98,401
+input stage                         87,360       59,173
+accumulator banks (2)               67,140       53,328
+register file                       26,438       26,872
+map reader                          13,438       13,416
+AXI4-Lite slave                     8,375        8,375
+sequencer                           8,154        8,190
+quotient buffer control             6,711        6,766
+reference loader                    3,680        3,680
+resets, unit gates, top level       1,168        1,163
+total                               607,956      464,907
+=================================== ============ ============
 
-The core is a 4:1 rectangle sized for 53% utilisation at the first floorplan, counting the cells with their scan flops and the four SRAMs. The cells take 524,902 um2, the swap to scan flops adds 47,581 um2 and the SRAMs 318,880 um2 (4 x 416.64 x 191.34 um), so the core needs (524,902 + 47,581 + 318,880) / 0.53 = 1,681,817 um2, which is 2,594 x 648 um at 4:1. Rounded up to whole rows of 3.78 um and then to four times that height in sites of 0.48 um, the core is 172 rows by 5,418 sites, 2,600.64 x 650.16 um.
+The recovery is made at its causes. The synthesis script extends both operands of a signed multiply to the full product width and builds every adder as a Kogge-Stone network, so the multipliers of the input stage, the correlators, the rotator's angle and the tracker are written as radix-4 Booth rows summed in one tree, and the rotator's micro-rotation and gain adders as Sklansky adders ("Pipeline", "Correction latency"). Each correlator product takes three real multiplies. The vectoring CORDIC, which converts only 2 x ``NUM_TX`` sums in each symbol, is iterative, and the tracker's multiplier is folded onto one 24 x 9 pass ("Vectoring CORDIC", "Tracker", "Gap schedule"). The accumulator banks hold each sum in the width that its bound needs ("Accumulators"). The register file gains 2,900 um2 for the copy of a held write ("Tracker").
+
+The flow keeps ``SYNTH_ARGS = -noabc``, because the ABC pass of the synthesis script maps every adder as a ripple chain (run record 03). With the accumulator banks of "Accumulators", the pass gave 500,326 um2 against 525,231 um2, but ``make place`` then left 68 endpoints within 0.3 ns of failing against 4, and the banks at +0.04 ns. Han-Carlson adders in place of Kogge-Stone (``SYNTH_OPERATIONS_ARGS``) gave 503,202 um2, with 31 such endpoints and the banks again at +0.04 ns.
+
+The core is a 4:1 rectangle sized for 53% utilisation at the first floorplan, counting the cells with their scan flops, the spare cells and the four SRAMs. The cells take 422,009 um2, the swap to scan flops adds 41,949 um2, the spare cells with their tie cells 15,190 um2 (see "Spare cells") and the SRAMs 318,880 um2 (4 x 416.64 x 191.34 um). The core therefore needs (422,009 + 41,949 + 15,190 + 318,880) / 0.53 = 1,505,713 um2, which is 2,454 x 614 um at 4:1. Rounded up to whole rows of 3.78 um and then to four times that height in sites of 0.48 um, the core is 163 rows by 5,135 sites, 2,464.80 x 616.14 um. The synthesis report (flow/scripts/synth_report.tcl) repeats this derivation for each synthesis.
 
 The four SRAMs form one strip along the north edge of the core, from the west end, in the order ``u_map0``, ``u_map1``, ``u_qbuf0``, ``u_qbuf1``, in orientation R0 so that their pins face south towards the logic. The strip is about 1,700 um long, and the logic fills the band below it and the full height east of it, in data-flow order from west to east. The FFT input pins lie on the south edge under the map SRAMs, the corrected output on the north edge east of the strip, and every other pin on the west edge.
 
@@ -451,18 +472,18 @@ The block grid has Metal1 rails joined straight to TopMetal1 straps that run nor
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen from the commit that declares it in this section, after the first whole sign-off run on the routed design. Its last changes came from the sign-off reports of that pass: the accumulator clear selects after the 40-bit adders, and the last rotation stage registers the turned output ahead of the scaling (run record 11). From now on an RTL change needs a reason from a report, a review or a failing test, named in its commit and run record.
+The RTL of release 2.0 is frozen from the commit that declares it in the README, after the area recovery and the fixes of design review L1 and L13. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit and run record.
 
-The outline is frozen with it, as derived above from the starting utilisation of 53%:
+The outline is frozen with it, as derived above from the starting utilisation of 53%, and is 10.1% smaller than that of releases 1.x (2,610.24 x 657.72 um, 1,716,807 um2):
 
 ========== ==================== ==============
 outline    width x height, um   area, um2
 ========== ==================== ==============
-die        2,610.24 x 657.72    1,716,807
-core       2,600.64 x 650.16    1,690,832
+die        2,474.40 x 623.70    1,543,283
+core       2,464.80 x 616.14    1,518,662
 ========== ==================== ==============
 
-The core is 172 rows of 3.78 um by 5,418 sites of 0.48 um, with a margin of 10 sites (4.80 um) east and west and one row (3.78 um) north and south. The sign-off configuration holds the die's width and height as goals.
+The core is 163 rows of 3.78 um by 5,135 sites of 0.48 um, with a margin of 10 sites (4.80 um) east and west and one row (3.78 um) north and south. The sign-off configuration holds the die's width and height as goals.
 
 Clocks, resets and modes
 ------------------------
@@ -501,15 +522,23 @@ Clock structure
    * - unit
      - ``clk``
      - ``u_front_gate``, ``u_gap_gate``, ``u_back_gate``
-     - the input stage, correlators and accumulator banks outside a symbol and its drain, the tracker outside the gap schedule and the requests of the lock detection (ECO 1), the rotator outside a pass
+     - the input stage, correlators and accumulator banks outside a symbol and its drain, the tracker outside the gap schedule and the requests of the lock detection, the rotator outside a pass
    * - fine, below a unit gate
      - ``clk``
      - one for each register group of those units (operands, products, results, each bank's slope and drift sums, each rotation stage's data and control)
      - each group in cycles without a subcarrier of an active transmitter that needs it
    * - fine, on the root
      - ``clk``
-     - map reader (address, pin registers, four slot flags and four slot payloads), quotient-buffer control, reference loader, register file
+     - map reader (address, pin registers, four slot flags and four slot payloads), quotient-buffer control, reference loader, register file (response register, control register, copy of a held write)
      - each group outside its own accesses. A slot's payload (reciprocal and transmitter) loads only for a subcarrier of an active transmitter. The flags come from the one-hot transmitter decode, which is zero for a null or illegal entry
+   * - fine, below the response register's gate
+     - ``clk``
+     - one for each written byte of every transmitter's comb and gain registers, and those of ``LOCK_LIMIT`` and ``LOCK_CTRL``
+     - each byte outside a write that acts on it
+   * - spare
+     - ``clk``
+     - the eight spare clock gates, enable and test enable tied low
+     - their spare flops always (see "Spare cells")
    * - SRAM
      - ``clk``
      - one in each SRAM wrapper, enabled by the access
@@ -529,7 +558,7 @@ Every clock buffer is then sized for its load at the slow corner. Nearly every c
 
 Last, the flow balances the tree itself, with small delay cells on the branches that arrive early. The target is the mean clock arrival of the registers behind two gates (unit and fine) at the slow corner. A register group more than 0.2 ns earlier than the target gets a chain of ``sg13g2_dlygate4sd3_1`` cells, about 0.65 ns each, and the chain length is the group's earliness rounded to the nearest whole cell. After a fine gate the chain feeds one ``sg13g2_buf_4``, which takes over the loads of the branch (the roots of the group's own leaf tree), so no buffer drives more than 8 sinks, and the chain toggles only with the group. Registers without a gate get their chain ahead of the buffer that drives them. Where every register below a buffer of the rebuilt levels is early, the shortest of their chains sits once ahead of that buffer, and the branches below it take only the rest. No chain makes a group later than the latest register was before balancing. The SRAM clocks are left out and stay early, which favours the SRAMs' 6.4 ns read. The root of ``cfg_clk`` is then delayed by ``sg13g2_buf_2`` cells of about 0.1 ns at its pin, until the mean arrival of its registers agrees with that of the ``clk`` registers at the slow corner to about one cell, because the crossings between the two clocks are timed as aligned clocks.
 
-ECO 1 (release 1.2) hangs none of its gates or flops of the ``clk`` domain on the free-running part of the ``clk`` tree, since a new sink there draws power at every load and raises the half-load ratio. The gates of ``LOCK_LIMIT`` and ``LOCK_CTRL`` take the clock of the register file's response register (``u_csr.u_response_gate``), which ticks only in a cycle in which a request acts, and every lock write is such a request. The four gates of the lock detection (its innovation checks, the two run counts and the status of the cycle before) and bit 7 of the register file's pending events take the tracker's unit clock behind ``u_gap_gate``. That gate's enable is therefore the sequencer's gap window or a request of the lock detection: a pass or run count of a transmitter that is held at 0 (``ACTIVE`` clear, engine disabled, or its states clearing) that is not yet 0, a ``LOCK_STATUS`` that differs from its value in the cycle before, or a ``LOCK`` event raised or pending. Bit 7 of ``IRQ_STATUS``, ``IRQ_ENABLE`` and the acknowledge of the ``cfg_clk`` side have no gate, like their bits 0 to 6. The first build of ECO 1 hung its gates on the free-running tree and missed the half-load aim of release 1.1 (run record 19), and the second meets it (run record 20).
+The lock detection hangs none of its gates or flops of the ``clk`` domain on the free-running part of the ``clk`` tree, since a new sink there draws power at every load and raises the half-load ratio. The byte gates of the register file, those of ``LOCK_LIMIT`` and ``LOCK_CTRL`` among them, take the clock of the register file's response register (``u_csr.u_response_gate``), which ticks only in a cycle in which a request acts, and every write is such a request. The four gates of the lock detection (its innovation checks, the two run counts and the status of the cycle before) and bit 7 of the register file's pending events take the tracker's unit clock behind ``u_gap_gate``. That gate's enable is therefore the sequencer's gap window or a request of the lock detection: a pass or run count of a transmitter that is held at 0 (``ACTIVE`` clear, engine disabled, or its states clearing) that is not yet 0, a ``LOCK_STATUS`` that differs from its value in the cycle before, or a ``LOCK`` event raised, or pending while the configuration domain is out of reset. Bit 7 of ``IRQ_STATUS``, ``IRQ_ENABLE`` and the acknowledge of the ``cfg_clk`` side have no gate, like their bits 0 to 6. The first build of ECO 1 hung its gates on the free-running tree and missed the half-load aim of release 1.1 (run record 19), and the second meets it (run record 20).
 
 Outside the sequencer's gap window ``u_gap_gate`` is open only for the lock detection, and only for a bounded time. A transmitter that becomes held at 0 (its ``ACTIVE`` bit cleared, its activation, an enable or a disable) or a change of ``LOCK_STATUS`` can open the gate only in the cycle in which it happens, and the run counts, pass bits and status of the cycle before are loaded at the edge that ends that cycle, so the request ends there. A ``LOCK`` event raised in cycle r keeps the gate open up to cycle r + 3, because the ``cfg_clk`` side takes the pending bit at the first ``cfg_clk`` edge that ends cycle r + 1 or a later cycle, and the bit is cleared at the next ``clk`` edge. The core reset clears a pending event when the ``clk`` domain's reset asserts, and the gate stays closed until that reset ends. A configuration reset holds off the ``cfg_clk`` side, and an event raised during it is delivered when it ends (interface specification, "Configuration reset"). The gate must then stay closed for a pending event while the configuration reset lasts, and may stay open for it from the cycle in which the configuration domain leaves reset (after e2 of the release) up to 3 cycles later. The pending bit therefore opens the gate only while the configuration domain is out of reset. While that reset lasts the bit keeps its value, and an event raised during it still sets the bit, since the lock detection asks for the gate in the cycle in which ``LOCK_STATUS`` changes.
 
@@ -598,9 +627,10 @@ modes       mask changes both ways, the first symbol after reset and after enabl
 maps        late, short and long maps, a late map committed in the cycle of the dropped symbol's first beat, a reset in mid-map and over a committed map, symbols that are short, long, one beat long or have a missing beat, a short gap
 resets      each reset alone in mid-traffic and both together at their minimum lengths, placed in each cycle of a configuration transfer, with an access at each release
 align       symbols starting on both clk phases against cfg_clk, and a write-one-to-clear swept across a new event
-lock        lock detection with timing offset, drift and carrier frequency: lock gained after exactly ``COUNT`` updates, lost on a timing step and regained, ``COUNT`` of 15, 1 and 0 written outside an update, saturation, limits of 0 and 0xFFFF (ECO 1)
-lock_modes  ``ACTIVE`` cleared and set again while locked, a dropped symbol, a disable with its flush and the core reset while locked (ECO 1)
-lock_events ``LOCK`` on every update and ``LOCK_CTRL`` write, a write-one-to-clear of ``LOCK`` placed from 4 cycles before to 4 after the update's edge at both ``cfg_clk`` phases, ``LOCK_STATUS`` read during every update, ``LOCK_LIMIT`` and ``LOCK_CTRL`` writes held during an update, byte strobes and unstored bits (ECO 1)
+lock        lock detection with timing offset, drift and carrier frequency: lock gained after exactly ``COUNT`` updates, lost on a timing step and regained, ``COUNT`` of 15, 1 and 0 written outside an update, saturation, limits of 0 and 0xFFFF
+lock_modes  ``ACTIVE`` cleared and set again while locked, a dropped symbol, a disable with its flush and the core reset while locked
+lock_events ``LOCK`` on every update and ``LOCK_CTRL`` write, a write-one-to-clear of ``LOCK`` placed from 4 cycles before to 4 after the update's edge at both ``cfg_clk`` phases, ``LOCK_STATUS`` read during every update, ``LOCK_LIMIT`` and ``LOCK_CTRL`` writes held during an update, byte strobes and unstored bits
+lock_resets a held ``LOCK_LIMIT`` or ``LOCK_CTRL`` write met by the core reset, alone and together with the configuration reset, each at its minimum length and placed in every ``cfg_clk`` cycle from the write's handshake to gap cycle 112 (design review L1)
 =========== ====================================================================================
 
-``make sim-gap`` runs the workload at ``NUM_TX`` of 2 and 6 outside the sign-off bench. The project's own checks cover what the sign-off command does not: ``make fourstate`` (an Icarus run from an all-unknown start in which no control output may be unknown after the resets), ``make gated-share`` (the share of flops behind clock gates, at least 90%), ``make scan-shift`` (a shift simulation through every chain of the stitched netlist) and ``make check-spares`` (see "Spare cells"). Each has a target ending in ``-bad`` that runs it on a spoiled input and must fail. The spare flops are counted apart by ``make gated-share``, since their gates never open, and ``make scan-shift`` leaves them out of the flops that the chains must hold.
+``make sim-gap`` runs the workload at ``NUM_TX`` of 2 and 6 outside the sign-off bench, and ``make sim-lock-cfg-resets`` runs ``lock_cfg_resets``, the held writes of ``lock_resets`` met by the configuration reset alone, since the sign-off bench holds at most 12 runs. ``make properties`` proves properties of the RTL with SymbiYosys: the cancel rule of "Lock detection" (design review L2) in the tracker's scope at ``NUM_TX`` of 2 and 6, and the bound on the gap clock of "Power and clock gating" over the whole design with the configuration port out of reset (design review L13). The same bound with both resets free is in ``make properties-open``, outside CI. The project's own checks cover what the sign-off command does not: ``make fourstate`` (an Icarus run from an all-unknown start in which no control output may be unknown after the resets), ``make gated-share`` (the share of flops behind clock gates, at least 90%), ``make scan-shift`` (a shift simulation through every chain of the stitched netlist) and ``make check-spares`` (see "Spare cells"). Each has a target ending in ``-bad`` that runs it on a spoiled input and must fail. The spare flops are counted apart by ``make gated-share``, since their gates never open, and ``make scan-shift`` leaves them out of the flops that the chains must hold.
