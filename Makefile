@@ -47,6 +47,7 @@ signoff: final
 	$(MAKE) check-spares PLACED_ODB=build/flow/pnr/place.odb FINAL_ODB=$(FINAL)/vsync.odb || failed="$$failed check-spares"; \
 	$(MAKE) power-estimate $(FINAL_POWER) || failed="$$failed power-estimate"; \
 	$(MAKE) power-reports $(FINAL_POWER) || failed="$$failed power-reports"; \
+	$(MAKE) power-targets $(FINAL_POWER) || failed="$$failed power-targets"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 final-power-reports: $(VIEWS_DESIGN_TARGET)

@@ -122,3 +122,23 @@ else
 	@echo "power-reports-bad: no SPEF given, so the cut SPEF was not tried"
 endif
 	@echo "power-reports-bad: rejected, as it must be"
+
+# the release's own power targets: full load at most release 1.2's, half load
+# at most 57% and idle at most 10% of full load
+.PHONY: power-targets power-targets-bad
+power-targets:
+	python3 scripts/power_targets.py $(POWER_REPORTS_DIR)/summary.rpt
+
+# a full load 0.2 mW above the ceiling must fail
+power-targets-bad:
+	@mkdir -p $(POWER_DIR)/targets_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  row = re.search(r"^full load +\S+ +(\S+)", text, re.M); \
+	  print(text[:row.start(1)] + "28.131" + text[row.end(1):], end="")' \
+	  $(POWER_REPORTS_DIR)/summary.rpt > $(POWER_DIR)/targets_bad/summary.rpt
+	@if python3 scripts/power_targets.py $(POWER_DIR)/targets_bad/summary.rpt > $(POWER_DIR)/targets_bad/targets.log 2>&1; then \
+	  cat $(POWER_DIR)/targets_bad/targets.log; echo "power-targets-bad: a full load of 28.131 mW passed"; exit 1; fi
+	@cat $(POWER_DIR)/targets_bad/targets.log
+	@grep -q "power targets: full load 28.131 mW .* FAIL" $(POWER_DIR)/targets_bad/targets.log \
+	  || { echo "power-targets-bad: failed for another reason"; exit 1; }
+	@echo "power-targets-bad: rejected, as it must be"
