@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. The change of the clock gating and clock structure after the RTL freeze (specification, "Power and clock gating") was reviewed the same way against the requirements and the changed plan, and gave G1 to G8. The rebuilt clock tree of release 1.1 (specification, "Clock structure") was reviewed once more in the same way and gave C1 to C13. The lock detection of ECO 1 (specification, "Lock detection") was reviewed once against the requirements and the changed specification alone, and gave L1 to L12. L13 was found when the bound of the gap clock was written into the specification. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. The change of the clock gating and clock structure after the RTL freeze (specification, "Power and clock gating") was reviewed the same way against the requirements and the changed plan, and gave G1 to G8. The rebuilt clock tree of release 1.1 (specification, "Clock structure") was reviewed once more in the same way and gave C1 to C13. The lock detection of ECO 1 (specification, "Lock detection") was reviewed once against the requirements and the changed specification alone, and gave L1 to L12. L13 was found when the bound of the gap clock was written into the specification. The area-recovered derivative of release 2.0 (specification, "Size and floorplan") was reviewed once against the requirements and the changed specification and interface alone, and gave D1 to D9. D1 to D4 are not fixed in release 2.0, and the README lists them as open. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -268,5 +268,51 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - The specification bounds the gate (section "Power and clock gating"): at most 3 cycles after a ``LOCK`` event is raised or the configuration domain leaves reset, and closed for a pending event while that reset lasts. The pending bit enters the gate's enable only while the configuration domain is out of reset. An event raised during the reset still sets the bit, because the lock detection asks for the gate in the cycle in which ``LOCK_STATUS`` changes.
      - property ``gap-gate-bound`` with the configuration port out of reset (``make properties``), which rejects a copy with a pass bit stuck at 1 (``make properties-bad``). Property ``gap-gate-configuration-reset`` with both resets free finds no counterexample but times out after 900 s (``make properties-open``), so the bound with both resets free is not proved. It rejects a copy with the enable of release 1.2 in 14 steps (``make properties-bad``).
+   * - D1
+     - A gain or lock write held for an update meets a configuration reset. The copy is performed about 87 cycles after the reset at ``NUM_TX`` of 6, and the response register then ticks, so a request made after the reset could take that response, and every later response would be one request behind.
+     - high
+     - Open. The register file raises its acknowledge for the copy only while the copy's request is live, and a configuration reset clears that mark, so by reading of the RTL the response of the copy reaches no later request. The interface does not yet say that no response is given for the copy.
+     - not tested: ``lock_cfg_resets`` reads the registers only after the hold has ended, and no run places a request between the end of the reset and the end of the hold
+   * - D2
+     - A request accepted at e3 of a core reset ends at H + 4 (e5) and its response can reach the slave at e6, while the interface lets the ``clk`` domain's reset assert at e5 at the latest, which would clear the response.
+     - high
+     - Open. The rule dates from release 1.0 and the RTL is unchanged there. The interface text is not corrected in release 2.0.
+     - bench run ``resets`` (each reset placed in every cycle of a configuration transfer, every response checked), which passes, so the RTL gives the response. The text and the exact cycle are not analysed.
+   * - D3
+     - After a reset of one domain alone, the toggles that carry requests and responses between the domains are not stated to be realigned, so by the text a request could be repeated or invented.
+     - medium
+     - Open. The crossing dates from release 1.0 and is unchanged. The specification does not state the realignment.
+     - bench run ``resets`` (each reset alone in mid-traffic with an access at each release), which passes. An odd number of requests before each reset is not placed on purpose.
+   * - D4
+     - A held ``LOCK_CTRL`` write released by the closing port of a core reset may change ``LOCK_STATUS`` so late that its ``LOCK`` event is lost or delivered depending on the edge at which the ``clk`` domain's reset asserts.
+     - medium
+     - Open. The outcome is not stated in the interface.
+     - bench run ``lock_resets`` checks the registers after each reset. Its scripts keep only outcomes on which the early and late timing agree, and the place at which the event is lost is not analysed.
+   * - D5
+     - The eight spare clock gates sit on the free-running ``clk`` tree, which the clock structure keeps free of new sinks because they raise the half-load ratio.
+     - medium
+     - The gates stay on ``clk``, so that a later change that enables one has a timed clock without a new tree. Their cost is measured on the routed design (run record 21).
+     - ``make power-reports`` and ``make power-targets`` in ``make signoff``
+   * - D6
+     - The reset rules of the held write are outside CI and the sign-off bench. No run places a held gain write against a reset, and the bound of the gap clock with both resets free is not proved.
+     - medium
+     - ``make sim-lock-cfg-resets`` runs in CI and in ``make signoff``. A held gain write takes the same stall and copy as a lock write in the RTL, but no run places one against a reset. The bound with both resets free stays open (L13).
+     - ``make sim-lock-cfg-resets`` and ``sim-lock-cfg-resets-bad``
+   * - D7
+     - The specification opens every clock gate in shift mode, though the spare gates have their test enable tied low, and the interface does not require the reset ports to be high in shift mode.
+     - low
+     - Both are stated: the spare gates stay closed and their flops are on no chain, and ``rst_n`` and ``cfg_rst_n`` are held high in shift mode.
+     - ``make scan-shift`` (resets held high), ``make check-spares``
+   * - D8
+     - The sections quote unit areas from different runs, and the register file's gain of 2,900 um2 disagrees with the unit table.
+     - low
+     - Every unit area is that of the unit table, taken on the RTL of release 2.0, and the register file's figure gives the saving of its byte gates beside the cost of the copy.
+     - specification text
+   * - D9
+     - The interrupt is said to rise three or four cycles after ``SYMBOL``, against r + 2 or r + 3 of the interface.
+     - low
+     - Corrected to r + 3 and r + 2 for the two measured transmitter counts.
+     - bench runs ``workload`` and ``workload_tx6`` (tracker figures 50 and 101)
+
 
 The budget review could not show a failure of the 60% half-load ratio. It noted that the load-independent share of power (the clock tree up to the fine gates, the map reads and the sequencer) must stay at or below about 20% of full load, and that share is estimated at the first placement. On the routed design the power script read that share as 15.5% (run record 12), yet the half-load ratio came out at 63.4%: once the clock tree is built, the script no longer finds the unit gates behind their buffers, so its share leaves out most of the tree, and the clock tree that toggles at both loads (the trunk ahead of every gate and the branches below the unit gates) took about 5.9 mW at half load (run record 13). The budget in this form did not hold the ratio.

@@ -217,5 +217,5 @@ Integration notes
 * ``cfg_clk`` must rise with every second rising edge of ``clk`` at the block's pins. The skew between them is budgeted as 100 ps of inter-clock uncertainty in the constraints.
 * Both clocks run during reset. The resets may be asserted and released at any time relative to the clocks.
 * The block's supplies ``VDD`` and ``VSS`` are pins on its TopMetal1 straps, which run north to south. TopMetal2 is left to the chip.
-* ``scan_en`` and ``test_mode`` are tied low in functional use. In shift mode both are high and both clocks run at 25 MHz.
+* ``scan_en`` and ``test_mode`` are tied low in functional use. In shift mode both are high, ``rst_n`` and ``cfg_rst_n`` are held high, and both clocks run at 25 MHz.
 * The FFT input pins lie on the south edge, the corrected output on the north edge east of the SRAM strip, and the reference stream, the configuration port, the interrupt, clocks, resets and test pins on the west edge.

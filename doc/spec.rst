@@ -73,11 +73,11 @@ A bank adds a product at the clock edge after the product's cycle at the correla
 figure, ``NUM_TX`` of 2              release 1.2    these banks
 ==================================== ============== ==============
 flops per bank                       160            134
-logic area per bank, um2             33,570         26,933
+logic area per bank, um2             33,570         26,664
 worst setup slack in the banks, ns   +0.445         +0.534
 ==================================== ============== ==============
 
-The areas come from ``make area-units`` with the flow's settings. With only the banks and their clear changed from release 1.2, ``make synth`` gives 41,267 logic cells and 525,231 um2 against 42,485 and 538,062, with 3,271 flops against 3,334. The slack is that of ``make place``, with placement parasitics at the slow corner and ideal clocks. The worst bank path runs from the correlator's transmitter register through the enable of the addend into bit 33 of a drift sum.
+The areas come from ``make area-units`` with the flow's settings on the RTL of release 2.0, as in the unit table of "Size and floorplan". With only the banks and their clear changed from release 1.2, ``make synth`` gave 41,267 logic cells and 525,231 um2 against 42,485 and 538,062, with 3,271 flops against 3,334. The slack is that of ``make place``, with placement parasitics at the slow corner and ideal clocks. The worst bank path runs from the correlator's transmitter register through the enable of the addend into bit 33 of a drift sum.
 
 Normalisation
 ~~~~~~~~~~~~~
@@ -134,7 +134,7 @@ cycle   work
 
 The angle is in the tracker's state register 10 cycles after its vector entered (L = 10). The loop register is busy from cycle 2 to cycle 8, so a vector can enter every six cycles (P = 6). Each pass does two micro-rotations, because two with exact rounding fit in one clock cycle at the slow corner and three do not. A one-hot pass count selects the shifts ``2j + 1`` and ``2j + 2`` of pass ``j``, so each micro-rotation in the loop is one adder with a multiplexed operand. From micro-rotation 9 on, ``rnd(y, i)`` is zero for every normalised input, so ``x`` keeps its value, and micro-rotations 11 and 12 need only 7 and 6 bits of ``y``.
 
-The unit holds 125 flops and synthesises to 31,923 um2 of logic at ``NUM_TX`` of 2, against 56,274 um2 for the ten-stage pipeline of release 1.2, which converted one vector per cycle and registered the 40-bit sums (``make area-units``, the flow's synthesis with the hierarchy kept).
+The unit holds 125 flops and synthesises to 32,485 um2 of logic at ``NUM_TX`` of 2, against 56,274 um2 for the ten-stage pipeline of release 1.2, which converted one vector per cycle and registered the 40-bit sums (``make area-units``, the flow's synthesis with the hierarchy kept).
 
 Tracker
 ~~~~~~~
@@ -351,7 +351,7 @@ The sums and differences are formed ahead of the operand registers in 13 bits, a
 
 The RTL writes every product as its Booth rows, each with its sign bit inverted and one constant for the sign extension of all rows, because the synthesis script extends both operands of a signed ``*`` to the full product width, which about doubles the partial products. The three-product form is not used in the input stage, since its data sum and difference would sit between the FFT input port and the operand registers.
 
-At ``NUM_TX`` of 2, ``make area-units`` (the flow's synthesis with the hierarchy kept, buffers and ties left out) gives 61,655 um2 for the input stage and 92,329 um2 for the correlator, against 87,360 and 129,357 um2 for release 1.2's four real products per complex product. At placement (``make place``) the worst setup slack at the slow corner is +0.61 ns on the input stage's paths and +0.89 ns on the correlator's, with ideal clocks.
+At ``NUM_TX`` of 2, ``make area-units`` (the flow's synthesis with the hierarchy kept, buffers and ties left out) gives 59,173 um2 for the input stage and 92,091 um2 for the correlator on the RTL of release 2.0, against 87,360 and 129,357 um2 for release 1.2's four real products per complex product. At placement (``make place``) the worst setup slack at the slow corner is +0.61 ns on the input stage's paths and +0.89 ns on the correlator's, with ideal clocks.
 
 Gap schedule
 ~~~~~~~~~~~~
@@ -372,7 +372,7 @@ gap cycles             step
 
 A vector of a transmitter that was not active keeps its place in the sequence but does not enter the CORDIC, and that transmitter's angles keep their values.
 
-The schedule ends in gap cycle 20 + 13 x ``NUM_TX``, which is 46 at ``NUM_TX`` of 2 and 98 at 6, against the limit of 110 at 6. Slot 0 starts in gap cycle 20 so that its step 5 finds the slope angle of transmitter 0, which is in place in gap cycle 25, and its step 0 the drift angle, in place in gap cycle 19. The CORDIC takes 2 x P = 12 cycles per transmitter, one less than T, so the angles of every later transmitter are also in place before its slot reads them. The first state is written in gap cycle 23. In the testbench the interrupt rises 50 cycles after the last beat at ``NUM_TX`` of 2 (``make sim``) and 101 at 6 (``make sim-gap``), three or four cycles after ``SYMBOL`` is raised, depending on the phase of ``cfg_clk``. A shorter slot alone would end the schedule at most one cycle per transmitter earlier, since the CORDIC needs 12. The gap cannot be shortened by pipelining across symbols, since the correction of symbol n needs the states updated with symbol n.
+The schedule ends in gap cycle 20 + 13 x ``NUM_TX``, which is 46 at ``NUM_TX`` of 2 and 98 at 6, against the limit of 110 at 6. Slot 0 starts in gap cycle 20 so that its step 5 finds the slope angle of transmitter 0, which is in place in gap cycle 25, and its step 0 the drift angle, in place in gap cycle 19. The CORDIC takes 2 x P = 12 cycles per transmitter, one less than T, so the angles of every later transmitter are also in place before its slot reads them. The first state is written in gap cycle 23. In the testbench the interrupt rises 50 cycles after the last beat at ``NUM_TX`` of 2 (``make sim``) and 101 at 6 (``make sim-gap``), that is, in cycle r + 3 and r + 2 after ``SYMBOL`` is raised in gap cycle r, as the phase of ``cfg_clk`` falls (interface specification, event and interrupt timing). A shorter slot alone would end the schedule at most one cycle per transmitter earlier, since the CORDIC needs 12. The gap cannot be shortened by pipelining across symbols, since the correction of symbol n needs the states updated with symbol n.
 
 Correction latency
 ~~~~~~~~~~~~~~~~~~
@@ -413,7 +413,7 @@ The rotator was measured with ``NUM_TX`` of 2. ``make area-units`` gives its log
 =============================================== =============== ===============
 figure                                          release 1.2     this design
 =============================================== =============== ===============
-logic area (um2)                                112,515         98,572
+logic area (um2)                                112,515         98,401
 flops                                           542             529
 worst slack into the first stage (ns)           +0.11           +0.37
 worst slack between two rotator registers (ns)  +0.27           +0.58
@@ -459,7 +459,7 @@ resets, unit gates, top level       1,168        1,163
 total                               607,956      464,907
 =================================== ============ ============
 
-The recovery is made at its causes. The synthesis script extends both operands of a signed multiply to the full product width and builds every adder as a Kogge-Stone network, so the multipliers of the input stage, the correlators, the rotator's angle and the tracker are written as radix-4 Booth rows summed in one tree, and the rotator's micro-rotation and gain adders as Sklansky adders ("Pipeline", "Correction latency"). Each correlator product takes three real multiplies. The vectoring CORDIC, which converts only 2 x ``NUM_TX`` sums in each symbol, is iterative, and the tracker's multiplier is folded onto one 24 x 9 pass ("Vectoring CORDIC", "Tracker", "Gap schedule"). The accumulator banks hold each sum in the width that its bound needs ("Accumulators"). The register file gains 2,900 um2 for the copy of a held write ("Tracker").
+The recovery is made at its causes. The synthesis script extends both operands of a signed multiply to the full product width and builds every adder as a Kogge-Stone network, so the multipliers of the input stage, the correlators, the rotator's angle and the tracker are written as radix-4 Booth rows summed in one tree, and the rotator's micro-rotation and gain adders as Sklansky adders ("Pipeline", "Correction latency"). Each correlator product takes three real multiplies. The vectoring CORDIC, which converts only 2 x ``NUM_TX`` sums in each symbol, is iterative, and the tracker's multiplier is folded onto one 24 x 9 pass ("Vectoring CORDIC", "Tracker", "Gap schedule"). The accumulator banks hold each sum in the width that its bound needs ("Accumulators"). In the register file the byte gates below the response gate save about 2,400 um2 and the copy of a held write ("Tracker") costs about 2,900 um2.
 
 The flow keeps ``SYNTH_ARGS = -noabc``, because the ABC pass of the synthesis script maps every adder as a ripple chain (run record 03). With the accumulator banks of "Accumulators", the pass gave 500,326 um2 against 525,231 um2, but ``make place`` then left 68 endpoints within 0.3 ns of failing against 4, and the banks at +0.04 ns. Han-Carlson adders in place of Kogge-Stone (``SYNTH_OPERATIONS_ARGS``) gave 503,202 um2, with 31 such endpoints and the banks again at +0.04 ns.
 
@@ -499,7 +499,7 @@ func     0           0             ``clk`` 8.333 ns, ``cfg_clk`` 16.666 ns
 shift    1           1             both 40 ns (25 MHz)
 ======== =========== ============= ====================================
 
-In shift mode every clock gate is open through its test enable and every reset synchroniser is bypassed, so the flops' resets follow the (inactive) reset ports. The flops are stitched after placement into eight chains of equal length, to within one flop. Chains 0 to 6 hold ``clk`` flops only, in strips from west to east. Chain 7 starts with every ``cfg_clk`` flop and ends with the westmost ``clk`` flops, and a lockup latch (``scan_lockup_7``, ``sg13g2_dllrq_1``) sits between the two parts. The latch is open while the ``cfg_clk`` of the last ``cfg_clk`` flop is low, so the first ``clk`` flop after it takes the bit shifted on the edge before, whatever the skew between the two trees. ``scan_in[7]`` is therefore timed against ``cfg_clk`` and ``scan_out[7]`` against ``clk``. The second stage of each reset synchroniser follows its first stage in the same chain, so no chain ends on a first stage.
+In shift mode every clock gate but the spare gates is open through its test enable, and every reset synchroniser is bypassed, so the flops' resets follow the reset ports, which must be held high. The spare gates have their test enable tied low, and their flops are on no chain (see "Spare cells"). The flops are stitched after placement into eight chains of equal length, to within one flop. Chains 0 to 6 hold ``clk`` flops only, in strips from west to east. Chain 7 starts with every ``cfg_clk`` flop and ends with the westmost ``clk`` flops, and a lockup latch (``scan_lockup_7``, ``sg13g2_dllrq_1``) sits between the two parts. The latch is open while the ``cfg_clk`` of the last ``cfg_clk`` flop is low, so the first ``clk`` flop after it takes the bit shifted on the edge before, whatever the skew between the two trees. ``scan_in[7]`` is therefore timed against ``cfg_clk`` and ``scan_out[7]`` against ``clk``. The second stage of each reset synchroniser follows its first stage in the same chain, so no chain ends on a first stage.
 
 Power and clock gating
 ----------------------
