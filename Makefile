@@ -41,6 +41,7 @@ signoff: final
 	$(MAKE) views POWER_REPORTS_TARGET= || failed="$$failed views"; \
 	signoff run signoff/vsync.toml -j $(JOBS) --record --out build/signoff/vsync || failed="$$failed signoff"; \
 	$(MAKE) check-handoff-sdc || failed="$$failed check-handoff-sdc"; \
+	$(MAKE) check-views || failed="$$failed check-views"; \
 	$(MAKE) fourstate || failed="$$failed fourstate"; \
 	$(MAKE) sim-lock-cfg-resets || failed="$$failed sim-lock-cfg-resets"; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL)/vsync.v || failed="$$failed scan-shift"; \

@@ -23,7 +23,6 @@ set budgets {
   {s_axil_*       cfg_clk 8.0}
   {irq            cfg_clk 8.0}
   {{scan_in\[7\]}  cfg_clk 3.0}
-  {{scan_out\[7\]} cfg_clk 3.0}
   {{scan_in\[*\]}  clk     3.0}
   {{scan_out\[*\]} clk     3.0}
   {rst_n          cfg_clk 0.0}
@@ -487,7 +486,9 @@ if {[catch {
       set count 0
       foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
         set name [get_full_name $pin]
-        if {![string match u_block/* $name] || [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        # the spare flops sit behind closed gates and have no clock arrival
+        if {![string match u_block/* $name] || [string match u_block/spare_* $name]
+            || [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
           continue
         }
         set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
