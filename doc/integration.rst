@@ -1,7 +1,7 @@
 Vernonia-SYNC integration notes
 ===============================
 
-The block is delivered as one flat hard macro of 2,610.24 x 657.72 um for the node's baseband chip. It sits between the FFT engine on its south side and the range-Doppler processor on its north side, and the demodulator, the configuration bus, the clocks and the resets reach it from the west. Its ports, registers and reset behaviour are specified in the interface specification. These notes describe release 1.2, which is release 1.1 with the lock detection of ECO 1 (registers ``LOCK_LIMIT``, ``LOCK_CTRL`` and ``LOCK_STATUS`` and interrupt event ``LOCK``, bit 7), carried into the routed database of release 1.1 without a new floorplan. ECO 1 adds no port, and the pins and the abstract are those of release 1.1. Unless another source is named, every figure here was taken from ECO 1's final database of run 22 (run record 20, ``make eco1``) and from the checks named with each table. Run 22 is the second build of ECO 1, in which the ECO's clock gates and its bit of the pending events are clocked from gated branches of the ``clk`` tree rather than from its free-running part. A figure that was not retaken on run 22 names the run that made it. Run 18 (run record 18) is the routed design of release 1.1.
+The block is delivered as one flat hard macro of 2,474.40 x 623.70 um for the node's baseband chip. It sits between the FFT engine on its south side and the range-Doppler processor on its north side, and the demodulator, the configuration bus, the clocks and the resets reach it from the west. Its ports, registers and reset behaviour are specified in the interface specification. These notes describe release 2.0, an area-recovered derivative of release 1.2 with the lock detection (registers ``LOCK_LIMIT``, ``LOCK_CTRL`` and ``LOCK_STATUS`` and interrupt event ``LOCK``, bit 7) in its RTL and 1,312 spare cells for later metal-only changes. It has the ports of release 1.2, but its outline is 10.1% smaller than that of releases 1.x (2,610.24 x 657.72 um), and its west pins, supply straps, clock insertion delays and Liberty models have changed, so a chip planned around release 1.2 must take the new abstract and models. Unless another source is named, every figure here was taken from the final database of run 24 (run record 21, ``make signoff``) and from the checks named with each table. A figure that was not retaken on run 24 names the run that made it.
 
 Pins
 ----
@@ -11,46 +11,46 @@ Every signal pin is a 0.20 x 0.72 um shape on the die's edge, on Metal3 on the w
 ===== ============================================================ ====== ==== ================== ===========
 edge  ports                                                        layer  pins span, um           closest, um
 ===== ============================================================ ====== ==== ================== ===========
-west  reference stream, AXI4-Lite, interrupt, clocks, resets, test Metal3 160  4.20 to 454.44     0.84
+west  reference stream, AXI4-Lite, interrupt, clocks, resets, test Metal3 160  4.20 to 420.84     0.84
 south FFT input                                                    Metal2 34   815.04 to 846.72   0.96
 north corrected output                                             Metal2 38   1710.72 to 1746.24 0.96
 ===== ============================================================ ====== ==== ================== ===========
 
-The FFT input lies under the map SRAMs and the corrected output east of the SRAM strip. Positions below are pin centres in um from the die's south-west corner, measured along the edge (y on the west edge, x on the south and north edges). The bits of a bus are not in index order, and the buses of the west edge are interleaved, so each pin must be taken from this table or from the abstract.
+The FFT input lies under the map SRAMs and the corrected output just east of the SRAM strip. Positions below are pin centres in um from the die's south-west corner, measured along the edge (y on the west edge, x on the south and north edges). The south and north pins keep the x positions of release 1.2, although the north edge now lies 34.02 um lower. The west edge is shorter, and 149 of its 160 pins have moved. The bits of a bus are not in index order, and the buses of the west edge are interleaved, so each pin must be taken from this table or from the abstract.
 
 ============================ ====== ====== ===== ========= =========
 port                         edge   layer   pins      from        to
 ============================ ====== ====== ===== ========= =========
 ``s_axil_rresp[1:0]``        west   Metal3     2      4.20      5.04
 ``scan_out[7:0]``            west   Metal3     8      5.88     11.76
-``s_axil_bresp[1:0]``        west   Metal3     2     12.60    323.40
-``s_axis_ref_tdata[31:0]``   west   Metal3    32    287.28    451.08
-``s_axil_wdata[31:0]``       west   Metal3    32    288.96    377.16
-``s_axil_rready``            west   Metal3     1    291.48    291.48
-``s_axil_rdata[31:0]``       west   Metal3    32    292.32    365.40
-``s_axil_bvalid``            west   Metal3     1    296.52    296.52
-``s_axil_awaddr[9:0]``       west   Metal3    10    297.36    452.76
-``s_axil_araddr[9:0]``       west   Metal3    10    299.04    454.44
-``clk``                      west   Metal3     1    300.72    300.72
-``s_axis_ref_tvalid``        west   Metal3     1    301.56    301.56
-``s_axil_wstrb[3:0]``        west   Metal3     4    308.28    378.84
-``s_axil_wready``            west   Metal3     1    309.12    309.12
-``rst_n``                    west   Metal3     1    320.04    320.04
-``s_axil_rvalid``            west   Metal3     1    324.24    324.24
-``s_axil_arvalid``           west   Metal3     1    325.92    325.92
-``cfg_rst_n``                west   Metal3     1    328.44    328.44
-``irq``                      west   Metal3     1    330.12    330.12
-``s_axil_arready``           west   Metal3     1    336.84    336.84
-``s_axil_awready``           west   Metal3     1    342.72    342.72
-``s_axil_awvalid``           west   Metal3     1    343.56    343.56
-``s_axil_bready``            west   Metal3     1    344.40    344.40
-``s_axil_wvalid``            west   Metal3     1    379.68    379.68
-``s_axis_ref_tlast``         west   Metal3     1    394.80    394.80
-``s_axis_ref_tready``        west   Metal3     1    395.64    395.64
-``test_mode``                west   Metal3     1    396.48    396.48
-``cfg_clk``                  west   Metal3     1    397.32    397.32
-``scan_in[7:0]``             west   Metal3     8    441.00    446.88
-``scan_en``                  west   Metal3     1    447.72    447.72
+``s_axil_bresp[1:0]``        west   Metal3     2     12.60    327.60
+``s_axil_rdata[31:0]``       west   Metal3    32    257.04    345.24
+``s_axil_arready``           west   Metal3     1    257.88    257.88
+``s_axil_awaddr[9:0]``       west   Metal3    10    258.72    419.16
+``s_axis_ref_tdata[31:0]``   west   Metal3    32    259.56    417.48
+``s_axil_wdata[31:0]``       west   Metal3    32    260.40    357.84
+``s_axil_bready``            west   Metal3     1    261.24    261.24
+``clk``                      west   Metal3     1    262.08    262.08
+``s_axil_araddr[9:0]``       west   Metal3    10    268.80    420.84
+``s_axil_bvalid``            west   Metal3     1    279.72    279.72
+``s_axis_ref_tready``        west   Metal3     1    284.76    284.76
+``s_axil_wstrb[3:0]``        west   Metal3     4    289.80    360.36
+``s_axil_rvalid``            west   Metal3     1    299.04    299.04
+``s_axis_ref_tvalid``        west   Metal3     1    304.08    304.08
+``cfg_rst_n``                west   Metal3     1    311.64    311.64
+``irq``                      west   Metal3     1    313.32    313.32
+``rst_n``                    west   Metal3     1    314.16    314.16
+``s_axil_arvalid``           west   Metal3     1    320.04    320.04
+``s_axil_awready``           west   Metal3     1    325.92    325.92
+``s_axil_awvalid``           west   Metal3     1    326.76    326.76
+``s_axil_wready``            west   Metal3     1    337.68    337.68
+``test_mode``                west   Metal3     1    338.52    338.52
+``s_axil_rready``            west   Metal3     1    348.60    348.60
+``s_axis_ref_tlast``         west   Metal3     1    352.80    352.80
+``s_axil_wvalid``            west   Metal3     1    361.20    361.20
+``cfg_clk``                  west   Metal3     1    367.08    367.08
+``scan_in[7:0]``             west   Metal3     8    407.40    413.28
+``scan_en``                  west   Metal3     1    414.12    414.12
 ``s_axis_fft_tdata[31:0]``   south  Metal2    32    815.04    846.72
 ``s_axis_fft_tvalid``        south  Metal2     1    816.00    816.00
 ``s_axis_fft_tlast``         south  Metal2     1    816.96    816.96
@@ -60,7 +60,7 @@ port                         edge   layer   pins      from        to
 ``m_axis_corr_tvalid``       north  Metal2     1   1745.28   1745.28
 ============================ ====== ====== ===== ========= =========
 
-``make pin-map`` reads this table and the supply straps below from the final database (scripts/pin_map.tcl). Run as ``make pin-map FLOW_DIR=build/eco`` on run 22, it gave the same pins and straps as on run 18 and on the first build of ECO 1 (run 20).
+``make pin-map`` reads this table and the supply straps below from the final database (scripts/pin_map.tcl).
 
 Clocks
 ------
@@ -72,15 +72,17 @@ Each clock has its own tree inside the block. The insertion delay below is the c
 =========== ======= ========= ======== ======== ====== ====== =================
 clock       corner  registers mean, ns earliest latest spread with driving cell
 =========== ======= ========= ======== ======== ====== ====== =================
-``clk``     slow    3211      2.06     1.81     2.72   0.91   2.12
-``clk``     typical 3211      1.31     1.17     1.70   0.53   1.34
-``clk``     fast    3211      0.87     0.79     1.11   0.33   0.90
-``cfg_clk`` slow    123       2.31     1.90     2.53   0.63   2.36
-``cfg_clk`` typical 123       1.44     1.17     1.57   0.40   1.47
-``cfg_clk`` fast    123       0.95     0.78     1.04   0.26   0.97
+``clk``     slow    2767      2.09     1.70     2.51   0.81   2.16
+``clk``     typical 2767      1.31     1.08     1.57   0.49   1.35
+``clk``     fast    2767      0.87     0.71     1.04   0.33   0.89
+``cfg_clk`` slow    124       2.51     2.12     2.70   0.58   2.56
+``cfg_clk`` typical 124       1.55     1.30     1.67   0.36   1.58
+``cfg_clk`` fast    124       1.03     0.87     1.10   0.24   1.05
 =========== ======= ========= ======== ======== ====== ====== =================
 
-(ns, ``make clock-arrival FLOW_DIR=build/eco`` on the final database of run 22.) The registers include the 51 ``clk`` and 3 ``cfg_clk`` flops of ECO 1. The lock detection's clock gates and bit 7 of the pending events take their clock below the gap unit's clock gate (``u_gap_gate``), and the clock gates of ``LOCK_LIMIT`` and ``LOCK_CTRL`` take theirs below the register file's response gate. The spread is the block's own skew, which its timing closes, and the chip need not balance it. The latest ``clk`` registers are the 32 flops of ``LOCK_LIMIT``, which arrive at 2.68 to 2.72 ns at the slow corner. In the same database the registers of release 1.1 arrive at 1.81 to 2.54 ns and ECO 1's other ``clk`` flops at 2.03 to 2.53 ns (the same measurement on run 22, split by register). That is why the spread of ``clk`` is larger than in release 1.1. The chip must balance two things. The two clock pins must be aligned with each other within the 100 ps above. Each chip register that launches into a port of the block or captures from one must be clocked at the pin's edge plus the mean insertion delay of its clock at that corner, because the constraints set every port budget against the block's register nearest that mean. The Liberty models carry these delays as clock tree path arcs. The mean of ``cfg_clk`` is 0.26 ns later than that of ``clk`` at the slow corner, 0.13 ns at the typical and 0.08 ns at the fast corner, and the block's timing already counts that difference on every path between the two clocks. A chip tree that balanced the two pins by their insertion delays would therefore break the alignment.
+(ns, ``make clock-arrival`` on the final database of run 24.) The ``clk`` registers are the block's 2,767 ``clk`` flops. The ``cfg_clk`` registers are its 123 ``cfg_clk`` flops and the lockup latch of scan chain 7 (``scan_lockup_7``). The 64 spare flops carry no clock while their gates' enables are tied, and they are not counted. The spread is the block's own skew, which its timing closes, and the chip need not balance it.
+
+The chip must balance two things. The two clock pins must be aligned with each other within the 100 ps above. Each chip register that launches into a port of the block or captures from one must be clocked at the pin's edge plus the mean insertion delay of its clock at that corner, because the constraints set every port budget against the block's register nearest that mean. The Liberty models carry these delays as clock tree path arcs. The mean of ``cfg_clk`` is 0.42 ns later than that of ``clk`` at the slow corner, 0.24 ns at the typical and 0.16 ns at the fast corner, and the block's timing already counts that difference on every path between the two clocks. A chip tree that balanced the two pins by their insertion delays would therefore break the alignment. In release 1.2 the means at the slow corner were 2.06 ns on ``clk`` and 2.31 ns on ``cfg_clk`` (run 22), so the chip's port registers must be clocked anew for release 2.0.
 
 Resets
 ------
@@ -101,51 +103,51 @@ The constraints bound only the wire from each reset pin to the first stage of it
 Test mode and scan
 ------------------
 
-``scan_en`` and ``test_mode`` must be tied low in functional use, as the functional constraints assume. In shift mode (constraints/shift.sdc) both are high, every clock gate is open through its test enable, the reset synchronisers are bypassed, and ``clk`` and ``cfg_clk`` both run at 25 MHz (40 ns) with aligned rising edges. Each scan input and output has 10 ns of that period against the clock of its chain. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks.
+``scan_en`` and ``test_mode`` must be tied low in functional use, as the functional constraints assume. In shift mode (constraints/shift.sdc) both are high, every functional clock gate is open through its test enable, the reset synchronisers are bypassed, and ``clk`` and ``cfg_clk`` both run at 25 MHz (40 ns) with aligned rising edges. The eight spare clock gates have their test enable tied low, so the spare flops stay unclocked and are on no chain. Eight chains of equal length run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold ``clk`` flops only. Chain 7 starts with all 123 ``cfg_clk`` flops and ends with 239 ``clk`` flops, and a lockup latch (``scan_lockup_7``, ``sg13g2_dllrq_1``) between the two parts lets the first ``clk`` flop take the bit shifted on the ``cfg_clk`` edge before, whatever the skew between the two trees. Each scan input has 10 ns of the shift period against the clock of its chain's first flop, and each scan output 10 ns against the clock of its last. In release 1.2 chain 7 held the ``cfg_clk`` flops alone and the chains differed in length.
 
-===== ============== =============== =========== ===== ========
-chain input          output          clock       flops wire, um
-===== ============== =============== =========== ===== ========
-0     ``scan_in[0]`` ``scan_out[0]`` ``clk``     500   7,935
-1     ``scan_in[1]`` ``scan_out[1]`` ``clk``     453   7,711
-2     ``scan_in[2]`` ``scan_out[2]`` ``clk``     452   7,433
-3     ``scan_in[3]`` ``scan_out[3]`` ``clk``     451   11,139
-4     ``scan_in[4]`` ``scan_out[4]`` ``clk``     452   8,523
-5     ``scan_in[5]`` ``scan_out[5]`` ``clk``     451   10,453
-6     ``scan_in[6]`` ``scan_out[6]`` ``clk``     452   9,261
-7     ``scan_in[7]`` ``scan_out[7]`` ``cfg_clk`` 123   1,821
-===== ============== =============== =========== ===== ========
+===== ============== =============== =========== ============ ===== ========
+chain input          output          input clock output clock flops wire, um
+===== ============== =============== =========== ============ ===== ========
+0     ``scan_in[0]`` ``scan_out[0]`` ``clk``     ``clk``      361   5,824
+1     ``scan_in[1]`` ``scan_out[1]`` ``clk``     ``clk``      361   6,213
+2     ``scan_in[2]`` ``scan_out[2]`` ``clk``     ``clk``      361   6,903
+3     ``scan_in[3]`` ``scan_out[3]`` ``clk``     ``clk``      361   10,191
+4     ``scan_in[4]`` ``scan_out[4]`` ``clk``     ``clk``      361   6,718
+5     ``scan_in[5]`` ``scan_out[5]`` ``clk``     ``clk``      361   7,274
+6     ``scan_in[6]`` ``scan_out[6]`` ``clk``     ``clk``      362   7,293
+7     ``scan_in[7]`` ``scan_out[7]`` ``cfg_clk`` ``clk``      362   6,906
+===== ============== =============== =========== ============ ===== ========
 
-(Flops of run 22, counted along each chain of its final netlist from ``scan_in[i]`` to ``scan_out[i]``. Wire of run 18 from the log of its scan stage, run record 18, not retaken.) ECO 1 stitched each of its 54 flops into the chain of its own clock, just ahead of the nearest flop, which put 49 into chain 0, 2 into chain 1 and 3 into chain 7. Chains 2 to 6 hold the same flops in the same order as in release 1.1. The wire was not retaken because the ECO has no scan stage, and its patch report gives only each new flop's distance to the flop that it was stitched ahead of, so the wire of chains 0, 1 and 7 leaves out the connections of the new flops. The longest chain (chain 0) takes 500 shift cycles to load, 20.0 us at 25 MHz. ``make scan-shift`` on the final netlist of run 22 shifted a pseudo-random pattern through every chain at 40 ns and found each chain's length as stitched, with 3,334 of the netlist's 3,334 flops on chains (``SCAN PASS``).
+(Flops and wire from the scan stage's chain report of run 24. The wire is the Manhattan distance between successive flops of a chain as placed when it was stitched, without the connections to the pins.) The longest chains (6 and 7) take 362 shift cycles to load, 14.48 us at 25 MHz. ``make scan-shift`` on the final netlist of run 24 shifted a pseudo-random pattern through every chain at 40 ns and found each chain's length as stitched, with 2,890 of the netlist's 2,890 flops on chains (``SCAN PASS``). The spare flops are left out of that count.
 
-The Liberty models describe functional mode only, so the timing of the scan ports in shift mode is given here. Each figure is taken against the rising edge of the chain's clock at the block's pin (``clk`` or ``cfg_clk``). The setup time of ``scan_in[i]`` is how long before that edge the input must be stable, and a negative setup time means that the input may still change that long after the edge. The hold time is how long after the edge it must stay stable. ``scan_out[i]`` changes between the minimum and the maximum delay after the edge, with the constraints' 15 fF load on the pin.
+The Liberty models describe functional mode only, so the timing of the scan ports in shift mode is given here. Each figure is taken against the rising edge of a clock at the block's pin, that of the chain's first flop for ``scan_in[i]`` and that of its last flop for ``scan_out[i]``. The setup time of ``scan_in[i]`` is how long before that edge the input must be stable, and a negative setup time means that the input may still change that long after the edge. The hold time is how long after the edge it must stay stable. ``scan_out[i]`` changes between the minimum and the maximum delay after the edge, with the constraints' 15 fF load on the pin.
 
-===== =========== ====== ========= ======== ============== ==============
-chain clock       corner setup, ns hold, ns output min, ns output max, ns
-===== =========== ====== ========= ======== ============== ==============
-0     ``clk``     slow       -0.62     1.34           2.89           3.33
-0     ``clk``     fast       -0.11     0.58           1.17           1.34
-1     ``clk``     slow       -0.62     1.34           2.85           3.30
-1     ``clk``     fast       -0.11     0.58           1.14           1.32
-2     ``clk``     slow       -1.05     1.76           3.34           3.95
-2     ``clk``     fast       -0.31     0.77           1.30           1.53
-3     ``clk``     slow       -1.05     1.76           3.18           3.64
-3     ``clk``     fast       -0.31     0.77           1.32           1.50
-4     ``clk``     slow       -0.94     1.67           3.32           3.84
-4     ``clk``     fast       -0.26     0.72           1.37           1.58
-5     ``clk``     slow       -1.05     1.80           3.11           3.55
-5     ``clk``     fast       -0.30     0.78           1.32           1.51
-6     ``clk``     slow       -0.55     1.31           3.00           3.41
-6     ``clk``     fast       -0.10     0.58           1.28           1.45
-7     ``cfg_clk`` slow       -1.00     1.74           3.15           3.51
-7     ``cfg_clk`` fast       -0.27     0.75           1.27           1.42
-===== =========== ====== ========= ======== ============== ==============
+===== ====================== ====== ========= ======== ============== ==============
+chain clock                  corner setup, ns hold, ns output min, ns output max, ns
+===== ====================== ====== ========= ======== ============== ==============
+0     ``clk``                slow       -1.13     1.82           3.26           3.81
+0     ``clk``                fast       -0.34     0.79           1.29           1.50
+1     ``clk``                slow       -1.07     1.76           3.13           3.64
+1     ``clk``                fast       -0.31     0.76           1.24           1.44
+2     ``clk``                slow       -1.00     1.71           3.33           3.91
+2     ``clk``                fast       -0.28     0.74           1.31           1.53
+3     ``clk``                slow       -0.82     1.57           3.20           3.69
+3     ``clk``                fast       -0.21     0.68           1.28           1.48
+4     ``clk``                slow       -0.92     1.64           3.38           3.86
+4     ``clk``                fast       -0.25     0.71           1.37           1.56
+5     ``clk``                slow       -0.84     1.56           3.59           4.16
+5     ``clk``                fast       -0.22     0.68           1.39           1.61
+6     ``clk``                slow       -0.84     1.57           3.04           3.44
+6     ``clk``                fast       -0.21     0.67           1.26           1.42
+7     ``cfg_clk`` to ``clk`` slow       -1.13     1.89           2.83           3.23
+7     ``cfg_clk`` to ``clk`` fast       -0.31     0.80           1.16           1.32
+===== ====================== ====== ========= ======== ============== ==============
 
-(ns, from ``make scan-port-timing FLOW_DIR=build/eco`` with scripts/scan_ports.tcl on ECO 1's final database of run 22, which is the design of release 1.2. These figures are not those of release 1.1.) Each corner is timed in its own OpenROAD session with its own libraries, the final extraction scaled for that corner and constraints/shift.sdc with ``::clock_tree_built`` set. The setup time is the latest delay of the data from the input pin to the chain's first flop, plus that flop's setup time and the setup uncertainty, less the earliest arrival of the clock at the flop. The hold time is the latest arrival of the clock, plus the flop's hold time and the hold uncertainty, less the earliest delay of the data. Both therefore include the constraints' 5% OCV derates and their clock uncertainty (0.25 ns for setup, 0.05 ns for hold), and the output delays include the derates. Each input pin's transition is that of the constraints' driving cell, applied as a transition as in the Liberty models, so the clock's edge is taken at the pin itself. The input must be stable for a window of 0.71 to 0.76 ns at the slow corner and 0.46 to 0.48 ns at the fast corner. At both corners the window begins after the pin's edge, because the block's registers are clocked later than the pin by the insertion delay of "Clocks". In release 1.2 the window of chains 0 and 1 begins 0.58 to 0.59 ns earlier at the slow corner than in release 1.1 (run 18), and 0.24 to 0.25 ns earlier at the fast corner, because ECO 1's hold repair placed a delay cell (``sg13g2_dlygate4sd3_1``) behind ``scan_in[0]`` and ``scan_in[1]``. Both cells (``hold11417`` and ``hold11416``) are still in the final netlist of run 22.
+(ns, from ``make scan-port-timing`` with scripts/scan_ports.tcl on the final database of run 24.) Each corner is timed in its own OpenROAD session with its own libraries, the final extraction scaled for that corner and constraints/shift.sdc with ``::clock_tree_built`` set. The setup time is the latest delay of the data from the input pin to the chain's first flop, plus that flop's setup time and the setup uncertainty, less the earliest arrival of the clock at the flop. The hold time is the latest arrival of the clock, plus the flop's hold time and the hold uncertainty, less the earliest delay of the data. Both therefore include the constraints' 5% OCV derates and their clock uncertainty (0.25 ns for setup, 0.05 ns for hold), and the output delays include the derates. Each input pin's transition is that of the constraints' driving cell, applied as a transition as in the Liberty models, so the clock's edge is taken at the pin itself. The input must be stable for a window of 0.69 to 0.76 ns at the slow corner and 0.45 to 0.49 ns at the fast corner. At both corners the window begins after the pin's edge, because the block's registers are clocked later than the pin by the insertion delay of "Clocks". The table differs from release 1.2's at every chain, so test programs written for release 1.2 must take the new values.
 
-The functional models nevertheless carry setup and hold arcs at the scan inputs and clock-to-output arcs at the scan outputs, since the flops' scan inputs are timed in functional mode as well. Those arcs have no derates and no uncertainty, and on the views of run 16 the slow and fast models read 0.31 to 0.47 ns less setup and 0.11 to 0.27 ns less hold at the scan inputs than the scan-port table of that design. That comparison was not repeated on run 18, run 20 or run 22. For shift mode the table applies.
+The functional models nevertheless carry setup and hold arcs at the scan inputs and clock-to-output arcs at the scan outputs, since the flops' scan inputs are timed in functional mode as well. Those arcs have no derates and no uncertainty, and on the views of run 16 the slow and fast models read 0.31 to 0.47 ns less setup and 0.11 to 0.27 ns less hold at the scan inputs than the scan-port table of that design. That comparison has not been repeated since. For shift mode the table applies.
 
-Every clock gate is open in shift mode, the SRAM wrappers' gates too, so the SRAMs see accesses from the shifting registers and their contents are undefined after shifting. Only shift is a mode of the constraints. The capture cycle (``test_mode`` high, ``scan_en`` low) has not been timed at any frequency, and no test patterns have been generated for the block.
+Every functional clock gate is open in shift mode, the SRAM wrappers' gates too, so the SRAMs see accesses from the shifting registers and their contents are undefined after shifting. Only shift is a mode of the constraints. The capture cycle (``test_mode`` high, ``scan_en`` low) has not been timed at any frequency, and no test patterns have been generated for the block.
 
 Supplies and grid
 -----------------
@@ -155,70 +157,70 @@ Supplies and grid
 ======= ========= ====== ========= ========= ========= ========= ======= =======
 net     layer     straps     width   first x    last x     pitch   low y  high y
 ======= ========= ====== ========= ========= ========= ========= ======= =======
-``VSS`` TopMetal1     35      2.20     18.40   2588.80     75.60    3.15  654.57
-``VDD`` TopMetal1     35      2.20     24.60   2595.00     75.60    3.56  654.16
+``VSS`` TopMetal1     33      2.20     18.40   2437.60     75.60    3.15  620.14
+``VDD`` TopMetal1     33      2.20     24.60   2443.80     75.60    3.56  620.55
 ======= ========= ====== ========= ========= ========= ========= ======= =======
 
-TopMetal2 is left to the chip, and the abstract has nothing on it. The chip's grid must reach the straps from TopMetal2, and every strap should be fed, because sign-off computes the block's own drop with each rail fed at all 35 of its straps. Metal1 to TopMetal1 are obstructed over the whole block.
+TopMetal2 is left to the chip, and the abstract has nothing on it. The chip's grid must reach the straps from TopMetal2, and every strap should be fed, because sign-off computes the block's own drop with each rail fed at all 33 of its straps. Release 1.2 had 35 straps on each rail, and the first strap of each rail keeps its x position. Metal1 to TopMetal1 are obstructed over the whole block.
 
-The specification's limit of 3% static IR drop per rail applies to the whole path from the chip's supply to the cells, so the drops of the chip's grid and the block's grid add. The block's own worst static drop, fed from its TopMetal1 pins, is 0.80 mV (0.07%, on ``VSS``) in the sign-off of run 22 (run record 20), so the chip's grid may drop up to 35.2 mV (2.93%) of the 36 mV (3% of 1.20 V) up to the straps.
+The specification's limit of 3% static IR drop per rail applies to the whole path from the chip's supply to the cells, so the drops of the chip's grid and the block's grid add. The block's own worst static drop, fed from its TopMetal1 pins, is 0.865 mV (0.072%, on ``VSS``) and 0.752 mV (0.063%) on ``VDD`` in the sign-off of run 24, so the chip's grid may drop up to 35.1 mV (2.93%) of the 36 mV (3% of 1.20 V) up to the straps.
 
 Power
 -----
 
-The three power reports give the block's power at the typical corner (1.20 V, 25 C) on the routed design with its extracted parasitics. The activity comes from three runs of ECO 1's testbench on the final netlist: full load (both transmitters active), half load (one of the two active) and idle (clocks running, no symbols), each averaged over ten symbol periods from the second symbol (10,416 ns to 63,747 ns). The clock network (clock buffers and clock gates) is part of the standard-cell figure.
+The three power reports give the block's power at the typical corner (1.20 V, 25 C) on the routed design with its extracted parasitics. The activity comes from three runs of the testbench on the final netlist: full load (both transmitters active), half load (one of the two active) and idle (clocks running, no symbols), each averaged over ten symbol periods from the second symbol (10,416 ns to 63,747 ns). The clock network (clock buffers and clock gates) is part of the standard-cell figure.
 
 ========= ============== ============= ===== ====== ==================
 run       standard cells clock network SRAMs block  cells to full load
 ========= ============== ============= ===== ====== ==================
-full load 27.931         4.574         9.462 37.393 100.0%
-half load 15.914         3.336         6.240 22.154 57.0%
-idle      1.619          0.760         0.001 1.620  5.8%
+full load 25.406         4.590         9.462 34.868 100.0%
+half load 15.047         3.383         6.240 21.287 59.2%
+idle      1.744          0.855         0.001 1.745  6.9%
 ========= ============== ============= ===== ====== ==================
 
-(mW, ``make power-reports`` on the final database of run 22 and its extraction, run record 20.) The last column holds half load and idle against the specification's limits of 60% and 15% of full load. Half load is 56.98% of full load, within the specification's limit and within the aim of 57% that release 1.1 met (56.93%), and idle is 5.8%. Against release 1.1 (run 18), ECO 1 adds 0.039 mW at full load, 0.035 mW at half load and 0.020 mW in idle. The simulation has no cell delays, so glitch power is left out. The reports (full_load.rpt, half_load.rpt, idle.rpt and summary.rpt) break each run down by unit, clock gate and SRAM. ``make signoff`` writes them for ECO 1's final database into build/eco/power/final/reports, and those of release 1.1 into build/power/final/reports.
+(mW, ``make power-reports`` on the final database of run 24 and its extraction.) The last column holds half load and idle against the specification's limits of 60% and 15% of full load, and both are met. Against release 1.2 (run 22, 27.931 mW at full load) the standard cells draw 2.525 mW less at full load, 0.867 mW less at half load and 0.125 mW more in idle. Half load is 59.23% of full load, within the specification's limit but not within the release's aim of 57%, which release 1.2 met with 56.98%. ``make power-targets`` on this summary therefore fails on half load by 2.23 points, while full load and idle (at most 10%) pass. ``make signoff`` of run 24 did not run that target, and its result here comes from running it afterwards on the same summary. The simulation has no cell delays, so glitch power is left out. The reports (full_load.rpt, half_load.rpt, idle.rpt and summary.rpt) break each run down by unit, clock gate and SRAM, and ``make signoff`` writes them into build/power/final/reports.
 
 Spare cells
 -----------
 
-From release 2.0 the block holds 1,312 spare cells in eight islands for metal-only changes: 64 flops, 8 clock gates, 600 logic gates, 400 buffers and the 240 tie cells that hold their inputs (specification, "Spare cells"). They take 15,197 um2, 0.9% of the core, and count in its utilisation. They are part of the final netlist, the DEF and the GDS like any other cell, so the chip's LVS netlist must be the block's final netlist with them. The abstract and the pins do not change.
+The block holds 1,312 spare cells in eight islands for metal-only changes: 64 flops, 8 clock gates, 600 logic gates, 400 buffers and the 240 tie cells that hold their inputs (specification, "Spare cells"). They take 15,190 um2, 1.0% of the core, and count in its utilisation. They are part of the final netlist, the DEF and the GDS like any other cell, so the chip's LVS netlist must be the block's final netlist with them. The abstract and the pins do not depend on them.
 
-A later ECO that uses them changes the block's metal and via layers only. Its cells stay where they are, so the chip's base layers of the block are those of the release that placed them. The tie cells stay too, and a spare pin that the ECO needs is taken off its tie net and joined to the new net. A spare flop is clocked once its island's clock gate gets an enable on its ``GATE`` pin, since the gate's clock pin already sits on the built ``clk`` tree.
+A later ECO that uses them changes the block's metal and via layers only. Its cells stay where they are, so the chip's base layers of the block are those of release 2.0. The tie cells stay too, and a spare pin that the ECO needs is taken off its tie net and joined to the new net. A spare flop is clocked once its island's clock gate gets an enable on its ``GATE`` pin, since the gate's clock pin already sits on the built ``clk`` tree.
 
-The islands below are those of the outline of release 1.x, where the stage was first built. The stage finds them afresh on every outline, so their places will move with the outline of release 2.0.
+Each island is 48.00 x 60.48 um (100 sites by 16 rows) and holds 164 cells, with the clock gate among its eight flops.
 
 ====== ================== ==================
 island x, um              y, um
 ====== ================== ==================
-0      149.76 to 197.76   196.56 to 257.04
-1      509.76 to 557.76   196.56 to 257.04
-2      917.76 to 965.76   196.56 to 257.04
-3      1373.76 to 1421.76 196.56 to 257.04
-4      1858.56 to 1906.56 442.26 to 502.74
-5      1882.56 to 1930.56 128.52 to 189.00
-6      2310.72 to 2358.72 461.16 to 521.64
-7      2367.36 to 2415.36 139.86 to 200.34
+0      149.76 to 197.76   181.44 to 241.92
+1      495.36 to 543.36   189.00 to 249.48
+2      855.36 to 903.36   173.88 to 234.36
+3      1229.76 to 1277.76 181.44 to 241.92
+4      1632.96 to 1680.96 158.76 to 219.24
+5      1877.76 to 1925.76 408.24 to 468.72
+6      2247.36 to 2295.36 415.80 to 476.28
+7      2165.76 to 2213.76 109.62 to 170.10
 ====== ================== ==================
 
-(Die coordinates of each island's outline, from the log of the ``spares`` stage of that build.) Islands 0 to 3 lie in the band below the SRAM strip and islands 4 to 7 east of it.
+(Die coordinates of each island's outline, from the log of the ``spares`` stage of the database of run 24.) Islands 0 to 4 lie in the band below the SRAM strip, which ends at x = 1,700.16 um, and islands 5 to 7 east of it. ``make check-spares`` in run 24 found all 1,312 cells in their islands, by cell and kind, in the placed and in the final database, and none changed between the two (``check_spares: PASS``).
 
-While their enables are tied, the timer carries no clock past the spare gates, so sign-off neither times the spare flops nor counts them among the clock pins. On the final database of that build (``signoff run signoff/vsync.toml --only logic,timing,function --out build/signoff/spares``) the items that the spare cells touch passed without any entry in the sign-off configuration: structure, equivalence, RTL comparison, gate simulation, parasitics, electrical, clocks and constraints. The setup slack of that build missed by 0.013 ns on one tracker path, which no spare cell is on.
+While their enables are tied, the timer carries no clock past the spare gates, so sign-off neither times the spare flops nor counts them among the clock pins. The sign-off of run 24 passed every item that the spare cells touch (structure, equivalence, RTL comparison, gate simulation, parasitics, electrical, clocks, constraints, LVS and DRC) without any entry for them in the sign-off configuration.
 
-A gate whose enable an ECO frees drives the clock pins of its eight flops directly. With every enable freed, the worst of those pins sees a rising transition of 145.7 ps at the typical corner on the extraction of that build, against sign-off's limit of 150 ps, so an ECO should add nothing to a gated clock net of an island. The eight spare gates sit on the free-running ``clk`` tree and toggle at every load. Their share of the power has not been measured, since the power reports were not run on that build.
+A gate whose enable an ECO frees drives the clock pins of its eight flops directly. The transition at those pins with a freed enable has not been measured on release 2.0, so an ECO that frees a gate must check it, and should add nothing to a gated clock net of an island. The eight spare gates sit on the free-running ``clk`` tree and toggle at every load. The power reports charge the 1,312 spare cells, together with 3 other cells, to no unit, and these draw 0.014 mW in each of the three runs. The part of the ``clk`` tree that feeds the spare gates is not split out.
 
 Views
 -----
 
-``make eco1-views`` writes the views below from ECO 1's final database into build/eco/views, by the target that writes those of release 1.1 (``make views FLOW_DIR=build/eco``). The timing views of each corner are written in an OpenROAD session that holds that corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The abstract and the Liberty models are small text views and are also committed, those of release 1.2 in views/eco1/ and those of release 1.1 in views/, each with a first line that names its generator. ``make views-commit`` refreshes them, and the sign-off run of each release compares every committed copy with the one it builds. The seven copies in views/eco1/ are equal, file by file, to the views of run 22. The abstract is the same file as that of release 1.1, and the Liberty models differ from release 1.1's.
+``make views`` writes the views below from the final database into build/flow/views. The timing views of each corner are written in an OpenROAD session that holds that corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The abstract and the Liberty models are small text views and are also committed in views/, each with a first line that names its generator. ``make views-commit`` refreshes them, and sign-off compares every committed copy with the one that it builds. The copies in views/ are those of run 24, committed by ``make views-commit`` after its ``make signoff``, in whose sign-off run the older copies of release 1.1 had failed the comparison (item ``rebuilt``).
 
 ============================ ====================================== =========== ===============
 view                         files                                  corners     committed
 ============================ ====================================== =========== ===============
 GDS                          ``vsync.gds``                                      no
-abstract                     ``vsync.lef``                                      views/eco1/
-Liberty model                ``vsync_slow.lib`` and so on           slow, typ,  views/eco1/
+abstract                     ``vsync.lef``                                      views/
+Liberty model                ``vsync_slow.lib`` and so on           slow, typ,  views/
                                                                     fast
-Liberty hold model           ``vsync_slow_min.lib`` and so on       slow, typ,  views/eco1/
+Liberty hold model           ``vsync_slow_min.lib`` and so on       slow, typ,  views/
                                                                     fast
 netlist with scan chains     ``vsync.v``                                        no
 constraints                  ``func.sdc``, ``shift.sdc``,                       constraints/
@@ -230,14 +232,14 @@ parasitics                   ``vsync_slow.spef`` and so on          slow, typ,  
 power reports                full load, half load, idle             typ         no
 ============================ ====================================== =========== ===============
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM's fast model). The SPEF of each corner is the final extraction with its capacitance scaled by 1.12, 1 and 0.88, as sign-off scales it. The project's constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl) for the mean clock arrival of the port budgets, so an STA session that reads them needs that file. The hand-off constraints below need nothing else. The power reports come from ``make power-reports`` (see "Power"). The checks below were run on the views of run 22, except where another run is named.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM's fast model). The SPEF of each corner is the final extraction with its capacitance scaled by 1.12, 1 and 0.88, as sign-off scales it. The project's constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl) for the mean clock arrival of the port budgets, so an STA session that reads them needs that file. The hand-off constraints below need nothing else. The power reports come from ``make power-reports`` (see "Power"). The checks below were run on the views of run 24, except where another run is named.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-``make views`` writes one self-contained file for each mode and corner, ``vsync_<mode>_<corner>.sdc`` for the modes ``func`` and ``shift`` at the slow, typical and fast corners (``vsync_func_slow.sdc``, ``vsync_func_typ.sdc``, ``vsync_func_fast.sdc`` and the same three for ``shift``), from the final database (``make handoff-sdc``, scripts/handoff_sdc.tcl). For release 1.2 they are in build/eco/views. Each holds its mode's constraints as sign-off reads them at that corner with the clock tree built, written by OpenSTA's ``write_sdc``. Sign-off times only the slow and fast corners, and the typical files are written in the same way with the typical libraries and the unscaled extraction. They source nothing and hold no procedures, variables or expressions, so any STA session can read them with the final netlist and the corner's libraries and SPEF. Every value is a plain number in ns and pF (``set_units``), and each file keeps its mode's case analysis on ``scan_en`` and ``test_mode``. The port budgets count from the mean clock arrival at the block's registers, so every port delay names with ``-reference_pin`` the register clock pin nearest that mean at the file's corner, the pin that sign-off takes there. It differs between corners, hence one file per corner. Names are given with the block as the top design, so a chip-level session adds the block's instance path. The ``set_driving_cell`` and 15 fF ``set_load`` lines describe the outside of the budgets and give way to the chip's own nets.
+``make views`` writes one self-contained file for each mode and corner, ``vsync_<mode>_<corner>.sdc`` for the modes ``func`` and ``shift`` at the slow, typical and fast corners (``vsync_func_slow.sdc``, ``vsync_func_typ.sdc``, ``vsync_func_fast.sdc`` and the same three for ``shift``), from the final database (``make handoff-sdc``, scripts/handoff_sdc.tcl). Each holds its mode's constraints as sign-off reads them at that corner with the clock tree built, written by OpenSTA's ``write_sdc``. Sign-off times only the slow and fast corners, and the typical files are written in the same way with the typical libraries and the unscaled extraction. They source nothing and hold no procedures, variables or expressions, so any STA session can read them with the final netlist and the corner's libraries and SPEF. Every value is a plain number in ns and pF (``set_units``), and each file keeps its mode's case analysis on ``scan_en`` and ``test_mode``. The port budgets count from the mean clock arrival at the block's registers, so every port delay names with ``-reference_pin`` the register clock pin nearest that mean at the file's corner, the pin that sign-off takes there. It differs between corners, hence one file per corner. Names are given with the block as the top design, so a chip-level session adds the block's instance path. The ``set_driving_cell`` and 15 fF ``set_load`` lines describe the outside of the budgets and give way to the chip's own nets.
 
-``make check-handoff-sdc`` reads each of the six files in standalone OpenSTA with ``source`` disabled, at its corner, with the final netlist and that corner's extraction, and compares the worst setup and hold slack per clock and per port group, and each port's own slack, with an OpenROAD session that reads the project's constraints on the final database. The tolerance is 0.01 ps on register slacks, 0.1 ps (the written digits) on port slacks and none on the number of timed ports. For release 1.2 ``make signoff`` runs it as ``make check-handoff-sdc FLOW_DIR=build/eco HANDOFF_CHECK_DIR=build/eco/handoff_check``. On run 22 every figure of the six files agreed to 0.00 ps. ``make check-handoff-sdc-bad`` shows it failing on a copy with the FFT input delays 0.5 ns later, on a copy without the ``irq`` delays and on a copy that sources the sign-off file (run 18, not retaken).
+``make check-handoff-sdc`` reads each of the six files in standalone OpenSTA with ``source`` disabled, at its corner, with the final netlist and that corner's extraction, and compares the worst setup and hold slack per clock and per port group, and each port's own slack, with an OpenROAD session that reads the project's constraints on the final database. The tolerance is 0.01 ps on register slacks, 0.1 ps (the written digits) on port slacks and none on the number of timed ports. In run 24 ``make signoff`` ran it into build/handoff_check, and every figure of the six files agreed to 0.00 ps, with 456 port slacks compared in each file (``check_handoff_sdc: PASS``). ``make check-handoff-sdc-bad`` shows it failing on a copy with the FFT input delays 0.5 ns later, on a copy without the ``irq`` delays and on a copy that sources the sign-off file (run 18, not retaken).
 
 Abstract
 ~~~~~~~~
@@ -247,42 +249,34 @@ The abstract has the block's outline, every pin of "Pins" and the supply straps 
 Liberty models
 ~~~~~~~~~~~~~~
 
-Each model is the cell ``vsync`` in functional mode (``scan_en`` and ``test_mode`` low). It has setup and hold arcs from every timed input to ``clk`` or ``cfg_clk``, a clock-to-output arc for every timed output as a table over the output load, and the insertion delay of each clock pin as minimum and maximum clock tree path arcs. Shift mode is not modelled.
+Each model is the cell ``vsync`` in functional mode (``scan_en`` and ``test_mode`` low). It has setup and hold arcs from every timed input to ``clk`` or ``cfg_clk``, a clock-to-output arc for every timed output as a table over the output load, and the insertion delay of each clock pin as minimum and maximum clock tree path arcs. Shift mode is not modelled. The arcs of ``scan_in[7]`` refer to ``cfg_clk`` and those of ``scan_out[7]`` to ``clk``, as chain 7 is stitched.
 
 Each input's transition is the one that the constraints' driving cell (``sg13g2_buf_2``) gives it with the constraints' 15 fF outside load, applied as an input transition so that no arc contains the driving cell's delay. No load was placed outside the outputs, and the input pin capacitances hold only the block's own wire and cells, because the chip adds its own load and wire. The models carry no derates, so the chip's on-chip variation applies to them as to any cell.
 
-The clock-to-output arcs of a model hold the longest path to each output only. The hold model holds the shortest, with the same setup, hold and clock tree arcs, and must be read as the minimum library beside the model (in OpenSTA, ``read_liberty -max vsync_fast.lib`` and ``read_liberty -min vsync_fast_min.lib``). With the model alone (the model also read as the minimum library), the test top below read the hold of the AXI4-Lite ready outputs up to 0.46 ns too good at the slow corner and 0.20 ns at the fast corner on the views of run 16. That reading was not repeated on run 18, run 20 or run 22.
+The clock-to-output arcs of a model hold the longest path to each output only. The hold model holds the shortest, with the same setup, hold and clock tree arcs, and must be read as the minimum library beside the model (in OpenSTA, ``read_liberty -max vsync_fast.lib`` and ``read_liberty -min vsync_fast_min.lib``). With the model alone (the model also read as the minimum library), the test top below read the hold of the AXI4-Lite ready outputs up to 0.46 ns too good at the slow corner and 0.20 ns at the fast corner on the views of run 16. That reading has not been repeated since.
 
-A pin capacitance lumps the port's wire. Each clock pin drives one buffer beside the pin, so that wire is short, and the models read the clock at the block's pins within 3 ps of the flat timing (see "Checks").
+A pin capacitance lumps the port's wire. Each clock pin drives one buffer beside the pin. On release 1.2's views (run 22) the models read the clock at the block's pins within 3 ps of the flat timing, and on release 2.0 this has not been checked (see "Checks").
 
 Checks
 ~~~~~~
 
-``make check-views`` runs three checks on the built views, and ``make check-views-bad`` runs each on spoiled copies, which must fail for the spoiled reason. On run 22 the three checks were run as ``make check-views FLOW_DIR=build/eco``, and ``check-views-bad`` was not retaken.
+``make check-views`` runs three checks on the built views, and ``make check-views-bad`` runs each on spoiled copies, which must fail for the spoiled reason. ``make signoff`` runs ``make check-views`` from release 2.0 on.
 
 ======================== ================================================================= =====================================================
 target                   checks                                                            result
 ======================== ================================================================= =====================================================
 ``check-views-lef``      every netlist port is a pin on its plan edge and layer, supply    PASS, 232 signal pins (160 west, 34 south, 38 north),
-                         pins only on TopMetal1, what the GDS draws on Metal1 to           70 supply straps
+                         pins only on TopMetal1, what the GDS draws on Metal1 to           66 supply straps
                          TopMetal1 covered by obstructions or pins, nothing on TopMetal2
-``check-views-pins``     each LEF pin equals a GDS pin shape of its layer and carries      PASS, 234 pins against 302 pin shapes and 234 labels
+``check-views-pins``     each LEF pin equals a GDS pin shape of its layer and carries      PASS, 234 pins against 298 pin shapes and 234 labels
                          its label there, and every GDS pin shape and label is a LEF pin
-``check-views-top``      the models against flat timing of the same test top               PASS at slow, typical and fast, see below
+``check-views-top``      the models against flat timing of the same test top               PASS, 432 slacks at each corner within 2.9 ps
 ``check-views-bad``      a pin moved to another edge, a pin renamed, an obstruction on     each spoiled view rejected (run 18, not retaken)
                          TopMetal2, one clock-to-output arc 0.2 ns slower
 ======================== ================================================================= =====================================================
 
-The test top instances the block with a ``sg13g2_dfrbp_1`` on the chip side of every port except the two clocks and the two test pins, which are held low. Each input is launched through a ``sg13g2_buf_2``, each clock pin is driven by one, and each pin carries 15 fF of outside load. The chip registers are clocked at the mean arrival of the block's own registers (2.19 ns on ``clk`` and 2.43 ns on ``cfg_clk`` at the slow corner, 1.39 ns and 1.51 ns at the typical and 0.93 ns and 1.01 ns at the fast corner), and their clock-to-output (inputs) and setup time (outputs) are set to the port budgets of the constraints, with 0 for hold, so that every slack is measured against the budget. The clocks, their uncertainties and the reset exceptions are those of the constraints, without derates. The same top is timed once with the abstract and the models and once with the final netlist and the corner's SPEF, in which each port's wire joins the top-level net to its chip-side pin, and the worst setup and hold slacks of each port are compared.
+The test top instances the block with a ``sg13g2_dfrbp_1`` on the chip side of every port except the two clocks and the two test pins, which are held low. Each input is launched through a ``sg13g2_buf_2``, each clock pin is driven by one, and each pin carries 15 fF of outside load. The chip registers are clocked at the mean arrival of the block's own registers, and their clock-to-output (inputs) and setup time (outputs) are set to the port budgets of the constraints, with 0 for hold, so that every slack is measured against the budget. The clocks, their uncertainties and the reset exceptions are those of the constraints, without derates. The same top is timed once with the abstract and the models and once with the final netlist and the corner's SPEF, in which each port's wire joins the top-level net to its chip-side pin, and the worst setup and hold slacks of each port are compared. A difference of up to 25 ps, half the constraints' hold uncertainty of 50 ps, is accepted.
 
-====== ================= ================================= ================================= =======
-corner slacks compared   worst setup difference            worst hold difference             verdict
-====== ================= ================================= ================================= =======
-slow   432, at 228 ports -2.5 ps (``s_axil_wdata[6]``)     +2.3 ps (``s_axil_wdata[6]``)     PASS
-typ    432, at 228 ports -2.6 ps (``s_axil_wdata[6]``)     +1.6 ps (``s_axil_wdata[6]``)     PASS
-fast   432, at 228 ports -1.7 ps (``s_axil_wdata[6]``)     +1.6 ps (``s_axil_wdata[6]``)     PASS
-====== ================= ================================= ================================= =======
-
-A positive difference means that the model reads more slack than the flat timing. Every port agrees within 2.6 ps. The tolerance is 25 ps, half the constraints' hold uncertainty of 50 ps. Twenty-four slacks are untimed in both views and are not compared: both slacks of the unread inputs (``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axis_ref_tdata[31:28]``) and of the constant outputs (``s_axil_bresp[0]``, ``s_axil_rresp``), and the hold of both resets, which the constraints exclude.
+The spare flops sit behind closed gates and have no clock arrival, so the mean leaves them out, and ``scan_out[7]`` is budgeted against ``clk`` like the other scan outputs. On run 24 the worst difference was 2.9 ps at the slow corner (``s_axil_wdata[30]``, setup and hold), 2.5 ps at the typical and 1.7 ps at the fast corner, for 432 slacks of 228 ports at each corner. The first run of the check on run 24 stopped at the spare flops' infinite arrival before the script left them out.
 
 Shift mode is not checked at the chip level, since the models describe functional mode only.
