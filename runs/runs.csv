@@ -48,3 +48,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,stdcell_area_um2,cell_a
 21_tx2_release_1_2_clean_clone,2026-12-24,38491b0,signoff,0.093,0.00,0.021,0,0,643288,962168,48175
 22_tx2_release_1_2_eco1_second_build,2026-12-24,d50bce9,signoff,0.093,0.00,0.031,0,0,643673,962553,48211
 23_tx2_release_1_2_clean_clone,2026-12-24,d50bce9,signoff,0.093,0.00,0.031,0,0,643673,962553,48211
+24a_tx2_release_2_0_trial_outline,2026-12-24,ae56a49-dirty,signoff,0.290,0.00,0.050,0,0,507212,826092,37107
+24_tx2_release_2_0,2026-12-24,e5c8a8d,signoff,0.189,0.00,0.048,0,0,524599,843479,38546
+25_tx2_release_2_0_clean_clone,2026-12-24,e5c8a8d,signoff,0.189,0.00,0.048,0,0,524599,843479,38546

@@ -1,0 +1,83 @@
+Release 2.0 candidate: area recovery, spare cells and the smaller outline
+=======================================================================
+
+Release 2.0 is a derivative of release 1.2 with the lock detection in its RTL, the logic area recovered at its causes, 1,312 spare cells and an outline derived again at 53% starting utilisation. Every bench run of release 1.2 passes unchanged on the RTL, the synthesised netlist and the final netlist. ``make signoff`` ran on commit e5c8a8d in the main build folder (run 24) and in a clean clone (run 25), at the flow's fixed 8 threads, and ``make compare-builds`` found the two equal. Run 24a was a trial of the flow on an outline derived before the spare cells and the last RTL fixes.
+
+Logic area
+----------
+
+The flow's synthesis of release 1.2's RTL gives 42,485 logic cells and 538,062 um2 (``make synth``, buffers and ties left out). Release 2.0 gives 32,616 and 422,009 um2, 21.6% less, against the target of 10% and the aim of 15%. The unit table of ``make area-units`` is in the specification ("Size and floorplan"). Each step was checked on the bench and at placement before it was merged:
+
+========================================================= ============ ============= ============
+step (commit)                                             logic cells  logic, um2    flops
+========================================================= ============ ============= ============
+release 1.2's RTL (15e46d8)                               42,485       538,062       3,334
+Booth rows, three-multiply correlator products (261e88a)  36,377       473,361       3,316
+banks in 33 and 34 bits, registered clear (762abfd)       (not synthesised alone after the merge)
+iterative CORDIC, folded tracker multiplier (e6591c2)     33,595       428,583       2,856
+rotator, register file byte gates (ae56a49)               32,488       420,877       2,844
+held-write copy, gap gate fix (d85899f), frozen RTL       32,616       422,009       2,890
+========================================================= ============ ============= ============
+
+The first cause was the synthesis script itself. It extends both operands of a signed ``*`` to the full product width and maps every ``+`` as a Kogge-Stone network, so a 12 x 12 product cost about 14,500 um2 against about 9,300 um2 when its radix-4 Booth rows are written out and summed in one tree. The second was the vectoring CORDIC, a ten-stage pipeline that converts only 2 x ``NUM_TX`` vectors in each 640-cycle symbol. It is now iterative, two micro-rotations per pass, and the tracker's 24 x 17 multiplier is folded onto one 24 x 9 pass, so the gap schedule ends at gap cycle 20 + 13 x ``NUM_TX`` (46 at 2, 98 at 6, against 110). Dropping ``SYNTH_ARGS = -noabc`` saved about 25,000 um2 more on the bank change, but left the banks at +0.04 ns at placement, and was not taken (specification, "Accumulators"). ``make sizing`` gives 35,046 logic cells at ``NUM_TX`` of 3, so ``NUM_TX`` of 2 stays nearest to the planned 31,000 placed cells.
+
+Outline, spares and scan
+------------------------
+
+The synthesis report derives the core from the frozen RTL: (422,009 + 41,949 scan + 15,190 spares + 318,880 SRAMs) / 0.53, rounded to 163 rows by 5,135 sites. The die is 2,474.40 x 623.70 um (1,543,283 um2), 10.1% below the 1,716,807 um2 of releases 1.x and below the ceiling of 1,660,000 um2. The floorplan, grid, spare and clock scripts find every object by query and needed no change for the new outline, except the clock balancing, which stopped with STA-2204 on the tree builder's dummy loads (``clkload*`` buffers without an output net) in the first trial and now skips them (commit 1fbd630).
+
+Eight spare islands of 164 cells were placed in the logic rows ahead of global placement (``spare cells: 1312 in 8 islands``), and ``make check-spares`` found all of them in their islands and unconnected in the placed and final databases. Scan stitching now makes eight chains of equal length: the 123 ``cfg_clk`` flops head chain 7, behind which a lockup latch leads to the westmost ``clk`` flops. Run 24 has 361 or 362 flops on every chain, where release 1.2 had 500 on chain 0 and 123 on chain 7.
+
+Timing and checks
+-----------------
+
+::
+
+   SIGNOFF FAIL vsync (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+   fail views/vsync.lef: differs from build/flow/views/vsync.lef
+   compare_builds: PASS 8 results equal
+   check_views_top: slow: PASS within 25.0 ps
+   check_spares: PASS
+
+The only failed item of the sign-off runs of runs 24 and 25 was ``rebuilt``: the committed views were still those of release 1.1. They were committed from run 24 (commit 53fdd70), after which ``make check-views`` was run with its top level fixed (it averaged the clock arrival of the spare flops, which have none). The whole sign-off with the new views is the release run below.
+
+======================================= ================ ================ =============
+figure                                  release 1.2      run 24a (trial)  run 24
+======================================= ================ ================ =============
+die, um2                                1,716,807        1,524,408        1,543,283
+placed cells                            48,211           37,107           38,546
+standard-cell area, um2                 643,673          507,212          524,599
+setup slack, slow corner, ns            +0.093           +0.290           +0.189
+hold slack, fast corner, ns             +0.031           +0.050           +0.048
+port-register skew, ns (aim 0.40)       0.413            0.384            0.393
+clock skew and slew                     0.91 ns, 126 ps                   0.81 ns, 85 ps
+IR drop                                 0.07%                             0.072%
+mutants caught (control)                90% (85%)                         93.3% (80%)
+======================================= ================ ================ =============
+
+Power and the half-load margin
+------------------------------
+
+======================================= =============== =============== ===============
+standard-cell power, typical corner     release 1.2     run 24          aim
+======================================= =============== =============== ===============
+full load, mW                           27.931          25.406          at most 27.931
+half load, mW                           15.914 (56.98%) 15.047 (59.23%) at most 57%
+idle, mW                                1.619 (5.8%)    1.744 (6.9%)    at most 10%
+======================================= =============== =============== ===============
+
+::
+
+   power targets: full load 25.406 mW (at most 27.931, margin +2.525 mW) pass
+   power targets: half load 15.047 mW, 59.23% of full load (at most 57%, margin -2.23 points) FAIL
+   power targets: idle 1.744 mW, 6.86% of full load (at most 10%, margin +3.14 points) pass
+
+Release 1.2 met the half-load aim by 0.02 point, so any power that runs alike at both loads could use it up. In release 2.0 the absolute power falls at full and half load, but the ratio rises by 2.25 points, because the area recovery took power mainly from the datapath that follows the load (rotator, correlators and input stage, 16.6 mW at full load and 8.3 mW at half load), while about 3.7 mW runs alike at both loads: the map reader (0.76 mW at half load), the sequencer (0.52 mW, 0.50 mW even in idle), the reference loader (0.51 mW), the quotient-buffer control (0.44 mW), the clock tree ahead of every gate (0.80 mW), the branches below the unit gates (0.37 mW) and the fine gates (0.30 mW). The eight spare gates and their flops draw 0.014 mW at every load (design review D5). To reach 57% with full load unchanged, the load-independent part must fall by about 1.3 mW. No attempt has been made in this run, and the miss stands in signoff/pending.
+
+Not done or not checked
+-----------------------
+
+* The half-load aim of 57% is missed (59.23%), as above, so release 2.0 is not released.
+* ``make signoff`` of runs 24 and 25 was started before ``make power-targets``, ``make sim-lock-cfg-resets`` and ``make check-views`` joined it. Each was run afterwards on run 24 (``sim-lock-cfg-resets`` passes, ``check-views`` passes after its fix, ``power-targets`` fails as above). Run 25 has none of them.
+* Design review D1 to D4 (responses and events of requests that meet a reset) are open, survivors 101 and 107 and release 1.1's ``clear_all`` survivor have no proof, and the bound of the gap clock with both resets free is undecided.
+* The ``cfg_clk`` registers arrive 0.41 ns later than the ``clk`` registers on average at the slow corner of run 24 (2.56 against 2.16 ns), though the clock stage had balanced them to 0.03 ns at placement estimates. Every path between the two clocks meets timing in the sign-off run, and the cause was not traced.
