@@ -605,7 +605,7 @@ The clock gates take ``clk`` itself, so an ECO that drives a gate's enable finds
 
 Names begin with ``spare_`` and the island number, for example ``spare_3_clock_gate``, ``spare_3_flop_5``, ``spare_3_nand2_1_7`` and ``spare_3_tielo_2``. The nets of island 3 are ``spare_3_gated_clock``, ``spare_3_tie_low_N`` and ``spare_3_tie_high_N``, so that no net takes a cell's name, which a Verilog netlist does not allow. The flow and the project's checks recognise spare cells by that prefix.
 
-The flow stage ``spares`` (flow/scripts/spares.tcl) inserts them after the power grid and before global placement. It finds the outline by query, so it works unchanged on a new floorplan. Each island is 100 sites wide and as many rows high as its cells need with a free site after each cell and 30% to spare (16 rows, 48.00 x 60.48 um, on the outline of release 1.x). An island must lie wholly on rows and keep 20 um (rounded up to whole sites and rows) from any row end, which keeps it out of the SRAMs, their halos and the core edges. The islands are spread over the row area by k-means clustering of points along every row, and each takes the legal position nearest its cluster centre that overlaps no other island. The cells are placed row by row, with the clock gate among its flops, and are fixed and dont_touch, so repair, buffering, scan stitching and the clock tree leave them as they are, and they count in the utilisation. The stage records each island's outline in the database as the property ``spare_island_N`` for the checks.
+The flow stage ``spares`` (flow/scripts/spares.tcl) inserts them after the power grid and before global placement. It finds the outline by query, so it works unchanged on a new floorplan. Each island is 100 sites wide and as many rows high as its cells need with a free site after each cell and 30% to spare (16 rows, 48.00 x 60.48 um, on the outline of release 2.0). An island must lie wholly on rows and keep 20 um (rounded up to whole sites and rows) from any row end, which keeps it out of the SRAMs, their halos and the core edges. The islands are spread over the row area by k-means clustering of points along every row, and each takes the legal position nearest its cluster centre that overlaps no other island. The cells are placed row by row, with the clock gate among its flops, and are fixed and dont_touch, so repair, buffering, scan stitching and the clock tree leave them as they are, and they count in the utilisation. The stage records each island's outline in the database as the property ``spare_island_N`` for the checks.
 
 Three later stages must know them. Global placement leaves the spare clock gates where they are. Scan stitching leaves out every spare flop. The clock tree stage lifts dont_touch from the spare gates and detaches their outputs, so that the tree builder takes each gate as a sink of ``clk`` like any other gate and neither the tree builder nor the delay chains reach the spare flops. Once the tree is balanced, the outputs are joined again and dont_touch is set back.
 
