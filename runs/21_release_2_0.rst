@@ -74,6 +74,27 @@ idle, mW                                1.619 (5.8%)    1.744 (6.9%)    at most 
 
 Release 1.2 met the half-load aim by 0.02 point, so any power that runs alike at both loads could use it up. In release 2.0 the absolute power falls at full and half load, but the ratio rises by 2.25 points, because the area recovery took power mainly from the datapath that follows the load (rotator, correlators and input stage, 16.6 mW at full load and 8.3 mW at half load), while about 3.7 mW runs alike at both loads: the map reader (0.76 mW at half load), the sequencer (0.52 mW, 0.50 mW even in idle), the reference loader (0.51 mW), the quotient-buffer control (0.44 mW), the clock tree ahead of every gate (0.80 mW), the branches below the unit gates (0.37 mW) and the fine gates (0.30 mW). The eight spare gates and their flops draw 0.014 mW at every load (design review D5). To reach 57% with full load unchanged, the load-independent part must fall by about 1.3 mW. No attempt has been made in this run, and the miss stands in signoff/pending.
 
+Where the load-independent power goes
+-------------------------------------
+
+The instance power of run 24 (``report_power`` on the final database and extraction with each of the three activity files, as ``make power-reports`` reads them) and the change counts of every flop in the same activity files give the parts that run alike at both loads:
+
+=================================================================== ========== =====================================================
+group                                                               half, mW   why it toggles
+=================================================================== ========== =====================================================
+``clk`` tree ahead of every gate (34 buffers, 149 flop sinks)       0.710      feeds 149 free-running flops and about 30 root gates
+rotator control pipe (10 stage gates, 60 flops)                     0.60       clocked on every pass beat, nulls included
+sequencer, 98 flops on the free-running clock                       0.52       71 of them change in 4.4% of cycles together
+reference loader port registers (38 flops)                          0.357      every reference word, 512 per symbol
+quotient-buffer control stages 1 to 3 (40 flops)                    0.352      every received beat, 80% of cycles, though reads
+                                                                               and writes need 37% at half load
+map reader pin registers (56 flops) and slot payloads               0.55       every map read, nulls and idle slots included
+branches below ``u_back_gate`` and ``u_front_gate``                 0.37       open through the gap and the whole reception
+fine-gate cells (117)                                               0.298      clock pins of the gates
+=================================================================== ========== =====================================================
+
+About 0.95 mW of it comes from registers on the free-running clock that seldom change (the sequencer's slow flags and counters, and flags of the reference loader, map reader, register file and slave), with their share of the tree ahead of the gates. Three changes are estimated from these figures, none of them tried: gating those registers with enables that are exact by construction (about 0.95 mW at both loads), the rotator's control as a ring of ten entries read at the output stage (about 0.28 mW), and the quotient-buffer stages loaded only on beats that read or write (about 0.15 mW at half load). Together they would bring half load to about 56.6 to 57.1% of full load. Each is an RTL change, which needs its own equivalence check, bench runs, timing of its enable path and a new tree.
+
 Not done or not checked
 -----------------------
 
