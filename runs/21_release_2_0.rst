@@ -1,19 +1,19 @@
 Release 2.0 candidate: area recovery, spare cells and the smaller outline
-=======================================================================
+========================================================================
 
 Release 2.0 is a derivative of release 1.2 with the lock detection in its RTL, the logic area recovered at its causes, 1,312 spare cells and an outline derived again at 53% starting utilisation. Every bench run of release 1.2 passes unchanged on the RTL, the synthesised netlist and the final netlist. ``make signoff`` ran on commit e5c8a8d in the main build folder (run 24) and in a clean clone (run 25), at the flow's fixed 8 threads, and ``make compare-builds`` found the two equal. Run 24a was a trial of the flow on an outline derived before the spare cells and the last RTL fixes.
 
 Logic area
 ----------
 
-The flow's synthesis of release 1.2's RTL gives 42,485 logic cells and 538,062 um2 (``make synth``, buffers and ties left out). Release 2.0 gives 32,616 and 422,009 um2, 21.6% less, against the target of 10% and the aim of 15%. The unit table of ``make area-units`` is in the specification ("Size and floorplan"). Each step was checked on the bench and at placement before it was merged:
+The flow's synthesis of release 1.2's RTL gives 42,485 logic cells and 538,062 um2 (``make synth``, buffers and ties left out). Release 2.0 gives 32,616 and 422,009 um2, 21.6% less, against the target of 10% and the aim of 15%. The unit table of ``make area-units`` is in the specification ("Size and floorplan"). Each step was checked on the bench and at placement before it was merged. The figures are cumulative, and the bank change was not synthesised on its own after its merge (alone on release 1.2's RTL it gave 41,267 cells and 525,231 um2):
 
 ========================================================= ============ ============= ============
 step (commit)                                             logic cells  logic, um2    flops
 ========================================================= ============ ============= ============
 release 1.2's RTL (15e46d8)                               42,485       538,062       3,334
 Booth rows, three-multiply correlator products (261e88a)  36,377       473,361       3,316
-banks in 33 and 34 bits, registered clear (762abfd)       (not synthesised alone after the merge)
+banks in 33 and 34 bits, registered clear (762abfd)       not run      not run       not run
 iterative CORDIC, folded tracker multiplier (e6591c2)     33,595       428,583       2,856
 rotator, register file byte gates (ae56a49)               32,488       420,877       2,844
 held-write copy, gap gate fix (d85899f), frozen RTL       32,616       422,009       2,890
