@@ -1,5 +1,5 @@
 Release 2.0 candidate: area recovery, spare cells and the smaller outline
-========================================================================
+==========================================================================
 
 Release 2.0 is a derivative of release 1.2 with the lock detection in its RTL, the logic area recovered at its causes, 1,312 spare cells and an outline derived again at 53% starting utilisation. Every bench run of release 1.2 passes unchanged on the RTL, the synthesised netlist and the final netlist. ``make signoff`` ran on commit e5c8a8d in the main build folder (run 24) and in a clean clone (run 25), at the flow's fixed 8 threads, and ``make compare-builds`` found the two equal. Run 24a was a trial of the flow on an outline derived before the spare cells and the last RTL fixes.
 
