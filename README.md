@@ -4,7 +4,7 @@ Vernonia-SYNC is the synchronisation engine of a multistatic OFDM radar node. It
 
 ![placement by unit; the black squares are the spare-cell islands](runs/placement_units.png)
 
-The main branch holds release 2.0, an area-recovered derivative of release 1.2: the lock detection of ECO 1 is in its RTL, its logic area is 21.6% below release 1.2's, it carries 1,312 spare cells for metal-only changes, and its die is 2,474.40 x 623.70 um (1,543,283 um2, 10.1% below releases 1.x). The whole sign-off run with `--release` gives `SIGNOFF PASS` on it (run record 21), and `make signoff` repeated in a clean clone gives equal results. Release 2.0 is not released yet: half-load power is 59.23% of full load, inside the specification's 60% but above the release's aim of 57% (signoff/pending, run record 21).
+The main branch holds the candidate for release 2.0, an area-recovered derivative of release 1.2: the lock detection of ECO 1 is in its RTL, its logic area is 21.6% below release 1.2's, it carries 1,312 spare cells for metal-only changes, and its die is 2,474.40 x 623.70 um (1,543,283 um2, 10.1% below releases 1.x). The whole sign-off run with `--release` gives `SIGNOFF PASS` on it (run record 21), and `make signoff` repeated in a clean clone gives equal results. Release 2.0 is not released yet: half-load power is 59.23% of full load, inside the specification's 60% but above the release's aim of 57% (signoff/pending, run record 21).
 
 ## Releases
 
