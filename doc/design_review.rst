@@ -291,7 +291,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - D5
      - The eight spare clock gates sit on the free-running ``clk`` tree, which the clock structure keeps free of new sinks because they raise the half-load ratio.
      - medium
-     - The gates stay on ``clk``, so that a later change that enables one has a timed clock without a new tree. Their cost is measured on the routed design (run record 21).
+     - The gates stay on ``clk``, so that a later change that enables one has a timed clock without a new tree. Their cost on the routed design of run 24 is about 0.06 mW at every load, in their clock pins and in a tree buffer that serves four of them (run record 21).
      - ``make power-reports`` and ``make power-targets`` in ``make signoff``
    * - D6
      - The reset rules of the held write are outside CI and the sign-off bench. No run places a held gain write against a reset, and the bound of the gap clock with both resets free is not proved.

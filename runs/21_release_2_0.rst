@@ -72,7 +72,7 @@ idle, mW                                1.619 (5.8%)    1.744 (6.9%)    at most 
    power targets: half load 15.047 mW, 59.23% of full load (at most 57%, margin -2.23 points) FAIL
    power targets: idle 1.744 mW, 6.86% of full load (at most 10%, margin +3.14 points) pass
 
-Release 1.2 met the half-load aim by 0.02 point, so any power that runs alike at both loads could use it up. In release 2.0 the absolute power falls at full and half load, but the ratio rises by 2.25 points, because the area recovery took power mainly from the datapath that follows the load (rotator, correlators and input stage, 16.6 mW at full load and 8.3 mW at half load), while about 3.7 mW runs alike at both loads: the map reader (0.76 mW at half load), the sequencer (0.52 mW, 0.50 mW even in idle), the reference loader (0.51 mW), the quotient-buffer control (0.44 mW), the clock tree ahead of every gate (0.80 mW), the branches below the unit gates (0.37 mW) and the fine gates (0.30 mW). The eight spare gates and their flops draw 0.014 mW at every load (design review D5). To reach 57% with full load unchanged, the load-independent part must fall by about 1.3 mW. No attempt has been made in this run, and the miss stands in signoff/pending.
+Release 1.2 met the half-load aim by 0.02 point, so any power that runs alike at both loads could use it up. In release 2.0 the absolute power falls at full and half load, but the ratio rises by 2.25 points, because the area recovery took power mainly from the datapath that follows the load (rotator, correlators and input stage, 16.6 mW at full load and 8.3 mW at half load), while about 3.7 mW runs alike at both loads: the map reader (0.76 mW at half load), the sequencer (0.52 mW, 0.50 mW even in idle), the reference loader (0.51 mW), the quotient-buffer control (0.44 mW), the clock tree ahead of every gate (0.80 mW), the branches below the unit gates (0.37 mW) and the fine gates (0.30 mW). The eight spare gates and their flops draw 0.014 mW at every load, and the clock buffer that serves only four of the spare gates (``clktree_20``) 0.043 mW more (design review D5). To reach 57% with full load unchanged, the load-independent part must fall by about 1.3 mW. No attempt has been made in this run, and the miss stands in signoff/pending.
 
 Where the load-independent power goes
 -------------------------------------
