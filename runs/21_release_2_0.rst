@@ -95,6 +95,21 @@ fine-gate cells (117)                                               0.298      c
 
 About 0.95 mW of it comes from registers on the free-running clock that seldom change (the sequencer's slow flags and counters, and flags of the reference loader, map reader, register file and slave), with their share of the tree ahead of the gates. Three changes are estimated from these figures, none of them tried: gating those registers with enables that are exact by construction (about 0.95 mW at both loads), the rotator's control as a ring of ten entries read at the output stage (about 0.28 mW), and the quotient-buffer stages loaded only on beats that read or write (about 0.15 mW at half load). Together they would bring half load to about 56.6 to 57.1% of full load. Each is an RTL change, which needs its own equivalence check, bench runs, timing of its enable path and a new tree.
 
+First attempt at the half-load aim
+----------------------------------
+
+The first of those changes was tried on the sequencer alone, outside the main branch, and judged at the clock-tree stage with ``make power-reports`` on the tree database (placement parasitics, clocks propagated), where the unchanged design reads 59.3% against 59.23% routed. Three new gates with enables that are exact by construction took ``gap``, ``received_gap`` and 59 control, pulse and age flops off the free-running clock. Every bench run passed with the same figures.
+
+=================================== =========== =========== =========== ========== ========== ===================
+tree stage                          full, mW    half, mW    idle, mW    half/full  idle/full  setup, slow corner
+=================================== =========== =========== =========== ========== ========== ===================
+unchanged design                    25.813      15.308      1.779       59.3%      6.9%       +0.04 ns
+sequencer gated, activate flops too 25.072      14.667      1.121       58.5%      4.5%       -0.33 ns
+sequencer gated                     25.269      14.759      1.194       58.4%      4.7%       -0.99 ns
+=================================== =========== =========== =========== ========== ========== ===================
+
+The sequencer's own power at half load fell from 0.519 to 0.159 mW, but the ratio moved by less than one point, and setup failed at the enable of the new control gate: that gate sits near the clock root, so its clock arrives 1.5 ns before the flops', and the comparison of next and present state takes ``s_axis_fft_tvalid`` (3.0 ns input delay) through the next-state logic. The first version also failed through ``activate``, decoded from a ``cfg_clk`` request late in the cycle. Neither version was landed. A next attempt must form the enable from registered state for both values of the late inputs and select with them in one last gate, and must add the other two changes, since the sequencer alone does not reach 57%.
+
 Not done or not checked
 -----------------------
 

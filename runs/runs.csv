@@ -51,3 +51,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,stdcell_area_um2,cell_a
 24a_tx2_release_2_0_trial_outline,2026-12-24,ae56a49-dirty,signoff,0.290,0.00,0.050,0,0,507212,826092,37107
 24_tx2_release_2_0,2026-12-24,e5c8a8d,signoff,0.189,0.00,0.048,0,0,524599,843479,38546
 25_tx2_release_2_0_clean_clone,2026-12-24,e5c8a8d,signoff,0.189,0.00,0.048,0,0,524599,843479,38546
+24b_tx2_half_load_attempt_1_sequencer_gates,2026-12-24,4bf72ea-dirty,cts,-0.99,,0.05,,,,,
