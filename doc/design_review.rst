@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. The change of the clock gating and clock structure after the RTL freeze (specification, "Power and clock gating") was reviewed the same way against the requirements and the changed plan, and gave G1 to G8. The rebuilt clock tree of release 1.1 (specification, "Clock structure") was reviewed once more in the same way and gave C1 to C13. The lock detection of ECO 1 (specification, "Lock detection") was reviewed once against the requirements and the changed specification alone, and gave L1 to L12. L13 was found when the bound of the gap clock was written into the specification. The area-recovered derivative of release 2.0 (specification, "Size and floorplan") was reviewed once against the requirements and the changed specification and interface alone, and gave D1 to D9. D1 to D4 are not fixed in release 2.0, and the README lists them as open. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. The first round gave R1 to R13 and a second round on the plan gave S1 to S4. The change of the clock gating and clock structure after the RTL freeze (specification, "Power and clock gating") was reviewed the same way against the requirements and the changed plan, and gave G1 to G8. The rebuilt clock tree of release 1.1 (specification, "Clock structure") was reviewed once more in the same way and gave C1 to C13. The lock detection of ECO 1 (specification, "Lock detection") was reviewed once against the requirements and the changed specification alone, and gave L1 to L12. L13 was found when the bound of the gap clock was written into the specification. The area-recovered derivative of release 2.0 (specification, "Size and floorplan") was reviewed once against the requirements and the changed specification and interface alone, and gave D1 to D9. D1 to D4 needed no change of the RTL. Their rules are now stated in the interface, and each has a run of its own. Each fix below is part of the specification, and each case is covered by the testbench run or the flow run named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A ``LOCK_LIMIT`` or ``LOCK_CTRL`` write held during an update meets a core reset, which must assert by e5, or a configuration reset.
      - high
      - The specification states that the held write meets a reset as a held gain write does: the closing of the port for a core reset releases it and it is performed before the ``clk`` domain's reset. A configuration reset performs it completely when the update is done, the rule for a write whose request has reached the register file. The register file copies a held write's address, data and strobes when it first holds it and performs the write from that copy, acknowledging it only while its own request is still raised, and a later request waits behind it.
-     - bench run ``lock_resets``: each register held, with the core reset alone and both resets together at their minimum lengths placed in every ``cfg_clk`` cycle from the write's handshake to gap cycle 112, so the sweep covers the hold for any L and T that meet the gap schedule. It rejects a register file whose closing port does not release the write (``make sim-lock-resets-bad``). Run ``lock_cfg_resets`` places the configuration reset alone from 4 to 112 cycles after the handshake and passes at every place (``make sim-lock-cfg-resets``, outside the sign-off bench, which holds twelve runs). It rejects a register file that discards the copy at a configuration reset, with the write lost at every place from 4 to 38 (``make sim-lock-cfg-resets-bad``). Held gain writes take the same copy and stall condition but are not placed against a configuration reset by any run. Places 0 and 2 are not run, since the model's two timing bounds disagree there on whether the request has reached the register file.
+     - bench run ``lock_resets``: each register held, with the core reset alone and both resets together at their minimum lengths placed in every ``cfg_clk`` cycle from the write's handshake to gap cycle 112, so the sweep covers the hold for any L and T that meet the gap schedule. It rejects a register file whose closing port does not release the write (``make sim-lock-resets-bad``). Run ``lock_cfg_resets`` places the configuration reset alone from 4 to 112 cycles after the handshake and passes at every place (``make sim-lock-cfg-resets``, outside the sign-off bench, which holds twelve runs). It rejects a register file that discards the copy at a configuration reset, with the write lost at every place from 4 to 38 (``make sim-lock-cfg-resets-bad``). Held gain writes take the same copy and stall condition and are placed against both resets by the runs of D6. Places 0 and 2 are not run, since the model's two timing bounds disagree there on whether the request has reached the register file.
    * - L2
      - ``ACTIVE(t)`` cleared after t's slot and set again before ``SYMBOL`` commits a pass judged on states that the activation has cleared.
      - high
@@ -271,23 +271,23 @@ The plan was reviewed before design work against the requirements alone, by work
    * - D1
      - A gain or lock write held for an update meets a configuration reset. The copy is performed about 87 cycles after the reset at ``NUM_TX`` of 6, and the response register then ticks, so a request made after the reset could take that response, and every later response would be one request behind.
      - high
-     - Open. The register file raises its acknowledge for the copy only while the copy's request is live, and a configuration reset clears that mark, so by reading of the RTL the response of the copy reaches no later request. The interface does not yet say that no response is given for the copy.
-     - not tested: ``lock_cfg_resets`` reads the registers only after the hold has ended, and no run places a request between the end of the reset and the end of the hold
+     - No change to the RTL, which already gives the rule. The interface now states it ("Requests that meet"): no response is given for the copy, and a request made after the reset waits until the copy has been performed and takes a response of its own. The register file raises its acknowledge for the copy only while the copy's own request is still raised, and a configuration reset clears that mark.
+     - run ``held_requests`` (``make sim-reset-requests``): the held write is a gain, ``LOCK_LIMIT`` or ``LOCK_CTRL`` write, and the request after the configuration reset, a read of the held register or a refused comb write, is placed in every ``cfg_clk`` cycle from the first handshake after the release to gap cycle 114, at both ``clk`` phases of the update, 200 places in all. It passes. It rejects a register file that acknowledges the copy with 58 errors (zero data and OKAY in place of the new value and SLVERR, ``make sim-reset-requests-bad``). Places after the end of the update are ordinary requests, since the copy has been performed by then.
    * - D2
      - A request accepted at e3 of a core reset ends at H + 4 (e5) and its response can reach the slave at e6, while the interface lets the ``clk`` domain's reset assert at e5 at the latest, which would clear the response.
      - high
-     - Open. The rule dates from release 1.0 and the RTL is unchanged there. The interface text is not corrected in release 2.0.
-     - bench run ``resets`` (each reset placed in every cycle of a configuration transfer, every response checked), which passes, so the RTL gives the response. The text and the exact cycle are not analysed.
+     - The interface rule was wrong and is corrected ("Core reset"). The slave asserts the ``clk`` domain's reset at the first ``cfg_clk`` edge from e4 on at which no accepted transfer waits for the register file and the request and acknowledge lines are both low. That is e6 at the latest for one transfer accepted at e3 and e8 for a write and a read both accepted at e3, so every accepted transfer is answered before the reset. The edges were read from the RTL and seen in a directed simulation of the slave, which is not kept.
+     - run ``crossing_resets`` (``make sim-reset-requests``): a read of ``CTRL`` or a gain write met by the core reset alone, placed from three ``cfg_clk`` cycles before the handshake to five after, at both phases of the reset input. A read accepted by e3 returns the value of before the reset and a later one the reset value, and a write accepted by e3 is cleared by the reset while a later one is kept. It rejects a slave that asserts the reset at e4 without waiting for the response (``make sim-reset-requests-bad``). The e8 case is not run, since the bench's master has one transfer outstanding at a time.
    * - D3
      - After a reset of one domain alone, the toggles that carry requests and responses between the domains are not stated to be realigned, so by the text a request could be repeated or invented.
      - medium
-     - Open. The crossing dates from release 1.0 and is unchanged. The specification does not state the realignment.
-     - bench run ``resets`` (each reset alone in mid-traffic with an access at each release), which passes. An odd number of requests before each reset is not placed on purpose.
+     - The crossing is a four-phase handshake of two levels, not toggles, and the specification's word is corrected. The interface now states the realignment ("Request crossing"): a configuration reset clears the request right after e2 and the acknowledge falls one or two ``clk`` edges later, and the core reset asserts only while both levels are low and holds the acknowledge low, so the first request after either reset starts from both levels low.
+     - run ``crossing_resets``: a register file read met by the configuration reset alone and by both resets in every ``cfg_clk`` cycle from three before its handshake to five after, each release followed by reads of ``PARAMS``, ``CTRL`` and a gain register, and run ``held_requests``, in which the configuration reset meets a request that is held raised. ``held_requests`` rejects a slave whose request line survives the configuration reset (``RVALID`` with no read outstanding, ``make sim-reset-requests-bad``). ``crossing_resets`` alone passes on that slave, because the bench's master never starts a transfer within the two ``cfg_clk`` cycles before a reset input falls, so its short requests are answered before the reset reaches the slave.
    * - D4
      - A held ``LOCK_CTRL`` write released by the closing port of a core reset may change ``LOCK_STATUS`` so late that its ``LOCK`` event is lost or delivered depending on the edge at which the ``clk`` domain's reset asserts.
      - medium
-     - Open. The outcome is not stated in the interface.
-     - bench run ``lock_resets`` checks the registers after each reset. Its scripts keep only outcomes on which the early and late timing agree, and the place at which the event is lost is not analysed.
+     - The event is delivered, and the interface states it as the rule for every ``LOCK_CTRL`` or ``CTRL`` write performed before that reset ("Requests that meet"). The event flag is set at the edge at which the slave takes the write's response, and the reset asserts no earlier than the next edge, at which ``IRQ_STATUS`` samples the flag. The core reset keeps ``IRQ_STATUS``. The model now delivers such an event too, and its port takes a handshake at e3 as the RTL does.
+     - run ``lock_event_resets`` (``make sim-reset-requests``): every transmitter has passed one update with ``COUNT`` at 0, and the held write of ``COUNT`` 1 is met by the core reset in every ``cfg_clk`` cycle from its handshake to gap cycle 112, 57 places. ``IRQ_STATUS.LOCK`` and ``irq`` are 1 after every release. It rejects the slave of D2 that does not wait for the response, with 44 errors on the ``LOCK`` bit and ``irq`` (``make sim-reset-requests-bad``).
    * - D5
      - The eight spare clock gates sit on the free-running ``clk`` tree, which the clock structure keeps free of new sinks because they raise the half-load ratio.
      - medium
@@ -296,8 +296,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - D6
      - The reset rules of the held write are outside CI and the sign-off bench. No run places a held gain write against a reset, and the bound of the gap clock with both resets free is not proved.
      - medium
-     - ``make sim-lock-cfg-resets`` runs in CI and in ``make signoff``. A held gain write takes the same stall and copy as a lock write in the RTL, but no run places one against a reset. The bound with both resets free stays open (L13).
-     - ``make sim-lock-cfg-resets`` and ``sim-lock-cfg-resets-bad``
+     - ``make sim-lock-cfg-resets`` runs in CI and in ``make signoff``. Held gain writes are now placed against both resets. ``make sim-reset-requests`` runs in CI and in ``make signoff``, and its ``-bad`` target outside them. The bound with both resets free stays open (L13).
+     - ``make sim-lock-cfg-resets`` and ``sim-lock-cfg-resets-bad``. Run ``gain_resets``: a held ``TXt_GAIN_T`` or ``TXt_GAIN_C`` write with the core reset alone and both resets together, at their minimum lengths, in every ``cfg_clk`` cycle from the handshake to gap cycle 112. Run ``gain_cfg_resets``: the configuration reset alone from 4 to 112 cycles after the handshake, with the gain read back and the next update checked through the corrected beats and a state read. Both pass (``make sim-reset-requests``) and each rejects the register file of its lock run (``make sim-reset-requests-bad``).
    * - D7
      - The specification opens every clock gate in shift mode, though the spare gates have their test enable tied low, and the interface does not require the reset ports to be high in shift mode.
      - low

@@ -158,7 +158,11 @@ Requests that meet
    * - ``LOCK_LIMIT`` or ``LOCK_CTRL`` write between a symbol's last beat and the end of its tracker update (ECO 1)
      - held with its response until the update is done, then acts from the next symbol
    * - gain, ``LOCK_LIMIT`` or ``LOCK_CTRL`` write held for a tracker update when a reset is asserted
-     - ``rst_n``: the closing of the port releases it, and it is performed before the ``clk`` domain's reset asserts, which then clears the register. ``cfg_rst_n`` alone, asserted after the request has reached the register file: the write is performed completely, in the same cycle as without the reset, and its response is dropped with the slave's state. A request that the slave makes after the reset waits until the held write has been performed
+     - ``rst_n``: the closing of the port releases it, and it is performed before the ``clk`` domain's reset asserts, which then clears the register. ``cfg_rst_n`` alone, asserted after the request has reached the register file: the write is performed completely from the register file's copy, in the same cycle as without the reset, and no response is given for it, neither before nor after the reset
+   * - request made after a ``cfg_rst_n`` reset while the register file still holds the copy of a write
+     - the request waits until the copy has been performed and then takes a response of its own, so a read returns the value that the held write left and a refused write gets SLVERR. The copy raises no acknowledge once the configuration reset has been seen, so no response is taken twice or shifted to a later request
+   * - ``LOCK_CTRL`` or ``CTRL`` write performed before the ``clk`` domain's reset asserts, a held write released by the closing port included
+     - its ``LOCK`` event is delivered. The event flag is set at the ``cfg_clk`` edge at which the slave takes the write's response, and ``IRQ_STATUS.LOCK`` samples it at the next edge, which is the edge at which the ``clk`` domain's reset asserts at the earliest. The core reset keeps ``IRQ_STATUS``, and the clearing of ``LOCK_STATUS`` by that reset raises no event. With ``cfg_rst_n`` asserted as well, the event is lost with the rest of ``IRQ_STATUS``
    * - read of ``LOCK_STATUS`` during a tracker update (ECO 1)
      - returns the bits held before ``SYMBOL``, with any clear of an ``ACTIVE`` bit applied. The bits of the symbol take effect together in the cycle in which ``SYMBOL`` is raised
    * - write-one-to-clear of ``LOCK`` that acts at the ``cfg_clk`` edge at which a new ``LOCK`` event sets the bit (ECO 1)
@@ -194,8 +198,10 @@ event                                        edge
 ============================================ =================================================================
 synchroniser output low                      after e2 (sampled at e1, second stage at e2)
 ``AWREADY``, ``WREADY``, ``ARREADY`` low     after e3. A handshake at e3 is still accepted and performed
-``clk`` domain reset asserted                at the first edge from e4 on at which the slave holds no request to the register file, at latest e5
+``clk`` domain reset asserted                at the first edge from e4 on at which no accepted transfer waits for the register file and the request and acknowledge lines are both low (see "Request crossing"), at latest e6 for one transfer accepted at e3 and e8 for a write and a read both accepted at e3
 ============================================ =================================================================
+
+A write held for a tracker update is released at the first ``clk`` edge after e3. Every transfer accepted by e3 is therefore performed and answered before the ``clk`` domain's reset asserts, and a transfer presented later is accepted after the port reopens and acts on the reset values.
 
 While the ``clk`` domain is in reset, ``s_axis_ref_tready`` and ``m_axis_corr_tvalid`` are low, FFT beats are discarded, and an event not yet carried to the ``cfg_clk`` domain is lost. A write of which only the address or only the data was accepted before the port closed keeps that half in the slave, takes the other half after the port reopens, and is then performed.
 
@@ -210,6 +216,18 @@ Both resets
 ~~~~~~~~~~~
 
 Asserted together, the two resets act as ``rst_n`` followed by ``cfg_rst_n``, and the block then holds every reset value.
+
+Request crossing
+~~~~~~~~~~~~~~~~
+
+A transfer for the register file crosses from ``cfg_clk`` to ``clk`` as a four-phase handshake of two levels. The slave raises its request with the address, data and strobes, the register file raises its acknowledge with the response in the cycle in which it performs the access, the slave lowers the request when it takes the response, and the acknowledge falls in the next ``clk`` cycle. Both levels are low between transfers, and each request is performed once.
+
+A reset of either domain alone leaves the two levels aligned, so no request is repeated or invented after it:
+
+* ``cfg_rst_n`` clears the request right after e2, and the register file ignores the request line while that reset lasts. The acknowledge falls at the next ``clk`` edge, or one edge later if the copy of a held write is performed in that cycle, which is well before the slave leaves the reset.
+* ``rst_n`` asserts the ``clk`` domain's reset only while both levels are low and holds the acknowledge low. The port stays closed until that reset has been released, so no request is raised during it.
+
+The first request after either reset therefore starts a new handshake from both levels low.
 
 Integration notes
 -----------------

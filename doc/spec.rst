@@ -488,7 +488,7 @@ The core is 163 rows of 3.78 um by 5,135 sites of 0.48 um, with a margin of 10 s
 Clocks, resets and modes
 ------------------------
 
-``clk`` (8.333 ns) and ``cfg_clk`` (16.666 ns) come from one source, and ``cfg_clk`` rises with every second rising edge of ``clk`` at the block's pins. Paths between them are timed as ordinary synchronous paths, with the alignment skew added as inter-clock uncertainty. The AXI4-Lite slave and the interrupt register run on ``cfg_clk``. The register file and the engine run on ``clk``. Requests from ``cfg_clk`` cross as toggles, which the ``clk`` side acts on exactly once. Events cross the other way as levels held until acknowledged, because a pulse of one ``clk`` cycle can fall between two ``cfg_clk`` edges.
+``clk`` (8.333 ns) and ``cfg_clk`` (16.666 ns) come from one source, and ``cfg_clk`` rises with every second rising edge of ``clk`` at the block's pins. Paths between them are timed as ordinary synchronous paths, with the alignment skew added as inter-clock uncertainty. The AXI4-Lite slave and the interrupt register run on ``cfg_clk``. The register file and the engine run on ``clk``. Requests from ``cfg_clk`` cross as a request level that the ``clk`` side answers with an acknowledge level, so each is performed once, and a reset of either domain alone leaves both levels low (interface specification, "Request crossing"). Events cross the other way as levels held until acknowledged, because a pulse of one ``clk`` cycle can fall between two ``cfg_clk`` edges.
 
 Both reset inputs are sampled by two-flop synchronisers on ``cfg_clk``. ``rst_n`` closes the configuration port first and then asserts the ``clk`` domain's reset on a clock edge, so no register outside the synchronisers sees an asynchronous edge. The effects of each reset alone and their minimum lengths are given in the interface specification.
 
@@ -633,4 +633,16 @@ lock_events ``LOCK`` on every update and ``LOCK_CTRL`` write, a write-one-to-cle
 lock_resets a held ``LOCK_LIMIT`` or ``LOCK_CTRL`` write met by the core reset, alone and together with the configuration reset, each at its minimum length and placed in every ``cfg_clk`` cycle from the write's handshake to gap cycle 112 (design review L1)
 =========== ====================================================================================
 
-``make sim-gap`` runs the workload at ``NUM_TX`` of 2 and 6 outside the sign-off bench, and ``make sim-lock-cfg-resets`` runs ``lock_cfg_resets``, the held writes of ``lock_resets`` met by the configuration reset alone, since the sign-off bench holds at most 12 runs. ``make properties`` proves properties of the RTL with SymbiYosys: the cancel rule of "Lock detection" (design review L2) in the tracker's scope at ``NUM_TX`` of 2 and 6, and the bound on the gap clock of "Power and clock gating" over the whole design with the configuration port out of reset (design review L13). The same bound with both resets free is in ``make properties-open``, outside CI. The project's own checks cover what the sign-off command does not: ``make fourstate`` (an Icarus run from an all-unknown start in which no control output may be unknown after the resets), ``make gated-share`` (the share of flops behind clock gates, at least 90%), ``make scan-shift`` (a shift simulation through every chain of the stitched netlist) and ``make check-spares`` (see "Spare cells"). Each has a target ending in ``-bad`` that runs it on a spoiled input and must fail. The spare flops are counted apart by ``make gated-share``, since their gates never open, and ``make scan-shift`` leaves them out of the flops that the chains must hold.
+``make sim-gap`` runs the workload at ``NUM_TX`` of 2 and 6 outside the sign-off bench, and ``make sim-lock-cfg-resets`` runs ``lock_cfg_resets``, the held writes of ``lock_resets`` met by the configuration reset alone, since the sign-off bench holds at most 12 runs. ``make sim-reset-requests`` runs five more reset runs outside the sign-off bench:
+
+================= ====================================================================================
+run               content
+================= ====================================================================================
+held_requests     a gain or lock write held for an update and met by the configuration reset, with a read of the held register or a refused comb write placed in every ``cfg_clk`` cycle from the reset's release to gap cycle 114, at both ``clk`` phases of the update (design review D1)
+crossing_resets   a register file read or write met by each reset alone and both together, placed from three ``cfg_clk`` cycles before its handshake to five after at both phases of the reset input, with reads after each release (D2, D3)
+lock_event_resets a held ``LOCK_CTRL`` write that sets every ``LOCKED`` bit, met by the core reset in every ``cfg_clk`` cycle from its handshake to gap cycle 112, with ``IRQ_STATUS`` and ``irq`` checked after each release (D4)
+gain_resets       ``lock_resets`` with held gain writes (D6)
+gain_cfg_resets   ``lock_cfg_resets`` with held gain writes, whose values serve the next update (D6)
+================= ====================================================================================
+
+``make sim-reset-requests-bad`` runs them on spoiled RTL, and each must fail: ``held_requests`` on a register file that acknowledges the copy of a held write and on a slave whose request survives a configuration reset, ``crossing_resets`` and ``lock_event_resets`` on a slave that asserts the ``clk`` domain's reset without waiting for the response, ``gain_resets`` on the register file of ``make sim-lock-resets-bad`` and ``gain_cfg_resets`` on that of ``make sim-lock-cfg-resets-bad``. ``make properties`` proves properties of the RTL with SymbiYosys: the cancel rule of "Lock detection" (design review L2) in the tracker's scope at ``NUM_TX`` of 2 and 6, and the bound on the gap clock of "Power and clock gating" over the whole design with the configuration port out of reset (design review L13). The same bound with both resets free is in ``make properties-open``, outside CI. The project's own checks cover what the sign-off command does not: ``make fourstate`` (an Icarus run from an all-unknown start in which no control output may be unknown after the resets), ``make gated-share`` (the share of flops behind clock gates, at least 90%), ``make scan-shift`` (a shift simulation through every chain of the stitched netlist) and ``make check-spares`` (see "Spare cells"). Each has a target ending in ``-bad`` that runs it on a spoiled input and must fail. The spare flops are counted apart by ``make gated-share``, since their gates never open, and ``make scan-shift`` leaves them out of the flops that the chains must hold.

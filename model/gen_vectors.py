@@ -1240,6 +1240,196 @@ def build_lock_cfg_resets(name, num_tx, seed):
     return run
 
 
+# a held gain write meets the resets as a held lock write does, and its gains are those of the next symbol's update
+def held_gain_write(run, cycle, number):
+    tx = number % run.num_tx
+    step = number // run.num_tx % 8
+    if number // run.num_tx % 2:
+        return run.write(cycle, tx_address(tx, model.TX_GAIN_C), (K_PHASE - 1024 * step) | (K_FREQ + 512 * step) << 16,
+                         together=True)
+    return run.write(cycle, tx_address(tx, model.TX_GAIN_T), (K_SLOPE - 2048 * step) | (K_DRIFT + 256 * step) << 16,
+                     together=True)
+
+
+def gain_address(number, num_tx):
+    offset = model.TX_GAIN_C if number // num_tx % 2 else model.TX_GAIN_T
+    return tx_address(number % num_tx, offset)
+
+
+def build_gain_resets(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    scene = Scene(num_tx, run.rng, interleaved_layout(num_tx), [random_link(run.rng) for _ in range(num_tx)])
+    reference = scene.reference()
+    map_index = run.add_map(reference)
+    run.fft.append(scene.receive(reference, 0))
+    cycle = 64
+    number = 0
+    for place in HOLD_PLACES:
+        for which in (1, 1, 3):
+            run.add(cycle, "REF", map_index, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+            run.write(cycle + STEP, model.CTRL, 1 | run.all << 8)
+            stub = max(cycle + 3 * STEP, cycle + MAP_CYCLES + MARGIN + 8 - model.MAP_TAKE_GAP)
+            run.add(stub, "FFT", 0, 1, 0)
+            begin = stub + 1 + GAP
+            run.add(begin, "FFT", 0, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+            end = begin + model.SUBCARRIERS - 1
+            held_gain_write(run, end + 1, number)
+            run.reset(end + 1 + place, which, 8)
+            release = end + 1 + place + 16
+            run.read(release + STEP, gain_address(number, num_tx))
+            run.read(release + 2 * STEP, model.STATUS)
+            cycle = max(release, end + 1 + HOLD_SWEEP) + 4 * STEP
+            number += 1
+    run.end(cycle)
+    return run
+
+
+# the configuration reset alone against a held gain write, which is performed completely and serves the update of
+# the next symbol
+def build_gain_cfg_resets(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    scene = Scene(num_tx, run.rng, interleaved_layout(num_tx), [random_link(run.rng) for _ in range(num_tx)])
+    first, begin = start_engine(run, scene, 64, run.all, 0, lock=(0, 0))
+    map_index = run.add_map(first)
+    run.send_symbol(begin, scene.receive(first, begin / PERIOD))
+    number = 0
+    for place in HOLD_PLACES[2:]:
+        if number:
+            run.add(begin, "FFT", len(run.fft) - 1, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+        run.add(begin + MAP_DELAY, "REF", map_index, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+        end = begin + model.SUBCARRIERS - 1
+        held_gain_write(run, end + 1, number)
+        run.reset(end + 1 + place, 2, 4)
+        run.read(end + 1 + HOLD_SWEEP + 2 * STEP, gain_address(number, num_tx))
+        state_reads(run, end + 1 + HOLD_SWEEP, number)
+        begin += PERIOD
+        number += 1
+    run.end(disable_and_flush(run, begin - PERIOD, run.all))
+    return run
+
+
+# a request made after a configuration reset meets the copy of a held write. It is placed in every cfg_clk cycle
+# from the release of the reset to two cycles after the latest SYMBOL, at both clk phases of the update, and must
+# wait for the copy and take a response of its own: the new value of the held register, or SLVERR for a comb write,
+# where the copy would give zero data and OKAY. The reset is moved up behind the request so that the request
+# stays the first access after the release.
+REQUEST_PLACES = range(16, HOLD_SWEEP + 3, 2)
+
+
+def build_held_requests(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    scene = Scene(num_tx, run.rng, interleaved_layout(num_tx), [random_link(run.rng) for _ in range(num_tx)])
+    first, begin = start_engine(run, scene, 64, run.all, 0, lock=(0, 0))
+    map_index = run.add_map(first)
+    run.send_symbol(begin, scene.receive(first, begin / PERIOD))
+    number = 0
+    for phase in (0, 1):
+        begin += phase
+        for comb in (False, True):
+            for place in REQUEST_PLACES:
+                if number:
+                    run.add(begin, "FFT", len(run.fft) - 1, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+                run.add(begin + MAP_DELAY, "REF", map_index, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+                end = begin + model.SUBCARRIERS - 1
+                handshake = model.even_at_or_after(end + 1)
+                if number % 4 < 2:
+                    held = held_gain_write(run, handshake, number // 4)
+                else:
+                    held = held_write(run, handshake, number % 4 == 3, number)
+                request = end + 1 + place
+                asserted = max(handshake + 4, model.even_at_or_after(request - 40))
+                run.reset(asserted, 2, 4)
+                if comb:
+                    run.write(request, tx_address(number % num_tx, model.TX_COMB), 0x01000004)
+                else:
+                    run.read(request, held.command.a)
+                run.read(end + 1 + HOLD_SWEEP + 2 * STEP, held.command.a)
+                begin += PERIOD
+                number += 1
+    run.end(disable_and_flush(run, begin - PERIOD, run.all))
+    return run
+
+
+# a register file request in flight meets each reset alone and both together, placed from three cfg_clk cycles
+# before its handshake to five after, at both phases of the reset input. A read or write accepted by the core reset's
+# third edge is performed before the clk domain's reset, and a later one after the port reopens. Requests cut by a
+# configuration reset are not checked, since the master is reset with the slave. An access follows each release.
+CROSSING_OFFSETS = range(-3, 6)
+
+
+def build_crossing_resets(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    cycle = 64
+    number = 0
+    control = run.all << 8
+    for which in (1, 2, 3):
+        for offset in CROSSING_OFFSETS:
+            for parity in (0, 1):
+                run.write(cycle, model.CTRL, control)
+                transfer = cycle + 2 * STEP
+                mask = FULL if which == 1 else 0
+                gain = tx_address(number % num_tx, model.TX_GAIN_T)
+                if number % 2 and which != 2:
+                    run.write(transfer, gain, 0x40000 + number, together=True)
+                else:
+                    run.read(transfer, model.CTRL, mask)
+                asserted = transfer + 2 * offset + parity
+                length = 4 if which == 2 else 8
+                run.reset(asserted, which, length)
+                release = asserted + 2 * length
+                run.read(release, model.PARAMS)
+                run.read(release + STEP, model.CTRL)
+                run.read(release + 2 * STEP, gain)
+                cycle = release + 4 * STEP
+                number += 1
+    run.end(cycle)
+    return run
+
+
+# the LOCK event of a held LOCK_CTRL write that the closing port of a core reset releases. Every transmitter has
+# passed one update and COUNT is 0, so the write of COUNT 1 sets every LOCKED bit whether it acts before or after
+# the update. The core reset alone is placed in every cfg_clk cycle from the write's handshake to two cycles after
+# the latest SYMBOL, and IRQ_STATUS, which the core reset keeps, is read after each release. The corrected beats
+# are left to the other runs, since the reset cuts the passes at places that the timing bounds disagree on.
+def build_lock_event_resets(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    scene = Scene(num_tx, run.rng, interleaved_layout(num_tx), [random_link(run.rng) for _ in range(num_tx)])
+    reference = scene.reference()
+    map_index = run.add_map(reference)
+    run.fft.append(scene.receive(reference, 0))
+    run.write(32, model.IRQ_ENABLE, LOCK_BIT)
+    run.add(40, "SKP")
+    cycle = 96
+    for number, place in enumerate(HOLD_PLACES):
+        run.add(cycle, "REF", map_index, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+        for tx in range(num_tx):
+            run.write(cycle + STEP * tx, tx_address(tx, model.TX_COMB), scene.layout.comb_word(tx))
+        cycle += STEP * num_tx
+        run.write(cycle, model.LOCK_LIMIT, LOCK_LIMIT_MAX)
+        run.write(cycle + STEP, model.CTRL, 1 | run.all << 8)
+        stub = max(cycle + 3 * STEP, cycle + MAP_CYCLES + MARGIN + 8 - model.MAP_TAKE_GAP)
+        run.add(stub, "FFT", 0, 1, 0)
+        begin = stub + 1 + GAP
+        for _ in range(3):
+            run.add(begin, "FFT", 0, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+            run.add(begin + MAP_DELAY, "REF", map_index, model.SUBCARRIERS, model.SUBCARRIERS - 1)
+            begin += PERIOD
+        end = begin - PERIOD + model.SUBCARRIERS - 1
+        run.read(end - 200, model.LOCK_STATUS)
+        run.irq(end - 160)
+        run.write(end + 1, model.LOCK_CTRL, 1, together=True)
+        run.reset(end + 1 + place, 1, 8)
+        release = end + 1 + place + 16
+        run.read(release, model.IRQ_STATUS, LOCK_BIT)
+        run.irq(release + STEP)
+        run.read(release + 2 * STEP, model.LOCK_STATUS)
+        run.write(release + 3 * STEP, model.IRQ_STATUS, LOCK_BIT)
+        run.irq(release + 4 * STEP)
+        cycle = max(release, end + 1 + HOLD_SWEEP) + 5 * STEP
+    run.end(cycle)
+    return run
+
+
 RUNS = (
     ("workload", build_workload),
     ("halfload", build_halfload),
@@ -1259,6 +1449,9 @@ def generate(num_tx, seed, folder, only=None):
     plan = [(name, builder, num_tx) for name, builder in RUNS]
     plan += [("workload_tx2", build_workload, 2), ("workload_tx6", build_workload, 6)]
     plan += [("lock_resets", build_lock_resets, num_tx), ("lock_cfg_resets", build_lock_cfg_resets, num_tx)]
+    plan += [("held_requests", build_held_requests, num_tx), ("crossing_resets", build_crossing_resets, num_tx),
+             ("lock_event_resets", build_lock_event_resets, num_tx), ("gain_resets", build_gain_resets, num_tx),
+             ("gain_cfg_resets", build_gain_cfg_resets, num_tx)]
     for number, (name, builder, count) in enumerate(plan):
         if only and name not in only:
             continue

@@ -347,6 +347,12 @@ def even_at_or_after(cycle):
     return cycle + (cycle & 1)
 
 
+# the core reset closes the configuration port after the third cfg_clk edge that samples rst_n low, so a
+# handshake at that edge is still accepted
+def port_refuses(asserted, handshake):
+    return handshake >= even_at_or_after(asserted) + 6
+
+
 def status_edge(raised):
     return even_at_or_after(raised + 1)
 
@@ -368,6 +374,9 @@ class Engine:
         self.epoch = 0
         self.heap = []
         self.port_closes = []
+        self.core_closing = []
+        self.held_until = -1
+        self.written_before_reset = None
         self.sequence = 0
         self.result = Result()
         self.reset_core(0)
@@ -428,15 +437,24 @@ class Engine:
 
     # events
 
-    def raise_event(self, cycle, name):
+    def raise_event(self, cycle, name, before_reset=False):
         self.result.events.append((cycle, name))
         priority = 1 if EVENT_BEFORE_CLEAR else 3
-        self.schedule(status_edge(cycle) + 1, priority, self.deliver, EVENT_BITS[name])
+        if before_reset:
+            self.schedule(status_edge(cycle) + 1, priority, self.deliver_before_reset, EVENT_BITS[name], engine=False)
+        else:
+            self.schedule(status_edge(cycle) + 1, priority, self.deliver, EVENT_BITS[name])
 
     def deliver(self, cycle, bit):
         if self.cfg_reset:
             self.held_events |= 1 << bit
         else:
+            self.irq_status |= 1 << bit
+
+    # the core reset waits until the slave has taken the response of the write, one cfg_clk edge after the event's
+    # flag was set, so the event is delivered unless the configuration port is in reset too
+    def deliver_before_reset(self, cycle, bit):
+        if not self.cfg_reset:
             self.irq_status |= 1 << bit
 
     def irq_level(self):
@@ -782,7 +800,7 @@ class Engine:
                 self.runs[tx] = 0
         status = self.lock_status()
         if status != self.lock_previous:
-            self.raise_event(cycle, "LOCK")
+            self.raise_event(cycle, "LOCK", self.written_before_reset == cycle)
             self.note(cycle, f"LOCK_STATUS {self.lock_previous:x} to {status:x}")
         self.lock_previous = status
 
@@ -859,18 +877,18 @@ class Engine:
             if command.op not in ("WR", "RD"):
                 continue
             start = even_at_or_after(max(command.cycle, free))
+            accept = 0 if command.op == "RD" or command.c & PRESENT_TOGETHER else timing.accept
             moved = True
             while moved:
                 moved = False
-                for close, _, _, reopen, _ in core:
-                    if close <= start + timing.accept and start < reopen:
+                for _, _, _, reopen, asserted in core:
+                    if port_refuses(asserted, start + accept) and start < reopen:
                         start = even_at_or_after(reopen)
                         moved = True
                 for _, reopen, asserted in cfg:
                     if asserted <= start < reopen:
                         start = even_at_or_after(reopen)
                         moved = True
-            accept = 0 if command.op == "WR" and command.c & PRESENT_TOGETHER else timing.accept
             if command.op == "RD":
                 effect = start + timing.read
             elif command.a in (IRQ_STATUS, IRQ_ENABLE):
@@ -881,8 +899,8 @@ class Engine:
             free = start + timing.transfer
 
             # an accepted request completes before the core domain enters reset
-            for close, assert_cycle, _, _, _ in core:
-                if start + accept < close and effect >= assert_cycle:
+            for _, assert_cycle, _, _, asserted in core:
+                if not port_refuses(asserted, start + accept) and effect >= assert_cycle:
                     effect = assert_cycle - 1
 
             # the master abandons a transfer in flight when the configuration reset starts
@@ -926,6 +944,7 @@ class Engine:
 
         core, cfg = self.plan_resets(commands)
         self.port_closes = [(close, reopen) for close, _, _, reopen, _ in core]
+        self.core_closing = [(close, assert_cycle) for close, assert_cycle, _, _, _ in core]
         core_assert = {assert_cycle: release for _, assert_cycle, release, _, _ in core}
         core_release = {release for _, _, release, _, _ in core}
         cfg_close = {close: reopen for close, reopen, _ in cfg}
@@ -987,6 +1006,11 @@ class Engine:
         return result
 
     def transfer(self, cycle, line, command, performed):
+        # a request that reaches the register file while it holds a write waits until that write is performed
+        if cycle < self.held_until:
+            self.schedule(self.held_until, 2 if command.op == "WR" else 4, self.transfer, line, command, performed,
+                          engine=False)
+            return
         if command.op == "RD":
             self.result.reads[line] = self.read_register(command.a) if performed else None
             return
@@ -1004,7 +1028,10 @@ class Engine:
                 release = min(closes)
             self.note(cycle, f"write to {command.a:03x} held until cycle {release}")
             self.schedule(release, 2, self.transfer, line, command, performed, engine=False)
+            self.held_until = release
             return
+        if any(close <= cycle < assert_cycle for close, assert_cycle in self.core_closing):
+            self.written_before_reset = cycle
         self.result.responses[line] = self.write_register(cycle, command.a, command.b, command.c & 0xF)
 
 

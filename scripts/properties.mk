@@ -77,3 +77,66 @@ sim-lock-cfg-resets-bad: $(DETACHED_CSR_DIR)/Vvsync_tb
 	fi; \
 	grep -m 3 '^ERROR' $$log; grep '^BENCH' $$log; \
 	echo "sim-lock-cfg-resets-bad: the spoiled register file was rejected, as it must be"
+
+# requests and held writes that meet a reset, outside the sign-off bench
+RESET_RUNS = held_requests crossing_resets lock_event_resets gain_resets gain_cfg_resets
+
+.PHONY: sim-reset-requests sim-reset-requests-bad
+
+sim-reset-requests: $(SIM_BUILD)/rtl/Vvsync_tb
+	@failed=0; \
+	for run in $(RESET_RUNS); do \
+	  $(call sim_run,$<,+test=$$run); \
+	done; \
+	exit $$failed
+
+# spoiled copies of one RTL file each. Sed expressions that hold a comma are passed by variable name.
+SPOILED_RTL_DIR = $(SIM_BUILD)/spoiled_rtl
+SPOIL_COPY_ACKNOWLEDGED = s/end else if (act \&\& (held_live || !held)) begin/end else if (act) begin/
+SPOIL_RESET_UNWAITED = s/end else if (!port_open \&\& idle) begin/end else if (!port_open) begin/
+SPOIL_REQUEST_KEPT = 0,/      request <= 1.b0;/s//      request <= request;/
+
+define spoiled_bench
+$(SPOILED_RTL_DIR)/$(1)/$(2): rtl/$(2) scripts/properties.mk
+	mkdir -p $$(dir $$@)
+	sed '$$($(3))' $$< > $$@
+	@! cmp -s $$< $$@ || { echo "$(1): $(2) was not spoiled"; rm -f $$@; exit 1; }
+
+$(SPOILED_RTL_DIR)/$(1)/Vvsync_tb: $(SPOILED_RTL_DIR)/$(1)/$(2) $$(sim_sources)
+	verilator $$(SIM_VERILATOR_FLAGS) --Mdir $$(dir $$@)obj -o ../Vvsync_tb $$(SIM_MODELS) \
+	  $$(patsubst rtl/$(2),$$<,$$(SIM_RTL)) $$(SIM_BENCH) > $$(dir $$@)build.log 2>&1 \
+	  || { tail -n 20 $$(dir $$@)build.log; exit 1; }
+endef
+
+$(eval $(call spoiled_bench,copy_acknowledged,csr.sv,SPOIL_COPY_ACKNOWLEDGED))
+$(eval $(call spoiled_bench,reset_unwaited,axil_slave.sv,SPOIL_RESET_UNWAITED))
+$(eval $(call spoiled_bench,request_kept,axil_slave.sv,SPOIL_REQUEST_KEPT))
+
+# one run on a spoiled bench must fail, with at least one error of the kind that the spoil causes
+define spoiled_run
+log=$(dir $(1))run.$(2).log; \
+$(1) +test=$(2) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+if grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+  echo "sim-reset-requests-bad: $(2) passed on $(1) ($$log)"; failed=1; \
+elif ! grep '^ERROR' $$log | grep -q -E '$(3)'; then \
+  grep -m 5 '^ERROR' $$log; echo "sim-reset-requests-bad: $(2) failed on $(1) for another reason ($$log)"; failed=1; \
+else \
+  grep -m 2 '^ERROR' $$log; grep '^BENCH' $$log; echo "sim-reset-requests-bad: $(2) rejected $(1), as it must"; \
+fi
+endef
+
+# a register file that acknowledges the copy of a held write, so a request made after a configuration reset takes
+# the copy's response; a slave that asserts the clk domain's reset without waiting for the register file's
+# response; a slave whose request line survives a configuration reset; and the two register files of the lock runs,
+# against held gain writes
+sim-reset-requests-bad: $(SPOILED_RTL_DIR)/copy_acknowledged/Vvsync_tb $(SPOILED_RTL_DIR)/reset_unwaited/Vvsync_tb \
+                        $(SPOILED_RTL_DIR)/request_kept/Vvsync_tb $(SPOILED_CSR_DIR)/Vvsync_tb \
+                        $(DETACHED_CSR_DIR)/Vvsync_tb
+	@failed=0; \
+	$(call spoiled_run,$(SPOILED_RTL_DIR)/copy_acknowledged/Vvsync_tb,held_requests,bresp 0. expected 2|read of (01[8c]|1[0-9a-f][48])); \
+	$(call spoiled_run,$(SPOILED_RTL_DIR)/reset_unwaited/Vvsync_tb,crossing_resets,read of (000|1[0-9a-f]4)); \
+	$(call spoiled_run,$(SPOILED_RTL_DIR)/reset_unwaited/Vvsync_tb,lock_event_resets,LOCK event bit 0. expected 1); \
+	$(call spoiled_run,$(SPOILED_RTL_DIR)/request_kept/Vvsync_tb,held_requests,RVALID with no read outstanding); \
+	$(call spoiled_run,$(SPOILED_CSR_DIR)/Vvsync_tb,gain_resets,during the core reset); \
+	$(call spoiled_run,$(DETACHED_CSR_DIR)/Vvsync_tb,gain_cfg_resets,read of 1[0-9a-f][48]); \
+	exit $$failed

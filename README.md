@@ -59,7 +59,7 @@ Closed for release 2.0: ECO 1 in the sources, the area recovery (21.6% against t
 Open and weaknesses:
 
 - Half-load power is 59.23% of full load against the release's aim of 57%. About 3.7 mW runs alike at both loads. A first attempt, clock gates on the sequencer's slow registers, reached 58.4% at the tree stage but missed setup by 0.99 ns and was not landed (run record 21, signoff/pending). Release 2.0 is therefore not released.
-- Design review D1 to D4 are open: the response of a held write's copy after a configuration reset and a request made during that hold are not tested, the interface's e5 rule for a request at e3 of a core reset and the toggle realignment after a reset of one domain are not corrected in the text, and the `LOCK` event of a held write released by a core reset is not stated.
+- Design review D1 to D4 needed no RTL change; their rules are now in the interface, and `make sim-reset-requests` (in CI and `make signoff`) runs a case for each, with held gain writes against both resets (D6). The D2 case of a write and a read both accepted at e3 is not run, since the bench's master has one transfer outstanding at a time.
 - The bound of the gap clock with both resets free is undecided (900 s time-out), and no run places a held gain write against a reset (D6).
 - Survivors 101 (`gap_hold` bit 0 inverted) and 107 (`select_3` never reset) and release 1.1's `clear_all` survivor have no test and no proof: induction over the whole design leaves bits unproved (`make mutant-proofs-open`).
 - The `cfg_clk` registers arrive 0.41 ns later than the `clk` registers at the slow corner, though the clock stage balances them at placement estimates. Every path between the two clocks meets timing.
