@@ -337,7 +337,11 @@ Pipeline
 
 The map reader presents the address of entry k to the SRAM three cycles before beat k arrives. Entries 0 to 3 are read right after the map is taken, and the stream is contiguous within a symbol, so the address of every later entry is known in advance. The index, null flag and active bit are registered and decoded into one-hot enables, which are registered again near each consumer. No clock-gate enable is driven from an SRAM output or through more than a few gates. The map SRAMs are read for every subcarrier of a symbol or pass and are idle only between them, since the null flag and index are only known once read.
 
+A read passes through three flags on its way to a slot: the request at the SRAM pins, the capture in a pin register and the decode. The flags, and the select and slot that travel with them, are clocked through one gate that is open while the stream steps, while the pre-read runs and while any flag is set, so each flag clears one cycle after the flag ahead of it. The pre-read count and address have a gate of their own, which is open in the cycle in which the pre-read starts and while entries are left. Between symbols the map reader's clock stops at its gates.
+
 The input multiplier takes two stages after its operand registers, which hold the received value and the reciprocal, the reciprocal recoded into six radix-4 Booth digits per part on its way in. The first stage sums the twelve Booth rows of ``xi*ri`` and ``-xq*rq`` in one adder tree with one carry-propagate adder, and those of ``xi*rq`` and ``xq*ri`` in another, giving ``pi`` and ``pq`` in 29 bits. The second stage rounds and saturates. The quotient is written into the current buffer, and the quotient of the previous symbol is read from the other buffer in the same cycle window. Each SRAM output is captured by a register placed at the SRAM's pins, because the SRAM's clock-to-output is about 6.4 ns at the slow corner.
+
+The quotient-buffer control carries each beat through three stages. The read is issued at stage 1 and the write at stage 3, and the write buffer's select travels with the beat, so the buffer swap at the end of a symbol never splits a beat's read from its write. Each stage holds three flags: a read, a write, and a beat of an active transmitter, which is the only kind of beat that the correlator takes. A received beat of a null, an illegal index or an inactive transmitter sets none of them. The payload of a stage (position, select, transmitter and drift enable) loads only when a flag of the stage ahead is set, and is read only while one of its own flags is set. The eight flags share one gate, which is open while any flag or the decision ahead of stage 1 is set.
 
 The correlator narrows its inputs, selects the neighbour and checks the pair ahead of its operand registers, and then takes two stages. Each conjugate product of ``a`` (the current quotient) and ``b`` (the neighbour or the previous quotient) is formed from three real products, which give the parts of "Correlator inputs" exactly:
 
@@ -347,7 +351,7 @@ The correlator narrows its inputs, selects the neighbour and checks the pair ahe
    re     = common + bq*(ai + aq)
    im     = common + bi*(aq - ai)
 
-The sums and differences are formed ahead of the operand registers in 13 bits, and the factors ``ai``, ``bi`` and ``bq`` are registered as their six Booth digits. The slope and drift products share the digits, sum and difference of the current quotient. The first stage forms the six real products, each as one adder tree with one carry-propagate adder. ``bq*(ai + aq)`` reaches 2^23 and is kept in 25 bits, the other products in 24. The second stage adds them into the 25-bit parts. The product pair is broadcast to all accumulator banks, and only the bank of the subcarrier's transmitter is clocked. The clock-gate enables of both units are those of release 1.2.
+The neighbour value, its expected position and the spacing are selected by the transmitter of the beat. A beat without a transmitter (a null, an illegal index or a subcarrier of an inactive transmitter) keeps the select of the last beat, taken from the transmitter in the operand registers. Nothing is loaded from the selection on such a beat, and holding it keeps the multiplexers, the Booth encoders and the operand register inputs behind them still. The sums and differences are formed ahead of the operand registers in 13 bits, and the factors ``ai``, ``bi`` and ``bq`` are registered as their six Booth digits. The slope and drift products share the digits, sum and difference of the current quotient. The first stage forms the six real products, each as one adder tree with one carry-propagate adder. ``bq*(ai + aq)`` reaches 2^23 and is kept in 25 bits, the other products in 24. The second stage adds them into the 25-bit parts. The product pair is broadcast to all accumulator banks, and only the bank of the subcarrier's transmitter is clocked. The clock-gate enables of both units are those of release 1.2.
 
 The RTL writes every product as its Booth rows, each with its sign bit inverted and one constant for the sign extension of all rows, because the synthesis script extends both operands of a signed ``*`` to the full product width, which about doubles the partial products. The three-product form is not used in the input stage, since its data sum and difference would sit between the FFT input port and the operand registers.
 
@@ -389,6 +393,8 @@ k + 3 to k + 9   micro-rotations 2j and 2j + 1 in cycle k + 3 + j. Each stage re
 k + 10           gain product, rounding and saturation into the output register
 k + 11           the corrected beat is at the port
 ================ ==========================================================================================
+
+Every stage keeps a valid bit and a live bit for its beat on the rotator's unit clock. The live bit is set for a beat that is rotated, and it is the enable of the next stage's data gate, so a beat that leaves as zero clocks no data register, and the port register takes zero from the live bit of the last stage. The output fields of a beat (``tlast``, the null flag and the index) are read only at the port register, so they are not carried through the stages. They wait in a ring of ten entries with a gate each. The entry selected by the write pointer loads with each beat that enters, and the read pointer advances with each beat that leaves the last stage. The stages form a plain ten-cycle delay, so at most ten beats lie between the two pointers. Beat b is read at the edge that ends its cycle in the last stage, and beat b + 10 enters at that edge at the earliest, so every entry is read before it is written again, however the passes are spaced. A pass beat loads five ring flops.
 
 Three micro-rotations with exact rounding take 7.4 to 8.4 ns at the slow corner after placement, which does not fit the 7.8 ns left of the period, so the rotation takes two per stage, and the plan's 10 cycles became 11, one cycle inside the limit of 12.
 
@@ -504,7 +510,7 @@ In shift mode every clock gate but the spare gates is open through its test enab
 Power and clock gating
 ----------------------
 
-At least 90% of the flops sit behind clock gates. Unit gates stop whole units when no symbol, pass or gap work is in progress. Fine gates stop each register group while it holds, in particular each accumulator bank, which is clocked only on its own transmitter's subcarriers, and the input and correlator operand registers, which are gated off for null and inactive subcarriers. A transmitter that the active mask disables is treated like a null, which is what makes half load cost well under full load. The quotient buffers are enabled only for the subcarriers that need them (see "Symbol validity"), and every SRAM is disabled between symbols.
+At least 90% of the flops sit behind clock gates. Unit gates stop whole units when no symbol, pass or gap work is in progress. Fine gates stop each register group while it holds, in particular each accumulator bank, which is clocked only on its own transmitter's subcarriers, and the input and correlator operand registers, which are gated off for null and inactive subcarriers. On those subcarriers the correlator also holds its neighbour select, so the logic ahead of its operand registers does not switch either. A transmitter that the active mask disables is treated like a null, which is what makes half load cost well under full load. The quotient buffers are enabled only for the subcarriers that need them (see "Symbol validity"), and every SRAM is disabled between symbols.
 
 Power that does not follow the load sets both ratios. At half load the symbols, passes and map reads run exactly as at full load, so the unit gates are open for the same cycles, and only the fine gates below them see fewer subcarriers. Everything ahead of a fine gate therefore costs the same at both loads: the clock tree ahead of the gates, the branches below the unit gates, the map reader and the sequencer. The clock structure below keeps that part short.
 
@@ -525,12 +531,12 @@ Clock structure
      - the input stage, correlators and accumulator banks outside a symbol and its drain, the tracker outside the gap schedule and the requests of the lock detection, the rotator outside a pass
    * - fine, below a unit gate
      - ``clk``
-     - one for each register group of those units (operands, products, results, each bank's slope and drift sums, each rotation stage's data and control)
-     - each group in cycles without a subcarrier of an active transmitter that needs it
+     - one for each register group of those units (operands, products, results, each bank's slope and drift sums, each rotation stage's data, each entry of the rotator's output ring)
+     - each group in cycles without a subcarrier of an active transmitter that needs it, and each ring entry except in the cycle in which its beat enters
    * - fine, on the root
      - ``clk``
-     - map reader (address, pin registers, four slot flags and four slot payloads), quotient-buffer control, reference loader, register file (response register, control register, copy of a held write)
-     - each group outside its own accesses. A slot's payload (reciprocal and transmitter) loads only for a subcarrier of an active transmitter. The flags come from the one-hot transmitter decode, which is zero for a null or illegal entry
+     - sequencer (eight groups, see "Sequencer, loader and register file"), map reader (address, read flags, pre-read count, pin registers, four slot flags and four slot payloads), quotient-buffer control (stage flags, three stage payloads, two pin registers), reference loader (port register with the word counter, status), register file (response register, control register, copy of a held write, handshake and events)
+     - each group outside its own accesses. A slot's payload (reciprocal and transmitter) loads only for a subcarrier of an active transmitter. The flags come from the one-hot transmitter decode, which is zero for a null or illegal entry. A quotient-buffer stage loads only for a beat that reads, writes or is correlated
    * - fine, below the response register's gate
      - ``clk``
      - one for each written byte of every transmitter's comb and gain registers, and those of ``LOCK_LIMIT`` and ``LOCK_CTRL``
@@ -561,6 +567,49 @@ Last, the flow balances the tree itself, with small delay cells on the branches 
 The lock detection hangs none of its gates or flops of the ``clk`` domain on the free-running part of the ``clk`` tree, since a new sink there draws power at every load and raises the half-load ratio. The byte gates of the register file, those of ``LOCK_LIMIT`` and ``LOCK_CTRL`` among them, take the clock of the register file's response register (``u_csr.u_response_gate``), which ticks only in a cycle in which a request acts, and every write is such a request. The four gates of the lock detection (its innovation checks, the two run counts and the status of the cycle before) and bit 7 of the register file's pending events take the tracker's unit clock behind ``u_gap_gate``. That gate's enable is therefore the sequencer's gap window or a request of the lock detection: a pass or run count of a transmitter that is held at 0 (``ACTIVE`` clear, engine disabled, or its states clearing) that is not yet 0, a ``LOCK_STATUS`` that differs from its value in the cycle before, or a ``LOCK`` event raised, or pending while the configuration domain is out of reset. Bit 7 of ``IRQ_STATUS``, ``IRQ_ENABLE`` and the acknowledge of the ``cfg_clk`` side have no gate, like their bits 0 to 6. The first build of ECO 1 hung its gates on the free-running tree and missed the half-load aim of release 1.1 (run record 19), and the second meets it (run record 20).
 
 Outside the sequencer's gap window ``u_gap_gate`` is open only for the lock detection, and only for a bounded time. A transmitter that becomes held at 0 (its ``ACTIVE`` bit cleared, its activation, an enable or a disable) or a change of ``LOCK_STATUS`` can open the gate only in the cycle in which it happens, and the run counts, pass bits and status of the cycle before are loaded at the edge that ends that cycle, so the request ends there. A ``LOCK`` event raised in cycle r keeps the gate open up to cycle r + 3, because the ``cfg_clk`` side takes the pending bit at the first ``cfg_clk`` edge that ends cycle r + 1 or a later cycle, and the bit is cleared at the next ``clk`` edge. The core reset clears a pending event when the ``clk`` domain's reset asserts, and the gate stays closed until that reset ends. A configuration reset holds off the ``cfg_clk`` side, and an event raised during it is delivered when it ends (interface specification, "Configuration reset"). The gate must then stay closed for a pending event while the configuration reset lasts, and may stay open for it from the cycle in which the configuration domain leaves reset (after e2 of the release) up to 3 cycles later. The pending bit therefore opens the gate only while the configuration domain is out of reset. While that reset lasts the bit keeps its value, and an event raised during it still sets the bit, since the lock detection asks for the gate in the cycle in which ``LOCK_STATUS`` changes.
+
+Sequencer, loader and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer, the reference loader and the register file keep no register on the free-running ``clk``, because their registers hold in most cycles at every load. The sequencer's registers are split into eight groups of 8 to 18 registers at ``NUM_TX`` of 2, each behind its own gate on the root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - gate
+     - registers
+     - open in a cycle with
+   * - ``u_count_gate``
+     - ``gap``, ``in_symbol``
+     - a first or ``tlast`` beat, or the gap counter below its limit outside a symbol
+   * - ``u_received_gap_gate``
+     - ``received_gap``
+     - the count below 255, or the ``tlast`` of a received symbol
+   * - ``u_position_gate``
+     - ``stream_position``
+     - a stream running or starting, or a position other than 0
+   * - ``u_control_gate``
+     - ``armed``, ``pass_armed``, ``receiving``, ``stream_active``, ``pass_running``, the unit clock windows ``front_clock_on`` and ``back_clock_on``, the pulses ``clear_all``, ``accumulator_clear``, ``symbol_start`` and ``tracker_start``, the counts and events
+     - a first, ``tlast`` or missing beat, position 511, a pulse or event set, or one of the limits tested by the armed flags and windows about to be crossed
+   * - ``u_drain_gate``
+     - ``pass_guard``, ``flush_drain``, ``front_hold``, ``back_hold``
+     - the end of a pass, a counter other than 0, or a beat that reloads ``front_hold``
+   * - ``u_symbol_gate``
+     - ``mode``, ``stop``, ``pass_is_flush``, ``discard_open``, ``bad_index_seen``, ``pending``, ``mask_pending``, ``pending_previous_valid``, ``write_buffer``, ``tracker_pending``, ``tracker_busy``
+     - a first or ``tlast`` beat, an enable, disable or mode change, the start of a flush, the tracker's start or end, or an illegal index in reception
+   * - ``u_map_gate``
+     - ``map_taken``, ``take_age``, ``preread_request``, ``preread_valid``, ``preread_age``, ``mask_receive``
+     - a first or ``tlast`` beat, a map that can be taken, a pre-read that can start or is due, an age below its limit, a mode change or the start of a flush
+   * - ``u_activation_gate``
+     - ``previous_valid``, ``clear_tx``, ``gap_hold``, ``gap_clock_on``
+     - a configuration request raised or a write held, a first, ``tlast`` or missing beat, position 511 in reception, the pause limit of the gap counter, an enable or disable, the tracker's end, or ``gap_hold`` or ``clear_tx`` other than 0
+
+Each gate is open in every cycle in which a register of its group would load a new value, and in a few cycles more. The gates on the root see their clock about 1.4 ns ahead of the registers at the slow corner, since the rebuilt upper levels of the tree group gates apart from registers. The enables are therefore formed from registers, and ``s_axis_fft_tvalid`` and ``s_axis_fft_tlast``, which arrive 3.0 ns into the cycle, enter only the last gates of an enable. Outside the counters a beat changes the sequencer only as a first beat, a ``tlast`` beat or a missing beat in reception, so these are the only terms of the FFT stream. The activation group loads from the register file's ``activate``, which is decoded late in the cycle from the configuration request. Its gate therefore opens for every cycle in which a request is raised or a held write waits, which covers every write of ``CTRL``. At half load the groups are open mainly while the stream position steps and while the two gap counters count.
+
+The reference loader's word counter and skip flag load only on an accepted word, so they take the port register's gate (``u_port_gate``). Its ownership flags and ``s_axis_ref_tready`` are behind ``u_status_gate``, which opens for a take, a release, a discard, a commit, a valid word 511, and in the cycle after reset, in which ``tready`` rises. The write, commit and map-error pulses are behind ``u_pulse_gate``, which opens for a valid word or a pulse still set. Its enable takes ``s_axis_ref_tvalid`` in place of the accept, so that the input, which arrives 4.2 ns into the cycle, reaches the gate through one cell. The SRAM select of a write is the port register's target select, which the loader reads only with the write and the commit that follow an accepted word.
+
+The register file's acknowledge, the flags of a held write and bits 0 to 6 of the pending events are behind ``u_handshake_gate``. It opens while a request is raised or acknowledged, a write is held, a configuration reset meets a live copy, or an event is raised or pending. The ``cfg_clk`` side takes a pending event at its next edge, so outside a configuration reset an event keeps the gate open for at most three cycles.
 
 Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down, so one of two) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.
 

@@ -70,15 +70,23 @@ module correlator #(
     booth_product = sum;
   endfunction
 
-  logic        any_tx;
-  logic        beat;
-  logic [11:0] current_i;
-  logic [11:0] current_q;
-  logic [11:0] previous_i;
-  logic [11:0] previous_q;
+  logic              any_tx;
+  logic              beat;
+  logic [NUM_TX-1:0] operand_tx;
+  logic [NUM_TX-1:0] select_tx;
+  logic [11:0]       current_i;
+  logic [11:0]       current_q;
+  logic [11:0]       previous_i;
+  logic [11:0]       previous_q;
 
   assign any_tx = |in_tx;
   assign beat = in_valid & any_tx;
+
+  // A beat without a transmitter keeps the select of the last beat, so the
+  // neighbour multiplexer and the operand inputs behind it hold still for
+  // nulls and inactive transmitters. Nothing loads from them on such a beat.
+  assign select_tx = any_tx ? in_tx : operand_tx;
+
   assign current_i = narrow_operand(in_current[15:0]);
   assign current_q = narrow_operand(in_current[31:16]);
   assign previous_i = narrow_operand(in_previous[15:0]);
@@ -94,7 +102,7 @@ module correlator #(
   always_comb begin
     spacing_select = '0;
     for (int t = 0; t < NUM_TX; t++) begin
-      spacing_select = spacing_select | ({6{in_tx[t]}} & spacing[6*t +: 6]);
+      spacing_select = spacing_select | ({6{select_tx[t]}} & spacing[6*t +: 6]);
     end
   end
 
@@ -144,12 +152,12 @@ module correlator #(
     neighbour_select = '0;
     expected_select = '0;
     for (int t = 0; t < NUM_TX; t++) begin
-      neighbour_select = neighbour_select | ({24{in_tx[t]}} & neighbour_value[t]);
-      expected_select = expected_select | ({10{in_tx[t]}} & neighbour_expected[t]);
+      neighbour_select = neighbour_select | ({24{select_tx[t]}} & neighbour_value[t]);
+      expected_select = expected_select | ({10{select_tx[t]}} & neighbour_expected[t]);
     end
   end
 
-  assign valid_select = |(in_tx & neighbour_valid);
+  assign valid_select = |(select_tx & neighbour_valid);
   assign slope_pair = valid_select & (expected_select == {1'b0, in_position});
 
   // a x conj(b) from three real products: common = ai (bi - bq),
@@ -169,7 +177,6 @@ module correlator #(
   logic              operand_drift_valid;
   logic              operand_clk;
   logic              previous_clk;
-  logic [NUM_TX-1:0] operand_tx;
   logic [17:0]       operand_current_digits;
   logic [12:0]       operand_current_sum;
   logic [12:0]       operand_current_difference;

@@ -16,6 +16,7 @@ module csr #(
   output logic                  acknowledge,
   output logic [31:0]           response_data,
   output logic                  response_error,
+  output logic                  request_open,
 
   input  logic [7:0]            event_raise,
   input  logic [7:0]            event_seen,
@@ -66,6 +67,9 @@ module csr #(
   assign data = held ? held_data : request_data;
   assign strobe = held ? held_strobe : request_strobe;
 
+  // a write can act only while its request is raised or its copy is held
+  assign request_open = request | held;
+
   // address decode
   logic       transmitter_block;
   logic [2:0] transmitter;
@@ -101,7 +105,22 @@ module csr #(
   assign act_read = act & ~write;
   assign refused = comb_address & ~status_disabled;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // handshake and event clock. the flags change only while a request is raised or acknowledged, a
+  // write is held, the configuration reset ends a live copy, or an event is raised or pending.
+  logic handshake_enable;
+  logic handshake_clk;
+
+  assign handshake_enable = request_open | acknowledge | (held_live & ~cfg_reset_n) | (|event_raise[6:0]) |
+                            (|event_pending[6:0]);
+
+  clock_gate u_handshake_gate (
+    .clk         (clk),
+    .enable      (handshake_enable),
+    .test_enable (test_mode),
+    .gated_clk   (handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
     end else if (act && (held_live || !held)) begin
@@ -111,7 +130,7 @@ module csr #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
       held_live <= 1'b0;
@@ -365,7 +384,7 @@ module csr #(
 
   // events stay pending until the cfg_clk side has seen them, and a new event wins over the clear.
   // The lock event's bit takes lock_event_clk, which ticks while the event is raised or pending.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_pending[6:0] <= '0;
     end else begin

@@ -45,7 +45,17 @@ module map_reader #(
   assign issue_address = step ? stream_address[8:0] : {7'd0, preread_start ? 2'd0 : preread_address};
 
   // a stream that starts early cuts the pre-read short
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic preread_clk;
+
+  // the count and address move only at the start and while entries are left
+  clock_gate u_preread_gate (
+    .clk         (clk),
+    .enable      (preread_start | (preread_left != 3'd0)),
+    .test_enable (test_mode),
+    .gated_clk   (preread_clk)
+  );
+
+  always_ff @(posedge preread_clk or negedge rst_n) begin
     if (!rst_n) begin
       preread_left <= '0;
       preread_address <= '0;
@@ -80,14 +90,6 @@ module map_reader #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read <= 1'b0;
-    end else begin
-      read <= issue;
-    end
-  end
-
   // the SRAM answers in the cycle after the access, where the pin registers catch it
   logic        captured;
   logic        captured_select;
@@ -95,13 +97,24 @@ module map_reader #(
   logic        decoded;
   logic        decoded_select;
   logic [1:0]  decoded_slot;
+  logic        pipeline_clk;
   logic        pin0_clk;
   logic        pin1_clk;
   logic [27:0] pin0;
   logic [27:0] pin1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // every issue comes with a step, a start or entries left, and each flag clears one cycle after
+  // the one ahead of it. The select and slot are read only behind a set flag.
+  clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (step | preread_start | (preread_left != 3'd0) | read | captured | decoded),
+    .test_enable (test_mode),
+    .gated_clk   (pipeline_clk)
+  );
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
+      read <= 1'b0;
       captured <= 1'b0;
       captured_select <= 1'b0;
       captured_slot <= '0;
@@ -109,6 +122,7 @@ module map_reader #(
       decoded_select <= 1'b0;
       decoded_slot <= '0;
     end else begin
+      read <= issue;
       captured <= read;
       captured_select <= read_select;
       captured_slot <= read_address[1:0];

@@ -31,21 +31,28 @@ module qbuf_ctrl #(
   output logic              correlate_drift
 );
 
-  // stage 0 decisions, cycle k
+  // stage 0 decisions, cycle k. A beat of an active transmitter is the only kind that the correlator
+  // reads, so the other received beats do not travel.
   logic              head_drift;
+  logic              head_active;
   logic [NUM_TX-1:0] receive_tx;
   logic              read_next;
+  logic              write_next;
+  logic              active_next;
 
   assign head_drift = |(head_tx & mask_receive & previous_valid);
+  assign head_active = |(head_tx & mask_receive);
   assign receive_tx = receive_beat ? (head_tx & mask_receive) : '0;
   assign read_next = (pass_step & head_pass) | (receive_beat & head_drift);
+  assign write_next = receive_beat & head_write;
+  assign active_next = receive_beat & head_active;
 
   // stage j holds beat k in cycle k + j. the read is issued at stage 1, the write at stage 3 with
   // the quotient from input_stage, and the write buffer travels with each beat, so the buffer swap at
   // the end of a symbol never splits a beat's read from its write.
   logic              read_1;
   logic              write_1;
-  logic              valid_1;
+  logic              active_1;
   logic              drift_1;
   logic [NUM_TX-1:0] tx_1;
   logic [8:0]        position_1;
@@ -53,7 +60,7 @@ module qbuf_ctrl #(
 
   logic              read_2;
   logic              write_2;
-  logic              valid_2;
+  logic              active_2;
   logic              drift_2;
   logic [NUM_TX-1:0] tx_2;
   logic [8:0]        position_2;
@@ -63,38 +70,54 @@ module qbuf_ctrl #(
   logic              select_3;
   logic              pin1_select_3;
 
-  logic stage_1_clk;
-  logic stage_2_clk;
-  logic stage_3_clk;
   logic stage_1_on;
   logic stage_2_on;
   logic stage_3_on;
 
-  assign stage_1_on = read_next | receive_beat;
-  assign stage_2_on = read_1 | valid_1;
-  assign stage_3_on = read_2 | valid_2;
+  assign stage_1_on = (pass_step & head_pass) | (receive_beat & (head_write | head_active));
+  assign stage_2_on = read_1 | write_1 | active_1;
+  assign stage_3_on = read_2 | write_2 | active_2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // stage flags
+  logic flag_clk;
+  logic flag_on;
+
+  // a flag changes only while it or the flag ahead of it is set
+  assign flag_on = stage_1_on | stage_2_on | stage_3_on | write_3 | correlate_valid;
+
+  clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (flag_on),
+    .test_enable (test_mode),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_1 <= 1'b0;
-      valid_1 <= 1'b0;
-      read_2 <= 1'b0;
-      valid_2 <= 1'b0;
-      correlate_valid <= 1'b0;
       write_1 <= 1'b0;
+      active_1 <= 1'b0;
+      read_2 <= 1'b0;
       write_2 <= 1'b0;
+      active_2 <= 1'b0;
       write_3 <= 1'b0;
+      correlate_valid <= 1'b0;
     end else begin
       read_1 <= read_next;
-      valid_1 <= receive_beat;
+      write_1 <= write_next;
+      active_1 <= active_next;
       read_2 <= read_1;
-      valid_2 <= valid_1;
-      correlate_valid <= valid_2;
-      write_1 <= receive_beat & head_write;
       write_2 <= write_1;
+      active_2 <= active_1;
       write_3 <= write_2;
+      correlate_valid <= active_2;
     end
   end
+
+  // stage payloads, each read only in a cycle in which one of its flags is set
+  logic stage_1_clk;
+  logic stage_2_clk;
+  logic stage_3_clk;
 
   clock_gate u_stage_1_gate (
     .clk         (clk),

@@ -39,24 +39,6 @@ module ref_loader (
   assign map_short = accept & ~skipping & ~word_last & ref_last;
   assign map_long = accept & ~skipping & word_last & ~ref_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word <= '0;
-      skipping <= 1'b0;
-    end else if (accept) begin
-      if (skipping) begin
-        skipping <= ~ref_last;
-      end else if (map_long) begin
-        skipping <= 1'b1;
-        word <= '0;
-      end else if (ref_last) begin
-        word <= '0;
-      end else begin
-        word <= word + 9'd1;
-      end
-    end
-  end
-
   // ownership, with the commit and the take of this cycle applied
   logic complete_pending;
   logic commit;
@@ -94,20 +76,6 @@ module ref_loader (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      owned <= 1'b0;
-      owned_select <= 1'b0;
-      committed <= 1'b0;
-      committed_select <= 1'b0;
-    end else begin
-      owned <= owned_next;
-      owned_select <= owned_select_next;
-      committed <= committed_next;
-      committed_select <= committed_select_next;
-    end
-  end
-
   // a map goes to the SRAM that holds neither the owned map nor the newest committed one
   logic target_select;
   logic target_now;
@@ -125,7 +93,8 @@ module ref_loader (
 
   assign word_select = (word == 9'd0) ? target_now : target_select;
 
-  // port register, written to the SRAM in the next cycle
+  // port register, written to the SRAM in the next cycle. the word counter loads only on accept too,
+  // so it shares the port clock.
   logic port_clk;
 
   clock_gate u_port_gate (
@@ -147,26 +116,89 @@ module ref_loader (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write <= 1'b0;
-      write_select <= 1'b0;
-      complete_pending <= 1'b0;
-      event_map_error <= 1'b0;
+      word <= '0;
+      skipping <= 1'b0;
+    end else if (skipping) begin
+      skipping <= ~ref_last;
+    end else if (map_long) begin
+      skipping <= 1'b1;
+      word <= '0;
+    end else if (ref_last) begin
+      word <= '0;
     end else begin
-      write <= accept & ~skipping & ~map_short & ~map_long;
-      write_select <= word_select;
-      complete_pending <= map_complete;
-      event_map_error <= map_short | map_long;
+      word <= word + 9'd1;
+    end
+  end
+
+  // the select of the word in the port register, read only with write and complete_pending
+  assign write_select = target_select;
+
+  // ownership and tready
+  logic ready_stale;
+  logic status_enable;
+  logic status_clk;
+
+  // they change on a take, a release, a discard, a commit or the acceptance of word 511. tready is low
+  // from reset until the first edge after it, hence its own term.
+  assign ready_stale = ~ref_ready & ~(owned & (committed | complete_pending));
+  assign status_enable = complete_pending | take | release_map | discard | ready_stale |
+                         (ref_valid & word_last);
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_enable),
+    .test_enable (test_mode),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owned <= 1'b0;
+      owned_select <= 1'b0;
+      committed <= 1'b0;
+      committed_select <= 1'b0;
+    end else begin
+      owned <= owned_next;
+      owned_select <= owned_select_next;
+      committed <= committed_next;
+      committed_select <= committed_select_next;
     end
   end
 
   // tready falls with word 511 when the engine owns the other SRAM, so no word waits without a target
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_ready <= 1'b0;
     end else begin
       ref_ready <= ~(owned_next & (committed_next | map_complete));
+    end
+  end
+
+  // write, commit and error pulses
+  logic pulse_enable;
+  logic pulse_clk;
+
+  // tvalid stands in for the accept, so that the 4.2 ns input reaches the gate through one cell
+  assign pulse_enable = ref_valid | write | complete_pending | event_map_error;
+
+  clock_gate u_pulse_gate (
+    .clk         (clk),
+    .enable      (pulse_enable),
+    .test_enable (test_mode),
+    .gated_clk   (pulse_clk)
+  );
+
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+      complete_pending <= 1'b0;
+      event_map_error <= 1'b0;
+    end else begin
+      write <= accept & ~skipping & ~map_short & ~map_long;
+      complete_pending <= map_complete;
+      event_map_error <= map_short | map_long;
     end
   end
 

@@ -148,62 +148,74 @@ module rotator #(
     end
   endfunction
 
-  // control pipe, stage j holds the beat of pass cycle k + j as {zero, last, null, index}
+  // stage j holds the beat of pass cycle k in cycle k + j + 1. Each stage keeps whether its beat is
+  // rotated, and the output fields wait in the ring.
   logic [9:0] valid_pipe;
-  logic [5:0] control_in [10];
-  logic [5:0] control_pipe [10];
-  logic [9:0] zero_pipe;
-
-  logic [9:0] control_enable;
+  logic [9:0] live_pipe;
   logic [9:0] data_enable;
-  logic [9:0] control_clk;
   logic [9:0] data_clk;
 
-  assign control_enable = {valid_pipe[8:0], pass_valid};
-  assign data_enable = control_enable & ~{zero_pipe[8:0], pass_zero};
+  assign data_enable = {live_pipe[8:0], pass_valid & ~pass_zero};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
+      live_pipe <= '0;
     end else begin
       valid_pipe <= {valid_pipe[8:0], pass_valid};
+      live_pipe <= data_enable;
     end
   end
 
-  assign control_in[0] = {pass_zero, pass_last, pass_null, pass_index};
-
   for (genvar j = 0; j < 10; j++) begin : g_stage
-    logic [5:0] control;
-
-    clock_gate u_control_gate (
-      .clk         (clk),
-      .enable      (control_enable[j]),
-      .test_enable (test_mode),
-      .gated_clk   (control_clk[j])
-    );
-
     clock_gate u_data_gate (
       .clk         (clk),
       .enable      (data_enable[j]),
       .test_enable (test_mode),
       .gated_clk   (data_clk[j])
     );
+  end
 
-    always_ff @(posedge control_clk[j] or negedge rst_n) begin
+  // output fields {last, null, index} in a ring of ten entries. The write pointer counts the beats
+  // that enter and the read pointer those that leave stage 9, so the pipe holds at most ten beats
+  // between them and each entry is read before it is written again, bubbles included.
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [4:0] ring_field;
+  logic [4:0] ring [10];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (pass_valid) begin
+      write_pointer <= (write_pointer == 4'd9) ? 4'd0 : write_pointer + 4'd1;
+    end
+  end
+
+  for (genvar e = 0; e < 10; e++) begin : g_ring
+    logic       entry_clk;
+    logic [4:0] entry;
+
+    // loads with the beat that enters while the pointer selects it, which is every change of the entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (pass_valid & (write_pointer == 4'(e))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        control <= '0;
+        entry <= '0;
       end else begin
-        control <= control_in[j];
+        entry <= {pass_last, pass_null, pass_index};
       end
     end
 
-    assign control_pipe[j] = control;
-    assign zero_pipe[j] = control[5];
-
-    if (j > 0) begin : g_chain
-      assign control_in[j] = control_pipe[j-1];
-    end
+    assign ring[e] = entry;
   end
+
+  assign ring_field = ring[read_pointer];
 
   // transmitter state select and subcarrier offset
   logic [23:0] tau_select;
@@ -478,9 +490,11 @@ module rotator #(
     if (!rst_n) begin
       m_axis_corr_tdata <= '0;
       m_axis_corr_tuser <= '0;
+      read_pointer <= '0;
     end else begin
-      m_axis_corr_tdata <= zero_pipe[9] ? 32'd0 : {corrected_q, corrected_i};
-      m_axis_corr_tuser <= control_pipe[9][3:0];
+      m_axis_corr_tdata <= live_pipe[9] ? {corrected_q, corrected_i} : 32'd0;
+      m_axis_corr_tuser <= ring_field[3:0];
+      read_pointer <= (read_pointer == 4'd9) ? 4'd0 : read_pointer + 4'd1;
     end
   end
 
@@ -490,7 +504,7 @@ module rotator #(
       m_axis_corr_tlast <= 1'b0;
     end else begin
       m_axis_corr_tvalid <= valid_pipe[9];
-      m_axis_corr_tlast <= valid_pipe[9] & control_pipe[9][4];
+      m_axis_corr_tlast <= valid_pipe[9] & ring_field[4];
     end
   end
 

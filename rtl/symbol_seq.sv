@@ -3,12 +3,14 @@ module symbol_seq #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              fft_valid,
   input  logic              fft_last,
   input  logic              enable,
   input  logic [NUM_TX-1:0] active,
   input  logic [NUM_TX-1:0] activate,
+  input  logic              request_open,
   input  logic              map_available,
   input  logic              map_holding,
   input  logic              map_owned,
@@ -414,96 +416,190 @@ module symbol_seq #(
                  (take_age_next >= TAKE_MARGIN) & preread_valid_next & (preread_age_next >= PREREAD_LATENCY);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock enables. each is formed from registers, with fft_valid and fft_last only in its last gates,
+  // because a gate's clock arrives ahead of its registers' clock. outside the counters a beat changes
+  // the sequencer only as a first beat, a tlast beat or a missing beat in reception.
+  logic beat_edge;
+  logic beat_gap;
+  logic mode_turn;
+  logic stop_turn;
+  logic take_ready;
+  logic preread_ready;
+  logic preread_due;
+  logic tracker_fire;
+  logic window_turn;
+  logic pulse_set;
+  logic front_hold_change;
+
+  assign beat_edge = fft_valid & (fft_last | ~in_symbol);
+  assign beat_gap = receiving & ~fft_valid;
+  assign mode_turn = (mode == MODE_RUN) & stop & boundary;
+  assign stop_turn = (mode == MODE_RUN) & ~enable & ~stop;
+  assign take_ready = receive_mode & ~in_symbol & (gap >= GAP_TAKE) & ~map_taken & map_holding;
+  assign preread_ready = preread_request & ~stream_active & map_owned;
+  assign preread_due = (mode == MODE_RUN) & ~in_symbol & (gap == GAP_TAKE) & map_owned;
+  assign tracker_fire = tracker_pending & (received_gap == TRACKER_START);
+
+  // without a beat, armed and pass_armed change only where one of their terms crosses its limit
+  assign window_turn = enter_align | enter_disabled | mode_turn | stop_turn | start_flush | take_ready |
+                       preread_ready | (~in_symbol & (gap == GAP_MIN - 10'd1)) | (pass_guard == 4'd1) |
+                       (map_taken & (take_age == TAKE_MARGIN - 4'd1)) |
+                       (preread_age == PREREAD_LATENCY - 3'd1) | (front_hold == 4'd1) | (back_hold == 4'd1);
+  assign pulse_set = clear_all | accumulator_clear | symbol_start | tracker_start | count_received |
+                     count_dropped | event_idle | event_map_late | event_symbol_length | event_short_gap |
+                     event_bad_index;
+  assign front_hold_change = (front_hold != 4'd0) & (front_hold != FRONT_DRAIN) |
+                             (front_hold == FRONT_DRAIN) & ~(fft_valid & receive_window) |
+                             (front_hold != FRONT_DRAIN) & fft_valid & receive_window;
+
+  logic count_enable;
+  logic received_gap_enable;
+  logic position_enable;
+  logic control_enable;
+  logic drain_enable;
+  logic symbol_enable;
+  logic map_enable;
+  logic activation_enable;
+
+  // gap and in_symbol move only while the gap counts, or on a first or tlast beat
+  assign count_enable = beat_edge | (~in_symbol & (gap != GAP_FULL));
+
+  // the count restarts only on a received symbol's tlast and otherwise saturates
+  assign received_gap_enable = (received_gap != 8'hff) | (fft_valid & fft_last & receiving & position_last);
+
+  // the position steps while streaming and returns to 0 afterwards, a stream starts on a beat or a flush
+  assign position_enable = stream_active | (stream_position != 9'd0) | start_flush |
+                           (fft_valid & (armed | pass_armed));
+
+  // stream flags, windows and pulses change only on a beat edge, position 511 or a crossing in window_turn
+  assign control_enable = beat_edge | beat_gap | (fft_valid & receiving & (front_hold == 4'd0)) |
+                          position_last | window_turn | tracker_fire | pulse_set;
+
+  // the drain counters load at the end of a pass or of reception and count down to 0
+  assign drain_enable = pass_end | (pass_guard != 4'd0) | (flush_drain != 4'd0) | (back_hold != 4'd0) |
+                        enter_align | front_hold_change;
+
+  // mode and symbol state change on a beat edge, a mode turn, a flush, a tracker step or an illegal index
+  assign symbol_enable = beat_edge | enter_align | enter_disabled | mode_turn | stop_turn | start_flush |
+                         tracker_fire | (tracker_done & tracker_busy) |
+                         (fft_valid & receive_window & head_illegal & ~bad_index_seen);
+
+  // map ownership and pre-read change at a take, a pre-read, their ages, a first beat or a mode change
+  assign map_enable = beat_edge | take_ready | (map_taken & (take_age != 4'hf)) | preread_due |
+                      preread_ready | (preread_age != 3'd7) | mode_turn | start_flush | enter_align |
+                      enter_disabled;
+
+  // activate needs a raised request or a held write, which stand in for it because it is decoded late
+  assign activation_enable = request_open | beat_edge | beat_gap | (receiving & position_last) |
+                             (~in_symbol & (gap == GAP_PAUSE)) | enter_align | enter_disabled |
+                             tracker_done | (gap_hold != 3'd0) | (clear_tx != '0);
+
+  logic count_clk;
+  logic received_gap_clk;
+  logic position_clk;
+  logic control_clk;
+  logic drain_clk;
+  logic symbol_clk;
+  logic map_clk;
+  logic activation_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (test_mode),
+    .gated_clk   (count_clk)
+  );
+
+  clock_gate u_received_gap_gate (
+    .clk         (clk),
+    .enable      (received_gap_enable),
+    .test_enable (test_mode),
+    .gated_clk   (received_gap_clk)
+  );
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_enable),
+    .test_enable (test_mode),
+    .gated_clk   (position_clk)
+  );
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (test_mode),
+    .gated_clk   (control_clk)
+  );
+
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_enable),
+    .test_enable (test_mode),
+    .gated_clk   (drain_clk)
+  );
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_enable),
+    .test_enable (test_mode),
+    .gated_clk   (symbol_clk)
+  );
+
+  clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (map_enable),
+    .test_enable (test_mode),
+    .gated_clk   (map_clk)
+  );
+
+  clock_gate u_activation_gate (
+    .clk         (clk),
+    .enable      (activation_enable),
+    .test_enable (test_mode),
+    .gated_clk   (activation_clk)
+  );
+
+  // gap counter
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode <= MODE_DISABLED;
-      stop <= 1'b0;
       in_symbol <= 1'b0;
       gap <= GAP_FULL;
+    end else begin
+      in_symbol <= in_symbol_next;
+      gap <= gap_next;
+    end
+  end
+
+  always_ff @(posedge received_gap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      received_gap <= 8'hff;
+    end else begin
+      received_gap <= received_gap_next;
+    end
+  end
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_position <= '0;
+    end else begin
+      stream_position <= position_next;
+    end
+  end
+
+  // stream control, unit clock windows, pulses and events
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
       armed <= 1'b0;
       pass_armed <= 1'b0;
       receiving <= 1'b0;
       stream_active <= 1'b0;
-      stream_position <= '0;
       pass_running <= 1'b0;
-      pass_is_flush <= 1'b0;
-      pass_guard <= '0;
-      flush_drain <= '0;
-      pending <= 1'b0;
-      map_taken <= 1'b0;
-      take_age <= '0;
-      preread_request <= 1'b0;
-      preread_valid <= 1'b0;
-      preread_age <= '0;
-      discard_open <= 1'b0;
-      bad_index_seen <= 1'b0;
-      tracker_pending <= 1'b0;
-      tracker_busy <= 1'b0;
-      received_gap <= 8'hff;
-      mask_receive <= '0;
-      mask_pending <= '0;
-      previous_valid <= '0;
-      pending_previous_valid <= '0;
-      write_buffer <= 1'b0;
-      front_hold <= '0;
-      back_hold <= '0;
-      gap_hold <= '0;
       clear_all <= 1'b0;
-      clear_tx <= '0;
       accumulator_clear <= 1'b0;
       symbol_start <= 1'b0;
       tracker_start <= 1'b0;
       front_clock_on <= 1'b0;
-      gap_clock_on <= 1'b0;
       back_clock_on <= 1'b0;
-    end else begin
-      mode <= mode_next;
-      stop <= stop_next;
-      in_symbol <= in_symbol_next;
-      gap <= gap_next;
-      armed <= armed_next;
-      pass_armed <= pass_armed_next;
-      receiving <= receiving_next;
-      stream_active <= stream_active_next;
-      stream_position <= position_next;
-      pass_running <= pass_running_next;
-      pass_is_flush <= pass_is_flush_next;
-      pass_guard <= pass_guard_next;
-      flush_drain <= flush_drain_next;
-      pending <= pending_next;
-      map_taken <= map_taken_next;
-      take_age <= take_age_next;
-      preread_request <= preread_request_next;
-      preread_valid <= preread_valid_next;
-      preread_age <= preread_age_next;
-      discard_open <= discard_open_next;
-      bad_index_seen <= bad_index_seen_next;
-      tracker_pending <= tracker_pending_next;
-      tracker_busy <= tracker_busy_next;
-      received_gap <= received_gap_next;
-      mask_receive <= mask_receive_next;
-      mask_pending <= mask_pending_next;
-      previous_valid <= previous_valid_next;
-      pending_previous_valid <= pending_previous_valid_next;
-      write_buffer <= write_buffer_next;
-      front_hold <= front_hold_next;
-      back_hold <= back_hold_next;
-      gap_hold <= gap_hold_next;
-      clear_all <= clear_all_next;
-      clear_tx <= clear_tx_next;
-      // symbol_start | clear_all in one register, so that placement can put it beside the banks
-      accumulator_clear <= (start_receive & ~fft_last) | clear_all_next;
-      symbol_start <= start_receive & ~fft_last;
-      tracker_start <= tracker_pending & (received_gap == TRACKER_START);
-      front_clock_on <= armed_next | receiving_next | (front_hold_next != 4'd0);
-      gap_clock_on <= tracker_busy_next | (gap_hold_next != 3'd0);
-      back_clock_on <= pending_next | pass_running_next | (back_hold_next != 4'd0);
-    end
-  end
-
-  // events and counters
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       count_received <= 1'b0;
       count_dropped <= 1'b0;
       event_idle <= 1'b0;
@@ -512,6 +608,18 @@ module symbol_seq #(
       event_short_gap <= 1'b0;
       event_bad_index <= 1'b0;
     end else begin
+      armed <= armed_next;
+      pass_armed <= pass_armed_next;
+      receiving <= receiving_next;
+      stream_active <= stream_active_next;
+      pass_running <= pass_running_next;
+      clear_all <= clear_all_next;
+      // symbol_start | clear_all in one register, so that placement can put it beside the banks
+      accumulator_clear <= (start_receive & ~fft_last) | clear_all_next;
+      symbol_start <= start_receive & ~fft_last;
+      tracker_start <= tracker_fire;
+      front_clock_on <= armed_next | receiving_next | (front_hold_next != 4'd0);
+      back_clock_on <= pending_next | pass_running_next | (back_hold_next != 4'd0);
       count_received <= received;
       count_dropped <= drop_short | drop_late | drop_length;
       event_idle <= enter_disabled;
@@ -519,6 +627,84 @@ module symbol_seq #(
       event_symbol_length <= drop_length;
       event_short_gap <= drop_short;
       event_bad_index <= received & (bad_index_seen | (receive_beat & head_illegal));
+    end
+  end
+
+  // drain counters
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_guard <= '0;
+      flush_drain <= '0;
+      front_hold <= '0;
+      back_hold <= '0;
+    end else begin
+      pass_guard <= pass_guard_next;
+      flush_drain <= flush_drain_next;
+      front_hold <= front_hold_next;
+      back_hold <= back_hold_next;
+    end
+  end
+
+  // mode and symbol state
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= MODE_DISABLED;
+      stop <= 1'b0;
+      pass_is_flush <= 1'b0;
+      discard_open <= 1'b0;
+      bad_index_seen <= 1'b0;
+      pending <= 1'b0;
+      mask_pending <= '0;
+      pending_previous_valid <= '0;
+      write_buffer <= 1'b0;
+      tracker_pending <= 1'b0;
+      tracker_busy <= 1'b0;
+    end else begin
+      mode <= mode_next;
+      stop <= stop_next;
+      pass_is_flush <= pass_is_flush_next;
+      discard_open <= discard_open_next;
+      bad_index_seen <= bad_index_seen_next;
+      pending <= pending_next;
+      mask_pending <= mask_pending_next;
+      pending_previous_valid <= pending_previous_valid_next;
+      write_buffer <= write_buffer_next;
+      tracker_pending <= tracker_pending_next;
+      tracker_busy <= tracker_busy_next;
+    end
+  end
+
+  // map take and pre-read
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_taken <= 1'b0;
+      take_age <= '0;
+      preread_request <= 1'b0;
+      preread_valid <= 1'b0;
+      preread_age <= '0;
+      mask_receive <= '0;
+    end else begin
+      map_taken <= map_taken_next;
+      take_age <= take_age_next;
+      preread_request <= preread_request_next;
+      preread_valid <= preread_valid_next;
+      preread_age <= preread_age_next;
+      mask_receive <= mask_receive_next;
+    end
+  end
+
+  // activation and the gap window
+  always_ff @(posedge activation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_valid <= '0;
+      clear_tx <= '0;
+      gap_hold <= '0;
+      gap_clock_on <= 1'b0;
+    end else begin
+      previous_valid <= previous_valid_next;
+      clear_tx <= clear_tx_next;
+      gap_hold <= gap_hold_next;
+      gap_clock_on <= tracker_busy_next | (gap_hold_next != 3'd0);
     end
   end
 

@@ -78,6 +78,7 @@ module vsync #(
   logic        acknowledge;
   logic [31:0] response_data;
   logic        response_error;
+  logic        request_open;
   logic [7:0]  event_pending;
   logic [7:0]  event_seen;
 
@@ -172,6 +173,7 @@ module vsync #(
     .acknowledge     (acknowledge),
     .response_data   (response_data),
     .response_error  (response_error),
+    .request_open    (request_open),
     .event_raise     ({lock_changed, event_bad_index, event_short_gap, event_symbol_length, event_map_late,
                        event_map_error, event_idle, tracker_done}),
     .event_seen      (event_seen),
@@ -237,11 +239,13 @@ module vsync #(
   ) u_symbol_seq (
     .clk                    (clk),
     .rst_n                  (core_reset_n),
+    .test_mode              (test_mode),
     .fft_valid              (s_axis_fft_tvalid),
     .fft_last               (s_axis_fft_tlast),
     .enable                 (enable),
     .active                 (active),
     .activate               (activate),
+    .request_open           (request_open),
     .map_available          (map_available),
     .map_holding            (map_holding),
     .map_owned              (map_owned),
