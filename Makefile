@@ -12,6 +12,7 @@ POWER_REPORTS_TARGET ?= final-power-reports
 -include scripts/views.mk
 -include scripts/pictures.mk
 -include scripts/mutants.mk
+-include scripts/gate_proofs.mk
 -include scripts/handoff.mk
 -include scripts/scan_ports.mk
 
@@ -27,7 +28,7 @@ ci-function:
 # ci-flow runs synthesis through global placement, the early sign-off run on
 # the placed database and the floorplan check, and mutant-proofs the
 # equivalence of the mutants that the bench cannot catch
-ci: model-test ci-function ci-flow fourstate mutant-proofs properties sim-lock-cfg-resets sim-reset-requests
+ci: model-test ci-function ci-flow fourstate mutant-proofs gate-proofs properties sim-lock-cfg-resets sim-reset-requests
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v build/flow/pnr/global_place.odb"
 
 # the whole sign-off from a clean checkout: the flow to GDS, the hand-off

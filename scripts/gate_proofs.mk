@@ -1,0 +1,25 @@
+GATE_PROOF_DIR ?= build/gate_proofs
+GATE_PROOF_TIMEOUT ?= 600
+GATE_DESIGN := $(GATE_PROOF_DIR)/design.json
+
+.PHONY: gate-proofs gate-proofs-bad
+
+# the design's sources with the scopes of formal/gate_environment.sv
+$(GATE_DESIGN): design.json formal/gate_environment.sv
+	mkdir -p $(dir $@)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); design["files"].append("formal/gate_environment.sv"); json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
+# the rules that the sequencer's environment assumes, then every exact gate forced open; an unproved,
+# undecided or timed-out proof fails the target
+gate-proofs: $(GATE_DESIGN)
+	python3 formal/prove_properties.py formal/gate_properties.txt --design $(GATE_DESIGN) \
+	  --out $(GATE_PROOF_DIR)/properties --timeout $(GATE_PROOF_TIMEOUT)
+	python3 formal/prove_mutants.py formal/gates.txt --design $(GATE_DESIGN) --out $(GATE_PROOF_DIR)/gates \
+	  --timeout $(GATE_PROOF_TIMEOUT)
+
+# spoiled enables and rules: every proof must reject its copy with a counterexample, not a crash or a time-out
+gate-proofs-bad: $(GATE_DESIGN)
+	python3 formal/prove_properties.py formal/gate_properties.txt --design $(GATE_DESIGN) \
+	  --out $(GATE_PROOF_DIR)/bad/properties --expect fails --timeout $(GATE_PROOF_TIMEOUT)
+	python3 formal/prove_mutants.py formal/gates.txt --design $(GATE_DESIGN) --out $(GATE_PROOF_DIR)/bad/gates \
+	  --expect different --timeout $(GATE_PROOF_TIMEOUT)
