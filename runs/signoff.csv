@@ -2,16 +2,16 @@ name,figure,value
 vsync,bench_latency_cycles,11
 vsync,bench_subcarriers_per_cycle,1
 vsync,bench_tracker_cycles,50
-vsync,cell_area_um2,524599
+vsync,cell_area_um2,527818
 vsync,core_area_um2,1.51866e+06
 vsync,die_area_um2,1.54328e+06
-vsync,excepted_endpoints,6038
+vsync,excepted_endpoints,6054
 vsync,exceptions,4
-vsync,hold_slack_ns,0.048172
+vsync,hold_slack_ns,0.02759
 vsync,max_delays_ns,24
 vsync,period_ns,8.333
-vsync,power_mw,32.8997
-vsync,setup_slack_ns,0.189166
-vsync,synth_cells,41170
-vsync,timed_endpoints,18082
-vsync,wire_length_um,1.49503e+06
+vsync,power_mw,31.8397
+vsync,setup_slack_ns,0.134287
+vsync,synth_cells,40525
+vsync,timed_endpoints,18152
+vsync,wire_length_um,1.49425e+06
