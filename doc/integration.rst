@@ -1,7 +1,7 @@
 Vernonia-SYNC integration notes
 ===============================
 
-The block is delivered as one flat hard macro of 2,474.40 x 623.70 um for the node's baseband chip. It sits between the FFT engine on its south side and the range-Doppler processor on its north side, and the demodulator, the configuration bus, the clocks and the resets reach it from the west. Its ports, registers and reset behaviour are specified in the interface specification. These notes describe release 2.0, an area-recovered derivative of release 1.2 with the lock detection (registers ``LOCK_LIMIT``, ``LOCK_CTRL`` and ``LOCK_STATUS`` and interrupt event ``LOCK``, bit 7) in its RTL and 1,312 spare cells for later metal-only changes. It has the ports of release 1.2, but its outline is 10.1% smaller than that of releases 1.x (2,610.24 x 657.72 um), and its west pins, supply straps, clock insertion delays and Liberty models have changed, so a chip planned around release 1.2 must take the new abstract and models. Unless another source is named, every figure here was taken from the final database of run 24 (run record 21, ``make signoff``) and from the checks named with each table. A figure that was not retaken on run 24 names the run that made it.
+The block is delivered as one flat hard macro of 2,474.40 x 623.70 um for the node's baseband chip. It sits between the FFT engine on its south side and the range-Doppler processor on its north side, and the demodulator, the configuration bus, the clocks and the resets reach it from the west. Its ports, registers and reset behaviour are specified in the interface specification. These notes describe release 2.0, an area-recovered derivative of release 1.2 with the lock detection (registers ``LOCK_LIMIT``, ``LOCK_CTRL`` and ``LOCK_STATUS`` and interrupt event ``LOCK``, bit 7) in its RTL and 1,312 spare cells for later metal-only changes. It has the ports of release 1.2, but its outline is 10.1% smaller than that of releases 1.x (2,610.24 x 657.72 um), and its west pins, supply straps, clock insertion delays and Liberty models have changed, so a chip planned around release 1.2 must take the new abstract and models. Unless another source is named, every figure here was taken from the final database of run 26 (run record 22, ``make signoff`` on commit aad070c) and from the checks named with each table. Run 26 adds clock gates for half-load power to the RTL of run 24, the first candidate of release 2.0 (specification, "Power and clock gating"). Its outline, pins, supply straps and spare islands are those of run 24, while its clock insertion delays, scan chains, scan-port timing and Liberty models differ. A figure that was not retaken on run 26 names the run that made it.
 
 Pins
 ----
@@ -72,17 +72,17 @@ Each clock has its own tree inside the block. The insertion delay below is the c
 =========== ======= ========= ======== ======== ====== ====== =================
 clock       corner  registers mean, ns earliest latest spread with driving cell
 =========== ======= ========= ======== ======== ====== ====== =================
-``clk``     slow    2767      2.09     1.70     2.51   0.81   2.16
-``clk``     typical 2767      1.31     1.08     1.57   0.49   1.35
-``clk``     fast    2767      0.87     0.71     1.04   0.33   0.89
-``cfg_clk`` slow    124       2.51     2.12     2.70   0.58   2.56
-``cfg_clk`` typical 124       1.55     1.30     1.67   0.36   1.58
-``cfg_clk`` fast    124       1.03     0.87     1.10   0.24   1.05
+``clk``     slow    2774      2.06     1.79     2.72   0.92   2.13
+``clk``     typical 2774      1.33     1.17     1.70   0.54   1.37
+``clk``     fast    2774      0.92     0.80     1.14   0.34   0.94
+``cfg_clk`` slow    124       2.77     2.38     2.97   0.59   2.82
+``cfg_clk`` typical 124       1.71     1.46     1.84   0.37   1.74
+``cfg_clk`` fast    124       1.13     0.97     1.21   0.25   1.15
 =========== ======= ========= ======== ======== ====== ====== =================
 
-(ns, ``make clock-arrival`` on the final database of run 24.) The ``clk`` registers are the block's 2,767 ``clk`` flops. The ``cfg_clk`` registers are its 123 ``cfg_clk`` flops and the lockup latch of scan chain 7 (``scan_lockup_7``). The 64 spare flops carry no clock while their gates' enables are tied, and they are not counted. The spread is the block's own skew, which its timing closes, and the chip need not balance it.
+(ns, ``make clock-arrival`` on the final database of run 26.) The ``clk`` registers are the block's 2,774 ``clk`` flops. The ``cfg_clk`` registers are its 123 ``cfg_clk`` flops and the lockup latch of scan chain 7 (``scan_lockup_7``). The 64 spare flops carry no clock while their gates' enables are tied, and they are not counted. The spread is the block's own skew, which its timing closes, and the chip need not balance it.
 
-The chip must balance two things. The two clock pins must be aligned with each other within the 100 ps above. Each chip register that launches into a port of the block or captures from one must be clocked at the pin's edge plus the mean insertion delay of its clock at that corner, because the constraints set every port budget against the block's register nearest that mean. The Liberty models carry these delays as clock tree path arcs. The mean of ``cfg_clk`` is 0.42 ns later than that of ``clk`` at the slow corner, 0.24 ns at the typical and 0.16 ns at the fast corner, and the block's timing already counts that difference on every path between the two clocks. A chip tree that balanced the two pins by their insertion delays would therefore break the alignment. In release 1.2 the means at the slow corner were 2.06 ns on ``clk`` and 2.31 ns on ``cfg_clk`` (run 22), so the chip's port registers must be clocked anew for release 2.0.
+The chip must balance two things. The two clock pins must be aligned with each other within the 100 ps above. Each chip register that launches into a port of the block or captures from one must be clocked at the pin's edge plus the mean insertion delay of its clock at that corner, because the constraints set every port budget against the block's register nearest that mean. The Liberty models carry these delays as clock tree path arcs. The mean of ``cfg_clk`` is 0.71 ns later than that of ``clk`` at the slow corner, 0.37 ns at the typical and 0.22 ns at the fast corner, and the block's timing already counts that difference on every path between the two clocks. A chip tree that balanced the two pins by their insertion delays would therefore break the alignment. In release 1.2 the means at the slow corner were 2.06 ns on ``clk`` and 2.31 ns on ``cfg_clk`` (run 22), and in run 24 they were 2.09 ns and 2.51 ns. A chip whose port registers were clocked for either must clock them anew.
 
 Resets
 ------
@@ -103,47 +103,47 @@ The constraints bound only the wire from each reset pin to the first stage of it
 Test mode and scan
 ------------------
 
-``scan_en`` and ``test_mode`` must be tied low in functional use, as the functional constraints assume. In shift mode (constraints/shift.sdc) both are high, every functional clock gate is open through its test enable, the reset synchronisers are bypassed, and ``clk`` and ``cfg_clk`` both run at 25 MHz (40 ns) with aligned rising edges. The eight spare clock gates have their test enable tied low, so the spare flops stay unclocked and are on no chain. Eight chains of equal length run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold ``clk`` flops only. Chain 7 starts with all 123 ``cfg_clk`` flops and ends with 239 ``clk`` flops, and a lockup latch (``scan_lockup_7``, ``sg13g2_dllrq_1``) between the two parts lets the first ``clk`` flop take the bit shifted on the ``cfg_clk`` edge before, whatever the skew between the two trees. Each scan input has 10 ns of the shift period against the clock of its chain's first flop, and each scan output 10 ns against the clock of its last. In release 1.2 chain 7 held the ``cfg_clk`` flops alone and the chains differed in length.
+``scan_en`` and ``test_mode`` must be tied low in functional use, as the functional constraints assume. In shift mode (constraints/shift.sdc) both are high, every functional clock gate is open through its test enable, the reset synchronisers are bypassed, and ``clk`` and ``cfg_clk`` both run at 25 MHz (40 ns) with aligned rising edges. The eight spare clock gates have their test enable tied low, so the spare flops stay unclocked and are on no chain. Eight chains of equal length run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold ``clk`` flops only. Chain 7 starts with all 123 ``cfg_clk`` flops and ends with 240 ``clk`` flops, and a lockup latch (``scan_lockup_7``, ``sg13g2_dllrq_1``) between the two parts lets the first ``clk`` flop take the bit shifted on the ``cfg_clk`` edge before, whatever the skew between the two trees. Each scan input has 10 ns of the shift period against the clock of its chain's first flop, and each scan output 10 ns against the clock of its last. In release 1.2 chain 7 held the ``cfg_clk`` flops alone and the chains differed in length.
 
 ===== ============== =============== =========== ============ ===== ========
 chain input          output          input clock output clock flops wire, um
 ===== ============== =============== =========== ============ ===== ========
-0     ``scan_in[0]`` ``scan_out[0]`` ``clk``     ``clk``      361   5,824
-1     ``scan_in[1]`` ``scan_out[1]`` ``clk``     ``clk``      361   6,213
-2     ``scan_in[2]`` ``scan_out[2]`` ``clk``     ``clk``      361   6,903
-3     ``scan_in[3]`` ``scan_out[3]`` ``clk``     ``clk``      361   10,191
-4     ``scan_in[4]`` ``scan_out[4]`` ``clk``     ``clk``      361   6,718
-5     ``scan_in[5]`` ``scan_out[5]`` ``clk``     ``clk``      361   7,274
-6     ``scan_in[6]`` ``scan_out[6]`` ``clk``     ``clk``      362   7,293
-7     ``scan_in[7]`` ``scan_out[7]`` ``cfg_clk`` ``clk``      362   6,906
+0     ``scan_in[0]`` ``scan_out[0]`` ``clk``     ``clk``      362   5,659
+1     ``scan_in[1]`` ``scan_out[1]`` ``clk``     ``clk``      362   5,733
+2     ``scan_in[2]`` ``scan_out[2]`` ``clk``     ``clk``      362   6,728
+3     ``scan_in[3]`` ``scan_out[3]`` ``clk``     ``clk``      362   7,850
+4     ``scan_in[4]`` ``scan_out[4]`` ``clk``     ``clk``      362   6,664
+5     ``scan_in[5]`` ``scan_out[5]`` ``clk``     ``clk``      362   6,579
+6     ``scan_in[6]`` ``scan_out[6]`` ``clk``     ``clk``      362   8,402
+7     ``scan_in[7]`` ``scan_out[7]`` ``cfg_clk`` ``clk``      363   6,641
 ===== ============== =============== =========== ============ ===== ========
 
-(Flops and wire from the scan stage's chain report of run 24. The wire is the Manhattan distance between successive flops of a chain as placed when it was stitched, without the connections to the pins.) The longest chains (6 and 7) take 362 shift cycles to load, 14.48 us at 25 MHz. ``make scan-shift`` on the final netlist of run 24 shifted a pseudo-random pattern through every chain at 40 ns and found each chain's length as stitched, with 2,890 of the netlist's 2,890 flops on chains (``SCAN PASS``). The spare flops are left out of that count.
+(Flops and wire from the scan stage's chain report of run 26. The wire is the Manhattan distance between successive flops of a chain as placed when it was stitched, without the connections to the pins.) The longest chain (7) takes 363 shift cycles to load, 14.52 us at 25 MHz. ``make scan-shift`` on the final netlist of run 26 shifted a pseudo-random pattern through every chain at 40 ns and found each chain's length as stitched, with 2,897 of the netlist's 2,897 flops on chains (``SCAN PASS``). The spare flops are left out of that count.
 
 The Liberty models describe functional mode only, so the timing of the scan ports in shift mode is given here. Each figure is taken against the rising edge of a clock at the block's pin, that of the chain's first flop for ``scan_in[i]`` and that of its last flop for ``scan_out[i]``. The setup time of ``scan_in[i]`` is how long before that edge the input must be stable, and a negative setup time means that the input may still change that long after the edge. The hold time is how long after the edge it must stay stable. ``scan_out[i]`` changes between the minimum and the maximum delay after the edge, with the constraints' 15 fF load on the pin.
 
 ===== ====================== ====== ========= ======== ============== ==============
 chain clock                  corner setup, ns hold, ns output min, ns output max, ns
 ===== ====================== ====== ========= ======== ============== ==============
-0     ``clk``                slow       -1.13     1.82           3.26           3.81
-0     ``clk``                fast       -0.34     0.79           1.29           1.50
-1     ``clk``                slow       -1.07     1.76           3.13           3.64
-1     ``clk``                fast       -0.31     0.76           1.24           1.44
-2     ``clk``                slow       -1.00     1.71           3.33           3.91
-2     ``clk``                fast       -0.28     0.74           1.31           1.53
-3     ``clk``                slow       -0.82     1.57           3.20           3.69
-3     ``clk``                fast       -0.21     0.68           1.28           1.48
-4     ``clk``                slow       -0.92     1.64           3.38           3.86
-4     ``clk``                fast       -0.25     0.71           1.37           1.56
-5     ``clk``                slow       -0.84     1.56           3.59           4.16
-5     ``clk``                fast       -0.22     0.68           1.39           1.61
-6     ``clk``                slow       -0.84     1.57           3.04           3.44
-6     ``clk``                fast       -0.21     0.67           1.26           1.42
-7     ``cfg_clk`` to ``clk`` slow       -1.13     1.89           2.83           3.23
-7     ``cfg_clk`` to ``clk`` fast       -0.31     0.80           1.16           1.32
+0     ``clk``                slow       -0.89     1.55           3.65           4.29
+0     ``clk``                fast       -0.29     0.74           1.43           1.67
+1     ``clk``                slow       -0.89     1.55           3.54           4.12
+1     ``clk``                fast       -0.29     0.74           1.44           1.67
+2     ``clk``                slow       -1.05     1.76           3.37           3.87
+2     ``clk``                fast       -0.37     0.84           1.39           1.59
+3     ``clk``                slow       -1.06     1.79           3.15           3.61
+3     ``clk``                fast       -0.37     0.84           1.34           1.52
+4     ``clk``                slow       -0.91     1.64           3.13           3.57
+4     ``clk``                fast       -0.32     0.80           1.34           1.52
+5     ``clk``                slow       -0.80     1.54           3.20           3.69
+5     ``clk``                fast       -0.27     0.75           1.34           1.53
+6     ``clk``                slow       -0.74     1.49           2.87           3.25
+6     ``clk``                fast       -0.24     0.72           1.26           1.43
+7     ``cfg_clk`` to ``clk`` slow       -1.36     2.14           2.64           3.02
+7     ``cfg_clk`` to ``clk`` fast       -0.41     0.90           1.09           1.25
 ===== ====================== ====== ========= ======== ============== ==============
 
-(ns, from ``make scan-port-timing`` with scripts/scan_ports.tcl on the final database of run 24.) Each corner is timed in its own OpenROAD session with its own libraries, the final extraction scaled for that corner and constraints/shift.sdc with ``::clock_tree_built`` set. The setup time is the latest delay of the data from the input pin to the chain's first flop, plus that flop's setup time and the setup uncertainty, less the earliest arrival of the clock at the flop. The hold time is the latest arrival of the clock, plus the flop's hold time and the hold uncertainty, less the earliest delay of the data. Both therefore include the constraints' 5% OCV derates and their clock uncertainty (0.25 ns for setup, 0.05 ns for hold), and the output delays include the derates. Each input pin's transition is that of the constraints' driving cell, applied as a transition as in the Liberty models, so the clock's edge is taken at the pin itself. The input must be stable for a window of 0.69 to 0.76 ns at the slow corner and 0.45 to 0.49 ns at the fast corner. At both corners the window begins after the pin's edge, because the block's registers are clocked later than the pin by the insertion delay of "Clocks". The table differs from release 1.2's at every chain, so test programs written for release 1.2 must take the new values.
+(ns, from ``make scan-port-timing`` with scripts/scan_ports.tcl on the final database of run 26.) Each corner is timed in its own OpenROAD session with its own libraries, the final extraction scaled for that corner and constraints/shift.sdc with ``::clock_tree_built`` set. The setup time is the latest delay of the data from the input pin to the chain's first flop, plus that flop's setup time and the setup uncertainty, less the earliest arrival of the clock at the flop. The hold time is the latest arrival of the clock, plus the flop's hold time and the hold uncertainty, less the earliest delay of the data. Both therefore include the constraints' 5% OCV derates and their clock uncertainty (0.25 ns for setup, 0.05 ns for hold), and the output delays include the derates. Each input pin's transition is that of the constraints' driving cell, applied as a transition as in the Liberty models, so the clock's edge is taken at the pin itself. The input must be stable for a window of 0.65 to 0.78 ns at the slow corner and 0.45 to 0.50 ns at the fast corner. At both corners the window begins after the pin's edge, because the block's registers are clocked later than the pin by the insertion delay of "Clocks". The table differs from release 1.2's and from run 24's at every chain, so test programs written for either must take the new values.
 
 The functional models nevertheless carry setup and hold arcs at the scan inputs and clock-to-output arcs at the scan outputs, since the flops' scan inputs are timed in functional mode as well. Those arcs have no derates and no uncertainty, and on the views of run 16 the slow and fast models read 0.31 to 0.47 ns less setup and 0.11 to 0.27 ns less hold at the scan inputs than the scan-port table of that design. That comparison has not been repeated since. For shift mode the table applies.
 
@@ -163,7 +163,7 @@ net     layer     straps     width   first x    last x     pitch   low y  high y
 
 TopMetal2 is left to the chip, and the abstract has nothing on it. The chip's grid must reach the straps from TopMetal2, and every strap should be fed, because sign-off computes the block's own drop with each rail fed at all 33 of its straps. Release 1.2 had 35 straps on each rail, and the first strap of each rail keeps its x position. Metal1 to TopMetal1 are obstructed over the whole block.
 
-The specification's limit of 3% static IR drop per rail applies to the whole path from the chip's supply to the cells, so the drops of the chip's grid and the block's grid add. The block's own worst static drop, fed from its TopMetal1 pins, is 0.865 mV (0.072%, on ``VSS``) and 0.752 mV (0.063%) on ``VDD`` in the sign-off of run 24, so the chip's grid may drop up to 35.1 mV (2.93%) of the 36 mV (3% of 1.20 V) up to the straps.
+The specification's limit of 3% static IR drop per rail applies to the whole path from the chip's supply to the cells, so the drops of the chip's grid and the block's grid add. The block's own worst static drop, fed from its TopMetal1 pins, is 0.716 mV (0.060%, on ``VDD``) and 0.690 mV (0.058%) on ``VSS`` in the sign-off of run 26, so the chip's grid may drop up to 35.28 mV (2.94%) of the 36 mV (3% of 1.20 V) up to the straps.
 
 Power
 -----
@@ -173,12 +173,12 @@ The three power reports give the block's power at the typical corner (1.20 V, 25
 ========= ============== ============= ===== ====== ==================
 run       standard cells clock network SRAMs block  cells to full load
 ========= ============== ============= ===== ====== ==================
-full load 25.406         4.590         9.462 34.868 100.0%
-half load 15.047         3.383         6.240 21.287 59.2%
-idle      1.744          0.855         0.001 1.745  6.9%
+full load 24.326         4.227         9.461 33.787 100.0%
+half load 13.727         2.977         6.238 19.965 56.4%
+idle      0.659          0.536         0.001 0.660  2.7%
 ========= ============== ============= ===== ====== ==================
 
-(mW, ``make power-reports`` on the final database of run 24 and its extraction.) The last column holds half load and idle against the specification's limits of 60% and 15% of full load, and both are met. Against release 1.2 (run 22, 27.931 mW at full load) the standard cells draw 2.525 mW less at full load, 0.867 mW less at half load and 0.125 mW more in idle. Half load is 59.23% of full load, within the specification's limit but not within the release's aim of 57%, which release 1.2 met with 56.98%. ``make power-targets`` on this summary therefore fails on half load by 2.23 points, while full load and idle (at most 10%) pass. ``make signoff`` of run 24 did not run that target, and its result here comes from running it afterwards on the same summary. The simulation has no cell delays, so glitch power is left out. The reports (full_load.rpt, half_load.rpt, idle.rpt and summary.rpt) break each run down by unit, clock gate and SRAM, and ``make signoff`` writes them into build/power/final/reports.
+(mW, ``make power-reports`` on the final database of run 26 and its extraction.) The last column holds half load and idle against the specification's limits of 60% and 15% of full load, and both are met. Against release 1.2 (run 22, 27.931 mW at full load) the standard cells draw 3.605 mW less at full load, 2.187 mW less at half load and 0.960 mW less in idle, and against run 24 (25.406 mW at full load) 1.080 mW, 1.320 mW and 1.085 mW less. Half load is 56.43% of full load, within the release's aim of 57%, which release 1.2 met with 56.98% and run 24 missed with 59.23%. ``make power-targets`` passes on this summary, with full load 3.605 mW below its ceiling, half load 0.57 point below the aim and idle at 2.71% (at most 10%). The simulation has no cell delays, so glitch power is left out. The reports (full_load.rpt, half_load.rpt, idle.rpt and summary.rpt) break each run down by unit, clock gate and SRAM, and ``make signoff`` writes them into build/power/final/reports.
 
 Spare cells
 -----------
@@ -202,16 +202,16 @@ island x, um              y, um
 7      2165.76 to 2213.76 109.62 to 170.10
 ====== ================== ==================
 
-(Die coordinates of each island's outline, from the log of the ``spares`` stage of the database of run 24.) Islands 0 to 4 lie in the band below the SRAM strip, which ends at x = 1,700.16 um, and islands 5 to 7 east of it. ``make check-spares`` in run 24 found all 1,312 cells in their islands, by cell and kind, in the placed and in the final database, and none changed between the two (``check_spares: PASS``).
+(Die coordinates of each island's outline, from the log of the ``spares`` stage of the database of run 26.) Islands 0 to 4 lie in the band below the SRAM strip, which ends at x = 1,700.16 um, and islands 5 to 7 east of it. ``make check-spares`` in run 26 found all 1,312 cells in their islands, by cell and kind, in the placed and in the final database, and none changed between the two (``check_spares: PASS``).
 
-While their enables are tied, the timer carries no clock past the spare gates, so sign-off neither times the spare flops nor counts them among the clock pins. The sign-off of run 24 passed every item that the spare cells touch (structure, equivalence, RTL comparison, gate simulation, parasitics, electrical, clocks, constraints, LVS and DRC) without any entry for them in the sign-off configuration.
+While their enables are tied, the timer carries no clock past the spare gates, so sign-off neither times the spare flops nor counts them among the clock pins. The sign-off of run 26 passed every item that the spare cells touch (structure, equivalence, RTL comparison, gate simulation, parasitics, electrical, clocks, constraints, LVS and DRC) without any entry for them in the sign-off configuration.
 
 A gate whose enable an ECO frees drives the clock pins of its eight flops directly. The transition at those pins with a freed enable has not been measured on release 2.0, so an ECO that frees a gate must check it, and should add nothing to a gated clock net of an island. The eight spare gates sit on the free-running ``clk`` tree and toggle at every load. The power reports charge the 1,312 spare cells, together with 3 other cells, to no unit, and these draw 0.014 mW in each of the three runs. The part of the ``clk`` tree that feeds the spare gates is not split out.
 
 Views
 -----
 
-``make views`` writes the views below from the final database into build/flow/views. The timing views of each corner are written in an OpenROAD session that holds that corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The abstract and the Liberty models are small text views and are also committed in views/, each with a first line that names its generator. ``make views-commit`` refreshes them, and sign-off compares every committed copy with the one that it builds. The copies in views/ are those of run 24, committed by ``make views-commit`` after its ``make signoff``, in whose sign-off run the older copies of release 1.1 had failed the comparison (item ``rebuilt``).
+``make views`` writes the views below from the final database into build/flow/views. The timing views of each corner are written in an OpenROAD session that holds that corner alone, because with several corners loaded the fast model took the slow corner's clock-to-output delays. The abstract and the Liberty models are small text views and are also committed in views/, each with a first line that names its generator. ``make views-commit`` refreshes them, and sign-off compares every committed copy with the one that it builds. The Liberty models in views/ were committed from run 26 after its ``make signoff``, in whose sign-off run the copies of run 24 had failed the comparison (item ``rebuilt``). The abstract of run 26 is identical to the one committed from run 24.
 
 ============================ ====================================== =========== ===============
 view                         files                                  corners     committed
@@ -232,14 +232,14 @@ parasitics                   ``vsync_slow.spef`` and so on          slow, typ,  
 power reports                full load, half load, idle             typ         no
 ============================ ====================================== =========== ===============
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM's fast model). The SPEF of each corner is the final extraction with its capacitance scaled by 1.12, 1 and 0.88, as sign-off scales it. The project's constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl) for the mean clock arrival of the port budgets, so an STA session that reads them needs that file. The hand-off constraints below need nothing else. The power reports come from ``make power-reports`` (see "Power"). The checks below were run on the views of run 24, except where another run is named.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM's fast model). The SPEF of each corner is the final extraction with its capacitance scaled by 1.12, 1 and 0.88, as sign-off scales it. The project's constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl) for the mean clock arrival of the port budgets, so an STA session that reads them needs that file. The hand-off constraints below need nothing else. The power reports come from ``make power-reports`` (see "Power"). The checks below were run on the views of run 26, except where another run is named.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` writes one self-contained file for each mode and corner, ``vsync_<mode>_<corner>.sdc`` for the modes ``func`` and ``shift`` at the slow, typical and fast corners (``vsync_func_slow.sdc``, ``vsync_func_typ.sdc``, ``vsync_func_fast.sdc`` and the same three for ``shift``), from the final database (``make handoff-sdc``, scripts/handoff_sdc.tcl). Each holds its mode's constraints as sign-off reads them at that corner with the clock tree built, written by OpenSTA's ``write_sdc``. Sign-off times only the slow and fast corners, and the typical files are written in the same way with the typical libraries and the unscaled extraction. They source nothing and hold no procedures, variables or expressions, so any STA session can read them with the final netlist and the corner's libraries and SPEF. Every value is a plain number in ns and pF (``set_units``), and each file keeps its mode's case analysis on ``scan_en`` and ``test_mode``. The port budgets count from the mean clock arrival at the block's registers, so every port delay names with ``-reference_pin`` the register clock pin nearest that mean at the file's corner, the pin that sign-off takes there. It differs between corners, hence one file per corner. Names are given with the block as the top design, so a chip-level session adds the block's instance path. The ``set_driving_cell`` and 15 fF ``set_load`` lines describe the outside of the budgets and give way to the chip's own nets.
 
-``make check-handoff-sdc`` reads each of the six files in standalone OpenSTA with ``source`` disabled, at its corner, with the final netlist and that corner's extraction, and compares the worst setup and hold slack per clock and per port group, and each port's own slack, with an OpenROAD session that reads the project's constraints on the final database. The tolerance is 0.01 ps on register slacks, 0.1 ps (the written digits) on port slacks and none on the number of timed ports. In run 24 ``make signoff`` ran it into build/handoff_check, and every figure of the six files agreed to 0.00 ps, with 456 port slacks compared in each file (``check_handoff_sdc: PASS``). ``make check-handoff-sdc-bad`` shows it failing on a copy with the FFT input delays 0.5 ns later, on a copy without the ``irq`` delays and on a copy that sources the sign-off file (run 18, not retaken).
+``make check-handoff-sdc`` reads each of the six files in standalone OpenSTA with ``source`` disabled, at its corner, with the final netlist and that corner's extraction, and compares the worst setup and hold slack per clock and per port group, and each port's own slack, with an OpenROAD session that reads the project's constraints on the final database. The tolerance is 0.01 ps on register slacks, 0.1 ps (the written digits) on port slacks and none on the number of timed ports. In run 26 ``make signoff`` ran it into build/handoff_check, and every figure of the six files agreed to 0.00 ps, with 456 port slacks compared in each file (``check_handoff_sdc: PASS``). ``make check-handoff-sdc-bad`` shows it failing on a copy with the FFT input delays 0.5 ns later, on a copy without the ``irq`` delays and on a copy that sources the sign-off file (run 18, not retaken).
 
 Abstract
 ~~~~~~~~
@@ -260,23 +260,23 @@ A pin capacitance lumps the port's wire. Each clock pin drives one buffer beside
 Checks
 ~~~~~~
 
-``make check-views`` runs three checks on the built views, and ``make check-views-bad`` runs each on spoiled copies, which must fail for the spoiled reason. ``make signoff`` runs ``make check-views`` from release 2.0 on.
+``make check-views`` runs three checks on the built views, and ``make check-views-bad`` runs each on spoiled copies, which must fail for the spoiled reason. ``make signoff`` runs ``make check-views`` from release 2.0 on, and in run 26 it did not fail (run record 22). The pin and shape counts of the first two checks were not read again on run 26 and are those of run 24.
 
 ======================== ================================================================= =====================================================
 target                   checks                                                            result
 ======================== ================================================================= =====================================================
 ``check-views-lef``      every netlist port is a pin on its plan edge and layer, supply    PASS, 232 signal pins (160 west, 34 south, 38 north),
-                         pins only on TopMetal1, what the GDS draws on Metal1 to           66 supply straps
+                         pins only on TopMetal1, what the GDS draws on Metal1 to           66 supply straps (run 24)
                          TopMetal1 covered by obstructions or pins, nothing on TopMetal2
 ``check-views-pins``     each LEF pin equals a GDS pin shape of its layer and carries      PASS, 234 pins against 298 pin shapes and 234 labels
-                         its label there, and every GDS pin shape and label is a LEF pin
-``check-views-top``      the models against flat timing of the same test top               PASS, 432 slacks at each corner within 2.9 ps
+                         its label there, and every GDS pin shape and label is a LEF pin   (run 24)
+``check-views-top``      the models against flat timing of the same test top               PASS, 432 slacks at each corner within 5.3 ps
 ``check-views-bad``      a pin moved to another edge, a pin renamed, an obstruction on     each spoiled view rejected (run 18, not retaken)
                          TopMetal2, one clock-to-output arc 0.2 ns slower
 ======================== ================================================================= =====================================================
 
 The test top instances the block with a ``sg13g2_dfrbp_1`` on the chip side of every port except the two clocks and the two test pins, which are held low. Each input is launched through a ``sg13g2_buf_2``, each clock pin is driven by one, and each pin carries 15 fF of outside load. The chip registers are clocked at the mean arrival of the block's own registers, and their clock-to-output (inputs) and setup time (outputs) are set to the port budgets of the constraints, with 0 for hold, so that every slack is measured against the budget. The clocks, their uncertainties and the reset exceptions are those of the constraints, without derates. The same top is timed once with the abstract and the models and once with the final netlist and the corner's SPEF, in which each port's wire joins the top-level net to its chip-side pin, and the worst setup and hold slacks of each port are compared. A difference of up to 25 ps, half the constraints' hold uncertainty of 50 ps, is accepted.
 
-The spare flops sit behind closed gates and have no clock arrival, so the mean leaves them out, and ``scan_out[7]`` is budgeted against ``clk`` like the other scan outputs. On run 24 the worst difference was 2.9 ps at the slow corner (``s_axil_wdata[30]``, setup and hold), 2.5 ps at the typical and 1.7 ps at the fast corner, for 432 slacks of 228 ports at each corner. The first run of the check on run 24 stopped at the spare flops' infinite arrival before the script left them out.
+The spare flops sit behind closed gates and have no clock arrival, so the mean leaves them out, and ``scan_out[7]`` is budgeted against ``clk`` like the other scan outputs. On run 26 the worst difference was 5.3 ps at the slow corner (hold), 3.5 ps at the typical (setup and hold) and 3.5 ps at the fast corner (setup), each at ``s_axis_fft_tvalid``, for 432 slacks of 228 ports at each corner. The first run of the check on run 24 stopped at the spare flops' infinite arrival before the script left them out.
 
 Shift mode is not checked at the chip level, since the models describe functional mode only.

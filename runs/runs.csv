@@ -52,3 +52,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,stdcell_area_um2,cell_a
 24_tx2_release_2_0,2026-12-24,e5c8a8d,signoff,0.189,0.00,0.048,0,0,524599,843479,38546
 25_tx2_release_2_0_clean_clone,2026-12-24,e5c8a8d,signoff,0.189,0.00,0.048,0,0,524599,843479,38546
 24b_tx2_half_load_attempt_1_sequencer_gates,2026-12-24,4bf72ea-dirty,cts,-0.99,,0.05,,,,,
+26b_tx2_half_load_sequencer_loader_csr_gates,2026-12-24,7babd26-dirty,cts,0.09,,,,,,,
+26c_tx2_half_load_rotator_ring_qbuf_map_gates,2026-12-24,7babd26-dirty,cts,0.11,,0.04,,,,,
+26d_tx2_half_load_correlator_select,2026-12-24,7babd26-dirty,cts,0.03,,0.05,,,,,
+26a_tx2_half_load_gates_merged,2026-12-24,06c0c07-dirty,cts,0.04,,0.03,,,,,
+26_tx2_release_2_0_half_load_gates,2026-12-24,aad070c,signoff,0.134,0.00,0.028,0,0,527818,846698,38600
