@@ -267,7 +267,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - ECO 1 keeps ``u_gap_gate`` open while a ``LOCK`` event is pending, with no bound given. The event is acknowledged only from the ``cfg_clk`` side, so with ``cfg_rst_n`` held low and ``rst_n`` high, an update that changes ``LOCK_STATUS`` keeps the tracker's unit clock running for as long as the configuration reset lasts.
      - medium
      - The specification bounds the gate (section "Power and clock gating"): at most 3 cycles after a ``LOCK`` event is raised or the configuration domain leaves reset, and closed for a pending event while that reset lasts. The pending bit enters the gate's enable only while the configuration domain is out of reset. An event raised during the reset still sets the bit, because the lock detection asks for the gate in the cycle in which ``LOCK_STATUS`` changes.
-     - property ``gap-gate-bound`` with the configuration port out of reset (``make properties``), which rejects a copy with a pass bit stuck at 1 (``make properties-bad``). Property ``gap-gate-configuration-reset`` with both resets free finds no counterexample but times out after 900 s (``make properties-open``), so the bound with both resets free is not proved. It rejects a copy with the enable of release 1.2 in 14 steps (``make properties-bad``).
+     - property ``gap-gate-bound`` over the whole design with both resets free and the register file's event raises free, proved in ``make properties``. The cycle of a ``LOCK_STATUS`` change counts as a cause whatever the configuration reset, and the checker holds ``lock_changed`` to such a change. The proof rejects a copy with a pass bit stuck at 1 in 1 step and a copy with the enable of release 1.2 in 17 steps (``make properties-bad``).
    * - D1
      - A gain or lock write held for an update meets a configuration reset. The copy is performed about 87 cycles after the reset at ``NUM_TX`` of 6, and the response register then ticks, so a request made after the reset could take that response, and every later response would be one request behind.
      - high
@@ -296,7 +296,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - D6
      - The reset rules of the held write are outside CI and the sign-off bench. No run places a held gain write against a reset, and the bound of the gap clock with both resets free is not proved.
      - medium
-     - ``make sim-lock-cfg-resets`` runs in CI and in ``make signoff``. Held gain writes are now placed against both resets. ``make sim-reset-requests`` runs in CI and in ``make signoff``, and its ``-bad`` target outside them. The bound with both resets free stays open (L13).
+     - ``make sim-lock-cfg-resets`` runs in CI and in ``make signoff``. Held gain writes are now placed against both resets. ``make sim-reset-requests`` runs in CI and in ``make signoff``, and its ``-bad`` target outside them. The bound with both resets free is proved (L13).
      - ``make sim-lock-cfg-resets`` and ``sim-lock-cfg-resets-bad``. Run ``gain_resets``: a held ``TXt_GAIN_T`` or ``TXt_GAIN_C`` write with the core reset alone and both resets together, at their minimum lengths, in every ``cfg_clk`` cycle from the handshake to gap cycle 112. Run ``gain_cfg_resets``: the configuration reset alone from 4 to 112 cycles after the handshake, with the gain read back and the next update checked through the corrected beats and a state read. Both pass (``make sim-reset-requests``) and each rejects the register file of its lock run (``make sim-reset-requests-bad``).
    * - D7
      - The specification opens every clock gate in shift mode, though the spare gates have their test enable tied low, and the interface does not require the reset ports to be high in shift mode.

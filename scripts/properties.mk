@@ -1,7 +1,7 @@
 PROPERTY_DIR ?= build/properties
 PROPERTY_TIMEOUT ?= 900
 
-.PHONY: properties properties-bad properties-open sim-lock-resets-bad sim-lock-cfg-resets sim-lock-cfg-resets-bad
+.PHONY: properties properties-bad sim-lock-resets-bad sim-lock-cfg-resets sim-lock-cfg-resets-bad
 
 # properties of the RTL; an unproved, undecided or timed-out proof fails the target
 properties:
@@ -12,11 +12,6 @@ properties:
 properties-bad:
 	python3 formal/prove_properties.py formal/properties.txt --design design.json --out $(PROPERTY_DIR)/bad \
 	  --expect fails --timeout $(PROPERTY_TIMEOUT)
-
-# properties that the RTL does not meet yet, outside CI
-properties-open:
-	python3 formal/prove_properties.py formal/properties_open.txt --design design.json --out $(PROPERTY_DIR)/open \
-	  --timeout $(PROPERTY_TIMEOUT)
 
 # the lock_resets run on a register file whose held writes are not released by the closing port, so the core
 # reset waits for the update or never asserts; the run must fail on the reset windows or the reads after them
