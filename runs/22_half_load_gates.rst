@@ -61,10 +61,26 @@ The margin of the aim is 0.57 point, about 0.25 mW of power that runs alike at b
 
 Sign-off of run 26: setup +0.134 ns and hold +0.028 ns (run 24: +0.189 and +0.048), cell area 527,818 um2 (524,599), 40,525 cells after synthesis. The flow's synthesis of the new RTL gives 418,061 um2 of logic (``make synth``), 22.3% below release 1.2. The outline stays frozen, although the synthesis report would now derive a core of 162 rows by 5,103 sites. The first whole run failed only the rebuilt check, because the committed views were those of run 24. The views of run 26 were committed (c38f3eb) before the release run.
 
+Sign-off of the release
+-----------------------
+
+::
+
+   SIGNOFF PASS vsync: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   compare_builds: PASS 8 results equal
+
+The whole sign-off run with ``--release`` on commit c38f3eb (the views of run 26 committed) gave the first two lines. Run 27 is ``make signoff`` in a clean clone of c38f3eb at the flow's fixed 8 threads: the command gave ``SIGNOFF PASS vsync: 30 passed``, every own check passed with the same power figures, and ``make compare-builds`` found its netlist, DEF, extraction, GDS, abstract and Liberty models equal to run 26's.
+
 Mutation draw
 -------------
 
 The draw comes from the text of each expression, so the new RTL drew new mutants. The sign-off check passes its bars with four survivors. 0 (``carrier_ok`` never reset) and 16 (the test enable of bank 0's slope gate inverted) are proved by ``make mutant-proofs``. 97 (``u_map_reader.read`` stuck at 1) and 111 (a term of ``front_hold_change`` inverted) change only when the map SRAM is read again at its held address or a unit clock stays open longer, which no port shows, but neither proof is decided (formal/mutants_open.txt, signoff/pending). The earlier draw's survivor 110 (``tracker_pending`` inverted) is no longer equivalent behind its gate: a copy of the RTL with that register inverted fails 10 of the 12 bench runs, and its proof entry now expects a difference.
+
+The gap clock's bound
+---------------------
+
+The bound of ``u_gap_gate`` with both resets free (design review L13) had timed out at 900 s in run record 21, and again at 300 s on the new RTL. Its checker cut only the copy of ``lock_changed`` that the register file sees, while the lock detection's own request still used the real signal, so it demanded that a real change of ``LOCK_STATUS`` never open the gate outside the gap window, which the specification allows in the cycle of the change. The checker now counts that cycle as a cause whatever the configuration reset, holds ``lock_changed`` to a real change of ``LOCK_STATUS``, and frees the register file's event raises in place of ``lock_changed``. Property ``gap-gate-bound`` then proves the bound over the whole design with both resets free in about 20 s (``make properties``), and ``make properties-bad`` rejects a pass bit stuck at 1 and the enable of release 1.2. The entry with the configuration port held out of reset and ``make properties-open`` were removed.
 
 The ``cfg_clk`` arrival
 -----------------------

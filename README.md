@@ -4,7 +4,7 @@ Vernonia-SYNC is the synchronisation engine of a multistatic OFDM radar node. It
 
 ![placement by unit; the black squares are the spare-cell islands](runs/placement_units.png)
 
-The main branch holds the candidate for release 2.0, an area-recovered derivative of release 1.2: the lock detection of ECO 1 is in its RTL, its logic area is 21.6% below release 1.2's, it carries 1,312 spare cells for metal-only changes, and its die is 2,474.40 x 623.70 um (1,543,283 um2, 10.1% below releases 1.x). The whole sign-off run with `--release` gives `SIGNOFF PASS` on it (run record 21), and `make signoff` repeated in a clean clone gives equal results. Release 2.0 is not released yet: half-load power is 59.23% of full load, inside the specification's 60% but above the release's aim of 57% (signoff/pending, run record 21).
+Release 2.0 is an area-recovered derivative of release 1.2: the lock detection of ECO 1 is in its RTL, its logic area is 22.3% below release 1.2's, it carries 1,312 spare cells for metal-only changes, and its die is 2,474.40 x 623.70 um (1,543,283 um2, 10.1% below releases 1.x). Every register of its sequencer, reference loader and register file sits behind a clock gate, so half-load power is 56.43% of full load, within the release's aim of 57%, and idle 2.71%. The whole sign-off run with `--release` gives `SIGNOFF PASS` on it (run record 22), and `make signoff` repeated in a clean clone gives equal results.
 
 ## Releases
 
@@ -14,61 +14,62 @@ The main branch holds the candidate for release 2.0, an area-recovered derivativ
 | 1.1 | 43eb52f (design and flow of commit 2be983e) | 17, 18 | SIGNOFF PASS 30; setup +0.088 ns, hold +0.011 ns; full load 27.892 mW, half load 56.93%, idle 5.7%; port-register skew 0.419 ns | `git checkout 43eb52f && make signoff` |
 | 1.2, first build | 6d94293 (ECO 1 of commit 38491b0 on release 1.1) | 19 | SIGNOFF PASS 30 (vsync) and 31 (vsync_eco1); ECO 1: 994 cells added, 173 removed, none moved or resized; setup +0.093 ns, hold +0.021 ns; full load 27.965 mW, half load 57.04% (aim 57% missed), idle 5.9%; port-register skew 0.415 ns; superseded by the build below | `git checkout 6d94293 && make signoff` (ends at `make eco1-targets`, half load 57.04%) |
 | 1.2 | a14e7fd (ECO 1 of commit d50bce9 on release 1.1) | 19, 20 | SIGNOFF PASS 30 (vsync) and 31 (vsync_eco1); ECO 1: 1,032 cells added, 175 removed, none moved or resized; setup +0.093 ns, hold +0.031 ns; full load 27.931 mW, half load 56.98%, idle 5.8%; port-register skew 0.413 ns | `git checkout a14e7fd && make signoff` |
+| 2.0 | the commit whose message begins "Release 2.0" (design, flow and views of commit c38f3eb) | 21, 22 | SIGNOFF PASS 31; logic area 418,061 um2 (-22.3%), die 1,543,283 um2, 1,312 spare cells; setup +0.134 ns, hold +0.028 ns; full load 24.326 mW, half load 56.43%, idle 2.71%; port-register skew 0.388 ns | `git checkout` that commit `&& make signoff` |
 
-Release 2.0 has no release commit yet (see above). Each release was signed off against the limits of its time, held in its own commit's signoff/ folder, and is rebuilt from its own commit. Release 1.2's ECO scripts, patch and sign-off configuration of `vsync_eco1` exist only there.
+Each release was signed off against the limits of its time, held in its own commit's signoff/ folder, and is rebuilt from its own commit. Release 1.2's ECO scripts, patch and sign-off configuration of `vsync_eco1` exist only there.
 
 ## Targets and results
 
-The figures are those of run 24, `make signoff` on commit e5c8a8d in the main build folder, judged by the sign-off command (figures in runs/signoff.csv) and by the project's own checks, and run 25, the same in a clean clone, gave equal results (`make compare-builds`, 8 of 8). The whole sign-off run with `--release` on commit 53fdd70, after the views of run 24 were committed, gave `SIGNOFF PASS vsync: 31 passed` with the record check 18 of 18. Release 1.2's figures are those of run 22 (run record 20).
+The figures are those of run 26, `make signoff` on commit aad070c in the main build folder, judged by the sign-off command (figures in runs/signoff.csv) and by the project's own checks. The whole sign-off run with `--release` on commit c38f3eb, after the views of run 26 were committed, gave `SIGNOFF PASS vsync: 31 passed` with the record check 18 of 18. Run 27, `make signoff` in a clean clone of c38f3eb, gave `SIGNOFF PASS` and passed every own check, and `make compare-builds` found its results equal to run 26's, 8 of 8. Release 1.2's figures are those of run 22 (run record 20).
 
-| target | specification or release aim | release 1.2 (run 22) | release 2.0 (run 24) | source |
+| target | specification or release aim | release 1.2 (run 22) | release 2.0 (run 26) | source |
 |---|---|---|---|---|
 | throughput | 1 subcarrier per cycle | 1.000 | 1.000 | bench run `workload` |
 | correction latency | at most 12 cycles | 11 | 11 | every bench run |
 | tracker updates after the last beat | at most 128 cycles (110 at `NUM_TX` 6) | 44 (83 at 6) | 50 (101 at 6) | bench runs, `make sim-gap` |
 | bit-exact output against the model | every run | 11 runs on RTL, synthesised and final netlists | 12 runs (and `lock_resets`) on RTL, synthesised and final netlists | sign-off bench and gatesim |
-| line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off coverage, three exclusions with reasons |
-| mutants caught | 85% (control 70%) | 90% (control 85%) | 93.3% (control 80%); survivors 0, 13, 108, 110 proved by `make mutant-proofs`, 101 and 107 unproved | sign-off mutants, formal/ |
-| logic area at synthesis | at least 10% (aim 15%) below release 1.2 | 538,062 um2, 42,485 cells | 422,009 um2 (-21.6%), 32,616 cells | `make synth`, specification "Size and floorplan" |
-| placed cells | about 31,000 | 48,211 | 38,546 (with 1,312 spare cells) | sign-off size and placement |
+| line and branch coverage | 90% | 100%, 100% | 99.86%, 99.60% (two branches of the map reader's pre-read count not reached) | sign-off coverage, three exclusions with reasons |
+| mutants caught | 85% (control 70%) | 90% (control 85%) | 93.3% (control 90%); survivors 0 and 16 proved by `make mutant-proofs`, 97 and 111 unproved | sign-off mutants, formal/ |
+| logic area at synthesis | at least 10% (aim 15%) below release 1.2 | 538,062 um2, 42,485 cells | 418,061 um2 (-22.3%), 32,208 cells (422,009 um2 at the RTL freeze) | `make synth`, specification "Size and floorplan" |
+| placed cells | about 31,000 | 48,211 | 38,600 (with 1,312 spare cells) | sign-off size and placement |
 | die | at most 1,660,000 um2, 4:1 at 53% | 1,716,807 um2 | 1,543,283 um2 (2,474.40 x 623.70 um) | sign-off goals |
 | spare cells | 64 flops, 8 gates, 600 gates, 400 buffers | none | all, in 8 islands, unconnected | `make check-spares` |
-| setup, slow corner, extracted | no violation | +0.093 ns | +0.189 ns | sign-off slack |
-| hold, all corners, extracted | no violation | +0.031 ns | +0.048 ns | sign-off slack |
+| setup, slow corner, extracted | no violation | +0.093 ns | +0.134 ns | sign-off slack |
+| hold, all corners, extracted | no violation | +0.031 ns | +0.028 ns | sign-off slack |
 | timing exceptions | no new one | 4 | 4 | sign-off exceptions |
 | DRC, LVS, antennas, routing, equivalence, crossings | clean | clean | clean | sign-off |
-| port-register skew | 0.5 ns (aim 0.40 ns) | 0.413 ns | 0.393 ns | sign-off clocks |
-| clock insertion delay, skew, slew | (figures) | 2.36 ns, 0.91 ns, 126 ps | 2.56 ns, 0.81 ns, 85 ps | sign-off clocks |
-| IR drop | at most 3% per rail | 0.07% | 0.072% | sign-off ir |
-| full-load standard-cell power | at most release 1.2's 27.931 mW | 27.931 mW | 25.406 mW | `make power-reports`, `make power-targets` |
-| half-load power | at most 60% (aim 57%) of full load | 56.98% | 59.23% (15.047 mW), aim missed | `make power-targets` |
-| idle power | at most 15% (aim 10%) of full load | 5.8% | 6.9% (1.744 mW) | `make power-targets` |
-| flops behind clock gates | at least 90% | 94.45% | 93.49% of 2,890 (spare flops apart) | `make gated-share` |
-| scan | every flop on a chain, chains within 10% of their mean | 3,334 of 3,334; 123 to 500 flops | 2,890 of 2,890; 361 or 362 flops on each of 8 chains | `make scan-shift`, scan stage report |
+| port-register skew | 0.5 ns (aim 0.40 ns) | 0.413 ns | 0.388 ns | sign-off clocks |
+| clock insertion delay, skew, slew | (figures) | 2.36 ns, 0.91 ns, 126 ps | 2.82 ns, 0.92 ns, 81 ps | sign-off clocks |
+| IR drop | at most 3% per rail | 0.07% | 0.060% | sign-off ir |
+| full-load standard-cell power | at most release 1.2's 27.931 mW | 27.931 mW | 24.326 mW | `make power-reports`, `make power-targets` |
+| half-load power | at most 60% (aim 57%) of full load | 56.98% | 56.43% (13.727 mW) | `make power-targets` |
+| idle power | at most 15% (aim 10%) of full load | 5.8% | 2.71% (0.659 mW) | `make power-targets` |
+| flops behind clock gates | at least 90% | 94.45% | 98.65% of 2,897 (spare flops apart) | `make gated-share` |
+| scan | every flop on a chain, chains within 10% of their mean | 3,334 of 3,334; 123 to 500 flops | 2,897 of 2,897; 362 or 363 flops on each of 8 chains | `make scan-shift`, scan stage report |
 | hand-off SDC | same slacks, slow, typical and fast | 0.00 ps | 0.00 ps at all six files | `make check-handoff-sdc` |
-| hand-off views | checked | pass | LEF, pins and test top pass (within 2.9 ps of flat timing) | `make check-views` |
-| standard-cell area | | 643,673 um2 | 524,599 um2 | sign-off |
-| `make signoff` from a clean clone | equal results | equal (8 of 8) | equal (8 of 8) | `make compare-builds` |
+| hand-off views | checked | pass | LEF, pins and test top pass (within 5.3 ps of flat timing) | `make check-views` |
+| standard-cell area | | 643,673 um2 | 527,818 um2 | sign-off |
+| `make signoff` from a clean clone | equal results | equal (8 of 8) | equal (8 of 8, run 27) | `make compare-builds` |
 
-`make signoff` of runs 24 and 25 began before `make power-targets`, `make sim-lock-cfg-resets` and `make check-views` were part of it. They were run afterwards on run 24: the first fails on half load as above, and the other two pass.
+Run 26's first sign-off run failed only its rebuilt check, because the committed views were still those of run 24. The views of run 26 were then committed (c38f3eb).
 
 ## Status
 
-Closed for release 2.0: ECO 1 in the sources, the area recovery (21.6% against the target of 10% and the aim of 15%), the outline at the new ceiling, spare cells with their check, scan chains of equal length, the port-register skew aim, the whole sign-off, tests for design review L1 (`lock_resets`, `make sim-lock-cfg-resets`) and L2 (property `lock-cancel`), the fix of two faults they found (a held write lost at a configuration reset, the gap clock held open during one), the review of the derivative (D1 to D9), the integration notes and the hand-off views of run 24.
+Closed for release 2.0: ECO 1 in the sources, the area recovery (22.3% against the target of 10% and the aim of 15%), the outline at the new ceiling, spare cells with their check, scan chains of equal length, the port-register skew aim, the half-load aim (56.43% against 57%, run record 22), the whole sign-off, tests for design review L1 (`lock_resets`, `make sim-lock-cfg-resets`) and L2 (property `lock-cancel`), the fix of two faults they found (a held write lost at a configuration reset, the gap clock held open during one), the review of the derivative (D1 to D9, with a run for each of D1 to D4 and D6 in `make sim-reset-requests`), the bound of the gap clock with both resets free (property `gap-gate-bound`), the integration notes and the hand-off views of run 26.
 
 Open and weaknesses:
 
-- Half-load power is 59.23% of full load against the release's aim of 57%. About 3.7 mW runs alike at both loads. A first attempt, clock gates on the sequencer's slow registers, reached 58.4% at the tree stage but missed setup by 0.99 ns and was not landed (run record 21, signoff/pending). Release 2.0 is therefore not released.
-- Design review D1 to D4 needed no RTL change; their rules are now in the interface, and `make sim-reset-requests` (in CI and `make signoff`) runs a case for each, with held gain writes against both resets (D6). The D2 case of a write and a read both accepted at e3 is not run, since the bench's master has one transfer outstanding at a time.
-- The bound of the gap clock with both resets free is undecided (900 s time-out), and no run places a held gain write against a reset (D6).
-- Survivors 101 (`gap_hold` bit 0 inverted) and 107 (`select_3` never reset) and release 1.1's `clear_all` survivor have no test and no proof: induction over the whole design leaves bits unproved (`make mutant-proofs-open`).
-- The `cfg_clk` registers arrive 0.41 ns later than the `clk` registers at the slow corner, though the clock stage balances them at placement estimates. Every path between the two clocks meets timing.
+- Mutation survivors 97 (`u_map_reader.read` stuck at 1) and 111 (a term of the sequencer's `front_hold_change` inverted) have no test and no proof. Each changes only a repeated SRAM read or how long a unit clock stays open, which no port shows, but the proofs are undecided (formal/mutants_open.txt, signoff/pending). The unproved survivors of earlier draws (`gap_hold` bit 0 inverted, `select_3` and `clear_all` never reset) stay undecided on the new RTL.
+- Six of the new clock gates have no proof of exactness (the reference loader's port gate, the quotient-buffer stage gates, the rotator's ring entries and stage data gates); they rest on the bench (run record 22). The map reader's pipeline-gate proof assumes `test_mode` low.
+- Two branches of the map reader's pre-read count (a stream that starts during a pre-read) are no longer reached by the bench, since that register is now clocked only during a pre-read.
+- The D2 case of a write and a read both accepted at e3 of a core reset is not run, since the bench's master has one transfer outstanding at a time.
+- The `cfg_clk` registers arrive 0.71 ns later than the `clk` registers at the slow corner, because the clock stage balances the two on placement estimates and the `clk` tree comes out faster once extracted (run record 22). Every path between the two clocks meets timing.
 - Electromigration of the clock nets is not checked by the sign-off command or by the project (design review C1).
 - `make fourstate` simulates the RTL, not the final netlist. Scan capture is not timed and no test patterns exist. The project's power simulation runs the final netlist from a zero start only.
 
 ## RTL freeze
 
-The RTL of release 2.0 is frozen from commit 293c27a, with the outline of the specification's section "RTL freeze": die 2,474.40 x 623.70 um (1,543,283 um2), core 2,464.80 x 616.14 um. An RTL change from here on needs a reason from a report, a review or a failing test. The RTL of releases 1.x was frozen earlier with the outline 2,610.24 x 657.72 um.
+The RTL of release 2.0 is frozen from commit 293c27a, with the outline of the specification's section "RTL freeze": die 2,474.40 x 623.70 um (1,543,283 um2), core 2,464.80 x 616.14 um. An RTL change from here on needs a reason from a report, a review or a failing test. The clock gates of commit aad070c came after the freeze, with the power reports of run record 21 as their reason, and left the outline unchanged. The RTL of releases 1.x was frozen earlier with the outline 2,610.24 x 657.72 um.
 
 ## Tools
 
@@ -78,7 +79,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (489 s from a clean clone of commit e4f9a7c with an empty `HOME`): model tests, lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant proofs, the RTL properties, the held writes against a configuration reset and the gated share |
+| `make ci` | the test command that CI runs (421 s from a clean clone of commit 7883b4c with an empty `HOME`): model tests, lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant and gate proofs, the RTL properties, the held writes and requests against resets and the gated share |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make sim-gap` | the workload at `NUM_TX` 2 and 6, outside the sign-off bench |
@@ -89,10 +90,11 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make compare-builds COMPARE_FLOW_DIR=...` | the final results of this build against another build's, such as a clean clone's |
 | `make check-views`, `make pin-map`, `make clock-arrival`, `make scan-port-timing` | the views read as the integrator reads them, and the pin map, clock insertion delays and scan-port timing of the integration notes |
 | `make handoff-sdc`, `make check-handoff-sdc` | the self-contained SDC of each mode and corner (part of `make views`), and its check against the project's constraints |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run of signoff/vsync.toml (recording its figures in runs/signoff.csv), then the own checks: the hand-off SDC and view checks, four-state, the held writes against a configuration reset, scan shift through every chain of the final netlist, gated share, the spare cells, the power ratios, the three power reports and the release's power targets |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run of signoff/vsync.toml (recording its figures in runs/signoff.csv), then the own checks: the hand-off SDC and view checks, four-state, the held writes and requests against resets, scan shift through every chain of the final netlist, gated share, the spare cells, the power ratios, the three power reports and the release's power targets |
 | `make check-spares`, `make power-targets`, `make sim-lock-cfg-resets` | each own check alone; each has a `-bad` target that must fail on a spoiled input |
-| `make properties`, `make properties-open` | properties of the RTL proved with SymbiYosys (in CI), and those still undecided |
+| `make properties` | properties of the RTL proved with SymbiYosys (in CI) |
 | `make mutant-proofs`, `make mutant-proofs-open` | the equivalence proofs of the mutation survivors (formal/mutants.txt, in CI), and those whose proof over the whole design is still open (formal/mutants_open.txt, outside CI) |
+| `make gate-proofs`, `make sim-reset-requests` | the exactness proofs of the new clock gates (formal/gates.txt), and the runs of held writes and requests against resets (design review D1 to D4 and D6); each has a `-bad` target that must fail on spoiled inputs |
 
 ## Layout of the repository
 
@@ -107,5 +109,5 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| views/ | committed abstract and Liberty models of run 24 |
+| views/ | committed abstract and Liberty models of run 26 |
 | runs/ | run table, run records and the placement and clock-tree pictures |
