@@ -14,7 +14,7 @@ Release 2.0 is an area-recovered derivative of release 1.2: the lock detection o
 | 1.1 | 43eb52f (design and flow of commit 2be983e) | 17, 18 | SIGNOFF PASS 30; setup +0.088 ns, hold +0.011 ns; full load 27.892 mW, half load 56.93%, idle 5.7%; port-register skew 0.419 ns | `git checkout 43eb52f && make signoff` |
 | 1.2, first build | 6d94293 (ECO 1 of commit 38491b0 on release 1.1) | 19 | SIGNOFF PASS 30 (vsync) and 31 (vsync_eco1); ECO 1: 994 cells added, 173 removed, none moved or resized; setup +0.093 ns, hold +0.021 ns; full load 27.965 mW, half load 57.04% (aim 57% missed), idle 5.9%; port-register skew 0.415 ns; superseded by the build below | `git checkout 6d94293 && make signoff` (ends at `make eco1-targets`, half load 57.04%) |
 | 1.2 | a14e7fd (ECO 1 of commit d50bce9 on release 1.1) | 19, 20 | SIGNOFF PASS 30 (vsync) and 31 (vsync_eco1); ECO 1: 1,032 cells added, 175 removed, none moved or resized; setup +0.093 ns, hold +0.031 ns; full load 27.931 mW, half load 56.98%, idle 5.8%; port-register skew 0.413 ns | `git checkout a14e7fd && make signoff` |
-| 2.0 | the commit whose message begins "Release 2.0" (design, flow and views of commit c38f3eb) | 21, 22 | SIGNOFF PASS 31; logic area 418,061 um2 (-22.3%), die 1,543,283 um2, 1,312 spare cells; setup +0.134 ns, hold +0.028 ns; full load 24.326 mW, half load 56.43%, idle 2.71%; port-register skew 0.388 ns | `git checkout` that commit `&& make signoff` |
+| 2.0 | a40ebd7 (design, flow and views of commit c38f3eb) | 21, 22 | SIGNOFF PASS 31; logic area 418,061 um2 (-22.3%), die 1,543,283 um2, 1,312 spare cells; setup +0.134 ns, hold +0.028 ns; full load 24.326 mW, half load 56.43%, idle 2.71%; port-register skew 0.388 ns | `git checkout a40ebd7 && make signoff` |
 
 Each release was signed off against the limits of its time, held in its own commit's signoff/ folder, and is rebuilt from its own commit. Release 1.2's ECO scripts, patch and sign-off configuration of `vsync_eco1` exist only there.
 
