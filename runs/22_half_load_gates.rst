@@ -57,6 +57,17 @@ standard cells, full load                         25.406           24.326
 standard cells, idle                              1.744 (6.9%)     0.659 (2.71%)
 ================================================= ================ ================
 
+Against release 1.2 (run 22 of run record 20, the same power runs on its routed design):
+
+================================ ================== ====================== ================
+standard cells, mW               release 1.2        release 2.0 (run 26)   limit or aim
+================================ ================== ====================== ================
+full load                        27.931             24.326                 at most 27.931
+half load                        15.914 (56.98%)    13.727 (56.43%)        at most 57%
+idle                             1.619 (5.8%)       0.659 (2.71%)          at most 10%
+flops behind gates               94.45% of 3,334    98.65% of 2,897        at least 90%
+================================ ================== ====================== ================
+
 The margin of the aim is 0.57 point, about 0.25 mW of power that runs alike at both loads. What still runs alike is the map reads (0.74 mW with 0.20 mW of clock below its gates), the reference loader's port register (0.44 mW with 0.14 mW of clock), the branches below the unit gates (0.38 mW), the fine-gate cells (0.32 mW) and the tree ahead of the gates (0.34 mW).
 
 Sign-off of run 26: setup +0.134 ns and hold +0.028 ns (run 24: +0.189 and +0.048), cell area 527,818 um2 (524,599), 40,525 cells after synthesis. The flow's synthesis of the new RTL gives 418,061 um2 of logic (``make synth``), 22.3% below release 1.2. The outline stays frozen, although the synthesis report would now derive a core of 162 rows by 5,103 sites. The first whole run failed only the rebuilt check, because the committed views were those of run 24. The views of run 26 were committed (c38f3eb) before the release run.
