@@ -28,7 +28,7 @@ ci-function:
 # ci-flow runs synthesis through global placement, the early sign-off run on
 # the placed database and the floorplan check, and mutant-proofs the
 # equivalence of the mutants that the bench cannot catch
-ci: model-test ci-function ci-flow fourstate mutant-proofs gate-proofs properties sim-lock-cfg-resets sim-reset-requests
+ci: model-test ci-function ci-flow fourstate mutant-proofs gate-proofs properties sim-lock-cfg-resets sim-reset-requests sim-preread
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v build/flow/pnr/global_place.odb"
 
 # the whole sign-off from a clean checkout: the flow to GDS, the hand-off
@@ -46,6 +46,7 @@ signoff: final
 	$(MAKE) fourstate || failed="$$failed fourstate"; \
 	$(MAKE) sim-lock-cfg-resets || failed="$$failed sim-lock-cfg-resets"; \
 	$(MAKE) sim-reset-requests || failed="$$failed sim-reset-requests"; \
+	$(MAKE) sim-preread || failed="$$failed sim-preread"; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL)/vsync.v || failed="$$failed scan-shift"; \
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v $(FINAL)/vsync.odb" || failed="$$failed gated-share"; \
 	$(MAKE) check-spares PLACED_ODB=build/flow/pnr/place.odb FINAL_ODB=$(FINAL)/vsync.odb || failed="$$failed check-spares"; \

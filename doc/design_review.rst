@@ -207,7 +207,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A ``LOCK_LIMIT`` or ``LOCK_CTRL`` write held during an update meets a core reset, which must assert by e5, or a configuration reset.
      - high
      - The specification states that the held write meets a reset as a held gain write does: the closing of the port for a core reset releases it and it is performed before the ``clk`` domain's reset. A configuration reset performs it completely when the update is done, the rule for a write whose request has reached the register file. The register file copies a held write's address, data and strobes when it first holds it and performs the write from that copy, acknowledging it only while its own request is still raised, and a later request waits behind it.
-     - bench run ``lock_resets``: each register held, with the core reset alone and both resets together at their minimum lengths placed in every ``cfg_clk`` cycle from the write's handshake to gap cycle 112, so the sweep covers the hold for any L and T that meet the gap schedule. It rejects a register file whose closing port does not release the write (``make sim-lock-resets-bad``). Run ``lock_cfg_resets`` places the configuration reset alone from 4 to 112 cycles after the handshake and passes at every place (``make sim-lock-cfg-resets``, outside the sign-off bench, which holds twelve runs). It rejects a register file that discards the copy at a configuration reset, with the write lost at every place from 4 to 38 (``make sim-lock-cfg-resets-bad``). Held gain writes take the same copy and stall condition and are placed against both resets by the runs of D6. Places 0 and 2 are not run, since the model's two timing bounds disagree there on whether the request has reached the register file.
+     - bench run ``lock_resets``: each register held, with the core reset alone and both resets together at their minimum lengths placed in every ``cfg_clk`` cycle from the write's handshake to gap cycle 112, so the sweep covers the hold for any L and T that meet the gap schedule. It rejects a register file whose closing port does not release the write (``make sim-lock-resets-bad``). Run ``lock_cfg_resets`` places the configuration reset alone from 4 to 112 cycles after the handshake and passes at every place (``make sim-lock-cfg-resets``, outside the sign-off bench). It rejects a register file that discards the copy at a configuration reset, with the write lost at every place from 4 to 38 (``make sim-lock-cfg-resets-bad``). Held gain writes take the same copy and stall condition and are placed against both resets by the runs of D6. Places 0 and 2 are not run, since the model's two timing bounds disagree there on whether the request has reached the register file.
    * - L2
      - ``ACTIVE(t)`` cleared after t's slot and set again before ``SYMBOL`` commits a pass judged on states that the activation has cleared.
      - high

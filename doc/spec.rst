@@ -694,6 +694,7 @@ crossing_resets   a register file read or write met by each reset alone and both
 lock_event_resets a held ``LOCK_CTRL`` write that sets every ``LOCKED`` bit, met by the core reset in every ``cfg_clk`` cycle from its handshake to gap cycle 112, with ``IRQ_STATUS`` and ``irq`` checked after each release (D4)
 gain_resets       ``lock_resets`` with held gain writes (D6)
 gain_cfg_resets   ``lock_cfg_resets`` with held gain writes, whose values serve the next update (D6)
+preread           late maps taken at gap cycles 124 to 127, so that the next symbol's pass starts while the map reader's pre-read still has one to three reads to issue; the symbol is dropped with ``MAP_LATE`` and its pass goes out (``make sim-preread``)
 ================= ====================================================================================
 
 ``make sim-reset-requests-bad`` runs them on spoiled RTL, and each must fail: ``held_requests`` on a register file that acknowledges the copy of a held write and on a slave whose request survives a configuration reset, ``crossing_resets`` and ``lock_event_resets`` on a slave that asserts the ``clk`` domain's reset without waiting for the response, ``gain_resets`` on the register file of ``make sim-lock-resets-bad`` and ``gain_cfg_resets`` on that of ``make sim-lock-cfg-resets-bad``. ``make properties`` proves properties of the RTL with SymbiYosys: the cancel rule of "Lock detection" (design review L2) in the tracker's scope at ``NUM_TX`` of 2 and 6, and the bound on the gap clock of "Power and clock gating" over the whole design with both resets free (design review L13). The project's own checks cover what the sign-off command does not: ``make fourstate`` (an Icarus run from an all-unknown start in which no control output may be unknown after the resets), ``make gated-share`` (the share of flops behind clock gates, at least 90%), ``make scan-shift`` (a shift simulation through every chain of the stitched netlist) and ``make check-spares`` (see "Spare cells"). Each has a target ending in ``-bad`` that runs it on a spoiled input and must fail. The spare flops are counted apart by ``make gated-share``, since their gates never open, and ``make scan-shift`` leaves them out of the flops that the chains must hold.

@@ -1430,6 +1430,47 @@ def build_lock_event_resets(name, num_tx, seed):
     return run
 
 
+# maps taken so late that the first beat of the next symbol meets the pre-read of that map, which cuts the pre-read
+# short. The symbol is dropped with MAP_LATE, and the pass beside it takes its first entries from the pre-read of
+# the owned map at gap cycle 120. Takes at gap cycles 124 to 126 meet a beat at 128 with 1 to 3 entries left, and
+# the take at 127 meets a beat at 130.
+PREREAD_CUTS = ((124, 0), (125, 0), (126, 0), (127, 2))
+
+
+def build_preread(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    scene = Scene(num_tx, run.rng, interleaved_layout(num_tx), [random_link(run.rng) for _ in range(num_tx)])
+    errors = event_mask("MAP_LATE", "SHORT_GAP")
+    first, begin = start_engine(run, scene, 64, run.all, errors)
+    current = [first]
+
+    def send(start, map_at=MAP_DELAY):
+        end = symbol(run, scene, start, current[0])
+        current[0] = scene.reference()
+        run.send_map(start + map_at, current[0])
+        return end
+
+    for _ in range(2):
+        send(begin)
+        begin += PERIOD
+
+    for take, delay in PREREAD_CUTS:
+        send(begin, map_at=take)
+        begin += PERIOD + delay
+        send(begin)
+        run.irq(begin + 300)
+        run.read(begin + 308, model.IRQ_STATUS)
+        run.read(begin + 340, model.SYMBOLS)
+        run.write(begin + 372, model.IRQ_STATUS, errors)
+        begin += PERIOD
+        for _ in range(2):
+            send(begin)
+            begin += PERIOD
+
+    run.end(disable_and_flush(run, begin - PERIOD, run.all))
+    return run
+
+
 RUNS = (
     ("workload", build_workload),
     ("halfload", build_halfload),
@@ -1452,6 +1493,7 @@ def generate(num_tx, seed, folder, only=None):
     plan += [("held_requests", build_held_requests, num_tx), ("crossing_resets", build_crossing_resets, num_tx),
              ("lock_event_resets", build_lock_event_resets, num_tx), ("gain_resets", build_gain_resets, num_tx),
              ("gain_cfg_resets", build_gain_cfg_resets, num_tx)]
+    plan += [("preread", build_preread, num_tx)]
     for number, (name, builder, count) in enumerate(plan):
         if only and name not in only:
             continue

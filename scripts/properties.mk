@@ -85,6 +85,14 @@ sim-reset-requests: $(SIM_BUILD)/rtl/Vvsync_tb
 	done; \
 	exit $$failed
 
+# passes that start while the pre-read of a late map still issues reads, outside the sign-off bench
+.PHONY: sim-preread
+
+sim-preread: $(SIM_BUILD)/rtl/Vvsync_tb
+	@failed=0; \
+	$(call sim_run,$<,+test=preread); \
+	exit $$failed
+
 # spoiled copies of one RTL file each. Sed expressions that hold a comma are passed by variable name.
 SPOILED_RTL_DIR = $(SIM_BUILD)/spoiled_rtl
 SPOIL_COPY_ACKNOWLEDGED = s/end else if (act \&\& (held_live || !held)) begin/end else if (act) begin/

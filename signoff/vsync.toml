@@ -99,6 +99,11 @@ text = ["assign reset_out_n = test_mode ? reset_in_n : stages[1];"]
 reason = "the reset bypass of test mode; the functional runs hold test_mode at 0, and the scan shift simulation of the final netlist runs with it at 1"
 
 [[coverage.exclude]]
+module = "map_reader"
+text = ["end else if (issue_preread) begin"]
+reason = "the pre-read count is clocked only while a pre-read starts or runs, so with test_mode at 0 a clocked cycle without step or preread_start always issues a read and the implicit else of this arm is reached only in test mode, whose open gate loads the same values (gate proof preread-gate)"
+
+[[coverage.exclude]]
 module = "rotator"
 text = ["12: micro_angle = 14'd3;", "default: micro_angle = 14'd1;"]
 reason = "micro_angle is called only with the constant step numbers 0 to 11 of the residual chain, so entry 12 and the default are never selected"
