@@ -611,7 +611,7 @@ The reference loader's word counter and skip flag load only on an accepted word,
 
 The register file's acknowledge, the flags of a held write and bits 0 to 6 of the pending events are behind ``u_handshake_gate``. It opens while a request is raised or acknowledged, a write is held, a configuration reset meets a live copy, or an event is raised or pending. The ``cfg_clk`` side takes a pending event at its next edge, so outside a configuration reset an event keeps the gate open for at most three cycles.
 
-``make gate-proofs`` proves for the eight gates of the sequencer, ``u_status_gate`` and ``u_pulse_gate`` of the loader, ``u_handshake_gate`` of the register file, ``u_flag_gate`` of the quotient-buffer control and ``u_preread_gate`` and ``u_pipeline_gate`` of the map reader that forcing the gate open changes no register or output of its unit. The sequencer's proofs assume that ``map_available`` implies ``map_holding`` and that a nonzero ``activate`` implies ``request_open``, which the same target proves in the loader and the register file, and the pipeline gate's proof holds ``test_mode`` at 0.
+``make gate-proofs`` proves for the eight gates of the sequencer, ``u_status_gate`` and ``u_pulse_gate`` of the loader, ``u_handshake_gate`` of the register file, ``u_flag_gate`` of the quotient-buffer control and ``u_preread_gate`` and ``u_pipeline_gate`` of the map reader that forcing the gate open changes no register or output of its unit. The sequencer's proofs assume that ``map_available`` implies ``map_holding`` and that a nonzero ``activate`` implies ``request_open``, which the same target proves in the loader and the register file, and the pipeline gate's proof holds ``test_mode`` at 0. The gates that are load enables are proved by what their registers keep. Whenever a read, write or active flag of a quotient-buffer stage is set, the stage's payload behind ``u_stage_1_gate`` to ``u_stage_3_gate`` equals a copy loaded in every cycle, and so do the SRAM pins, the correlator's inputs and the previous quotient of a read. The loader with ``u_port_gate`` gives the same outputs as the loader before its word counter took that gate, with the select, address and data compared only in the cycles that read them (a write, and for the select also a pending commit) and with ``test_mode`` held at 0. The rotator's ring and live bits give the same ``m_axis_corr_tvalid``, ``tlast`` and ``tuser`` as a ten-stage shift of the pass fields, for any pattern of ``pass_valid``, proved by one step of induction on the ring's pointer and entry invariant. The rotator's stage data gates, enabled by the live bits, have no proof of their own and rest on the bench.
 
 Standard-cell power is measured on the routed design with extracted parasitics at the typical corner for three testbench runs: full load (all transmitters active), half load (``NUM_TX / 2`` transmitters active, rounded down, so one of two) and idle (clocks running, no symbols). Idle must be at most 15% and half load at most 60% of full load.
 

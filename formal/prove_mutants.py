@@ -48,12 +48,15 @@ def elaborate(scope, files, folder, timeout):
     return netlist
 
 
-# a safety property of one netlist, from a start of zeros, by property-directed reachability
-def check_property(netlist, top, work, name, timeout):
+# a safety property of one netlist, from a start of zeros, by property-directed reachability, or by
+# k-induction of the given depth where the checker carries its own inductive invariant
+def check_property(netlist, top, work, name, timeout, induction=0):
     folder = os.path.join(work, f"{name}_sby")
     config = os.path.join(work, f"{name}.sby")
+    options = f"mode prove\ndepth {induction}\n" if induction else "mode prove\n"
+    engine = "smtbmc yices" if induction else "abc pdr"
     with open(config, "w") as handle:
-        handle.write(f"[options]\nmode prove\n\n[engines]\nabc pdr\n\n"
+        handle.write(f"[options]\n{options}\n[engines]\n{engine}\n\n"
                      f"[script]\nread_json {os.path.basename(netlist)}\nhierarchy -top {top}\nzinit -all\ntechmap\nopt -fast\nsetundef -anyseq\n\n"
                      f"[files]\n{os.path.abspath(netlist)}\n")
     log = os.path.join(work, f"{name}.log")

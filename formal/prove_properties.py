@@ -10,7 +10,7 @@ from prove_mutants import CUT, check_property, run
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
-OPTIONS = ("parameter", "define", "cut", "spoil")
+OPTIONS = ("parameter", "define", "cut", "spoil", "induction")
 
 
 def read_table(path):
@@ -95,7 +95,8 @@ def prove(entry, files, folder, timeout):
         prepared = prepare(entry, elaborated, work)
     except NetlistError as error:
         return "error", str(error)
-    verdict, detail = check_property(prepared, entry["scope"], work, "property", timeout)
+    verdict, detail = check_property(prepared, entry["scope"], work, "property", timeout,
+                                     int(entry["induction"] or 0))
     log = os.path.join(work, "property.log")
     if verdict == "fails":
         with open(log) as handle:

@@ -101,9 +101,9 @@ Run record 21 left untraced why the ``cfg_clk`` registers arrive about 0.4 ns af
 Not done or not checked
 -----------------------
 
-* Gates without a proof: the reference loader's port gate (which also loads ``target_select``, so forcing it open changes the next map's SRAM), the quotient-buffer stage gates (stage 1 leaves 15 of 172 bits unproved, stages 2 and 3 not run), the rotator's ring entries and stage data gates (load enables by design, so a forced-open proof does not apply; a proof of the ring against a ten-stage shift was made during design and not kept). These rest on the bench and on random comparisons of old against new units (1 to 2 million cycles, not kept).
+* Gates without a proof of their own: the rotator's stage data gates, enabled by the live bits, rest on the bench. After this run the load-enable gates gained proofs of what their registers keep (``formal/load_gates.txt`` in ``make gate-proofs``): the quotient-buffer stages against copies loaded in every cycle, the reference loader against its own copy from before the change, and the rotator's ring against a ten-stage shift, the last by one step of k-induction (property option ``induction``), since PDR did not converge on the pointers.
 * The pipeline gate's proof assumes ``test_mode`` low; in test mode its address register loads without a read, which a reset after scan test clears.
-* ``write_select`` of the reference loader was merged into ``target_select``, which differs only in cycles in which nothing reads it. No proof covers that merge.
+* ``write_select`` of the reference loader was merged into ``target_select``, which differs only in cycles in which nothing reads it. The loader's proof against its earlier copy compares the select in every cycle that reads it.
 * Survivors 97 and 111 are open, as above, and the unproved survivors of earlier draws stay undecided on the new RTL.
-* Coverage of run 26 is 99.86% of lines and 99.60% of branches, against 100% in run 24: the branches of the map reader's pre-read count for a stream that starts during a pre-read are no longer reached, since that register is now clocked only during a pre-read and the bench never starts a stream inside one.
+* Coverage of run 26 is 99.86% of lines and 99.60% of branches, against 100% in run 24: the branches of the map reader's pre-read count for a stream that starts during a pre-read are no longer reached, since that register is now clocked only during a pre-read and the bench never starts a stream inside one. After this run, the run ``preread`` (``make sim-preread``) reaches the arm with late maps; it stays outside the sign-off bench, which holds at most 12 runs, and the arm's implicit else, reached only in test mode, is excluded from coverage with its reason.
 * ``make check-views`` passed in run 26, but its log keeps no counts of pins and straps, so the integration notes give those of run 24.

@@ -9,12 +9,14 @@ $(GATE_DESIGN): design.json formal/gate_environment.sv
 	mkdir -p $(dir $@)
 	python3 -c 'import json, sys; design = json.load(open("design.json")); design["files"].append("formal/gate_environment.sv"); json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
 
-# the rules that the sequencer's environment assumes, then every exact gate forced open; an unproved,
-# undecided or timed-out proof fails the target
+# the rules that the sequencer's environment assumes, every exact gate forced open, then what the load-enable
+# gates keep; an unproved, undecided or timed-out proof fails the target
 gate-proofs: $(GATE_DESIGN)
 	python3 formal/prove_properties.py formal/gate_properties.txt --design $(GATE_DESIGN) \
 	  --out $(GATE_PROOF_DIR)/properties --timeout $(GATE_PROOF_TIMEOUT)
 	python3 formal/prove_mutants.py formal/gates.txt --design $(GATE_DESIGN) --out $(GATE_PROOF_DIR)/gates \
+	  --timeout $(GATE_PROOF_TIMEOUT)
+	python3 formal/prove_properties.py formal/load_gates.txt --design design.json --out $(GATE_PROOF_DIR)/load \
 	  --timeout $(GATE_PROOF_TIMEOUT)
 
 # spoiled enables and rules: every proof must reject its copy with a counterexample, not a crash or a time-out
@@ -23,3 +25,5 @@ gate-proofs-bad: $(GATE_DESIGN)
 	  --out $(GATE_PROOF_DIR)/bad/properties --expect fails --timeout $(GATE_PROOF_TIMEOUT)
 	python3 formal/prove_mutants.py formal/gates.txt --design $(GATE_DESIGN) --out $(GATE_PROOF_DIR)/bad/gates \
 	  --expect different --timeout $(GATE_PROOF_TIMEOUT)
+	python3 formal/prove_properties.py formal/load_gates.txt --design design.json --out $(GATE_PROOF_DIR)/bad/load \
+	  --expect fails --timeout $(GATE_PROOF_TIMEOUT)

@@ -60,8 +60,8 @@ Closed for release 2.0: ECO 1 in the sources, the area recovery (22.3% against t
 Open and weaknesses:
 
 - Mutation survivors 97 (`u_map_reader.read` stuck at 1) and 111 (a term of the sequencer's `front_hold_change` inverted) have no test and no proof. Each changes only a repeated SRAM read or how long a unit clock stays open, which no port shows, but the proofs are undecided (formal/mutants_open.txt, signoff/pending). The unproved survivors of earlier draws (`gap_hold` bit 0 inverted, `select_3` and `clear_all` never reset) stay undecided on the new RTL.
-- Six of the new clock gates have no proof of exactness (the reference loader's port gate, the quotient-buffer stage gates, the rotator's ring entries and stage data gates); they rest on the bench (run record 22). The map reader's pipeline-gate proof assumes `test_mode` low.
-- Two branches of the map reader's pre-read count (a stream that starts during a pre-read) are no longer reached by the bench, since that register is now clocked only during a pre-read.
+- The rotator's stage data gates have no proof of their own and rest on the bench; every other new clock gate is proved by `make gate-proofs` (run record 22). The proofs of the map reader's pipeline gate and of the loader's port gate assume `test_mode` low.
+- Sign-off coverage of run 26 misses the map reader's pre-read arm for a stream that starts during a pre-read. The run `preread` (`make sim-preread`, in CI and `make signoff`) reaches it, but the sign-off bench holds at most 12 runs, so the sign-off figure stays below 100%.
 - The D2 case of a write and a read both accepted at e3 of a core reset is not run, since the bench's master has one transfer outstanding at a time.
 - The `cfg_clk` registers arrive 0.71 ns later than the `clk` registers at the slow corner, because the clock stage balances the two on placement estimates and the `clk` tree comes out faster once extracted (run record 22). Every path between the two clocks meets timing.
 - Electromigration of the clock nets is not checked by the sign-off command or by the project (design review C1).
@@ -94,7 +94,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make check-spares`, `make power-targets`, `make sim-lock-cfg-resets` | each own check alone; each has a `-bad` target that must fail on a spoiled input |
 | `make properties` | properties of the RTL proved with SymbiYosys (in CI) |
 | `make mutant-proofs`, `make mutant-proofs-open` | the equivalence proofs of the mutation survivors (formal/mutants.txt, in CI), and those whose proof over the whole design is still open (formal/mutants_open.txt, outside CI) |
-| `make gate-proofs`, `make sim-reset-requests` | the exactness proofs of the new clock gates (formal/gates.txt), and the runs of held writes and requests against resets (design review D1 to D4 and D6); each has a `-bad` target that must fail on spoiled inputs |
+| `make gate-proofs`, `make sim-reset-requests`, `make sim-preread` | the proofs of the new clock gates (formal/gates.txt, formal/load_gates.txt), the runs of held writes and requests against resets (design review D1 to D4 and D6), and the run of a pass that starts during a pre-read; the first two have a `-bad` target that must fail on spoiled inputs |
 
 ## Layout of the repository
 
