@@ -104,6 +104,6 @@ Not done or not checked
 * Gates without a proof of their own: the rotator's stage data gates, enabled by the live bits, rest on the bench. After this run the load-enable gates gained proofs of what their registers keep (``formal/load_gates.txt`` in ``make gate-proofs``): the quotient-buffer stages against copies loaded in every cycle, the reference loader against its own copy from before the change, and the rotator's ring against a ten-stage shift, the last by one step of k-induction (property option ``induction``), since PDR did not converge on the pointers.
 * The pipeline gate's proof assumes ``test_mode`` low; in test mode its address register loads without a read, which a reset after scan test clears.
 * ``write_select`` of the reference loader was merged into ``target_select``, which differs only in cycles in which nothing reads it. The loader's proof against its earlier copy compares the select in every cycle that reads it.
-* Survivors 97 and 111 are open, as above, and the unproved survivors of earlier draws stay undecided on the new RTL.
+* Survivors 97 and 111 are open, as above, and the unproved survivors of earlier draws stay undecided on the new RTL. After this run, the sequencer's half of 111 was proved with the mutant and the original side by side (``make mutant-properties``, 98 s, outside CI). The other half needs the extra openings of ``u_front_gate`` to change nothing, and that gate is not exact: a disable in the armed window leaves the input stage's ``operand_valid`` set behind the closed gate, so an extra opening loads the product and result registers and changes the quotient in cycles without a quotient-buffer write (``make mutant-proofs-front-gate`` shows the difference in about 20 s). Every write and correlator read of the quotient comes three cycles after a received beat with the original's gate open, so the outputs are expected not to change, but that is not proved.
 * Coverage of run 26 is 99.86% of lines and 99.60% of branches, against 100% in run 24: the branches of the map reader's pre-read count for a stream that starts during a pre-read are no longer reached, since that register is now clocked only during a pre-read and the bench never starts a stream inside one. After this run, the run ``preread`` (``make sim-preread``) reaches the arm with late maps; it stays outside the sign-off bench, which holds at most 12 runs, and the arm's implicit else, reached only in test mode, is excluded from coverage with its reason.
 * ``make check-views`` passed in run 26, but its log keeps no counts of pins and straps, so the integration notes give those of run 24.

@@ -59,7 +59,7 @@ Closed for release 2.0: ECO 1 in the sources, the area recovery (22.3% against t
 
 Open and weaknesses:
 
-- Mutation survivors 97 (`u_map_reader.read` stuck at 1) and 111 (a term of the sequencer's `front_hold_change` inverted) have no test and no proof. Each changes only a repeated SRAM read or how long a unit clock stays open, which no port shows, but the proofs are undecided (formal/mutants_open.txt, signoff/pending). The unproved survivors of earlier draws (`gap_hold` bit 0 inverted, `select_3` and `clear_all` never reset) stay undecided on the new RTL.
+- Mutation survivors 97 (`u_map_reader.read` stuck at 1) and 111 (a term of the sequencer's `front_hold_change` inverted) have no test and no complete proof. Each changes only a repeated SRAM read or how long a unit clock stays open, which no port shows. For 111 the sequencer's half is proved (`make mutant-properties`, outside CI), but `u_front_gate` is not exact: a disable in the armed window leaves the input stage's `operand_valid` set behind the closed gate, so an extra opening changes the quotient in cycles without a buffer write (`make mutant-proofs-front-gate`), and that no output changes is not proved (formal/mutants_open.txt, signoff/pending). The unproved survivors of earlier draws (`gap_hold` bit 0 inverted, `select_3` and `clear_all` never reset) stay undecided on the new RTL.
 - The rotator's stage data gates have no proof of their own and rest on the bench; every other new clock gate is proved by `make gate-proofs` (run record 22). The proofs of the map reader's pipeline gate and of the loader's port gate assume `test_mode` low.
 - Sign-off coverage of run 26 misses the map reader's pre-read arm for a stream that starts during a pre-read. The run `preread` (`make sim-preread`, in CI and `make signoff`) reaches it, but the sign-off bench holds at most 12 runs, so the sign-off figure stays below 100%.
 - The D2 case of a write and a read both accepted at e3 of a core reset is not run, since the bench's master has one transfer outstanding at a time.
