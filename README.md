@@ -79,7 +79,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (421 s from a clean clone of commit 7883b4c with an empty `HOME`): model tests, lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant and gate proofs, the RTL properties, the held writes and requests against resets and the gated share |
+| `make ci` | the test command that CI runs (447 s from a clean clone of commit 2bb162c with an empty `HOME`): model tests, lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant and gate proofs, the RTL properties, the held writes and requests against resets, the pre-read run and the gated share |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make sim-gap` | the workload at `NUM_TX` 2 and 6, outside the sign-off bench |
