@@ -90,6 +90,11 @@ The worst setup path of the whole design is now the read into bit 0 of the respo
 
 The own checks of run 29 pass: ``make check-spares`` (238 used), ``make gated-share``, ``make scan-shift`` (eight chains of 362 to 370 flops, 2,917 of 2,917 on chains, 1.5% above the mean at most), ``make fourstate`` on the patched RTL, ``make check-handoff-sdc`` and ``make check-views`` on the views of the ECO, ``make power-reports`` and ``make eco2-targets`` (full load 24.378 mW against at most 24.569 mW, half load 56.44% against 57%, idle 2.71% against 10%).
 
+Equivalence of the ECO's function
+---------------------------------
+
+Runs 28 and 29 ran with a ``[[retimed]]`` entry in signoff/vsync_eco2.toml for ``u_sat_count.count*`` and ``u_sat_count.sat_count*``, given because those registers sit in renamed spare flops. Nothing was retimed, and the entry took out of the equivalence checks everything that the registers feed: the saturation flag of the input stage with its rounding carry, the count and its clear at the symbol start, ``SAT_COUNT``, and bits 9:0 of the register file's response register, which carry the low ten bits of every register read. That is why the count of quotients that round to exactly -32768 in run 28 was caught only by the gate-level ``sat_count`` run. The entry has since been removed. No sign-off run of ECO 2 has run without it, so its function is not proved equivalent.
+
 Not run or not checked
 ----------------------
 

@@ -71,12 +71,6 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axis_ref_tdata[28]", "s_axis_ref_tdata[29]", "s_axis_ref_tdata[30]", "s_axis_ref_tdata[31]"]
 reason = "registers are word aligned, and bits 31:28 of a map word are ignored, as the interface specification states"
 
-# ECO 2 carries the registers of the saturation count in spare flops, which keep their names
-# (spare_N_flop_M) in the layout, so the equivalence checks find no partner for them by name
-[[retimed]]
-registers = ["u_sat_count.count*", "u_sat_count.sat_count*"]
-reason = "the saturation count's registers sit in renamed spare flops of the release 2.0 layout; what they feed (bits 9:0 of the register file's response register) rests on the random runs"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_7"]

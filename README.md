@@ -57,7 +57,7 @@ Run 26's first sign-off run failed only its rebuilt check, because the committed
 
 Closed for release 2.0: ECO 1 in the sources, the area recovery (22.3% against the target of 10% and the aim of 15%), the outline at the new ceiling, spare cells with their check, scan chains of equal length, the port-register skew aim, the half-load aim (56.43% against 57%, run record 22), the whole sign-off, tests for design review L1 (`lock_resets`, `make sim-lock-cfg-resets`) and L2 (property `lock-cancel`), the fix of two faults they found (a held write lost at a configuration reset, the gap clock held open during one), the review of the derivative (D1 to D9, with a run for each of D1 to D4 and D6 in `make sim-reset-requests`), the bound of the gap clock with both resets free (property `gap-gate-bound`), the integration notes and the hand-off views of run 26.
 
-In progress for release 2.1: ECO 2, the saturation count `SAT_COUNT` at 0x024, in metal and via layers on release 2.0's routed database with its spare cells (specification, sections "Saturation count" and "ECO 2"; interface; design review E1 to E10; run record 23). `make eco2` builds it from eco/eco2.patch, `make eco2-views` writes its views into build/eco/views (committed in views/eco2), and `make eco2-signoff` runs signoff/vsync_eco2.toml with the own checks on it; `make signoff` now runs that too. Release 2.1 is not made yet. The latest layout of the ECO (run 29, run record 23) passes every check of its sign-off run but one: `equiv` leaves the next states of 17 product registers of the input stage (`u_input_stage.sum_q[12]` to `[28]`) undecided, because the synthesis of the patched RTL maps the input multiplier differently from the layout of release 2.0, which the ECO keeps; the `rtl` check, which compares the final netlist with the patched RTL, passes. Its own checks pass (spare cells with 238 used, gated share 98.66% of 2,917, scan shift 2,917 of 2,917 on chains of 362 to 370, power 24.378 mW full load with half load at 56.44% and idle at 2.71%, hand-off SDC and views). The whole `make signoff`, its repeat in a clean clone and `signoff run --release` have not run.
+In progress for release 2.1: ECO 2, the saturation count `SAT_COUNT` at 0x024, in metal and via layers on release 2.0's routed database with its spare cells (specification, sections "Saturation count" and "ECO 2"; interface; design review E1 to E10; run record 23). `make eco2` builds it from eco/eco2.patch, `make eco2-views` writes its views into build/eco/views (committed in views/eco2), and `make eco2-signoff` runs signoff/vsync_eco2.toml with the own checks on it; `make signoff` now runs that too. Release 2.1 is not made yet. The latest layout of the ECO (run 29, run record 23) passes every check of its sign-off run but one: `equiv` leaves the next states of 17 product registers of the input stage (`u_input_stage.sum_q[12]` to `[28]`) undecided, because the synthesis of the patched RTL maps the input multiplier differently from the layout of release 2.0, which the ECO keeps. That run, and its `rtl` check, which passed, left the saturation count's registers and all that they feed (the saturation flag, the count, `SAT_COUNT` and bits 9:0 of every register read) out of the equivalence checks through a `[[retimed]]` entry, which has since been removed, so ECO 2's function is not proved equivalent; only the gate-level `sat_count` run covers it. Its own checks pass (spare cells with 238 used, gated share 98.66% of 2,917, scan shift 2,917 of 2,917 on chains of 362 to 370, power 24.378 mW full load with half load at 56.44% and idle at 2.71%, hand-off SDC and views). The whole `make signoff`, its repeat in a clean clone and `signoff run --release` have not run.
 
 Open and weaknesses:
 
