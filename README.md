@@ -57,7 +57,7 @@ Run 26's first sign-off run failed only its rebuilt check, because the committed
 
 Closed for release 2.0: ECO 1 in the sources, the area recovery (22.3% against the target of 10% and the aim of 15%), the outline at the new ceiling, spare cells with their check, scan chains of equal length, the port-register skew aim, the half-load aim (56.43% against 57%, run record 22), the whole sign-off, tests for design review L1 (`lock_resets`, `make sim-lock-cfg-resets`) and L2 (property `lock-cancel`), the fix of two faults they found (a held write lost at a configuration reset, the gap clock held open during one), the review of the derivative (D1 to D9, with a run for each of D1 to D4 and D6 in `make sim-reset-requests`), the bound of the gap clock with both resets free (property `gap-gate-bound`), the integration notes and the hand-off views of run 26.
 
-In progress for release 2.1: ECO 2, the saturation count `SAT_COUNT` at 0x024, in metal and via layers on release 2.0's routed database with its spare cells (specification, sections "Saturation count" and "ECO 2"; interface; design review E1 to E10; run record 23). `make eco2` builds it from eco/eco2.patch, `make eco2-views` writes its views into build/eco/views (committed in views/eco2), and `make eco2-signoff` runs signoff/vsync_eco2.toml with the own checks on it; `make signoff` now runs that too. Release 2.1 is not made yet. The latest layout of the ECO (run 29, run record 23) passes every check of its sign-off run but one: `equiv` leaves the next states of 17 product registers of the input stage (`u_input_stage.sum_q[12]` to `[28]`) undecided, because the synthesis of the patched RTL maps the input multiplier differently from the layout of release 2.0, which the ECO keeps. That run, and its `rtl` check, which passed, left the saturation count's registers and all that they feed (the saturation flag, the count, `SAT_COUNT` and bits 9:0 of every register read) out of the equivalence checks through a `[[retimed]]` entry, which has since been removed, so ECO 2's function is not proved equivalent; only the gate-level `sat_count` run covers it. Its own checks pass (spare cells with 238 used, gated share 98.66% of 2,917, scan shift 2,917 of 2,917 on chains of 362 to 370, power 24.378 mW full load with half load at 56.44% and idle at 2.71%, hand-off SDC and views). The whole `make signoff`, its repeat in a clean clone and `signoff run --release` have not run.
+In progress for release 2.1: ECO 2, the saturation count `SAT_COUNT` at 0x024, in metal and via layers on release 2.0's routed database with its spare cells (specification, sections "Saturation count" and "ECO 2"; interface; design review E1 to E10; run record 23). Its patch, scripts and sign-off configuration stay in eco/, views/eco2 and signoff/vsync_eco2.toml, outside the build and CI, because they apply to release 2.0's sources and database. They run at commit 84405fa: `git checkout 84405fa && make eco2-signoff` builds release 2.0, applies the patch (`make eco2`), writes the views (`make eco2-views`) and runs the sign-off with its own checks. Release 2.1 is not made. The latest layout of the ECO (run 29, run record 23) passes every check of its sign-off run but one: `equiv` leaves the next states of 17 product registers of the input stage (`u_input_stage.sum_q[12]` to `[28]`) undecided, because the synthesis of the patched RTL maps the input multiplier differently from the layout of release 2.0, which the ECO keeps. That run, and its `rtl` check, which passed, left the saturation count's registers and all that they feed (the saturation flag, the count, `SAT_COUNT` and bits 9:0 of every register read) out of the equivalence checks through a `[[retimed]]` entry, which has since been removed, so ECO 2's function is not proved equivalent; only the gate-level `sat_count` run covers it. Its own checks pass (spare cells with 238 used, gated share 98.66% of 2,917, scan shift 2,917 of 2,917 on chains of 362 to 370, power 24.378 mW full load with half load at 56.44% and idle at 2.71%, hand-off SDC and views). The whole `make signoff`, its repeat in a clean clone and `signoff run --release` have not run.
 
 Open and weaknesses:
 
@@ -93,7 +93,6 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make compare-builds COMPARE_FLOW_DIR=...` | the final results of this build against another build's, such as a clean clone's |
 | `make check-views`, `make pin-map`, `make clock-arrival`, `make scan-port-timing` | the views read as the integrator reads them, and the pin map, clock insertion delays and scan-port timing of the integration notes |
 | `make handoff-sdc`, `make check-handoff-sdc` | the self-contained SDC of each mode and corner (part of `make views`), and its check against the project's constraints |
-| `make eco2`, `make eco2-views`, `make eco2-signoff` | ECO 2 on the final database (patch, spare mapping, plan, assignment, patch stage, routing, hold repair, final database and GDS in build/eco), its hand-off views, and its sign-off with every own check; `make eco2-ci` (in CI) applies the patch and runs its model tests, bench and spoiled copies |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run of signoff/vsync.toml (recording its figures in runs/signoff.csv), then the own checks: the hand-off SDC and view checks, four-state, the held writes and requests against resets, scan shift through every chain of the final netlist, gated share, the spare cells, the power ratios, the three power reports and the release's power targets |
 | `make check-spares`, `make power-targets`, `make sim-lock-cfg-resets` | each own check alone; each has a `-bad` target that must fail on a spoiled input |
 | `make properties` | properties of the RTL proved with SymbiYosys (in CI) |
