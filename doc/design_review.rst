@@ -221,7 +221,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - L4
      - The cycle in which a register write takes effect, and so the cycle of a ``LOCK`` event from a ``CTRL`` or ``LOCK_CTRL`` write, is not given.
      - medium
-     - Any write that is not held is in the register from cycle H + 5, and ``LOCKED`` follows it in that cycle.
+     - Any write that is not held is in the register from cycle H + 4, and ``LOCKED`` follows it in that cycle.
      - bench runs ``lock`` and ``lock_events``, which read the result at least 40 cycles later
    * - L5
      - The gap schedule, the size and the gating of the new registers are not stated.

@@ -81,7 +81,7 @@ Each pass sends 512 beats on consecutive cycles with ``tlast`` on beat 511. ``tu
 Registers
 ---------
 
-Registers are 32 bits wide at 4-byte aligned addresses. Bytes whose ``wstrb`` bit is clear are not written. Reads of unused addresses and of transmitter blocks at or above ``NUM_TX`` return zero, and writes to them are ignored, both with response OKAY. Unused bits read as zero.
+Registers are 32 bits wide at 4-byte aligned addresses, and address bits 1:0 are ignored. Bytes whose ``wstrb`` bit is clear are not written. Reads of unused addresses and of transmitter blocks at or above ``NUM_TX`` return zero. Writes to them and to read-only registers are ignored. All of these take response OKAY. Unused bits read as zero.
 
 ============ ================ ====== ========== =========================================
 address      name             access reset      fields
@@ -106,7 +106,7 @@ address      name             access reset      fields
 0x11C+0x20t  ``TXt_ANGLES``   ro     0          15:0 last slope angle, 31:16 last drift angle
 ============ ================ ====== ========== =========================================
 
-``ACTIVE`` bits at or above ``NUM_TX`` are not stored. ``STATUS.RUNNING`` is set while the engine is enabled and aligned, and ``STATUS.FLUSH`` while a flush pass runs. ``SYMBOLS`` counters wrap. ``TXt_ANGLES`` holds the angles of the last tracker run of transmitter t, with zero for a sum that was zero.
+``ACTIVE`` bits at or above ``NUM_TX`` are not stored. ``STATUS.RUNNING`` is set from the cycle after the ``tlast`` on which an enabled engine aligns until ``FLUSH`` is set or the engine becomes disabled. After a disable with a symbol pending, ``STATUS.FLUSH`` is set from the second cycle after the cycle in which that symbol's ``SYMBOL`` event is raised, or from the cycle after the one in which the disable is seen if that is later, until ``IDLE`` is raised. With no symbol pending, ``FLUSH`` is never set. The cycle in which a disable is seen is given in the specification, section "Enable and disable". ``SYMBOLS`` counts a received symbol from the second cycle after its last beat, and a dropped one from the second cycle after the beat at which it is dropped. Both counters wrap. ``TXt_ANGLES`` holds the angles of the last tracker run of transmitter t, with zero for a sum that was zero.
 
 ``LOCK_LIMIT``, ``LOCK_CTRL`` and ``LOCK_STATUS`` were added by ECO 1 in release 1.2, and release 1.1 reads them as unused addresses. The limits are in units of 2^-16 turn (of phase slope per subcarrier for the timing limit). Their rules are in the specification, section "Lock detection". ``LOCK_STATUS`` bits at or above ``NUM_TX`` read as zero, and bits 31:4 of ``LOCK_CTRL`` are not stored.
 
@@ -118,7 +118,7 @@ Event bits, in ``IRQ_STATUS`` and ``IRQ_ENABLE``:
 bit   name           set when
 ===== ============== =======================================================
 0     ``SYMBOL``     the tracker states of a received symbol are all written
-1     ``IDLE``       the engine has become disabled after its flush
+1     ``IDLE``       the engine has become disabled, after its flush if one ran
 2     ``MAP_ERR``    a map was dropped for its length
 3     ``MAP_LATE``   a symbol was dropped because its map was late
 4     ``SYM_LEN``    a symbol was dropped for its length
@@ -129,7 +129,7 @@ bit   name           set when
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
 
-Event and interrupt timing is counted in ``clk`` cycles, every second one of which ends with a ``cfg_clk`` edge. An error cause is raised in the cycle after the beat or map word at which it is detected. An event raised in cycle r sets its bit at the first ``cfg_clk`` edge that ends cycle r + 1 or a later cycle, so the bit and ``irq`` change in cycle r + 2 or r + 3, depending on the phase of ``cfg_clk``. A write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` acts at the ``cfg_clk`` edge that follows the edge of the later of its address and data handshakes, unless a read of the register file is still in progress.
+Event and interrupt timing is counted in ``clk`` cycles, every second one of which ends with a ``cfg_clk`` edge. An error cause other than ``BAD_INDEX`` is raised in the cycle after the beat or map word at which it is detected (``BAD_INDEX``: specification, section "Errors and events"). An event raised in cycle r sets its bit at the first ``cfg_clk`` edge that ends cycle r + 1 or a later cycle, so the bit and ``irq`` change in cycle r + 2 or r + 3, depending on the phase of ``cfg_clk``. A write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` acts at the ``cfg_clk`` edge that follows the edge of the later of its address and data handshakes, unless a read of the register file is still in progress. A read of ``IRQ_STATUS`` or ``IRQ_ENABLE`` returns the value that the register holds in the ``cfg_clk`` cycle after its address handshake, or after a write that goes first.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -153,7 +153,7 @@ Requests that meet
    * - ``ACTIVE`` write within 4 cycles of a map take
      - acts on that symbol or on the next
    * - ``ENABLE`` set while a flush runs
-     - acts when the flush ends
+     - acts within 3 cycles after ``IDLE`` is raised
    * - ``ENABLE`` cleared and set again before the symbol boundary
      - the engine still flushes and becomes disabled, then enables
    * - map commit in the cycle of the map take
@@ -217,7 +217,7 @@ The ``clk`` domain's reset clears ``SAT_COUNT`` and the count in progress (ECO 2
 Configuration reset (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With e1 the first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low, the slave and the interrupt registers are reset right after e2, and a transfer in flight is dropped without a response, so the master must be reset with it, as AXI requires. A write whose request had reached the register file is performed completely, and any other write not at all. The register file ignores the request lines while the reset lasts. ``irq`` is low from right after e2 until the reset ends. Events raised during the reset are delivered when it ends. With e1 the first edge at which ``cfg_rst_n`` is sampled high, the first handshake can take place at e3.
+With e1 the first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low, the slave and the interrupt registers are reset right after e2, and a transfer in flight is dropped without a response, so the master must be reset with it, as AXI requires. A write whose request had reached the register file is performed completely, and any other write not at all. Unless a read of the register file delays it, a write is therefore performed if its later handshake is at the ``cfg_clk`` edge before e1 or earlier, and not at all if it is at e1 or later. The register file ignores the request lines while the reset lasts. ``irq`` is low from right after e2 until the reset ends. Events raised during the reset are delivered when it ends. With e1 the first edge at which ``cfg_rst_n`` is sampled high, they set their bits at e3, and the first handshake can take place at e3.
 
 The configuration reset alone leaves ``SAT_COUNT`` and the count in progress as they are (ECO 2). A symbol whose ``SYMBOL`` event is raised during the reset writes its count as without the reset, so the first read after the reset returns the count of the last symbol received.
 

@@ -216,9 +216,9 @@ A limit of 0 passes only innovations of exactly zero, and the largest limit, 0xF
 
 The run count of t is 0 at the core reset, is cleared whenever the states of t are cleared (the engine is enabled, or t is activated, which is a change of the stored ``ACTIVE(t)`` from 0 to 1), and is held at 0 while ``CTRL.ACTIVE(t)`` is 0 and while the engine is disabled (``STATUS.DISABLED`` is 1). Nothing else clears it. The hold wins over an update of t that takes effect in the same cycle. ``LOCKED(t)`` is therefore 0 from the cycle in which ``ACTIVE(t)`` is cleared or ``STATUS.DISABLED`` is set. A symbol that is dropped updates no tracker, so it leaves every run count and ``LOCKED`` bit unchanged: lock describes the tracker states, and a drop leaves those unchanged too. The drop clears every previous-valid bit, so the next received symbol skips the carrier loops, and that update clears the run counts.
 
-Each update is judged in its transmitter's tracker slot, the T cycles of the gap schedule in which the shared datapath updates that transmitter, and the run counts of a symbol's updates take effect together in the cycle in which ``SYMBOL`` is raised, so that ``LOCK_STATUS`` agrees with the tracker states that ``SYMBOL`` announces. A pass adds one to the run count held in that cycle. If ``ACTIVE(t)`` is 0 in any cycle from t's slot to the ``SYMBOL`` cycle, or t is activated in that time, the update of t is cancelled and its run count stays 0, because the states that it judged are gone. A read of ``LOCK_STATUS`` during the update returns the bits held before ``SYMBOL``, those of the previous symbol with any clear of an ``ACTIVE`` bit applied. Lock detection adds no cycle to the gap schedule, and ``SYMBOL`` is raised in the same cycle as without it.
+Each update is judged in its transmitter's tracker slot, the T cycles of the gap schedule in which the shared datapath updates that transmitter, and the run counts of a symbol's updates take effect together in the cycle in which ``SYMBOL`` is raised, so that ``LOCK_STATUS`` agrees with the tracker states that ``SYMBOL`` announces. A pass adds one to the run count held in that cycle. If ``ACTIVE(t)`` is 0 in any cycle from t's slot to the ``SYMBOL`` cycle, or t is activated in that time, the update of t is cancelled and its run count stays 0, because the states that it judged are gone. A clear of ``ACTIVE(t)`` in that time leaves the state update of t in place. An activation clears all four states, and the cancelled update writes none of them. A read of ``LOCK_STATUS`` during the update returns the bits held before ``SYMBOL``, those of the previous symbol with any clear of an ``ACTIVE`` bit applied. Lock detection adds no cycle to the gap schedule, and ``SYMBOL`` is raised in the same cycle as without it.
 
-A write to ``LOCK_LIMIT`` or ``LOCK_CTRL`` that arrives while a gain write would be held (section "Tracker") is held in the same way, with its response, and acts after the cycle in which ``SYMBOL`` is raised. The symbol's updates are thus judged, and its ``LOCK_STATUS`` formed, with the values of before the write, and every transmitter of one symbol is judged by one limit and count that the software knows. A held write meets a reset as a held gain write does (interface specification, "Requests that meet"). Any write to the register file that is not held is in the register from cycle H + 5, with H as in "Enable and disable", and ``LOCKED`` follows a new ``COUNT`` or ``ACTIVE`` bit in that same cycle, against the run counts then held, and follows ``STATUS.DISABLED`` in the cycle in which it is set.
+A write to ``LOCK_LIMIT`` or ``LOCK_CTRL`` that arrives while a gain write would be held (section "Tracker") is held in the same way, with its response, and acts after the cycle in which ``SYMBOL`` is raised. The symbol's updates are thus judged, and its ``LOCK_STATUS`` formed, with the values of before the write, and every transmitter of one symbol is judged by one limit and count that the software knows. A held write meets a reset as a held gain write does (interface specification, "Requests that meet"). Any write to the register file that is not held is performed in cycle H + 3 and is in the register from cycle H + 4, with H as in "Enable and disable", and ``LOCKED`` follows a new ``COUNT`` or ``ACTIVE`` bit in that same cycle, against the run counts then held, and follows ``STATUS.DISABLED`` in the cycle in which it is set.
 
 Event ``LOCK`` (bit 7 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) is raised in each cycle in which ``LOCK_STATUS`` differs from its value in the cycle before, whatever the cause: an update (then in the cycle of ``SYMBOL``), a ``LOCK_CTRL`` write, an ``ACTIVE`` bit cleared by a ``CTRL`` write (in the cycle in which the new ``CTRL`` value is in the register) or the engine becoming disabled (with ``IDLE``). An activation or an enable never changes ``LOCKED``, since the run count is already 0 then. The core reset clears every bit without an event, since the ``clk`` domain's events are lost during that reset. ``LOCKED`` is kept while the FFT stream stops, since only an update or a clear changes a run count.
 
@@ -247,14 +247,14 @@ The rotation of ``(x, y) = Q(n,k)`` by ``r`` uses the same constants:
    out_i = sat16(rnd(x * 19898, 15))
    out_q = sat16(rnd(y * 19898, 15))
 
-19898 is 2^15 divided by the gain of 14 micro-rotations (1.64676), rounded. A null subcarrier, an illegal index or a transmitter that was not active in symbol n leaves as zero. Every output beat carries the map's index in ``tuser[2:0]`` and, in ``tuser[3]``, a flag that is set for a null or an illegal index.
+19898 is 2^15 divided by the gain of 14 micro-rotations (1.64676), rounded. A null subcarrier, an illegal index or a transmitter that was not active in symbol n leaves as zero. A pass reads the live states, so after an activation of t the remaining beats of t are rotated with the cleared states. Every output beat carries the map's index in ``tuser[2:0]`` and, in ``tuser[3]``, a flag that is set for a null or an illegal index.
 
 Symbol validity
 ---------------
 
 The sequencer keeps the active mask of every symbol, taken from ``CTRL.ACTIVE`` at the point where the symbol's map is taken (gap cycle 120, see "Maps"), and one previous-valid bit per transmitter. A mask written within 4 cycles of that point may act on that symbol or the next.
 
-The previous-valid bit of t is set at the end of a received symbol in which t was active, and cleared at the end of a received symbol in which it was not. It is also cleared for all transmitters by a reset, by enabling the engine, by a dropped symbol and by a gap of more than 640 cycles, and for t alone by activating t (at the ``CTRL`` write). For subcarrier k of transmitter t in symbol n:
+The previous-valid bit of t is set at the end of a received symbol in which t was active, and cleared at the end of a received symbol in which it was not. It is also cleared for all transmitters by a reset, by enabling the engine, by a dropped symbol and by a gap of more than 640 cycles, and for t alone by activating t (at the ``CTRL`` write). During a reception this stops the drift products of t within 2 cycles of the write being in the register (the first beat left out may be any beat in that window), and the carrier loop of t is skipped for that symbol. For subcarrier k of transmitter t in symbol n:
 
 ======================================== ===========================================
 condition                                effect
@@ -292,26 +292,26 @@ Maps
 
 A map is 512 words on the reference stream, one per subcarrier, with ``tlast`` on word 511. The map of symbol n is sent during symbol n-1. The loader writes maps into whichever map SRAM the engine does not own, and commits a map on the cycle after its word 511 is accepted. A ``tlast`` on an earlier word, or word 511 without ``tlast``, drops the map with cause ``MAP_ERR``. The loader then discards words up to and including the next ``tlast`` (for a long map) or starts again at word 0 (after a short map). After a reset the next word is word 0, so a reset in mid-map leaves a remainder whose ``tlast`` falls early, which is dropped as a short map.
 
-The engine takes the newest committed map at gap cycle 120 after the previous symbol, or on the first cycle after that in which one is committed, and owns that SRAM until it takes another map or is disabled. The taken map serves the next symbol. It also supplies the index and null flag of the output pass that runs beside that symbol, which are the same as those of the symbol being sent because a comb changes only while the engine is disabled. A pass started beside a symbol dropped for a late map reads the map of the symbol that it sends, which the engine still owns.
+The engine takes the newest committed map at gap cycle 120 after the previous symbol, or on the first cycle after that in which one is committed, and owns that SRAM until it takes another map or is disabled. The taken map serves the next symbol. It also supplies the index and null flag of the output pass that runs beside that symbol, which are the same as those of the symbol being sent because a comb changes only while the engine is disabled. A pass started beside a symbol dropped for a late map reads the map of the symbol that it sends, which the engine still owns. The take does not wait for a pass that runs beside a symbol dropped for its length. The pass reads the index and null flag from the new map from then on, and only the pre-read waits for the pass to end.
 
-A first beat that comes within 8 cycles after an output pass has ended (possible only after a symbol with an early ``tlast``) is dropped with ``SHORT_GAP``, because the pre-read of the next map waits for the pass to end. No map is taken in the cycle of a first beat.
+A first beat that comes in the 8 cycles after pass cycle 511 (possible only after a symbol with an early ``tlast``) is dropped with ``SHORT_GAP``, because the pre-read of the next map waits for the pass to end. No map is taken in the cycle of a first beat.
 
 Every symbol consumes one map. A dropped symbol uses up the map that it took, or else the committed map that was not yet taken, or else the map committed next while the dropped symbol is still arriving, so that the following map pairs with the following symbol. A map committed after the dropped symbol's last beat is kept, and the pairing can then slip by one symbol until the next disable.
 
-While the engine runs, a committed map that has not been taken holds ``s_axis_ref_tready`` low when the other SRAM is owned by the engine. While the engine is disabled or waiting for alignment, ``tready`` stays high and each complete map replaces the one before, so that the first symbol after an enable gets its own map.
+While the engine runs, a committed map that has not been taken holds ``s_axis_ref_tready`` low when the other SRAM is owned by the engine. While the engine is disabled or waiting for alignment, ``tready`` stays high and each complete map replaces the one before, so that the first symbol after an enable gets its own map. From the disable being seen until ``IDLE`` no map is taken, and ``tready`` follows the rule of a running engine.
 
 Enable and disable
 ------------------
 
-The engine sees a write to ``CTRL.ENABLE`` in cycle H + 5, where H is the ``clk`` cycle that ends with the ``cfg_clk`` edge of the later of the write's address and data handshakes. A read of the register file that is still in progress delays the write.
+The engine sees a write to ``CTRL.ENABLE`` in cycle H + 5, where H is the ``clk`` cycle that ends with the ``cfg_clk`` edge of the later of the write's address and data handshakes. That is one cycle after ``CTRL`` holds the write, because the engine acts on it through its own mode register. A read of the register file that is still in progress delays the write.
 
 Enabling (``CTRL.ENABLE`` set while ``STATUS.DISABLED`` is 1) clears every tracker state, accumulator and previous-valid bit, clears ``STATUS.DISABLED``, and waits for the first ``tlast`` on the FFT stream in or after the cycle in which the write is seen. The symbol after that ``tlast`` is the first one that can be received, and no beats leave for the symbol that was never received. A set ``ENABLE`` that arrives while a flush runs acts when the flush ends.
 
-Clearing ``CTRL.ENABLE`` takes effect at a symbol boundary. A symbol in reception completes with its tracker update. A symbol whose first beat comes in or after the cycle in which the disable is seen is not received. The pending symbol, if any, then leaves in a flush pass with the map that the engine owns. Pass cycle 0 of the flush is gap cycle 128 of the last received symbol, or the cycle after the one in which the disable is seen if that is later. When the flush ends, any committed map that was not taken is discarded, the engine releases its map, the loader returns to replacing maps, and ``STATUS.DISABLED`` is set with event ``IDLE``.
+Clearing ``CTRL.ENABLE`` takes effect at a symbol boundary. A symbol in reception completes with its tracker update. A symbol whose first beat comes in or after the cycle in which the disable is seen is not received. The pending symbol, if any, then leaves in a flush pass with the map that the engine owns. Pass cycle 0 of the flush is gap cycle 128 of the last received symbol, or the cycle after the one in which the disable is seen if that is later. The second of these is 4 cycles later while a symbol dropped for a short gap has begun since the pending symbol and has not reached its own gap cycle 120, because the first entries of the owned map are read again first. When the flush ends, any committed map that was not taken is discarded, the engine releases its map, the loader returns to replacing maps, and ``STATUS.DISABLED`` is set with event ``IDLE``.
 
-The flush ends, and ``IDLE`` is raised, 12 cycles after pass cycle 511, once the last beat has left the output port, so that an immediate re-enable cannot clear states that the last beats still use. After a disable, incoming symbols are neither received nor counted as dropped.
+The flush ends, and ``IDLE`` is raised, 12 cycles after pass cycle 511, once the last beat has left the output port, so that an immediate re-enable cannot clear states that the last beats still use. With no symbol pending, the engine becomes disabled without a flush pass, within 2 cycles of the disable being seen or of pass cycle 511 of a pass that is running. A map that commits in the cycle in which ``IDLE`` is raised is kept. After a disable, incoming symbols are neither received nor counted as dropped.
 
-Comb registers (``TXn_COMB``) can be written only while ``STATUS.DISABLED`` is 1. A write at any other time is refused with ``SLVERR`` and changes nothing, so a comb never changes under a symbol or a flush that still uses it.
+A ``TXt_COMB`` write is refused unless ``STATUS.DISABLED`` is 1 in cycle H + 3, in which the register file performs it. A refused write gets ``SLVERR`` and changes nothing, so a comb never changes under a symbol or a flush that still uses it.
 
 Errors and events
 -----------------
@@ -320,7 +320,7 @@ Errors and events
 event            raised when
 ================ ============================================================
 ``SYMBOL``       the tracker states of a received symbol are all written
-``IDLE``         the flush has ended and the engine is disabled
+``IDLE``         the engine has become disabled, after its flush if one ran
 ``MAP_ERR``      a map is dropped for its length
 ``MAP_LATE``     a symbol is dropped because its map was not taken in time
 ``SYM_LEN``      a symbol is dropped for its length
@@ -330,7 +330,7 @@ event            raised when
 ``LOCK``         a ``LOCK_STATUS`` bit has changed (see "Lock detection")
 ================ ============================================================
 
-Events are raised in the ``clk`` domain, carried to the ``cfg_clk`` domain as levels held until acknowledged, and set the matching bit of ``IRQ_STATUS``. A bad index is treated as a null.
+Events are raised in the ``clk`` domain, carried to the ``cfg_clk`` domain as levels held until acknowledged, and set the matching bit of ``IRQ_STATUS``. ``BAD_INDEX`` is raised in the cycle after the last beat of a received symbol, and a dropped symbol raises none. A bad index is treated as a null.
 
 Saturation count
 ----------------
