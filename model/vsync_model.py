@@ -23,6 +23,10 @@ EVENT_RAISE = 1
 # at a shared edge the clear is applied first, so the new event wins
 EVENT_BEFORE_CLEAR = False
 
+# the tracker slot of transmitter t starts in gap cycle 20 + 13t, and SYMBOL is raised in gap cycle 20 + 13 x NUM_TX
+SLOT_START = 20
+SLOT_CYCLES = 13
+
 # a dropped symbol leaves the run counts as they are, and a run count saturates
 DROP_CLEARS_RUNS = False
 RUN_WRAPS = False
@@ -329,6 +333,7 @@ class Reception:
     slope: list = None
     drift: list = None
     bad_index: bool = False
+    cancelled: int = 0
 
 
 @dataclass
@@ -547,19 +552,34 @@ class Engine:
             self.gain_c[tx] = merge(self.gain_c[tx])
         return OKAY
 
+    # the received symbol whose update of tx an activation in this cycle cancels, from the first cycle of the
+    # slot of tx to the SYMBOL cycle of the gap schedule
+    def cancelled_update(self, cycle, tx):
+        rx = self.pending
+        if rx is None or not rx.mask >> tx & 1:
+            return None
+        gap = cycle - self.last_rx_end - 1
+        if SLOT_START + SLOT_CYCLES * tx <= gap <= SLOT_START + SLOT_CYCLES * self.num_tx:
+            return rx
+        return None
+
     def activate(self, cycle, tx):
+        cancelled = self.cancelled_update(cycle, tx)
         in_use = []
         if self.rx is not None and self.rx.receiving and self.rx.mask >> tx & 1:
             in_use.append("symbol in reception")
-        if self.pending is not None and self.pending.mask >> tx & 1:
+        if self.pending is not None and self.pending is not cancelled and self.pending.mask >> tx & 1:
             in_use.append("pending symbol")
         if self.pass_symbol is not None and cycle <= self.pass_until and self.pass_symbol.mask >> tx & 1:
             in_use.append("output pass")
-        if any(rx.mask >> tx & 1 for rx in self.updating.values()):
+        if any(rx is not cancelled and rx.mask >> tx & 1 for rx in self.updating.values()):
             in_use.append("tracker update")
         if in_use:
             self.hazard(cycle, f"transmitter {tx} activated while its states serve the "
                                + ", ".join(in_use))
+        if cancelled is not None:
+            cancelled.cancelled |= 1 << tx
+            self.note(cycle, f"update of {tx} cancelled by its activation")
         self.states[tx] = [0, 0, 0, 0]
         self.runs[tx] = 0
         self.previous_valid[tx] = False
@@ -779,9 +799,13 @@ class Engine:
         for tx in range(self.num_tx):
             if not rx.mask >> tx & 1:
                 continue
-            self.states[tx], self.angles[tx], innovations = track_with_innovations(
+            states, self.angles[tx], innovations = track_with_innovations(
                 self.states[tx], rx.slope[tx], rx.drift[tx], rx.previous_valid[tx], self.comb[tx] & 0x3F,
                 *gains[tx])
+            # a cancelled update keeps the angles of its vectoring but writes no state and no run count
+            if rx.cancelled >> tx & 1:
+                continue
+            self.states[tx] = states
             passed = update_passes(innovations, self.lock_limit)
             self.runs[tx] = next_run(self.runs[tx], passed)
             self.note(cycle, f"update of {tx}: innovations {innovations}, run {self.runs[tx]}")

@@ -225,3 +225,54 @@ def test_spoiled_run_count_wraps():
     finally:
         model.RUN_WRAPS = False
     assert model.next_run(15, True) == 15
+
+
+def gap_engine(num_tx, last=1000, done=None):
+    engine = running_engine(num_tx=num_tx, count=1, runs=[0] * num_tx)
+    rx = received((1 << num_tx) - 1, [True] * num_tx, num_tx)
+    engine.pending = rx
+    engine.last_rx_end = last
+    if done is not None:
+        engine.updating[done] = rx
+    tx = num_tx - 1
+    engine.active &= ~(1 << tx)
+    engine.states[tx] = [5, 6, 7, 8]
+    return engine, rx
+
+
+def activate_last(engine, gap):
+    active = engine.active | 1 << (engine.num_tx - 1)
+    engine.write_register(engine.last_rx_end + 1 + gap, model.CTRL, 1 | active << 8, 0xF)
+
+
+def test_activation_from_the_slot_to_symbol_cancels_the_update():
+    for num_tx in (2, 6):
+        slot = model.SLOT_START + model.SLOT_CYCLES * (num_tx - 1)
+        symbol = model.SLOT_START + model.SLOT_CYCLES * num_tx
+        for gap in (slot, symbol):
+            engine, rx = gap_engine(num_tx, done=1000 + 1 + 110)
+            activate_last(engine, gap)
+            engine.track(1111, rx, gains(num_tx))
+            assert engine.result.hazards == []
+            assert engine.states[num_tx - 1] == [0, 0, 0, 0] and engine.runs[num_tx - 1] == 0
+            assert engine.angles[num_tx - 1] != [0, 0]
+            assert engine.states[0] != [0, 0, 0, 0] and engine.runs[0] == 1
+
+
+def test_activation_after_an_early_update_clears_the_states_it_wrote():
+    engine, rx = gap_engine(2)
+    engine.track(1013, rx, gains())
+    assert engine.states[1] != [0, 0, 0, 0]
+    activate_last(engine, model.SLOT_START + model.SLOT_CYCLES)
+    assert engine.result.hazards == []
+    assert engine.states[1] == [0, 0, 0, 0] and engine.runs[1] == 0
+
+
+def test_activation_outside_the_slot_during_an_update_stays_a_hazard():
+    for num_tx in (2, 6):
+        slot = model.SLOT_START + model.SLOT_CYCLES * (num_tx - 1)
+        symbol = model.SLOT_START + model.SLOT_CYCLES * num_tx
+        for gap in (slot - 1, symbol + 1):
+            engine, rx = gap_engine(num_tx, done=1000 + 1 + 110)
+            activate_last(engine, gap)
+            assert engine.result.hazards and rx.cancelled == 0
