@@ -1471,6 +1471,163 @@ def build_preread(name, num_tx, seed):
     return run
 
 
+# unit reciprocals and a noiseless channel, so that each transmitter sees only its link's own ramps
+class UnitScene(Scene):
+    def reference(self):
+        words = [0] * model.SUBCARRIERS
+        values = np.zeros(model.SUBCARRIERS, complex)
+        for k in range(model.SUBCARRIERS):
+            owned = self.layout.kind[k] == Layout.OWNED
+            words[k] = model.map_word(1024 if owned else 0, 0, self.layout.index[k], not owned)
+            values[k] = 1.0 if owned else 0.0
+        return Reference(words, values, {})
+
+
+def spaced_layout(num_tx, spacing=2):
+    layout = Layout(num_tx)
+    width = (496 - 16) // num_tx
+    for tx in range(num_tx):
+        low = 16 + tx * width
+        layout.assign(tx, list(range(low, low + width, spacing)), spacing)
+    return layout
+
+
+def clean_links(num_tx):
+    return [Link(0.5 * np.exp(2j * np.pi * 0.15 * tx), 2.5 + 0.75 * tx, 0.0, 0.004 * (tx + 1), 0.1 * tx)
+            for tx in range(num_tx)]
+
+
+# a TX0_GAIN_T write and later a LOCK_LIMIT write that the register file takes in the cycle of a symbol's last beat.
+# Each must wait for that symbol's update, which runs with the values of before, and act from the next symbol.
+def build_held_boundary(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    scene = UnitScene(num_tx, run.rng, spaced_layout(num_tx), clean_links(num_tx), noise=0.0)
+    first, begin = start_engine(run, scene, 64, run.all, 0, [(0, 0)] * num_tx, (0, 1))
+    reference = first
+
+    # an even start puts the last beat in an odd cycle, so a handshake three cycles earlier ends with a cfg_clk edge
+    begin += begin & 1
+    writes = {1: (tx_address(0, model.TX_GAIN_T), FULL), 3: (model.LOCK_LIMIT, LOCK_LIMIT_MAX)}
+    for n in range(5):
+        end = symbol(run, scene, begin, reference)
+        reference = scene.reference()
+        run.send_map(begin + MAP_DELAY, reference)
+        if n in writes:
+            run.write(end - 3, *writes[n], together=True)
+            run.read(end + 1 + 300, writes[n][0])
+        run.read(end + 1 + 150, tx_address(0, model.TX_SLOPE))
+        run.read(end + 1 + 200, tx_address(0, model.TX_DRIFT))
+        begin += PERIOD
+    run.end(disable_and_flush(run, begin - PERIOD, run.all))
+    return run
+
+
+# ACTIVE of the last transmitter cleared after a symbol's last beat and set again so that the register holds it from
+# the first cycle of that transmitter's slot up to the cycle before SYMBOL, at both cfg_clk phases. The activation
+# cancels the update, so all four states read zero after SYMBOL. Each such symbol follows a plain one, so that both
+# loops of the cancelled update would run.
+def build_slot_activation(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    scene = UnitScene(num_tx, run.rng, spaced_layout(num_tx), clean_links(num_tx), noise=0.0)
+    gain = 0x8000 | 0x4000 << 16
+    first, begin = start_engine(run, scene, 64, run.all, 0, [(gain, gain)] * num_tx, (LOCK_LIMIT_MAX, 1))
+    reference = first
+    tx = num_tx - 1
+    without = run.all & ~(1 << tx)
+
+    # cycles after the last beat in which the register file performs the write, three after its handshake
+    slot = model.SLOT_START + model.SLOT_CYCLES * tx
+    update = model.SLOT_START + model.SLOT_CYCLES * num_tx
+    places = (slot, slot + 1, slot + 4, slot + 7, update - 3, update - 2, update - 1)
+
+    for performed in places:
+        begin += (begin + performed) & 1
+        for cancel in (False, True):
+            end = symbol(run, scene, begin, reference)
+            reference = scene.reference()
+            run.send_map(begin + MAP_DELAY, reference)
+            if cancel:
+                run.write(model.even_at_or_after(end), model.CTRL, 1 | without << 8, together=True)
+                run.write(end + performed - 3, model.CTRL, 1 | run.all << 8, together=True)
+                for number, offset in enumerate((model.TX_SLOPE, model.TX_DRIFT, model.TX_PHASE, model.TX_FREQ)):
+                    run.read(end + 1 + 150 + STEP * number, tx_address(tx, offset))
+            begin += PERIOD
+    run.end(disable_and_flush(run, begin - PERIOD, run.all))
+    return run
+
+
+# a write-one-to-clear of MAP_ERR that acts at the cfg_clk edge at which a new MAP_ERR sets the bit, after two, three
+# and four one-word maps in a row. The clear is handshaken at the edge that ends cycle X + 2 and acts at the one that
+# ends X + 4, and the last map is accepted in X + 1, so its event is raised in X + 2.
+def build_event_crossing(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    scene = Scene(num_tx, run.rng, interleaved_layout(num_tx), [random_link(run.rng) for _ in range(num_tx)])
+    map_index = run.add_map(scene.reference())
+    map_error = event_mask("MAP_ERR")
+    run.write(64, model.IRQ_ENABLE, map_error)
+    cycle = 256
+    for count in (2, 3, 4):
+        run.add(cycle, "REF", map_index, 1, 0)
+        run.irq(cycle + 16)
+        edge = cycle + 200
+        for word in range(count):
+            run.add(edge + 2 - count + word, "REF", map_index, 1, 0)
+        run.write(edge + 2, model.IRQ_STATUS, map_error, together=True)
+        for offset in (3, 5, 7, 9):
+            run.irq(edge + offset)
+        run.read(edge + 40, model.IRQ_STATUS)
+        run.write(edge + 100, model.IRQ_STATUS, map_error)
+        run.irq(edge + 140)
+        run.read(edge + 160, model.IRQ_STATUS)
+        cycle = edge + 300
+    run.end(cycle)
+    return run
+
+
+# symbols dropped with MAP_LATE while two maps commit, so the drop uses up the first and the second serves the symbol
+# at gap cycle 128. The first symbol has 1100 beats, no tlast on beat 511, and its two maps are sent back to back
+# from its first beat. The second has 524 beats, and the first of its two maps is still arriving at its first beat.
+def build_long_drop_maps(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    rng = run.rng
+    scene = Scene(num_tx, rng, interleaved_layout(num_tx), [random_link(rng) for _ in range(num_tx)])
+    errors = event_mask("MAP_ERR", "MAP_LATE", "SYM_LEN", "SHORT_GAP")
+    first, begin = start_engine(run, scene, 64, run.all, errors)
+    current = [first]
+
+    def send(start, next_map=True):
+        end = symbol(run, scene, start, current[0])
+        if next_map:
+            current[0] = scene.reference()
+            run.send_map(start + MAP_DELAY, current[0])
+        return end
+
+    def check_errors(cycle):
+        run.irq(cycle)
+        run.read(cycle + 8, model.IRQ_STATUS)
+        run.read(cycle + 40, model.SYMBOLS)
+        run.write(cycle + 72, model.IRQ_STATUS, errors)
+        run.irq(cycle + 150)
+
+    for beats, lead in ((1100, 0), (524, 508)):
+        for _ in range(2):
+            send(begin)
+            begin += PERIOD
+        end = send(begin, next_map=False)
+        dropped = end + 1 + GAP
+        pair = [scene.reference(), scene.reference()]
+        for reference in pair:
+            run.send_map(dropped - lead, reference)
+        end = symbol(run, scene, dropped, pair[0], beats, beats - 1)
+        check_errors(dropped + 300)
+        current[0] = pair[1]
+        begin = end + 1 + GAP
+        for _ in range(3):
+            send(begin)
+            begin += PERIOD
+    run.end(disable_and_flush(run, begin - PERIOD, run.all))
+    return run
+
 RUNS = (
     ("workload", build_workload),
     ("halfload", build_halfload),
@@ -1494,6 +1651,9 @@ def generate(num_tx, seed, folder, only=None):
              ("lock_event_resets", build_lock_event_resets, num_tx), ("gain_resets", build_gain_resets, num_tx),
              ("gain_cfg_resets", build_gain_cfg_resets, num_tx)]
     plan += [("preread", build_preread, num_tx)]
+    plan += [("held_boundary", build_held_boundary, num_tx), ("slot_activation", build_slot_activation, num_tx),
+             ("slot_activation_tx6", build_slot_activation, 6), ("event_crossing", build_event_crossing, num_tx),
+             ("long_drop_maps", build_long_drop_maps, num_tx)]
     for number, (name, builder, count) in enumerate(plan):
         if only and name not in only:
             continue

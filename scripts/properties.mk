@@ -93,6 +93,22 @@ sim-preread: $(SIM_BUILD)/rtl/Vvsync_tb
 	$(call sim_run,$<,+test=preread); \
 	exit $$failed
 
+# rules met at their edges, outside the sign-off bench: gain and lock writes taken in the cycle of a symbol's last
+# beat, an activation in the transmitter's own slot (at NUM_TX of 2 and 6), a write-one-to-clear that acts at the
+# edge at which a new event sets its bit, and maps committed while a long symbol is dropped for a late map. The RTL
+# of release 2.0 breaks all four rules, so the target is not part of make ci.
+REPAIR_RUNS = held_boundary slot_activation event_crossing long_drop_maps
+
+.PHONY: sim-repair-runs
+
+sim-repair-runs: $(SIM_BUILD)/rtl/Vvsync_tb $(SIM_BUILD)/tx6/Vvsync_tb
+	@failed=0; \
+	for run in $(REPAIR_RUNS); do \
+	  $(call sim_run,$<,+test=$$run); \
+	done; \
+	$(call sim_run,$(SIM_BUILD)/tx6/Vvsync_tb,+test=slot_activation_tx6); \
+	exit $$failed
+
 # spoiled copies of one RTL file each. Sed expressions that hold a comma are passed by variable name.
 SPOILED_RTL_DIR = $(SIM_BUILD)/spoiled_rtl
 SPOIL_COPY_ACKNOWLEDGED = s/end else if (act \&\& (held_live || !held)) begin/end else if (act) begin/
