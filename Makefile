@@ -28,7 +28,8 @@ ci-function:
 # ci-flow runs synthesis through global placement, the early sign-off run on
 # the placed database and the floorplan check, and mutant-proofs the
 # equivalence of the mutants that the bench cannot catch
-ci: model-test ci-function ci-flow fourstate mutant-proofs gate-proofs properties sim-lock-cfg-resets sim-reset-requests sim-preread
+ci: model-test ci-function ci-flow fourstate mutant-proofs gate-proofs properties sim-lock-cfg-resets sim-reset-requests sim-preread \
+  sim-repair-runs
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v build/flow/pnr/global_place.odb"
 
 # the whole sign-off from a clean checkout: the flow to GDS, the hand-off
@@ -47,6 +48,7 @@ signoff: final
 	$(MAKE) sim-lock-cfg-resets || failed="$$failed sim-lock-cfg-resets"; \
 	$(MAKE) sim-reset-requests || failed="$$failed sim-reset-requests"; \
 	$(MAKE) sim-preread || failed="$$failed sim-preread"; \
+	$(MAKE) sim-repair-runs || failed="$$failed sim-repair-runs"; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL)/vsync.v || failed="$$failed scan-shift"; \
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v $(FINAL)/vsync.odb" || failed="$$failed gated-share"; \
 	$(MAKE) check-spares PLACED_ODB=build/flow/pnr/place.odb FINAL_ODB=$(FINAL)/vsync.odb || failed="$$failed check-spares"; \

@@ -41,6 +41,7 @@ module front_hold_pair #(
     logic              symbol_start;
     logic              tracker_start;
     logic              tracker_busy;
+    logic              received_last;
     logic              clear_all;
     logic [NUM_TX-1:0] clear_tx;
     logic              accumulator_clear;
@@ -57,7 +58,7 @@ module front_hold_pair #(
     logic              event_symbol_length;
     logic              event_short_gap;
     logic              event_bad_index;
-    logic [5*NUM_TX+36:0] others;
+    logic [5*NUM_TX+37:0] others;
 
     // map_available implies map_holding, activate implies request_open
     symbol_seq #(
@@ -71,7 +72,7 @@ module front_hold_pair #(
     assign others = {map_take, map_release, map_discard, preread_start, stream_step, stream_position,
                      receive_window, receive_beat, pass_valid, pass_last, pass_step, mask_receive, mask_pending,
                      previous_valid, pending_previous_valid, write_buffer, symbol_start, tracker_start,
-                     tracker_busy, clear_all, clear_tx, accumulator_clear, gap_clock_on, back_clock_on,
+                     tracker_busy, received_last, clear_all, clear_tx, accumulator_clear, gap_clock_on, back_clock_on,
                      status_disabled, status_running, status_flush, count_received, count_dropped, event_idle,
                      event_map_late, event_symbol_length, event_short_gap, event_bad_index};
   end

@@ -62,6 +62,7 @@ module front_quotient_pair #(
   logic              symbol_start;
   logic              tracker_start;
   logic              tracker_busy;
+  logic              received_last;
   logic              clear_all;
   logic [NUM_TX-1:0] clear_tx;
   logic              accumulator_clear;

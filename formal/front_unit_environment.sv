@@ -68,6 +68,7 @@ module front_unit_environment #(
   logic              symbol_start;
   logic              tracker_start;
   logic              tracker_busy;
+  logic              received_last;
   logic              clear_all;
   logic [NUM_TX-1:0] clear_tx;
   logic              accumulator_clear;
@@ -245,6 +246,7 @@ module front_back_environment #(
   logic              symbol_start;
   logic              tracker_start;
   logic              tracker_busy;
+  logic              received_last;
   logic              clear_all;
   logic [NUM_TX-1:0] clear_tx;
   logic              accumulator_clear;

@@ -38,6 +38,7 @@ module csr #(
   input  logic                  status_running,
   input  logic                  status_flush,
   input  logic                  tracker_busy,
+  input  logic                  received_last,
   input  logic                  count_received,
   input  logic                  count_dropped,
   input  logic [24*NUM_TX-1:0]  tau,
@@ -87,8 +88,9 @@ module csr #(
   assign gain_address = transmitter_valid & ((offset == 3'd1) | (offset == 3'd2));
   assign lock_address = (address == 8'h06) | (address == 8'h07);
 
-  // gain and lock rule writes wait while a tracker run is in progress, so the values in force are
-  // those of the symbol's last beat. a closing port lets them through, since the core reset follows.
+  // gain and lock rule writes wait from a received symbol's last beat to the end of its tracker
+  // run, so the values in force are those of that beat. a closing port lets them through, since the
+  // core reset follows.
   logic incoming;
   logic stall;
   logic capture;
@@ -98,7 +100,7 @@ module csr #(
   logic refused;
 
   assign incoming = request & ~acknowledge & cfg_reset_n;
-  assign stall = write & (gain_address | lock_address) & tracker_busy & ~port_closed;
+  assign stall = write & (gain_address | lock_address) & (tracker_busy | received_last) & ~port_closed;
   assign capture = incoming & ~held & stall;
   assign act = (held | incoming) & ~stall;
   assign act_write = act & write;
@@ -383,20 +385,29 @@ module csr #(
   end
 
   // events stay pending until the cfg_clk side has seen them, and a new event wins over the clear.
+  // event_seen holds for two clk cycles after the cfg_clk edge that sampled the bits, so a bit raised
+  // in the cycle that ends with that edge is fresh in the first of them and must not be cleared yet.
   // The lock event's bit takes lock_event_clk, which ticks while the event is raised or pending.
+  logic [6:0] event_fresh;
+  logic       lock_event_fresh;
+
   always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_pending[6:0] <= '0;
+      event_fresh <= '0;
     end else begin
-      event_pending[6:0] <= event_raise[6:0] | (event_pending[6:0] & ~event_seen[6:0]);
+      event_pending[6:0] <= event_raise[6:0] | (event_pending[6:0] & ~(event_seen[6:0] & ~event_fresh));
+      event_fresh <= event_raise[6:0];
     end
   end
 
   always_ff @(posedge lock_event_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_pending[7] <= 1'b0;
+      lock_event_fresh <= 1'b0;
     end else begin
-      event_pending[7] <= event_raise[7] | (event_pending[7] & ~event_seen[7]);
+      event_pending[7] <= event_raise[7] | (event_pending[7] & ~(event_seen[7] & ~lock_event_fresh));
+      lock_event_fresh <= event_raise[7];
     end
   end
 

@@ -36,6 +36,7 @@ module symbol_seq #(
   output logic              symbol_start,
   output logic              tracker_start,
   output logic              tracker_busy,
+  output logic              received_last,
   output logic              clear_all,
   output logic [NUM_TX-1:0] clear_tx,
   output logic              accumulator_clear,
@@ -183,6 +184,7 @@ module symbol_seq #(
   assign early_last = receiving & fft_valid & fft_last & ~position_last;
   assign missing_last = receiving & fft_valid & ~fft_last & position_last;
   assign received = receiving & fft_valid & fft_last & position_last;
+  assign received_last = received;
   assign drop_length = beat_missing | early_last | missing_last | (start_receive & fft_last);
 
   assign pass_end = pass_running & position_last;
@@ -289,6 +291,9 @@ module symbol_seq #(
     if (receive_mode && first_beat) begin
       map_taken_next = 1'b0;
       preread_valid_next = 1'b0;
+    end
+    if (discard_open && map_holding) begin
+      discard_open_next = 1'b0;
     end
     if ((drop_short || drop_late) && !map_taken && !map_holding && !fft_last) begin
       discard_open_next = 1'b1;
@@ -479,10 +484,12 @@ module symbol_seq #(
   assign drain_enable = pass_end | (pass_guard != 4'd0) | (flush_drain != 4'd0) | (back_hold != 4'd0) |
                         enter_align | front_hold_change;
 
-  // mode and symbol state change on a beat edge, a mode turn, a flush, a tracker step or an illegal index
+  // mode and symbol state change on a beat edge, a mode turn, a flush, a tracker step, an illegal index
+  // or the map that an open discard uses up
   assign symbol_enable = beat_edge | enter_align | enter_disabled | mode_turn | stop_turn | start_flush |
                          tracker_fire | (tracker_done & tracker_busy) |
-                         (fft_valid & receive_window & head_illegal & ~bad_index_seen);
+                         (fft_valid & receive_window & head_illegal & ~bad_index_seen) |
+                         (discard_open & map_holding);
 
   // map ownership and pre-read change at a take, a pre-read, their ages, a first beat or a mode change
   assign map_enable = beat_edge | take_ready | (map_taken & (take_age != 4'hf)) | preread_due |

@@ -209,6 +209,20 @@ module tracker #(
     end
   end
 
+  // an activation in a transmitter's own slot clears its states, and the steps that remain of the slot
+  // write none of them
+  logic slot_cancelled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_cancelled <= 1'b0;
+    end else if (phase_next[0]) begin
+      slot_cancelled <= 1'b0;
+    end else if (|(clear_tx & slot_select)) begin
+      slot_cancelled <= 1'b1;
+    end
+  end
+
   // operands of the transmitter in its slot, picked by the registered one-hot select
   logic [23:0] tau_now;
   logic [23:0] delta_now;
@@ -533,8 +547,8 @@ module tracker #(
     logic timing_write;
     logic carrier_write;
 
-    assign timing_write = slot_select[t] & slot_active & timing_ok;
-    assign carrier_write = slot_select[t] & slot_active & carrier_ok;
+    assign timing_write = slot_select[t] & slot_active & timing_ok & ~slot_cancelled;
+    assign carrier_write = slot_select[t] & slot_active & carrier_ok & ~slot_cancelled;
 
     track_state u_state (
       .clk         (clk),

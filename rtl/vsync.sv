@@ -140,6 +140,7 @@ module vsync #(
   logic                  status_running;
   logic                  status_flush;
   logic                  tracker_busy;
+  logic                  received_last;
   logic                  count_received;
   logic                  count_dropped;
   logic                  tracker_done;
@@ -193,6 +194,7 @@ module vsync #(
     .status_running  (status_running),
     .status_flush    (status_flush),
     .tracker_busy    (tracker_busy),
+    .received_last   (received_last),
     .count_received  (count_received),
     .count_dropped   (count_dropped),
     .tau             (tau),
@@ -270,6 +272,7 @@ module vsync #(
     .symbol_start           (symbol_start),
     .tracker_start          (tracker_start),
     .tracker_busy           (tracker_busy),
+    .received_last          (received_last),
     .clear_all              (clear_all),
     .clear_tx               (clear_tx),
     .accumulator_clear      (accumulator_clear),

@@ -95,8 +95,7 @@ sim-preread: $(SIM_BUILD)/rtl/Vvsync_tb
 
 # rules met at their edges, outside the sign-off bench: gain and lock writes taken in the cycle of a symbol's last
 # beat, an activation in the transmitter's own slot (at NUM_TX of 2 and 6), a write-one-to-clear that acts at the
-# edge at which a new event sets its bit, and maps committed while a long symbol is dropped for a late map. The RTL
-# of release 2.0 breaks all four rules, so the target is not part of make ci.
+# edge at which a new event sets its bit, and maps committed while a long symbol is dropped for a late map
 REPAIR_RUNS = held_boundary slot_activation event_crossing long_drop_maps
 
 .PHONY: sim-repair-runs
@@ -131,16 +130,27 @@ $(eval $(call spoiled_bench,copy_acknowledged,csr.sv,SPOIL_COPY_ACKNOWLEDGED))
 $(eval $(call spoiled_bench,reset_unwaited,axil_slave.sv,SPOIL_RESET_UNWAITED))
 $(eval $(call spoiled_bench,request_kept,axil_slave.sv,SPOIL_REQUEST_KEPT))
 
+# each rule of the repair runs undone alone, as in release 2.0
+SPOIL_LAST_BEAT_FREE = s/(tracker_busy | received_last)/tracker_busy/
+SPOIL_SLOT_WRITES_KEPT = s/ \& ~slot_cancelled;/;/
+SPOIL_FRESH_CLEARED = s/ \& ~event_fresh))/))/
+SPOIL_DISCARD_KEPT = s/if (discard_open \&\& map_holding) begin/if (discard_open \&\& !discard_open) begin/
+
+$(eval $(call spoiled_bench,last_beat_free,csr.sv,SPOIL_LAST_BEAT_FREE))
+$(eval $(call spoiled_bench,slot_writes_kept,tracker.sv,SPOIL_SLOT_WRITES_KEPT))
+$(eval $(call spoiled_bench,fresh_cleared,csr.sv,SPOIL_FRESH_CLEARED))
+$(eval $(call spoiled_bench,discard_kept,symbol_seq.sv,SPOIL_DISCARD_KEPT))
+
 # one run on a spoiled bench must fail, with at least one error of the kind that the spoil causes
 define spoiled_run
 log=$(dir $(1))run.$(2).log; \
 $(1) +test=$(2) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 if grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log; then \
-  echo "sim-reset-requests-bad: $(2) passed on $(1) ($$log)"; failed=1; \
+  echo "$@: $(2) passed on $(1) ($$log)"; failed=1; \
 elif ! grep '^ERROR' $$log | grep -q -E '$(3)'; then \
-  grep -m 5 '^ERROR' $$log; echo "sim-reset-requests-bad: $(2) failed on $(1) for another reason ($$log)"; failed=1; \
+  grep -m 5 '^ERROR' $$log; echo "$@: $(2) failed on $(1) for another reason ($$log)"; failed=1; \
 else \
-  grep -m 2 '^ERROR' $$log; grep '^BENCH' $$log; echo "sim-reset-requests-bad: $(2) rejected $(1), as it must"; \
+  grep -m 2 '^ERROR' $$log; grep '^BENCH' $$log; echo "$@: $(2) rejected $(1), as it must"; \
 fi
 endef
 
@@ -158,4 +168,16 @@ sim-reset-requests-bad: $(SPOILED_RTL_DIR)/copy_acknowledged/Vvsync_tb $(SPOILED
 	$(call spoiled_run,$(SPOILED_RTL_DIR)/request_kept/Vvsync_tb,held_requests,RVALID with no read outstanding); \
 	$(call spoiled_run,$(SPOILED_CSR_DIR)/Vvsync_tb,gain_resets,during the core reset); \
 	$(call spoiled_run,$(DETACHED_CSR_DIR)/Vvsync_tb,gain_cfg_resets,read of 1[0-9a-f][48]); \
+	exit $$failed
+
+# each repair run must fail on the RTL with its own rule undone
+.PHONY: sim-repair-runs-bad
+
+sim-repair-runs-bad: $(SPOILED_RTL_DIR)/last_beat_free/Vvsync_tb $(SPOILED_RTL_DIR)/slot_writes_kept/Vvsync_tb \
+                     $(SPOILED_RTL_DIR)/fresh_cleared/Vvsync_tb $(SPOILED_RTL_DIR)/discard_kept/Vvsync_tb
+	@failed=0; \
+	$(call spoiled_run,$(SPOILED_RTL_DIR)/last_beat_free/Vvsync_tb,held_boundary,read of (10c|110|020)); \
+	$(call spoiled_run,$(SPOILED_RTL_DIR)/slot_writes_kept/Vvsync_tb,slot_activation,read of 1[23][0-9a-f]); \
+	$(call spoiled_run,$(SPOILED_RTL_DIR)/fresh_cleared/Vvsync_tb,event_crossing,irq 0. expected 1|read of 008); \
+	$(call spoiled_run,$(SPOILED_RTL_DIR)/discard_kept/Vvsync_tb,long_drop_maps,mismatch on out.hex|read of 010); \
 	exit $$failed
