@@ -422,8 +422,9 @@ def main():
     parser.add_argument("--edge-input", action="append", default=[],
                         help="CLOCK=NAME: flops on CLOCK take the main clock, enabled by a new input NAME")
     parser.add_argument("--cut", action="append", default=[], help="cell type to cut out")
-    parser.add_argument("--idle-gate", help="clock gate whose extra openings the mutant adds: the original "
-                                            "gets the assumption that the flops behind it are idle while it is closed")
+    parser.add_argument("--idle-gate", help="clock gates, separated by commas, whose extra openings the mutant "
+                                            "adds: the original gets the assumption that the flops behind each "
+                                            "are idle while it is closed")
     parser.add_argument("--idle-check", help="where to write the original with that property as an assertion")
     parser.add_argument("--shadow", default="", help="registers whose original logic is copied into the mutant "
                                                      "under their names, comma separated")
@@ -454,7 +455,11 @@ def main():
         for netlist in (gold, gate):
             counts = clocks_to_enables(netlist, arguments.main_clock, arguments.edge_input, arguments.cut)
             if arguments.idle_gate and netlist is gold:
-                idle = idle_behind(netlist, counts[2], arguments.idle_gate)
+                parts = [idle_behind(netlist, counts[2], name) for name in arguments.idle_gate.split(",")]
+                idle_bit = parts[0][0]
+                for bit, _ in parts[1:]:
+                    idle_bit = netlist.gate("$and", idle_bit, bit)
+                idle = (idle_bit, sum(count for _, count in parts))
             lower_resets(netlist)
             keep_names(netlist, [name for name in arguments.compare.split(",") if name])
     except NetlistError as error:
