@@ -575,7 +575,7 @@ The upper levels of the trees from the ``clk`` pin and from each unit gate run a
 
 Every clock buffer is then sized for its load at the slow corner. Nearly every clock net carries less than 60 fF, yet the tree builder puts ``sg13g2_buf_16`` at every level, which draws four times the internal power of ``sg13g2_buf_4``. A buffer that drives only sinks gets ``sg13g2_buf_4`` up to 60 fF, ``sg13g2_buf_8`` up to 120 fF and ``sg13g2_buf_16`` above, which keeps its output transition near 0.13 ns. A buffer that drives further buffers keeps at least ``sg13g2_buf_8``, whose stage delay at the usual 45 fF is within 15 ps of ``sg13g2_buf_16``'s (run record 17).
 
-Last, the flow balances the tree itself, with small delay cells on the branches that arrive early. The target is the mean clock arrival of the registers behind two gates (unit and fine) at the slow corner. A register group more than 0.2 ns earlier than the target gets a chain of ``sg13g2_dlygate4sd3_1`` cells, about 0.65 ns each, and the chain length is the group's earliness rounded to the nearest whole cell. After a fine gate the chain feeds one ``sg13g2_buf_4``, which takes over the loads of the branch (the roots of the group's own leaf tree), so no buffer drives more than 8 sinks, and the chain toggles only with the group. Registers without a gate get their chain ahead of the buffer that drives them. Where every register below a buffer of the rebuilt levels is early, the shortest of their chains sits once ahead of that buffer, and the branches below it take only the rest. No chain makes a group later than the latest register was before balancing. The SRAM clocks are left out and stay early, which favours the SRAMs' 6.4 ns read. The root of ``cfg_clk`` is then delayed by ``sg13g2_buf_2`` cells of about 0.1 ns at its pin, until the mean arrival of its registers agrees with that of the ``clk`` registers at the slow corner to about one cell, because the crossings between the two clocks are timed as aligned clocks. That agreement holds on placement estimates only. The long wires of the ``clk`` tree come out faster once extracted, while the short chain at the ``cfg_clk`` pin does not, so on the routed design the ``cfg_clk`` registers arrive later than the ``clk`` registers (0.71 ns at the slow corner in run 26, run record 22). Every path between the two clocks is timed with the extracted arrivals and meets timing.
+Last, the flow balances the tree itself, with small delay cells on the branches that arrive early. The target is the mean clock arrival of the registers behind two gates (unit and fine) at the slow corner. A register group more than 0.2 ns earlier than the target gets a chain of ``sg13g2_dlygate4sd3_1`` cells, about 0.65 ns each, and the chain length is the group's earliness rounded to the nearest whole cell. After a fine gate the chain feeds one ``sg13g2_buf_4``, which takes over the loads of the branch (the roots of the group's own leaf tree), so no buffer drives more than 8 sinks, and the chain toggles only with the group. Registers without a gate get their chain ahead of the buffer that drives them. Where every register below a buffer of the rebuilt levels is early, the shortest of their chains sits once ahead of that buffer, and the branches below it take only the rest. No chain makes a group later than the latest register was before balancing. The SRAM clocks are left out and stay early, which favours the SRAMs' 6.4 ns read. The root of ``cfg_clk`` is then delayed by ``sg13g2_buf_2`` cells of about 0.1 ns at its pin, until the mean arrival of its registers agrees with that of the ``clk`` registers at the slow corner to about one cell, because the crossings between the two clocks are timed as aligned clocks. That agreement holds on placement estimates only. The long wires of the ``clk`` tree come out faster once extracted, while the short chain at the ``cfg_clk`` pin does not, so on the routed design the ``cfg_clk`` registers arrive later than the ``clk`` registers (0.48 ns at the slow corner in run 30, run record 24). Every path between the two clocks is timed with the extracted arrivals and meets timing.
 
 The lock detection hangs none of its gates or flops of the ``clk`` domain on the free-running part of the ``clk`` tree, since a new sink there draws power at every load and raises the half-load ratio. The byte gates of the register file, those of ``LOCK_LIMIT`` and ``LOCK_CTRL`` among them, take the clock of the register file's response register (``u_csr.u_response_gate``), which ticks only in a cycle in which a request acts, and every write is such a request. The four gates of the lock detection (its innovation checks, the two run counts and the status of the cycle before) and bit 7 of the register file's pending events take the tracker's unit clock behind ``u_gap_gate``. That gate's enable is therefore the sequencer's gap window or a request of the lock detection: a pass or run count of a transmitter that is held at 0 (``ACTIVE`` clear, engine disabled, or its states clearing) that is not yet 0, a ``LOCK_STATUS`` that differs from its value in the cycle before, or a ``LOCK`` event raised, or pending while the configuration domain is out of reset. Bit 7 of ``IRQ_STATUS``, ``IRQ_ENABLE`` and the acknowledge of the ``cfg_clk`` side have no gate, like their bits 0 to 6. The first build of ECO 1 hung its gates on the free-running tree and missed the half-load aim of release 1.1 (run record 19), and the second meets it (run record 20).
 

@@ -2,19 +2,19 @@ name,figure,value
 vsync,bench_latency_cycles,11
 vsync,bench_subcarriers_per_cycle,1
 vsync,bench_tracker_cycles,50
-vsync,cell_area_um2,527818
+vsync,cell_area_um2,529028
 vsync,core_area_um2,1.51866e+06
 vsync,die_area_um2,1.54328e+06
-vsync,excepted_endpoints,6054
+vsync,excepted_endpoints,6072
 vsync,exceptions,4
-vsync,hold_slack_ns,0.02759
+vsync,hold_slack_ns,0.029955
 vsync,max_delays_ns,24
 vsync,period_ns,8.333
-vsync,power_mw,31.8397
-vsync,setup_slack_ns,0.134287
-vsync,synth_cells,40525
-vsync,timed_endpoints,18152
-vsync,wire_length_um,1.49425e+06
+vsync,power_mw,31.9618
+vsync,setup_slack_ns,0.114018
+vsync,synth_cells,40747
+vsync,timed_endpoints,18206
+vsync,wire_length_um,1.4944e+06
 vsync_eco2,bench_latency_cycles,11
 vsync_eco2,bench_subcarriers_per_cycle,1
 vsync_eco2,bench_tracker_cycles,50

@@ -4,7 +4,7 @@ Vernonia-SYNC is the synchronisation engine of a multistatic OFDM radar node. It
 
 ![placement by unit; the black squares are the spare-cell islands](runs/placement_units.png)
 
-Release 2.0 is an area-recovered derivative of release 1.2: the lock detection of ECO 1 is in its RTL, its logic area is 22.3% below release 1.2's, it carries 1,312 spare cells for metal-only changes, and its die is 2,474.40 x 623.70 um (1,543,283 um2, 10.1% below releases 1.x). Every register of its sequencer, reference loader and register file sits behind a clock gate, so half-load power is 56.43% of full load, within the release's aim of 57%, and idle 2.71%. The whole sign-off run with `--release` gives `SIGNOFF PASS` on it (run record 22), and `make signoff` repeated in a clean clone gives equal results.
+The design in this tree is release 2.0 with four faults of its RTL mended (run record 24): gain and lock-rule writes performed in the cycle of a symbol's last beat are now held, an activation in a transmitter's own tracker slot leaves all four states at zero, an event raised in the cycle that ends with a `cfg_clk` edge is no longer lost to a clear at its own edge, and a long dropped symbol uses up one map only. It is laid out again at release 2.0's outline of 2,474.40 x 623.70 um with its 1,312 spare cells, and `make signoff` on it (run 30) gives `SIGNOFF PASS` and passes every own check, with half-load power at 56.33% and idle at 2.56% of full load. It is not a release: the last release is 2.0, and the clean-clone repeat and the `--release` run have not been made on this layout.
 
 ## Releases
 
@@ -16,63 +16,66 @@ Release 2.0 is an area-recovered derivative of release 1.2: the lock detection o
 | 1.2 | a14e7fd (ECO 1 of commit d50bce9 on release 1.1) | 19, 20 | SIGNOFF PASS 30 (vsync) and 31 (vsync_eco1); ECO 1: 1,032 cells added, 175 removed, none moved or resized; setup +0.093 ns, hold +0.031 ns; full load 27.931 mW, half load 56.98%, idle 5.8%; port-register skew 0.413 ns | `git checkout a14e7fd && make signoff` |
 | 2.0 | a40ebd7 (design, flow and views of commit c38f3eb) | 21, 22 | SIGNOFF PASS 31; logic area 418,061 um2 (-22.3%), die 1,543,283 um2, 1,312 spare cells; setup +0.134 ns, hold +0.028 ns; full load 24.326 mW, half load 56.43%, idle 2.71%; port-register skew 0.388 ns | `git checkout a40ebd7 && make signoff` |
 
-Each release was signed off against the limits of its time, held in its own commit's signoff/ folder, and is rebuilt from its own commit. Release 1.2's ECO scripts, patch and sign-off configuration of `vsync_eco1` exist only there.
+Each release was signed off against the limits of its time, held in its own commit's signoff/ folder, and is rebuilt from its own commit. Release 1.2's ECO scripts, patch and sign-off configuration of `vsync_eco1` exist only there. Release 2.0's RTL holds the four faults of run record 24.
 
 ## Targets and results
 
-The figures are those of run 26, `make signoff` on commit aad070c in the main build folder, judged by the sign-off command (figures in runs/signoff.csv) and by the project's own checks. The whole sign-off run with `--release` on commit c38f3eb, after the views of run 26 were committed, gave `SIGNOFF PASS vsync: 31 passed` with the record check 18 of 18. Run 27, `make signoff` in a clean clone of c38f3eb, gave `SIGNOFF PASS` and passed every own check, and `make compare-builds` found its results equal to run 26's, 8 of 8. Release 1.2's figures are those of run 22 (run record 20).
+The figures of the repaired RTL are those of run 30, `make signoff` on commit 718b5f8 in the main build folder, judged by the sign-off command (`SIGNOFF PASS vsync: 30 passed`, figures in runs/signoff.csv) and by the project's own checks, which all passed (run record 24). Release 2.0's figures are those of run 26 (run record 22), whose whole sign-off run with `--release` gave `SIGNOFF PASS vsync: 31 passed`, and whose repeat in a clean clone (run 27) gave equal results.
 
-| target | specification or release aim | release 1.2 (run 22) | release 2.0 (run 26) | source |
+| target | specification or release aim | release 2.0 (run 26) | repaired RTL (run 30) | source |
 |---|---|---|---|---|
 | throughput | 1 subcarrier per cycle | 1.000 | 1.000 | bench run `workload` |
 | correction latency | at most 12 cycles | 11 | 11 | every bench run |
-| tracker updates after the last beat | at most 128 cycles (110 at `NUM_TX` 6) | 44 (83 at 6) | 50 (101 at 6) | bench runs, `make sim-gap` |
-| bit-exact output against the model | every run | 11 runs on RTL, synthesised and final netlists | 12 runs (and `lock_resets`) on RTL, synthesised and final netlists | sign-off bench and gatesim |
-| line and branch coverage | 90% | 100%, 100% | 99.86%, 99.60% (two branches of the map reader's pre-read count not reached) | sign-off coverage, three exclusions with reasons |
-| mutants caught | 85% (control 70%) | 90% (control 85%) | 93.3% (control 90%); survivors 0 and 16 proved by `make mutant-proofs`, 111 proved in parts joined by a written argument, 97 unproved | sign-off mutants, formal/ |
-| logic area at synthesis | at least 10% (aim 15%) below release 1.2 | 538,062 um2, 42,485 cells | 418,061 um2 (-22.3%), 32,208 cells (422,009 um2 at the RTL freeze) | `make synth`, specification "Size and floorplan" |
-| placed cells | about 31,000 | 48,211 | 38,600 (with 1,312 spare cells) | sign-off size and placement |
-| die | at most 1,660,000 um2, 4:1 at 53% | 1,716,807 um2 | 1,543,283 um2 (2,474.40 x 623.70 um) | sign-off goals |
-| spare cells | 64 flops, 8 gates, 600 gates, 400 buffers | none | all, in 8 islands, unconnected | `make check-spares` |
-| setup, slow corner, extracted | no violation | +0.093 ns | +0.134 ns | sign-off slack |
-| hold, all corners, extracted | no violation | +0.031 ns | +0.028 ns | sign-off slack |
+| tracker updates after the last beat | at most 128 cycles (110 at `NUM_TX` 6) | 50 (101 at 6) | 50 (101 at 6) | bench runs, `make sim-gap` |
+| bit-exact output against the model | every run | 12 runs (and `lock_resets`) on RTL, synthesised and final netlists | the same, and the runs of `make sim-repair-runs` on the RTL | sign-off bench and gatesim |
+| line and branch coverage | 90% | 99.86%, 99.60% | 99.86%, 99.80% (the map reader's pre-read arm for a stream that starts during a pre-read is reached only by `make sim-preread`) | sign-off coverage, three exclusions with reasons |
+| mutants caught | 85% (control 70%) | 93.3% (control 90%) | 93.3% (control 90%); survivors 0, 16 and 108 proved by `make mutant-proofs`, 97 unproved | sign-off mutants, formal/ |
+| logic area at synthesis | at least 10% (aim 15%) below release 1.2's 538,062 um2 | 418,061 um2 (-22.3%) | 420,923 um2 (-21.8%), 32,343 cells | `make synth`, specification "Size and floorplan" |
+| placed cells | about 31,000 | 38,600 (with 1,312 spare cells) | 38,625 (with 1,312 spare cells) | sign-off size and placement |
+| die | at most 1,660,000 um2, 4:1 at 53% | 1,543,283 um2 (2,474.40 x 623.70 um) | the same outline | sign-off goals |
+| spare cells | 64 flops, 8 gates, 600 gates, 400 buffers | all, in 8 islands, unconnected | the same | `make check-spares` |
+| setup, slow corner, extracted | no violation | +0.134 ns | +0.114 ns | sign-off slack |
+| hold, all corners, extracted | no violation | +0.028 ns | +0.030 ns | sign-off slack |
 | timing exceptions | no new one | 4 | 4 | sign-off exceptions |
-| DRC, LVS, antennas, routing, equivalence, crossings | clean | clean | clean | sign-off |
-| port-register skew | 0.5 ns (aim 0.40 ns) | 0.413 ns | 0.388 ns | sign-off clocks |
-| clock insertion delay, skew, slew | (figures) | 2.36 ns, 0.91 ns, 126 ps | 2.82 ns, 0.92 ns, 81 ps | sign-off clocks |
-| IR drop | at most 3% per rail | 0.07% | 0.060% | sign-off ir |
-| full-load standard-cell power | at most release 1.2's 27.931 mW | 27.931 mW | 24.326 mW | `make power-reports`, `make power-targets` |
-| half-load power | at most 60% (aim 57%) of full load | 56.98% | 56.43% (13.727 mW) | `make power-targets` |
-| idle power | at most 15% (aim 10%) of full load | 5.8% | 2.71% (0.659 mW) | `make power-targets` |
-| flops behind clock gates | at least 90% | 94.45% | 98.65% of 2,897 (spare flops apart) | `make gated-share` |
-| scan | every flop on a chain, chains within 10% of their mean | 3,334 of 3,334; 123 to 500 flops | 2,897 of 2,897; 362 or 363 flops on each of 8 chains | `make scan-shift`, scan stage report |
-| hand-off SDC | same slacks, slow, typical and fast | 0.00 ps | 0.00 ps at all six files | `make check-handoff-sdc` |
-| hand-off views | checked | pass | LEF, pins and test top pass (within 5.3 ps of flat timing) | `make check-views` |
-| standard-cell area | | 643,673 um2 | 527,818 um2 | sign-off |
-| `make signoff` from a clean clone | equal results | equal (8 of 8) | equal (8 of 8, run 27) | `make compare-builds` |
-
-Run 26's first sign-off run failed only its rebuilt check, because the committed views were still those of run 24. The views of run 26 were then committed (c38f3eb).
+| DRC, LVS, antennas, routing, equivalence, crossings | clean | clean | clean (the `rtl` comparison leaves 17 product registers of the input stage to random runs) | sign-off |
+| port-register skew | 0.5 ns (aim 0.40 ns) | 0.388 ns | 0.474 ns, aim missed (`u_csr.response_data[24]`) | sign-off clocks |
+| clock insertion delay, skew, slew | (figures) | 2.82 ns, 0.92 ns, 81 ps | 2.56 ns, 1.03 ns, 107 ps | sign-off clocks |
+| IR drop | at most 3% per rail | 0.060% | 0.0565% | sign-off ir |
+| full-load standard-cell power | at most release 1.2's 27.931 mW | 24.326 mW | 24.452 mW | `make power-reports`, `make power-targets` |
+| half-load power | at most 60% (aim 57%) of full load | 56.43% (13.727 mW) | 56.33% (13.774 mW) | `make power-targets` |
+| idle power | at most 15% (aim 10%) of full load | 2.71% (0.659 mW) | 2.56% (0.627 mW) | `make power-targets` |
+| flops behind clock gates | at least 90% | 98.65% of 2,897 (spare flops apart) | 98.66% of 2,906 | `make gated-share` |
+| scan | every flop on a chain, chains within 10% of their mean | 2,897 of 2,897; 362 or 363 flops on each of 8 chains | 2,906 of 2,906; 363 or 364 flops on each of 8 chains | `make scan-shift`, scan stage report |
+| hand-off SDC | same slacks, slow, typical and fast | 0.00 ps at all six files | 0.00 ps at all six files | `make check-handoff-sdc` |
+| hand-off views | checked | LEF, pins and test top pass (within 5.3 ps of flat timing) | pass (within 2.2 ps) | `make check-views` |
+| standard-cell area | | 527,818 um2 | 529,028 um2 | sign-off |
+| `make signoff` from a clean clone | equal results | equal (8 of 8, run 27) | not run | `make compare-builds` |
 
 ## Status
 
-Closed for release 2.0: ECO 1 in the sources, the area recovery (22.3% against the target of 10% and the aim of 15%), the outline at the new ceiling, spare cells with their check, scan chains of equal length, the port-register skew aim, the half-load aim (56.43% against 57%, run record 22), the whole sign-off, tests for design review L1 (`lock_resets`, `make sim-lock-cfg-resets`) and L2 (property `lock-cancel`), the fix of two faults they found (a held write lost at a configuration reset, the gap clock held open during one), the review of the derivative (D1 to D9, with a run for each of D1 to D4 and D6 in `make sim-reset-requests`), the bound of the gap clock with both resets free (property `gap-gate-bound`), the integration notes and the hand-off views of run 26.
+Closed for release 2.0 (run record 22): ECO 1 in the sources, the area recovery, the outline, spare cells with their check, scan chains of equal length, the half-load aim, the whole sign-off, the reset runs of design review L1, D1 to D4 and D6, the gap clock's bound and the hand-off views.
 
-In progress for release 2.1: ECO 2, the saturation count `SAT_COUNT` at 0x024, in metal and via layers on release 2.0's routed database with its spare cells (specification, sections "Saturation count" and "ECO 2"; interface; design review E1 to E10; run record 23). Its patch, scripts and sign-off configuration stay in eco/, views/eco2 and signoff/vsync_eco2.toml, outside the build and CI, because they apply to release 2.0's sources and database. They run at commit 84405fa: `git checkout 84405fa && make eco2-signoff` builds release 2.0, applies the patch (`make eco2`), writes the views (`make eco2-views`) and runs the sign-off with its own checks. Release 2.1 is not made. The latest layout of the ECO (run 29, run record 23) passes every check of its sign-off run but one: `equiv` leaves the next states of 17 product registers of the input stage (`u_input_stage.sum_q[12]` to `[28]`) undecided, because the synthesis of the patched RTL maps the input multiplier differently from the layout of release 2.0, which the ECO keeps. That run, and its `rtl` check, which passed, left the saturation count's registers and all that they feed (the saturation flag, the count, `SAT_COUNT` and bits 9:0 of every register read) out of the equivalence checks through a `[[retimed]]` entry, which has since been removed, so ECO 2's function is not proved equivalent; only the gate-level `sat_count` run covers it. Its own checks pass (spare cells with 238 used, gated share 98.66% of 2,917, scan shift 2,917 of 2,917 on chains of 362 to 370, power 24.378 mW full load with half load at 56.44% and idle at 2.71%, hand-off SDC and views). The whole `make signoff`, its repeat in a clean clone and `signoff run --release` have not run.
+Closed since: the four RTL faults with a run each (`make sim-repair-runs`, which fails on release 2.0's RTL and on each spoiled copy of `make sim-repair-runs-bad`), the layout of the repaired RTL at the frozen outline and its whole sign-off (run 30), with the views of run 30 committed in views/, and survivor 108 of the new draw proved.
+
+ECO 2, the saturation count `SAT_COUNT` at 0x024, is a metal-only change on release 2.0's routed database (specification, sections "Saturation count" and "ECO 2"; interface; design review E1 to E10; run record 23). The repair changes the base layers that it was made for. Its patch, scripts and sign-off configuration stay in eco/, views/eco2 and signoff/vsync_eco2.toml, outside the build and CI, and run at commit 84405fa: `git checkout 84405fa && make eco2-signoff` builds release 2.0, applies the patch (`make eco2`), writes the views (`make eco2-views`) and runs the sign-off with its own checks. Release 2.1 is not made. Its latest layout (run 29) failed `equiv`, which left 17 product registers of the input stage (`u_input_stage.sum_q[12]` to `[28]`) undecided, because the synthesis of the patched RTL maps the input multiplier differently from the layout that the ECO keeps. That run, and its `rtl` check, which passed, left the saturation count's registers and all that they feed (the saturation flag, the count, `SAT_COUNT` and bits 9:0 of every register read) out of the equivalence checks through a `[[retimed]]` entry, which has since been removed, so ECO 2's function is not proved equivalent; only the gate-level `sat_count` run covers it.
 
 Open and weaknesses:
 
-
-- Mutation survivor 97 (`u_map_reader.read` stuck at 1) has no test and no complete proof. It changes only a repeated SRAM read, which no port shows. A pair of map readers that share one memory model (`make mutant-properties-open`, outside CI) proves that both read the same address and leaves the rest undecided after 1,500 s. Survivor 111 (a term of the sequencer's `front_hold_change` inverted) is proved in five parts, the sequencer's and the input stage's halves and the exactness of `u_front_gate` over the correlator and banks (`make mutant-properties`, `make mutant-proofs-front-units`, both outside CI), joined by an argument written in formal/mutant_properties.txt, not by one machine-checked proof. The unproved survivors of earlier draws (`gap_hold` bit 0 inverted, `select_3` and `clear_all` never reset) stay undecided on the new RTL.
-- Every new clock gate is proved by `make gate-proofs`, the rotator's stage data gates since this release with the arithmetic between stages cut in both copies of the miter (formal/rotator_cuts.ys checks the cuts). The proofs of the map reader's pipeline gate and of the loader's port gate assume `test_mode` low.
-- Sign-off coverage of run 26 misses the map reader's pre-read arm for a stream that starts during a pre-read. The run `preread` (`make sim-preread`, in CI and `make signoff`) reaches it, but the sign-off bench holds at most 12 runs, so the sign-off figure stays below 100%.
+- The port-register skew of run 30 is 0.474 ns, within the limit of 0.5 ns but above the release aim of 0.40 ns that release 2.0 met with 0.388 ns. The worst register is the register file's response register, on the deeper level to which the clock stage balances with delay cells of 0.686 ns each (run record 24). No attempt has been made to move it.
+- `make signoff` has not been repeated in a clean clone on the repaired RTL, and `signoff run --release` has not run on it.
+- Mutation survivor 97 (`u_map_reader.read` stuck at 1) has no test and no complete proof. It changes only a repeated SRAM read, which no port shows. A pair of map readers that share one memory model (`make mutant-properties-open`, outside CI) proves that both read the same address and leaves the rest undecided after 1,500 s. Survivor 111 of release 2.0's draw is proved in five parts joined by an argument written in formal/mutant_properties.txt, not by one machine-checked proof. The unproved survivors of earlier draws (`gap_hold` bit 0 inverted, `select_3` and `clear_all` never reset) stay undecided.
+- `make mutant-proofs-bad` timed out after 900 s in the idle check of `gap-clock-stuck-bad` on the repaired RTL and on release 2.0's, both with the machine loaded; its other seven rejected mutants are rejected.
+- The sign-off `rtl` comparison of the final netlist with the RTL leaves the next states of the input stage's product registers `u_input_stage.sum_q[12]` to `[28]` to 20,000 random cycles, so it is not a full proof there. The equivalence with the synthesised netlist is proved in full.
+- Every clock gate is proved by `make gate-proofs`. The proofs of the map reader's pipeline gate and of the loader's port gate assume `test_mode` low.
+- Sign-off coverage misses the map reader's pre-read arm for a stream that starts during a pre-read. The run `preread` (`make sim-preread`, in CI and `make signoff`) reaches it, but the sign-off bench holds at most 12 runs.
 - The D2 case of a write and a read both accepted at e3 of a core reset is not run, since the bench's master has one transfer outstanding at a time.
-- The `cfg_clk` registers arrive 0.71 ns later than the `clk` registers at the slow corner, because the clock stage balances the two on placement estimates and the `clk` tree comes out faster once extracted (run record 22). Every path between the two clocks meets timing.
+- The `cfg_clk` registers arrive 0.48 ns later than the `clk` registers at the slow corner in run 30 (0.71 ns in release 2.0), because the clock stage balances the two on placement estimates and the `clk` tree comes out faster once extracted. Every path between the two clocks meets timing.
 - Electromigration of the clock nets is not checked by the sign-off command or by the project (design review C1).
 - `make fourstate` simulates the RTL, not the final netlist. Scan capture is not timed and no test patterns exist. The project's power simulation runs the final netlist from a zero start only.
 
 ## RTL freeze
 
-The RTL of release 2.0 is frozen from commit 293c27a, with the outline of the specification's section "RTL freeze": die 2,474.40 x 623.70 um (1,543,283 um2), core 2,464.80 x 616.14 um. An RTL change from here on needs a reason from a report, a review or a failing test. The clock gates of commit aad070c came after the freeze, with the power reports of run record 21 as their reason, and left the outline unchanged. The RTL of releases 1.x was frozen earlier with the outline 2,610.24 x 657.72 um.
+The RTL of release 2.0 is frozen from commit 293c27a, with the outline of the specification's section "RTL freeze": die 2,474.40 x 623.70 um (1,543,283 um2), core 2,464.80 x 616.14 um. An RTL change from here on needs a reason from a report, a review or a failing test. The clock gates of commit aad070c came after the freeze, with the power reports of run record 21 as their reason, and the repair of commit b3b2cf6, with the failing runs of run record 24 as its reason. Both left the outline unchanged. The RTL of releases 1.x was frozen earlier with the outline 2,610.24 x 657.72 um.
 
 ## Tools
 
@@ -82,7 +85,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (447 s from a clean clone of commit 2bb162c with an empty `HOME`): model tests, lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant and gate proofs, the RTL properties, the held writes and requests against resets, the pre-read run and the gated share |
+| `make ci` | the test command that CI runs: model tests, lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant and gate proofs, the RTL properties, the held writes and requests against resets, the pre-read run, the repair runs and the gated share |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make sim-gap` | the workload at `NUM_TX` 2 and 6, outside the sign-off bench |
@@ -93,11 +96,12 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make compare-builds COMPARE_FLOW_DIR=...` | the final results of this build against another build's, such as a clean clone's |
 | `make check-views`, `make pin-map`, `make clock-arrival`, `make scan-port-timing` | the views read as the integrator reads them, and the pin map, clock insertion delays and scan-port timing of the integration notes |
 | `make handoff-sdc`, `make check-handoff-sdc` | the self-contained SDC of each mode and corner (part of `make views`), and its check against the project's constraints |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run of signoff/vsync.toml (recording its figures in runs/signoff.csv), then the own checks: the hand-off SDC and view checks, four-state, the held writes and requests against resets, scan shift through every chain of the final netlist, gated share, the spare cells, the power ratios, the three power reports and the release's power targets |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run of signoff/vsync.toml (recording its figures in runs/signoff.csv), then the own checks: the hand-off SDC and view checks, four-state, the held writes and requests against resets, the repair runs, scan shift through every chain of the final netlist, gated share, the spare cells, the power ratios, the three power reports and the release's power targets |
 | `make check-spares`, `make power-targets`, `make sim-lock-cfg-resets` | each own check alone; each has a `-bad` target that must fail on a spoiled input |
 | `make properties` | properties of the RTL proved with SymbiYosys (in CI) |
 | `make mutant-proofs`, `make mutant-proofs-open` | the equivalence proofs of the mutation survivors (formal/mutants.txt, in CI), and those whose proof over the whole design is still open (formal/mutants_open.txt, outside CI) |
 | `make gate-proofs`, `make sim-reset-requests`, `make sim-preread` | the proofs of the new clock gates (formal/gates.txt, formal/load_gates.txt), the runs of held writes and requests against resets (design review D1 to D4 and D6), and the run of a pass that starts during a pre-read; the first two have a `-bad` target that must fail on spoiled inputs |
+| `make sim-repair-runs`, `make sim-repair-runs-bad` | the runs of the four repaired rules (held writes at the last beat, an activation in its own slot at `NUM_TX` of 2 and 6, events against a clear at a `cfg_clk` edge, maps during a long dropped symbol), and each run on the RTL with its rule undone, which must fail |
 
 ## Layout of the repository
 
@@ -112,5 +116,5 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| views/ | committed abstract and Liberty models of run 26 |
+| views/ | committed abstract and Liberty models of run 30, and those of ECO 2 (run 29) in views/eco2 |
 | runs/ | run table, run records and the placement and clock-tree pictures |
