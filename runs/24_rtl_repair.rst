@@ -56,7 +56,7 @@ flops behind clock gates                    98.65%                       98.66%
 line and branch coverage                    99.86%, 99.60%               99.86%, 99.80%
 =========================================== ============================ ============================
 
-The worst setup path runs from the sequencer's stream position to the rotator's angle offset (+0.114 ns). The worst port register is the register file's response register (``u_csr.response_data[24]``), clocked 0.474 ns after the mean of the ``clk`` registers at the slow corner. The clock stage balances early branches with delay cells of 0.686 ns each towards the registers behind two gates (target 2.474 ns on placement estimates, ``clk`` mean 2.385 ns after balancing), and the response register sits on that deeper level. After extraction the ``clk`` mean is 2.093 ns and the response register 2.567 ns. That misses the release aim of 0.40 ns, within the limit of 0.5 ns. Release 2.0 met the aim with 0.388 ns on the same method, and no attempt was made here to move the response register's branch.
+The worst setup path runs from the sequencer's stream position to the rotator's angle offset (+0.114 ns). The worst port register is the register file's response register (``u_csr.response_data[24]``), clocked 0.474 ns after the mean of the ``clk`` registers at the slow corner. Its gate, ``u_csr.u_response_gate``, hangs two buffers below the ``clk`` pin, so the clock stage found its branch early against the target of the balancing (the registers behind two gates, 2.474 ns on placement estimates) and gave it two ``sg13g2_dlygate4sd3_1`` cells, which arrive at 0.55 and 0.57 ns each on the extracted routes. The long wires of the trunk that most registers hang on come out faster once extracted, while the delay cells do not, so the ``clk`` mean falls from 2.385 ns on placement estimates to 2.093 ns extracted while the response register comes out at 2.567 ns in the sign-off command's figures. This is the mechanism that also sets the ``cfg_clk`` offset. It misses the release aim of 0.40 ns, within the limit of 0.5 ns. Release 2.0 met the aim with 0.388 ns on the same method. No attempt was made here; balancing on the extracted or global-route parasitics would address both.
 
 The sign-off command's ``rtl`` check, which compares the final netlist with the RTL, proves 2,881 of 2,898 registers' next states and leaves the input stage's product registers ``u_input_stage.sum_q[12]`` to ``[28]`` to 20,000 random cycles, which find no difference, so that item is not a full proof. The ``equiv`` check against the synthesised netlist proves all 2,910.
 

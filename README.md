@@ -61,7 +61,7 @@ ECO 2, the saturation count `SAT_COUNT` at 0x024, is a metal-only change on rele
 
 Open and weaknesses:
 
-- The port-register skew of run 30 is 0.474 ns, within the limit of 0.5 ns but above the release aim of 0.40 ns that release 2.0 met with 0.388 ns. The worst register is the register file's response register, on the deeper level to which the clock stage balances with delay cells of 0.686 ns each (run record 24). No attempt has been made to move it.
+- The port-register skew of run 30 is 0.474 ns, within the limit of 0.5 ns but above the release aim of 0.40 ns that release 2.0 met with 0.388 ns. The worst register is the register file's response register, whose branch near the clock root got two delay cells from the balancing on placement estimates, while the extracted trunk of the other registers came out faster (run record 24). No attempt has been made to change it.
 - `make signoff` has not been repeated in a clean clone on the repaired RTL, and `signoff run --release` has not run on it.
 - Mutation survivor 97 (`u_map_reader.read` stuck at 1) has no test and no complete proof. It changes only a repeated SRAM read, which no port shows. A pair of map readers that share one memory model (`make mutant-properties-open`, outside CI) proves that both read the same address and leaves the rest undecided after 1,500 s. Survivor 111 of release 2.0's draw is proved in five parts joined by an argument written in formal/mutant_properties.txt, not by one machine-checked proof. The unproved survivors of earlier draws (`gap_hold` bit 0 inverted, `select_3` and `clear_all` never reset) stay undecided.
 - `make mutant-proofs-bad` timed out after 900 s in the idle check of `gap-clock-stuck-bad` on the repaired RTL and on release 2.0's, both with the machine loaded; its other seven rejected mutants are rejected.
