@@ -335,7 +335,7 @@ Events are raised in the ``clk`` domain, carried to the ``cfg_clk`` domain as le
 Saturation count
 ----------------
 
-*Added in release 2.1 by ECO 2, in metal and via layers on the base layers of release 2.0 (see "ECO 2"). Release 2.0 reads address 0x024 as unused.*
+*Added by ECO 2 for release 2.1, which is not made, in metal and via layers on the base layers of release 2.0 (see "ECO 2"). Release 2.0 and the design built from these sources without ECO 2 read address 0x024 as unused.*
 
 ``SAT_COUNT`` (0x024, read-only, reset value 0) holds in bits 9:0 the saturation count of the last symbol whose ``SYMBOL`` event has been raised. Bits 31:10 read as zero.
 
@@ -678,7 +678,7 @@ Three later stages must know them. Global placement leaves the spare clock gates
 ECO 2
 -----
 
-Release 2.1 adds ``SAT_COUNT`` (section "Saturation count") to release 2.0 in metal and via layers only. Every cell of release 2.0 keeps its master, place and orientation, fill included, the new logic lies in spare cells alone, and the base layers, ``TopVia1`` and ``TopMetal1`` are those of release 2.0. The change is kept as a patch of the RTL, model, bench and generator (eco/eco2.patch), and ``make eco2`` applies it to a copy of the sources and carries it into release 2.0's routed database as rebuilt by ``make final``.
+ECO 2 adds ``SAT_COUNT`` (section "Saturation count") to release 2.0 in metal and via layers only, for release 2.1. It applies to release 2.0's sources and database, and runs at commit 84405fa, outside the build of these sources. Every cell of release 2.0 keeps its master, place and orientation, fill included, the new logic lies in spare cells alone, and the base layers, ``TopVia1`` and ``TopMetal1`` are those of release 2.0. The change is kept as a patch of the RTL, model, bench and generator (eco/eco2.patch), and ``make eco2`` applies it to a copy of the sources and carries it into release 2.0's routed database as rebuilt by ``make final``.
 
 The input stage flags a quotient that saturates from its product registers and qualifies the flag with their valid bit. The flag is decided from bits 28 to 9 of each product without forming the rounded value: without a carry into bit 15 the rounded value lies in range when bits 28 to 25 are all equal, and with it (bits 24 to 10 all set and a round up) when bits 28 to 26 are all set. The count and ``SAT_COUNT`` sit in a unit of their own on ``clk`` itself, as the spare gates and flops do, each behind its own gate. The count's gate opens for the start of a reception and for a saturated quotient, and the gate of ``SAT_COUNT`` for ``SYMBOL``. ``SAT_COUNT`` is read beside the multiplexer of release 2.0, which returns zero at its address, and its bits join bits 9:0 of the response register's input by an OR, so the read path of release 2.0 is kept as it was and only extended.
 
