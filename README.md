@@ -68,6 +68,7 @@ Open and weaknesses:
 - The sign-off `rtl` comparison of the final netlist with the RTL leaves the next states of the input stage's product registers `u_input_stage.sum_q[12]` to `[28]` to 20,000 random cycles, so it is not a full proof there. The equivalence with the synthesised netlist is proved in full.
 - Every clock gate is proved by `make gate-proofs`. The proofs of the map reader's pipeline gate and of the loader's port gate assume `test_mode` low.
 - Sign-off coverage misses the map reader's pre-read arm for a stream that starts during a pre-read. The run `preread` (`make sim-preread`, in CI and `make signoff`) reaches it, but the sign-off bench holds at most 12 runs.
+- The reference model applies every register write in cycle H + 5, when the engine sees `ENABLE`, while the register holds it from H + 4 (specification, "Lock detection"). At the boundary of a gain or lock-rule write performed in the cycle before a symbol's last beat the model would give the wrong outcome, so no run places a write there (run record 24).
 - The D2 case of a write and a read both accepted at e3 of a core reset is not run, since the bench's master has one transfer outstanding at a time.
 - The `cfg_clk` registers arrive 0.48 ns later than the `clk` registers at the slow corner in run 30 (0.71 ns in release 2.0), because the clock stage balances the two on placement estimates and the `clk` tree comes out faster once extracted. Every path between the two clocks meets timing.
 - Electromigration of the clock nets is not checked by the sign-off command or by the project (design review C1).
