@@ -95,6 +95,20 @@ Equivalence of the ECO's function
 
 Runs 28 and 29 ran with a ``[[retimed]]`` entry in signoff/vsync_eco2.toml for ``u_sat_count.count*`` and ``u_sat_count.sat_count*``, given because those registers sit in renamed spare flops. Nothing was retimed, and the entry took out of the equivalence checks everything that the registers feed: the saturation flag of the input stage with its rounding carry, the count and its clear at the symbol start, ``SAT_COUNT``, and bits 9:0 of the register file's response register, which carry the low ten bits of every register read. That is why the count of quotients that round to exactly -32768 in run 28 was caught only by the gate-level ``sat_count`` run. The entry has since been removed. No sign-off run of ECO 2 has run without it, so its function is not proved equivalent.
 
+Run 31, ECO 2 rebuilt at commit 84405fa
+---------------------------------------
+
+Run 31 is ``make views eco2-signoff`` in a clean work tree of commit 84405fa, the last commit whose build includes ECO 2, and the first sign-off run of ECO 2 without the ``[[retimed]]`` entry. The release 2.0 that it rebuilt gave the power of run 26 to the microwatt (24.326, 13.727 and 0.659 mW), and the plan's cells by master and island were those of run 29. The sign-off command gave ``SIGNOFF FAIL vsync_eco2 (not signed off): 28 passed; failed: equiv, slack, rebuilt``:
+
+::
+
+   ERROR equiv   registers: 17 of 2921 registers' next states are undecided: u_input_stage.sum_q[12] ... and 12 more
+   FAIL  slack   setup/func/slow_1p08V_125C: -0.5757 ns, spare_3_flop_2/Q to spare_2_flop_1/D; 4 of 6144 endpoints miss
+   FAIL  rebuilt views/eco2/vsync_*.lib: 131 to 136 entries differ from build/eco/views/vsync_*.lib
+   PASS  rtl     not a full proof: 17 of 9404 compare points rest on 20000 random cycles (u_input_stage.sum_q[12] ...)
+
+Without the entry, both checks match the saturation count's registers in their renamed spare flops and prove them, with the saturation flag, ``SAT_COUNT`` and bits 9:0 of the response register. The equivalence check leaves only the 17 product registers of the input multiplier undecided (points.txt of the check), as in run 29, so the ECO's function is proved and the multiplier's mapping is what still fails it. The stage itself did not reproduce run 29. The failing path runs between the count's flops in islands 3 and 2, with 257 fF on ``spare_3_flop_2/Q`` and about 100 fF on three nets of the count's logic between the two islands, where run 29 had +0.786 ns on the spare flops' data, and the Liberty views differ from those committed from run 29. Why the routes of the same plan differ was not traced. The own checks of ``make eco2-signoff`` passed (spare cells with 237 used, gated share 98.66% of 2,917, scan shift, four-state, hand-off SDC, views, the bench of the patched copy with its spoiled copies, and the ECO's power targets with full load 24.380 mW, half load 56.44% and idle 2.70%).
+
 Not run or not checked
 ----------------------
 

@@ -57,7 +57,7 @@ Closed for release 2.0 (run record 22): ECO 1 in the sources, the area recovery,
 
 Closed since: the four RTL faults with a run each (`make sim-repair-runs`, which fails on release 2.0's RTL and on each spoiled copy of `make sim-repair-runs-bad`), the layout of the repaired RTL at the frozen outline and its whole sign-off (run 30), with the views of run 30 committed in views/, and survivor 108 of the new draw proved.
 
-ECO 2, the saturation count `SAT_COUNT` at 0x024, is a metal-only change on release 2.0's routed database (specification, sections "Saturation count" and "ECO 2"; interface; design review E1 to E10; run record 23). The repair changes the base layers that it was made for. Its patch, scripts and sign-off configuration stay in eco/, views/eco2 and signoff/vsync_eco2.toml, outside the build and CI, and run at commit 84405fa: `git checkout 84405fa && make eco2-signoff` builds release 2.0, applies the patch (`make eco2`), writes the views (`make eco2-views`) and runs the sign-off with its own checks. Release 2.1 is not made. Its latest layout (run 29) failed `equiv`, which left 17 product registers of the input stage (`u_input_stage.sum_q[12]` to `[28]`) undecided, because the synthesis of the patched RTL maps the input multiplier differently from the layout that the ECO keeps. That run, and its `rtl` check, which passed, left the saturation count's registers and all that they feed (the saturation flag, the count, `SAT_COUNT` and bits 9:0 of every register read) out of the equivalence checks through a `[[retimed]]` entry, which has since been removed, so ECO 2's function is not proved equivalent; only the gate-level `sat_count` run covers it.
+ECO 2, the saturation count `SAT_COUNT` at 0x024, is a metal-only change on release 2.0's routed database (specification, sections "Saturation count" and "ECO 2"; interface; design review E1 to E10; run record 23). The repair changes the base layers that it was made for. Its patch, scripts and sign-off configuration stay in eco/, views/eco2 and signoff/vsync_eco2.toml, outside the build and CI, and run at commit 84405fa: `git checkout 84405fa && make eco2-signoff` builds release 2.0, applies the patch (`make eco2`), writes the views (`make eco2-views`) and runs the sign-off with its own checks. Release 2.1 is not made, and ECO 2 is not signed off. Its sign-off runs 28 and 29 left the saturation count's registers and all that they feed out of the equivalence checks through a `[[retimed]]` entry, which has been removed. Run 31, its rebuild at commit 84405fa without the entry (run record 23), proves those registers, the saturation flag, `SAT_COUNT` and bits 9:0 of the response register in both equivalence checks, but fails three checks: `equiv` leaves the 17 product registers of the input multiplier (`u_input_stage.sum_q[12]` to `[28]`) undecided, because the synthesis of the patched RTL maps the multiplier differently from the layout that the ECO keeps; the rebuilt stage did not reproduce run 29, and misses setup by 0.576 ns between the count's flops in islands 3 and 2; and its Liberty views differ from those committed from run 29.
 
 Open and weaknesses:
 
