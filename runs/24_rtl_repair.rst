@@ -72,6 +72,12 @@ The sign-off command's ``rtl`` check, which compares the final netlist with the 
 
 The own checks of run 30 all passed: the hand-off SDC (0.00 ps at all six files), the views (LEF, pins and test top within 2.2 ps of flat timing), four-state, the reset, pre-read and repair runs, scan shift through the eight chains, gated share, spare cells and the power targets.
 
+Run 32 is ``make signoff`` in a clean clone of commit 5e12937, which holds the same design, flow and views as run 30, at the flow's fixed 8 threads. It gave ``SIGNOFF PASS vsync: 30 passed`` and passed every own check with the same power figures, and ``make compare-builds`` found its results equal to run 30's:
+
+::
+
+   compare_builds: PASS 8 results equal
+
 ECO 2
 -----
 
@@ -80,7 +86,7 @@ ECO 2 (run record 23) is a metal-only change on release 2.0's routed database. T
 Not run or not checked
 ----------------------
 
-* ``make signoff`` was not repeated in a clean clone, so ``make compare-builds`` has not run on this layout, and ``signoff run --release`` has not run.
+* ``signoff run --release`` has not run on this layout.
 * ``make mutant-proofs-bad`` timed out after 900 s in the idle check of ``gap-clock-stuck-bad``, a rejected mutant of the gap clock's proofs, while the machine ran the flow. The same entry timed out the same way on release 2.0's RTL in the same conditions, so it is not caused by the repair, and it was not run on an idle machine. The other seven rejected mutants were rejected.
 * The port-register skew aim is missed, as above.
 * The ``held_boundary`` write is placed where the register file performs it in the last beat's cycle. A write performed one cycle earlier, which is in force for the symbol, is not run. The reference model applies every register write in cycle H + 5 (``CTRL_SEEN``), the cycle in which the engine sees ``ENABLE``, while the register holds a write from H + 4 (specification, "Lock detection"). For a gain or lock-rule write performed in the cycle before a last beat (H = L - 4) the model would therefore take the write as not in force where the register file rightly takes it as in force, so no run may place a write there until the model is corrected.

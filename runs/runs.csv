@@ -62,3 +62,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,stdcell_area_um2,cell_a
 29_tx2_eco2_saturation_count,2026-12-25,0dadb41-dirty,eco2-signoff,0.034,0.00,0.030,0,0,527818,846698,38600
 30_tx2_rtl_repair_layout,2026-12-25,718b5f8,signoff,0.114,0.00,0.030,0,0,529028,847908,38625
 31_tx2_eco2_rebuild_84405fa,2026-12-25,84405fa,eco2-signoff,-0.576,-1.32,0.030,0,0,527818,846698,38600
+32_tx2_rtl_repair_clean_clone,2026-12-25,5e12937,signoff,0.114,0.00,0.030,0,0,529028,847908,38625
