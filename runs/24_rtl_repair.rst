@@ -78,6 +78,8 @@ Run 32 is ``make signoff`` in a clean clone of commit 5e12937, which holds the s
 
    compare_builds: PASS 8 results equal
 
+The whole sign-off run with ``--release`` on commit dc32fcd, whose design, flow and views are those of run 30, gave ``SIGNOFF PASS vsync: 31 passed; not applicable: frozen, levels, faults`` with the record check 18 of 18.
+
 ECO 2
 -----
 
@@ -86,7 +88,6 @@ ECO 2 (run record 23) is a metal-only change on release 2.0's routed database. T
 Not run or not checked
 ----------------------
 
-* ``signoff run --release`` has not run on this layout.
-* ``make mutant-proofs-bad`` timed out after 900 s in the idle check of ``gap-clock-stuck-bad``, a rejected mutant of the gap clock's proofs, while the machine ran the flow. The same entry timed out the same way on release 2.0's RTL in the same conditions, so it is not caused by the repair, and it was not run on an idle machine. The other seven rejected mutants were rejected.
+* ``make mutant-proofs-bad`` timed out after 900 s in the idle check of ``gap-clock-stuck-bad``, a rejected mutant of the gap clock's proofs, while the machine ran the flow. The same entry timed out the same way on release 2.0's RTL in the same conditions, so the repair is not shown to cause it. Run alone with 1,800 s on the repaired RTL, it timed out again. The other seven rejected mutants were rejected.
 * The port-register skew aim is missed, as above.
 * The ``held_boundary`` write is placed where the register file performs it in the last beat's cycle. A write performed one cycle earlier, which is in force for the symbol, is not run. The reference model applies every register write in cycle H + 5 (``CTRL_SEEN``), the cycle in which the engine sees ``ENABLE``, while the register holds a write from H + 4 (specification, "Lock detection"). For a gain or lock-rule write performed in the cycle before a last beat (H = L - 4) the model would therefore take the write as not in force where the register file rightly takes it as in force, so no run may place a write there until the model is corrected.

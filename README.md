@@ -4,7 +4,7 @@ Vernonia-SYNC is the synchronisation engine of a multistatic OFDM radar node. It
 
 ![placement by unit; the black squares are the spare-cell islands](runs/placement_units.png)
 
-The design in this tree is release 2.0 with four faults of its RTL mended (run record 24): gain and lock-rule writes performed in the cycle of a symbol's last beat are now held, an activation in a transmitter's own tracker slot leaves all four states at zero, an event raised in the cycle that ends with a `cfg_clk` edge is no longer lost to a clear at its own edge, and a long dropped symbol uses up one map only. It is laid out again at release 2.0's outline of 2,474.40 x 623.70 um with its 1,312 spare cells, and `make signoff` on it (run 30) gives `SIGNOFF PASS` and passes every own check, with half-load power at 56.33% and idle at 2.56% of full load. Run 32 repeated it in a clean clone with equal results (`make compare-builds`, 8 of 8). It is not a release: the last release is 2.0.
+The design in this tree is release 2.0 with four faults of its RTL mended (run record 24): gain and lock-rule writes performed in the cycle of a symbol's last beat are now held, an activation in a transmitter's own tracker slot leaves all four states at zero, an event raised in the cycle that ends with a `cfg_clk` edge is no longer lost to a clear at its own edge, and a long dropped symbol uses up one map only. It is laid out again at release 2.0's outline of 2,474.40 x 623.70 um with its 1,312 spare cells, and `make signoff` on it (run 30) gives `SIGNOFF PASS` and passes every own check, with half-load power at 56.33% and idle at 2.56% of full load. Run 32 repeated it in a clean clone with equal results (`make compare-builds`, 8 of 8), and the whole sign-off run with `--release` on commit dc32fcd gives `SIGNOFF PASS vsync: 31 passed` with the record check 18 of 18. It is not a release: the last release is 2.0.
 
 ## Releases
 
@@ -63,7 +63,7 @@ Open and weaknesses:
 
 - The port-register skew of run 30 is 0.474 ns, within the limit of 0.5 ns but above the release aim of 0.40 ns that release 2.0 met with 0.388 ns. The worst register is the register file's response register, whose branch near the clock root got two delay cells from the balancing on placement estimates, while the extracted trunk of the other registers came out faster (run record 24). No attempt has been made to change it.
 - Mutation survivor 97 (`u_map_reader.read` stuck at 1) has no test and no complete proof. It changes only a repeated SRAM read, which no port shows. A pair of map readers that share one memory model (`make mutant-properties-open`, outside CI) proves that both read the same address and leaves the rest undecided after 1,500 s. Survivor 111 of release 2.0's draw is proved in five parts joined by an argument written in formal/mutant_properties.txt, not by one machine-checked proof. The unproved survivors of earlier draws (`gap_hold` bit 0 inverted, `select_3` and `clear_all` never reset) stay undecided.
-- `make mutant-proofs-bad` timed out after 900 s in the idle check of `gap-clock-stuck-bad` on the repaired RTL and on release 2.0's, both with the machine loaded; its other seven rejected mutants are rejected.
+- `make mutant-proofs-bad` times out in the idle check of `gap-clock-stuck-bad`: after 900 s on the repaired RTL and on release 2.0's, and after 1,800 s on the repaired RTL in a run of its own. Its other seven rejected mutants are rejected.
 - The sign-off `rtl` comparison of the final netlist with the RTL leaves the next states of the input stage's product registers `u_input_stage.sum_q[12]` to `[28]` to 20,000 random cycles, so it is not a full proof there. The equivalence with the synthesised netlist is proved in full.
 - Every clock gate is proved by `make gate-proofs`. The proofs of the map reader's pipeline gate and of the loader's port gate assume `test_mode` low.
 - Sign-off coverage misses the map reader's pre-read arm for a stream that starts during a pre-read. The run `preread` (`make sim-preread`, in CI and `make signoff`) reaches it, but the sign-off bench holds at most 12 runs.
