@@ -15,6 +15,7 @@ POWER_REPORTS_TARGET ?= final-power-reports
 -include scripts/gate_proofs.mk
 -include scripts/handoff.mk
 -include scripts/scan_ports.mk
+-include eco/eco.mk
 
 .PHONY: ci ci-function lock signoff final-power-reports
 
@@ -29,13 +30,14 @@ ci-function:
 # the placed database and the floorplan check, and mutant-proofs the
 # equivalence of the mutants that the bench cannot catch
 ci: model-test ci-function ci-flow fourstate mutant-proofs gate-proofs properties sim-lock-cfg-resets sim-reset-requests sim-preread \
-  sim-repair-runs
+  sim-repair-runs eco2-ci
 	$(MAKE) gated-share GATED_SHARE_INPUTS="build/flow/synth/vsync.v build/flow/pnr/global_place.odb"
 
 # the whole sign-off from a clean checkout: the flow to GDS, the hand-off
 # views, the command, then the own checks on the final netlist and database
-# (spare cells among them) with the three power reports. Each runs whatever
-# the others gave, and the target fails if any of them failed.
+# (spare cells among them) with the three power reports, and then the same for
+# ECO 2 on that database. Each runs whatever the others gave, and the target
+# fails if any of them failed.
 FINAL := build/flow/final
 FINAL_POWER := POWER_DIR=build/power/final POWER_SOURCE_DB=$(FINAL)/vsync.odb POWER_SPEF=$(FINAL)/vsync.spef
 signoff: final
@@ -55,6 +57,7 @@ signoff: final
 	$(MAKE) power-estimate $(FINAL_POWER) || failed="$$failed power-estimate"; \
 	$(MAKE) power-reports $(FINAL_POWER) || failed="$$failed power-reports"; \
 	$(MAKE) power-targets $(FINAL_POWER) || failed="$$failed power-targets"; \
+	$(MAKE) eco2-signoff || failed="$$failed eco2-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 final-power-reports: $(VIEWS_DESIGN_TARGET)

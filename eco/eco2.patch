@@ -29,7 +29,7 @@ index 95fc772..a73e5cc 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index 1a39c7f..b774265 100644
+index df6f722..dee83aa 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
 @@ -1,5 +1,6 @@
@@ -57,9 +57,9 @@ index 1a39c7f..b774265 100644
      problems = []
      for result in results:
          problems += [f"cycle {cycle}: {text}" for cycle, text in result.hazards]
-@@ -1471,6 +1472,243 @@ def build_preread(name, num_tx, seed):
+@@ -1628,6 +1629,243 @@ def build_long_drop_maps(name, num_tx, seed):
+     run.end(disable_and_flush(run, begin - PERIOD, run.all))
      return run
- 
  
 +# saturation count: counts from 0 to 512, the rounding edges, products that would saturate on subcarriers that form
 +# no quotient, a drop, each reset, and reads swept across the write of a new count
@@ -301,19 +301,19 @@ index 1a39c7f..b774265 100644
  RUNS = (
      ("workload", build_workload),
      ("halfload", build_halfload),
-@@ -1494,6 +1732,7 @@ def generate(num_tx, seed, folder, only=None):
-              ("lock_event_resets", build_lock_event_resets, num_tx), ("gain_resets", build_gain_resets, num_tx),
-              ("gain_cfg_resets", build_gain_cfg_resets, num_tx)]
-     plan += [("preread", build_preread, num_tx)]
+@@ -1654,6 +1892,7 @@ def generate(num_tx, seed, folder, only=None):
+     plan += [("held_boundary", build_held_boundary, num_tx), ("slot_activation", build_slot_activation, num_tx),
+              ("slot_activation_tx6", build_slot_activation, 6), ("event_crossing", build_event_crossing, num_tx),
+              ("long_drop_maps", build_long_drop_maps, num_tx)]
 +    plan += [("sat_count", build_sat_count, num_tx)]
      for number, (name, builder, count) in enumerate(plan):
          if only and name not in only:
              continue
 diff --git a/model/vsync_model.py b/model/vsync_model.py
-index a2a761f..869c415 100644
+index 3d5b65a..28f59bf 100644
 --- a/model/vsync_model.py
 +++ b/model/vsync_model.py
-@@ -40,6 +40,7 @@ PARAMS = 0x014
+@@ -44,6 +44,7 @@ PARAMS = 0x014
  LOCK_LIMIT = 0x018
  LOCK_CTRL = 0x01C
  LOCK_STATUS = 0x020
@@ -321,7 +321,7 @@ index a2a761f..869c415 100644
  TX_BASE = 0x100
  TX_STRIDE = 0x20
  TX_COMB = 0x00
-@@ -99,6 +100,12 @@ def quotient(xi, xq, ri, rq):
+@@ -103,6 +104,12 @@ def quotient(xi, xq, ri, rq):
      return sat(rnd(pi, 10), 16), sat(rnd(pq, 10), 16)
  
  
@@ -334,15 +334,15 @@ index a2a761f..869c415 100644
  def narrow12(value):
      return sat(rnd(value, 4), 12)
  
-@@ -329,6 +336,7 @@ class Reception:
-     slope: list = None
+@@ -334,6 +341,7 @@ class Reception:
      drift: list = None
      bad_index: bool = False
+     cancelled: int = 0
 +    saturated: int = 0
  
  
  @dataclass
-@@ -420,6 +428,7 @@ class Engine:
+@@ -425,6 +433,7 @@ class Engine:
          self.lock_count = 0
          self.runs = [0] * n
          self.lock_previous = 0
@@ -350,7 +350,7 @@ index a2a761f..869c415 100644
          beats = self.result.beats
          while beats and beats[-1][0] >= cycle:
              beats.pop()
-@@ -486,6 +495,8 @@ class Engine:
+@@ -491,6 +500,8 @@ class Engine:
              return self.lock_count
          if address == LOCK_STATUS:
              return self.lock_status()
@@ -359,7 +359,7 @@ index a2a761f..869c415 100644
          tx, offset = tx_register(address)
          if tx is None or tx >= n:
              return 0
-@@ -728,6 +739,7 @@ class Engine:
+@@ -748,6 +759,7 @@ class Engine:
          xi, xq = split_fft(word)
          qi, qq = quotient(xi, xq, ri, rq)
          rx.quotients[position] = (qi, qq)
@@ -367,7 +367,7 @@ index a2a761f..869c415 100644
          ci, cq = narrow12(qi), narrow12(qq)
          neighbour = rx.neighbours[index]
          if neighbour is not None and position - neighbour[0] == rx.spacing[index]:
-@@ -788,6 +800,12 @@ class Engine:
+@@ -812,6 +824,12 @@ class Engine:
          self.received += 1
          self.raise_event(cycle, "SYMBOL")
  
@@ -381,10 +381,10 @@ index a2a761f..869c415 100644
  
      def lock_status(self):
 diff --git a/rtl/csr.sv b/rtl/csr.sv
-index 79167e4..36e542b 100644
+index dc48cde..16d0df5 100644
 --- a/rtl/csr.sv
 +++ b/rtl/csr.sv
-@@ -46,7 +46,8 @@ module csr #(
+@@ -47,7 +47,8 @@ module csr #(
    input  logic [24*NUM_TX-1:0]  freq,
    input  logic [16*NUM_TX-1:0]  slope_angle,
    input  logic [16*NUM_TX-1:0]  drift_angle,
@@ -394,7 +394,7 @@ index 79167e4..36e542b 100644
  );
  
    // held write copy. A gain or lock rule write that stalls is copied here and performed from the
-@@ -440,6 +441,56 @@ module csr #(
+@@ -451,6 +452,56 @@ module csr #(
      end
    end
  
@@ -451,7 +451,7 @@ index 79167e4..36e542b 100644
    clock_gate u_response_gate (
      .clk         (clk),
      .enable      (act),
-@@ -452,7 +503,7 @@ module csr #(
+@@ -463,7 +514,7 @@ module csr #(
        response_data <= '0;
        response_error <= 1'b0;
      end else begin
@@ -569,10 +569,10 @@ index 0000000..7cd14d6
 +
 +endmodule
 diff --git a/rtl/vsync.sv b/rtl/vsync.sv
-index 615db23..d47f5b2 100644
+index 5e83a08..fdeaa00 100644
 --- a/rtl/vsync.sv
 +++ b/rtl/vsync.sv
-@@ -152,6 +152,7 @@ module vsync #(
+@@ -153,6 +153,7 @@ module vsync #(
    logic [31:0]           lock_limit;
    logic [3:0]            lock_count;
    logic [NUM_TX-1:0]     lock_status;
@@ -580,7 +580,7 @@ index 615db23..d47f5b2 100644
    logic                  lock_changed;
    logic                  lock_clock_request;
    logic                  gap_clk;
-@@ -201,7 +202,8 @@ module vsync #(
+@@ -203,7 +204,8 @@ module vsync #(
      .freq            (freq),
      .slope_angle     (slope_angle),
      .drift_angle     (drift_angle),
@@ -590,7 +590,7 @@ index 615db23..d47f5b2 100644
    );
  
    // sequencer
-@@ -427,18 +429,31 @@ module vsync #(
+@@ -430,18 +432,31 @@ module vsync #(
    logic              in_enable;
    logic              quotient_valid;
    logic [31:0]       quotient;
@@ -631,11 +631,11 @@ index 615db23..d47f5b2 100644
  
    logic              qbuf0_enable;
 diff --git a/scripts/properties.mk b/scripts/properties.mk
-index e848502..c944d4e 100644
+index a105743..630856b 100644
 --- a/scripts/properties.mk
 +++ b/scripts/properties.mk
-@@ -93,6 +93,14 @@ sim-preread: $(SIM_BUILD)/rtl/Vvsync_tb
- 	$(call sim_run,$<,+test=preread); \
+@@ -108,6 +108,14 @@ sim-repair-runs: $(SIM_BUILD)/rtl/Vvsync_tb $(SIM_BUILD)/tx6/Vvsync_tb
+ 	$(call sim_run,$(SIM_BUILD)/tx6/Vvsync_tb,+test=slot_activation_tx6); \
  	exit $$failed
  
 +# the engine enabled without symbols, outside the sign-off bench
@@ -649,24 +649,9 @@ index e848502..c944d4e 100644
  # spoiled copies of one RTL file each. Sed expressions that hold a comma are passed by variable name.
  SPOILED_RTL_DIR = $(SIM_BUILD)/spoiled_rtl
  SPOIL_COPY_ACKNOWLEDGED = s/end else if (act \&\& (held_live || !held)) begin/end else if (act) begin/
-@@ -120,11 +128,11 @@ define spoiled_run
- log=$(dir $(1))run.$(2).log; \
- $(1) +test=$(2) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
- if grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log; then \
--  echo "sim-reset-requests-bad: $(2) passed on $(1) ($$log)"; failed=1; \
-+  echo "$@: $(2) passed on $(1) ($$log)"; failed=1; \
- elif ! grep '^ERROR' $$log | grep -q -E '$(3)'; then \
--  grep -m 5 '^ERROR' $$log; echo "sim-reset-requests-bad: $(2) failed on $(1) for another reason ($$log)"; failed=1; \
-+  grep -m 5 '^ERROR' $$log; echo "$@: $(2) failed on $(1) for another reason ($$log)"; failed=1; \
- else \
--  grep -m 2 '^ERROR' $$log; grep '^BENCH' $$log; echo "sim-reset-requests-bad: $(2) rejected $(1), as it must"; \
-+  grep -m 2 '^ERROR' $$log; grep '^BENCH' $$log; echo "$@: $(2) rejected $(1), as it must"; \
- fi
- endef
- 
-@@ -143,3 +151,24 @@ sim-reset-requests-bad: $(SPOILED_RTL_DIR)/copy_acknowledged/Vvsync_tb $(SPOILED
- 	$(call spoiled_run,$(SPOILED_CSR_DIR)/Vvsync_tb,gain_resets,during the core reset); \
- 	$(call spoiled_run,$(DETACHED_CSR_DIR)/Vvsync_tb,gain_cfg_resets,read of 1[0-9a-f][48]); \
+@@ -181,3 +189,24 @@ sim-repair-runs-bad: $(SPOILED_RTL_DIR)/last_beat_free/Vvsync_tb $(SPOILED_RTL_D
+ 	$(call spoiled_run,$(SPOILED_RTL_DIR)/fresh_cleared/Vvsync_tb,event_crossing,irq 0. expected 1|read of 008); \
+ 	$(call spoiled_run,$(SPOILED_RTL_DIR)/discard_kept/Vvsync_tb,long_drop_maps,mismatch on out.hex|read of 010); \
  	exit $$failed
 +
 +# the sat_count run on an input stage that also forms the quotients of null subcarriers, on a SAT_COUNT that takes
