@@ -110,7 +110,7 @@ address      name             access reset      fields
 
 ``LOCK_LIMIT``, ``LOCK_CTRL`` and ``LOCK_STATUS`` were added by ECO 1 in release 1.2, and release 1.1 reads them as unused addresses. The limits are in units of 2^-16 turn (of phase slope per subcarrier for the timing limit). Their rules are in the specification, section "Lock detection". ``LOCK_STATUS`` bits at or above ``NUM_TX`` read as zero, and bits 31:4 of ``LOCK_CTRL`` are not stored.
 
-``SAT_COUNT`` is added by ECO 2 for release 2.1, which is not made. Release 2.0 and the design built from these sources without ECO 2 read it as an unused address. ``COUNT`` is the number of subcarriers of the last symbol whose ``SYMBOL`` event has been raised that leave with ``tuser[3]`` clear and nonzero data and whose quotient saturated in its real or its imaginary part, from 0 to 512. A quotient part saturates when its rounded value lies outside -32768 to 32767, so that ``sat16`` changes it. A part that rounds to exactly -32768 or 32767 has not saturated. A quotient is formed only for a subcarrier with a clear null flag and a legal index whose transmitter is active in the symbol, so a null subcarrier, an illegal index and a subcarrier of an inactive transmitter never count, whatever their received value. ``SAT_COUNT`` is written at the ``clk`` edge that ends the cycle in which the symbol's ``SYMBOL`` event is raised, so a read after ``SYMBOL`` returns the count of the symbol whose tracker states that event announces. A dropped symbol raises no ``SYMBOL`` and leaves ``SAT_COUNT`` unchanged, and so do enabling and disabling the engine. Bits 31:10 read as zero, and a write is ignored with response OKAY. The rules are in the specification, section "Saturation count".
+``SAT_COUNT`` is added by ECO 2 for release 2.1, which is not made. The layout that these sources build without ECO 2, and release 2.0, read it as an unused address. ``COUNT`` is the number of subcarriers of the last symbol whose ``SYMBOL`` event has been raised that leave with ``tuser[3]`` clear and nonzero data and whose quotient saturated in its real or its imaginary part, from 0 to 512. A quotient part saturates when its rounded value lies outside -32768 to 32767, so that ``sat16`` changes it. A part that rounds to exactly -32768 or 32767 has not saturated. A quotient is formed only for a subcarrier with a clear null flag and a legal index whose transmitter is active in the symbol, so a null subcarrier, an illegal index and a subcarrier of an inactive transmitter never count, whatever their received value. ``SAT_COUNT`` is written at the ``clk`` edge that ends the cycle in which the symbol's ``SYMBOL`` event is raised, so a read after ``SYMBOL`` returns the count of the symbol whose tracker states that event announces. A dropped symbol raises no ``SYMBOL`` and leaves ``SAT_COUNT`` unchanged, and so do enabling and disabling the engine. Bits 31:10 read as zero, and a write is ignored with response OKAY. The rules are in the specification, section "Saturation count".
 
 Event bits, in ``IRQ_STATUS`` and ``IRQ_ENABLE``:
 

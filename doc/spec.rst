@@ -335,7 +335,7 @@ Events are raised in the ``clk`` domain, carried to the ``cfg_clk`` domain as le
 Saturation count
 ----------------
 
-*Added by ECO 2 for release 2.1, which is not made, in metal and via layers on the base layers of release 2.0 (see "ECO 2"). Release 2.0 and the design built from these sources without ECO 2 read address 0x024 as unused.*
+*Added by ECO 2 for release 2.1, which is not made, in metal and via layers on the base layers of the layout that these sources build (see "ECO 2"). That layout without ECO 2, and release 2.0, read address 0x024 as unused.*
 
 ``SAT_COUNT`` (0x024, read-only, reset value 0) holds in bits 9:0 the saturation count of the last symbol whose ``SYMBOL`` event has been raised. Bits 31:10 read as zero.
 
@@ -678,11 +678,11 @@ Three later stages must know them. Global placement leaves the spare clock gates
 ECO 2
 -----
 
-ECO 2 adds ``SAT_COUNT`` (section "Saturation count") to release 2.0 in metal and via layers only, for release 2.1. It applies to release 2.0's sources and database, and runs at commit 84405fa, outside the build of these sources. Every cell of release 2.0 keeps its master, place and orientation, fill included, the new logic lies in spare cells alone, and the base layers, ``TopVia1`` and ``TopMetal1`` are those of release 2.0. The change is kept as a patch of the RTL, model, bench and generator (eco/eco2.patch), and ``make eco2`` applies it to a copy of the sources and carries it into release 2.0's routed database as rebuilt by ``make final``.
+ECO 2 adds ``SAT_COUNT`` (section "Saturation count") in metal and via layers only, for release 2.1, to the routed database that these sources build with ``make final`` (the base layout). Every cell of the base layout keeps its master, place and orientation, fill included, the new logic lies in spare cells alone, and the base layers, ``TopVia1`` and ``TopMetal1`` are those of the base layout. The change is kept as a patch of the RTL, model, bench and generator (eco/eco2.patch), and ``make eco2`` applies it to a copy of the sources and carries it into the base layout.
 
-The input stage flags a quotient that saturates from its product registers and qualifies the flag with their valid bit. The flag is decided from bits 28 to 9 of each product without forming the rounded value: without a carry into bit 15 the rounded value lies in range when bits 28 to 25 are all equal, and with it (bits 24 to 10 all set and a round up) when bits 28 to 26 are all set. The count and ``SAT_COUNT`` sit in a unit of their own on ``clk`` itself, as the spare gates and flops do, each behind its own gate. The count's gate opens for the start of a reception and for a saturated quotient, and the gate of ``SAT_COUNT`` for ``SYMBOL``. ``SAT_COUNT`` is read beside the multiplexer of release 2.0, which returns zero at its address, and its bits join bits 9:0 of the response register's input by an OR, so the read path of release 2.0 is kept as it was and only extended.
+The input stage flags a quotient that saturates from its product registers and qualifies the flag with their valid bit. The flag is decided from bits 28 to 9 of each product without forming the rounded value: without a carry into bit 15 the rounded value lies in range when bits 28 to 25 are all equal, and with it (bits 24 to 10 all set and a round up) when bits 28 to 26 are all set. The count and ``SAT_COUNT`` sit in a unit of their own on ``clk`` itself, as the spare gates and flops do, each behind its own gate. The count's gate opens for the start of a reception and for a saturated quotient, and the gate of ``SAT_COUNT`` for ``SYMBOL``. ``SAT_COUNT`` is read beside the base design's multiplexer, which returns zero at its address, and its bits join bits 9:0 of the response register's input by an OR, so the base design's read path is kept as it was and only extended.
 
-The gate-level patch comes from two syntheses of the patched RTL. The flow's own synthesis gives the netlist that the equivalence check compares. A second one maps the RTL onto the masters of the spare logic cells alone, without the three-input and and-or gates, of which an island holds only two or five. The read of ``SAT_COUNT`` names its and-or cells in the RTL, because synthesis otherwise folds the OR into release 2.0's read multiplexer, whose paths from the request have the least slack of the register file. eco/cones.py compares the registers of the mapped netlist with release 2.0's synthesis by function, with the same random words on every register output and port of both, and finds the new registers and the register inputs whose function changed (bits 9:0 of the register file's response register). It builds their cones from nets of the database where release 2.0's netlist has a net with the same values, and from new cells elsewhere. Equal words only suggest equal nets: in the first plans, nets of the input stage's rounding that differ from the saturation flag at the rounding edges alone were taken, and the final netlist then counted parts that round to exactly -32768. Each such net is therefore proved equal by SAT in Yosys before it is used, and rebuilt where the proof fails. A net of the database whose setup slack at the slow corner is below 1.5 ns (eco/scripts/critical.tcl) is rebuilt rather than loaded too, unless the change extends its old value, because new loads on the register file's decode nets cost its paths from the request up to 0.9 ns.
+The gate-level patch comes from two syntheses of the patched RTL. The flow's own synthesis gives the netlist that the equivalence check compares. A second one maps the RTL onto the masters of the spare logic cells alone, without the three-input and and-or gates, of which an island holds only two or five. The read of ``SAT_COUNT`` names its and-or cells in the RTL, because synthesis otherwise folds the OR into the base design's read multiplexer, whose paths from the request have the least slack of the register file. eco/cones.py compares the registers of the mapped netlist with the base synthesis by function, with the same random words on every register output and port of both, and finds the new registers and the register inputs whose function changed (bits 9:0 of the register file's response register). It builds their cones from nets of the database where the base netlist has a net with the same values, and from new cells elsewhere. Equal words only suggest equal nets: in the first plans, nets of the input stage's rounding that differ from the saturation flag at the rounding edges alone were taken, and the final netlist then counted parts that round to exactly -32768. Each such net is therefore proved equal by SAT in Yosys before it is used, and rebuilt where the proof fails. A net of the database whose setup slack at the slow corner is below 1.5 ns (eco/scripts/critical.tcl) is rebuilt rather than loaded too, unless the change extends its old value, because new loads on the register file's decode nets cost its paths from the request up to 0.9 ns.
 
 eco/assign.py gives each clock gate of the plan the spare gates of as many islands as its registers need, seven to an island, so that each island keeps an unused flop on its tie-high cell. Every other cell takes a spare of its master, or of the complement with an inverter behind it, in the island nearest the place that its connections pull it to, and the cones into the response register go first. The patch stage takes each used spare's inputs off their ties and joins them. A source joins at the net of its buffer or delay tree that passes nearest, within the Liberty fanout limit of 8, or else through a spare ``buf_4`` that takes over one load. A net of the plan with more loads than 8 hands the rest to a spare buffer. Each used gate takes ``test_mode`` as its test enable, and each used flop the core reset and ``scan_en``. A tie whose loads all went to used spares takes the tied input of an unused spare of its island from another tie, since a cell with nothing connected counts as removed. The used flops of each island join a scan chain in a row, ahead of the nearest ``clk`` flop whose scan input comes from another flop, so no chain end, lockup latch or synchroniser pair changes.
 

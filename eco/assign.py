@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--islands", required=True, help="island number and outline per line, in um")
     parser.add_argument("--tcl", required=True, help="assignment to write, as Tcl lists")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--critical", help="cells of the start database with little setup slack, name and slack in ns per line")
     arguments = parser.parse_args()
 
     plan = json.load(open(arguments.plan))
@@ -190,13 +191,35 @@ def main():
             if kind == "new":
                 stack.append(feeder)
 
+    # Among those, the cell that reads the old net with the least setup slack
+    # goes first, so that an island's scarce masters go to the tightest paths
+    # and a complement with an inverter behind it to paths with room: by
+    # regret alone the or2 of a register file read bit with 0.59 ns went to
+    # one with 1.22 ns, and a bit with 0.90 ns took a nor2 and an inverter and
+    # missed setup by 0.025 ns.
+    slack = {}
+    if arguments.critical:
+        for line in open(arguments.critical):
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit(f"{arguments.critical}: unreadable line {line.strip()!r}")
+            slack[fields[0]] = float(fields[1])
+
+    def tightness(name):
+        values = [slack[feeder] for clock, kind, feeder, _ in map(reference_parts, cells[name]["inputs"].values())
+                  if kind == "pin" and feeder in slack]
+        return min(values, default=float("inf"))
+
     pending = [name for name in cells if name not in assigned]
     while pending:
         def regret(name):
             found = options(name)
             return (found[1][0] if len(found) > 1 else 1e9) - found[0][0]
         urgent = [name for name in pending if name in first]
-        name = max(urgent or pending, key=regret)
+        if urgent:
+            name = min(urgent, key=lambda member: (tightness(member), -regret(member)))
+        else:
+            name = max(pending, key=regret)
         _, island, master, inverter = options(name)[0]
         take(name, island, master)
         if inverter:

@@ -1,9 +1,9 @@
-# ECO 2 on the routed database of release 2.0, in metal and via layers only,
-# by make eco2. The change is a patch, applied to a copy of the sources under
-# build/eco/src. Its synthesis with the flow's settings is the netlist that
+# ECO 2 on the routed database that make final builds (the base layout), in
+# metal and via layers only, by make eco2. The change is a patch, applied to a
+# copy of the sources under build/eco/src. Its synthesis with the flow's settings is the netlist that
 # the equivalence check compares, and a second synthesis, mapped onto the
 # spare cells' masters only, gives the cells that the patch needs. These are
-# assigned to spare cells of release 2.0's islands and wired by the Tcl
+# assigned to spare cells of the base layout's islands and wired by the Tcl
 # stages of eco/scripts.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -109,7 +109,7 @@ eco2-plan: final eco2-synth eco2-map
 	    --plan $(ECO_DIR)/plan.tcl --report $(ECO_DIR)/plan.txt --json $(ECO_DIR)/plan.json --liberty $(ECO_LIBERTY) \
 	    --avoid $(ECO_DIR)/critical.txt --proofs $(ECO_DIR)/proofs || exit 1; \
 	  python3 eco/assign.py --plan $(ECO_DIR)/plan.json --cells $(ECO_DIR)/start_cells.txt --islands $(ECO_DIR)/islands.txt \
-	    --tcl $(ECO_DIR)/assign.tcl --report $(ECO_DIR)/assign.txt || exit 1; \
+	    --tcl $(ECO_DIR)/assign.tcl --report $(ECO_DIR)/assign.txt --critical $(ECO_DIR)/critical.txt || exit 1; \
 	  echo $$stamp > $(ECO_DIR)/plan.stamp; \
 	fi
 
@@ -156,7 +156,7 @@ eco2: eco2-repair
 	  echo "eco gds: $$(( $$(date +%s) - start )) s"; \
 	fi
 
-# hand-off views of ECO 2's database, by the same target as release 2.0's
+# hand-off views of ECO 2's database, by the same target as the base layout's
 eco2-views: eco2
 	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR) VIEWS_DESIGN_TARGET= POWER_REPORTS_TARGET=
 
@@ -173,6 +173,7 @@ ECO_MODELS = $(wildcard $(ECO_SRC)/tb/models/*.v) $(CHECKS_SRAM_MODELS)/RM_IHPSG
 eco2-signoff: eco2-views
 	@failed=""; \
 	signoff run signoff/vsync_eco2.toml -j $(JOBS) --record --out build/signoff/vsync_eco2 || failed="$$failed signoff"; \
+	$(MAKE) eco2-cone-proofs || failed="$$failed eco2-cone-proofs"; \
 	$(MAKE) check-handoff-sdc FLOW_DIR=$(ECO_DIR) HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_check || failed="$$failed check-handoff-sdc"; \
 	$(MAKE) check-views FLOW_DIR=$(ECO_DIR) VIEWS_CHECK_DIR=$(ECO_DIR)/views_check || failed="$$failed check-views"; \
 	$(MAKE) -C $(ECO_SRC) sim-idle sim-sat-count-bad || failed="$$failed eco2-sim"; \
@@ -186,12 +187,12 @@ eco2-signoff: eco2-views
 	$(MAKE) eco2-targets || failed="$$failed eco2-targets"; \
 	if [ -n "$$failed" ]; then echo "make eco2-signoff: failed:$$failed"; exit 1; fi
 
-# the ECO's own power targets against release 2.0: full load at most 1% above
+# the ECO's own power targets against the base layout: full load at most 1% above
 # it, half load at most 57% and idle at most 10% of full load
 eco2-targets:
 	python3 eco/targets.py build/power/final/reports $(ECO_DIR)/power/final/reports
 
-# a full load 2% above release 2.0 must fail
+# a full load 2% above the base layout must fail
 eco2-targets-bad:
 	@mkdir -p $(ECO_DIR)/targets_bad
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
@@ -209,3 +210,37 @@ eco2-targets-bad:
 .PHONY: eco2-frozen
 eco2-frozen: eco2-patch
 	python3 eco/frozen_except.py $(ECO_PNR)/reports/patch_cells.txt signoff/vsync_eco2.toml
+
+# Own proof for the registers that the sign-off command's equivalence check
+# leaves undecided (its points.txt): each one's next state in ECO 2's final
+# netlist equals that in the base layout's final netlist, and in the patched RTL that
+# in the base RTL (eco/cone_proofs.py says what it leaves out).
+ECO_CONE_POINTS ?= build/signoff/vsync_eco2/equiv/points.txt
+ECO_CONE_DIR := $(ECO_DIR)/cone_proofs
+cone_proofs = python3 eco/cone_proofs.py --points $(1) --old-netlist $(FINAL_DIR)/vsync.v --new-netlist $(2) \
+  --old-rtl rtl --new-rtl $(3) --cells formal/cells.v --liberty $(ECO_LIBERTY) --folder $(4)
+
+.PHONY: eco2-cone-proofs eco2-cone-proofs-bad
+eco2-cone-proofs:
+	@test -s $(ECO_CONE_POINTS) || { echo "eco2-cone-proofs: $(ECO_CONE_POINTS) missing or empty: run the sign-off of ECO 2 first"; exit 1; }
+	@rm -rf $(ECO_CONE_DIR); mkdir -p $(ECO_CONE_DIR)
+	$(call cone_proofs,$(ECO_CONE_POINTS),$(ECO_FINAL)/vsync.v,$(ECO_SRC)/rtl,$(ECO_CONE_DIR))
+
+# each spoiled input must fail, and for the reason spoiled
+ECO_CONE_BAD := $(ECO_CONE_DIR)_bad
+eco2-cone-proofs-bad:
+	@rm -rf $(ECO_CONE_BAD); mkdir -p $(ECO_CONE_BAD)
+	python3 eco/spoil_cone_inputs.py $(ECO_FINAL)/vsync.v $(ECO_SRC)/rtl $(ECO_CONE_BAD)
+	@expect_fail() { \
+	  log=$(ECO_CONE_BAD)/$$1.log; reason="$$2"; shift 2; \
+	  if "$$@" > $$log 2>&1; then cat $$log; echo "eco2-cone-proofs-bad: $$log passed a spoiled input"; exit 1; fi; \
+	  grep -q -e "$$reason" $$log || { tail -5 $$log; echo "eco2-cone-proofs-bad: $$log failed for another reason"; exit 1; }; \
+	  grep -e "$$reason" $$log | head -3; \
+	}; \
+	expect_fail points "line 2 is not an undecided register" \
+	  $(call cone_proofs,$(ECO_CONE_BAD)/points.txt,$(ECO_FINAL)/vsync.v,$(ECO_SRC)/rtl,$(ECO_CONE_BAD)/points_run) && \
+	expect_fail layout "cone_proofs: layout: u_input_stage.sum_q\[12\] different" \
+	  $(call cone_proofs,$(ECO_CONE_POINTS),$(ECO_CONE_BAD)/swapped_data.v,$(ECO_SRC)/rtl,$(ECO_CONE_BAD)/layout_run) && \
+	expect_fail rtl "cone_proofs: rtl: u_input_stage.sum_q\[12\] different" \
+	  $(call cone_proofs,$(ECO_CONE_POINTS),$(ECO_FINAL)/vsync.v,$(ECO_CONE_BAD)/rtl,$(ECO_CONE_BAD)/rtl_run)
+	@echo "eco2-cone-proofs-bad: every spoiled input was rejected, as it must be"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Power targets of ECO 2 against release 2.0, from the two summaries of make power-reports.
+"""Power targets of ECO 2 against the base layout (make final), from the two summaries of make power-reports.
 
-Full load may rise by at most 1% over release 2.0, and half load and idle must stay at most 57% and 10% of
+Full load may rise by at most 1% over the base layout, and half load and idle must stay at most 57% and 10% of
 full load.
 """
 

@@ -1,12 +1,12 @@
 include = "signoff/vsync_eco2.limits.toml"
 design = "build/eco/design.json"
 # the equivalence proof of the input multiplier, which the patched synthesis maps differently from the
-# layout of release 2.0, needs longer than the other checks
+# base layout, needs longer than the other checks
 patience = 10
 related_clocks = [["clk", "cfg_clk"]]
 
 # ECO 2 (release 2.1): the patched copy of the sources and its synthesis from make eco2-synth, and the
-# database that make eco2 wires on the spare cells of release 2.0's routed database
+# database that make eco2 wires on the spare cells of the base layout (the routed database of make final)
 [vars]
 eco = "build/eco"
 
@@ -79,7 +79,7 @@ reason = "lockup latch of scan chain 7 between its cfg_clk flops and its clk flo
 [power]
 workload = "test=workload,cases=cases"
 
-# the outline of release 2.0, frozen with its RTL (specification, "RTL freeze")
+# the outline of release 2.0, which the base layout keeps, frozen with its RTL (specification, "RTL freeze")
 [[goal]]
 figure = "die_width_um"
 min = 2474.39
@@ -111,7 +111,7 @@ module = "rotator"
 text = ["12: micro_angle = 14'd3;", "default: micro_angle = 14'd1;"]
 reason = "micro_angle is called only with the constant step numbers 0 to 11 of the residual chain, so entry 12 and the default are never selected"
 
-# the routed database of release 2.0 as make rebuilds it from the locked sources; the except list is
+# the base layout as make final rebuilds it from the sources; the except list is
 # written by make eco2-frozen (eco/frozen_except.py) from the patch stage's reports
 [frozen]
 start = "build/flow/final/vsync.odb"

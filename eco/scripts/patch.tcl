@@ -153,13 +153,39 @@ proc output_net {inst pin} {
 # cells of the start database whose outputs have little setup slack
 set critical {}
 foreach line [split [string trim [exec cat $::env(ECO_CRITICAL)]] "\n"] {
-  dict set critical [lindex $line 0] 1
+  dict set critical [lindex $line 0] [lindex $line 1]
+}
+
+# A net that loses a load to the plan's rewiring (the old value of a register
+# input that the change extends, which now feeds the new gate in place of the
+# register) may take the new load at once: a spare buffer there only added
+# its delay to the register file's read paths, by about 0.2 ns.
+set rewired {}
+foreach entry $eco_rewire {
+  lassign $entry kind name pin reference
+  set net [[[$block findInst $name] findITerm $pin] getNet]
+  if {$net ne "NULL"} {
+    dict set rewired [$net getName] 1
+  }
 }
 
 proc critical_net {net} {
-  global critical
+  global critical rewired
+  if {[dict exists $rewired [$net getName]]} {
+    return 0
+  }
   set iterm [driver $net]
   expr {$iterm ne "" && [dict exists $critical [[$iterm getInst] getName]]}
+}
+
+# setup slack of a net's driver at the start; nets off the list have more
+proc net_slack {net} {
+  global critical
+  set iterm [driver $net]
+  if {$iterm ne "" && [dict exists $critical [[$iterm getInst] getName]]} {
+    return [dict get $critical [[$iterm getInst] getName]]
+  }
+  return Inf
 }
 
 proc source_net {net near} {
@@ -182,14 +208,26 @@ proc source_net {net near} {
   }
 
   # Every net that passes near has little slack or is full. A spare buffer
-  # from the island nearest the load then takes the source's own net, or
-  # the load of its nearest full net that lies nearest to it, and drives the
-  # new loads, so that a net with little slack gains one load at most.
+  # from the island nearest the load then takes the net of the tree with the
+  # most slack, or the load of its nearest full net that lies nearest to it,
+  # and drives the new loads, so that a net with little slack gains one load
+  # at most. The source's own net is the first choice only where no net of
+  # its tree has more slack: a register's output net that fed the read path
+  # with 0.59 ns to spare lost 0.26 ns to the wire to the island's buffer,
+  # while a delay cell behind it on a path with 1.06 ns had room for it.
   set buffer [take_buffer $near]
   set output [output_net $buffer X]
-  if {[llength $open] == 0 && [loads $net] < $max_fanout} {
-    join_net [$buffer findITerm A] $net
-    return $output
+  if {[llength $open] == 0} {
+    set roomy $net
+    foreach candidate $tree {
+      if {[loads $candidate] < $max_fanout && ([loads $roomy] >= $max_fanout || [net_slack $candidate] > [net_slack $roomy])} {
+        set roomy $candidate
+      }
+    }
+    if {[loads $roomy] < $max_fanout} {
+      join_net [$buffer findITerm A] $roomy
+      return $output
+    }
   }
   set full [lindex [expr {[llength $open] > 0 ? $open : $tree}] 0]
   set moved ""
@@ -269,8 +307,23 @@ foreach entry $eco_assign {
 set scan_enable [[$block findBTerm scan_en] getNet]
 set new_flops {}
 # nets of the reset, scan enable and test mode that a used spare joins; their
-# timing is not at stake, so they are routed with the patch's own nets
+# timing is not at stake, so they are routed with the patch's own nets. So is
+# a net of the database whose driver lies more than 300 um from the spare that
+# it now also drives: routed with the block's settings, such a run to a single
+# gate took Metal3 and broke the antenna rule (a product register's net to a
+# gate of island 2, ratio 302 against 200), and the routing round for antenna
+# misses met it with the same route each time.
 set static_nets {}
+proc far_driver {net near} {
+  global block
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set microns [expr {double([$block getDbUnitsPerMicron])}]
+      return [expr {[distance [centre [$iterm getInst]] $near] / $microns > 300}]
+    }
+  }
+  return 0
+}
 foreach entry $eco_assign {
   lassign $entry label spare island master pins outputs
   set inst [dict get $assigned $label]
@@ -293,7 +346,7 @@ foreach entry $eco_assign {
     }
     set net [resolve $reference $near]
     join_net [$inst findITerm $pin] $net
-    if {$pin eq "RESET_B"} {
+    if {$pin eq "RESET_B" || [far_driver $net $near]} {
       lappend static_nets [$net getName]
     }
   }

@@ -117,7 +117,7 @@ for {set round 0} {$round < 16} {incr round} {
   # timer's paths behind
   set misses {}
   foreach path $paths {
-    # a path of release 2.0 within the margin is left as it was signed off
+    # a path of the base layout within the margin is left as it was signed off
     set start [get_full_name [get_property $path startpoint]]
     set pin [first_load $path]
     if {[get_property $path slack] >= 0 && ![string match spare_* $start] && ![string match spare_* [get_full_name $pin]]} {

@@ -18,10 +18,14 @@ foreach net $kept_nets {
 
 # The incremental router takes up a net whose pins change while it runs.
 # A net made before it started has no guides, and the detailed router then
-# leaves it unrouted, so such a net is made again under its own name.
+# leaves it unrouted, so such a net is made again under its own name. A signal
+# net of the database that only had a pin taken off and put back kept its old
+# guides near its driver, and the detailed router joined the spare gate that
+# it gained 380 um away without guides, on Metal3, which broke the antenna rule
+# whatever the global router's settings: such a net is made again too.
 proc touch_net {net} {
   global block kept_nets
-  if {[llength [$net getGuides]] == 0 && [llength [$net getBTerms]] == 0} {
+  if {([llength [$net getGuides]] == 0 || [$net getSigType] eq "SIGNAL") && [llength [$net getBTerms]] == 0} {
     set name [$net getName]
     set type [$net getSigType]
     set iterms [$net getITerms]
@@ -60,7 +64,7 @@ proc touch_net {net} {
 # of the patch then fell from 324 um to 130 um. The nets of the reset, scan
 # enable and test mode that used spares join go with them. Other nets of the
 # database that gained or lost a load are routed after them with the block's
-# own settings, so that their timing stays near that of release 2.0.
+# own settings, so that their timing stays near that of the base layout.
 set names [split [string trim [exec cat $reports/$::env(ECO_ROUTE_FROM)_nets.txt]] "\n"]
 set static {}
 if {[file exists $reports/$::env(ECO_ROUTE_FROM)_static.txt]} {
