@@ -690,6 +690,10 @@ The spare gates hang on the free-running part of the ``clk`` tree, and their flo
 
 The touched nets are routed again by the incremental global router and the detailed router on Metal2 to Metal5, within the Metal1 to Metal5 that the change may use. Nets of the patch, and the reset, scan enable and test mode nets that used spares join, are routed with Metal2 and Metal3 closed to the global router, so their runs take Metal4 and Metal5. Long Metal3 runs of the first routes, to a single gate that reached its driver only through a higher layer, broke the antenna rule, and jumpers cannot be placed on a routed database. Other nets of the database that gained or lost a load are routed with the block's settings. A net that still breaks the antenna rule is routed again with Metal4 made dearer, and a miss that is left fails the stage, since a diode would be a new cell.
 
+A net of the base layout whose driver lies more than 300 um from the spare that it gains is routed with the patch's nets, and every touched signal net is made again for the global router, so that no joint to a far spare is left to the detailed router without guides. A net that the rewiring leaves without its old load takes the new gate directly, and a spare buffer that keeps new loads off a net with little slack joins the net of the source's buffer tree with the most slack. Among the cones into changed inputs, the cell that reads the old net with the least slack takes its island's master first.
+
+The sign-off command compares ECO 2's final netlist with the flow's synthesis of the patched RTL. That synthesis builds the adder tree of the input multiplier's product registers ``u_input_stage.sum_q`` bits 10 to 28 in another order than the base synthesis, and the command leaves bits 12 to 28 undecided. ``make eco2-cone-proofs`` proves each register that it leaves undecided equal in ECO 2's final netlist and the base layout's, and in the patched and the base RTL.
+
 Verification
 ------------
 

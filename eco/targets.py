@@ -31,12 +31,12 @@ def main():
     after = read_summary(sys.argv[2])
     failed = False
     for title in TITLES:
-        print(f"eco targets: {title:9} {before[title]:8.3f} mW in 2.0, {after[title]:8.3f} mW after ECO 2, "
+        print(f"eco targets: {title:9} {before[title]:8.3f} mW in the base, {after[title]:8.3f} mW after ECO 2, "
               f"change {after[title] - before[title]:+.3f} mW")
     limit = before["full load"] * (1 + FULL_LOAD_RISE)
     verdict = "pass" if after["full load"] <= limit else "FAIL"
     failed |= verdict == "FAIL"
-    print(f"eco targets: full load {after['full load']:.3f} mW (at most {limit:.3f}, 2.0 plus 1%) {verdict}")
+    print(f"eco targets: full load {after['full load']:.3f} mW (at most {limit:.3f}, the base plus 1%) {verdict}")
     for title, aim in RATIO_AIMS.items():
         ratio = after[title] / after["full load"]
         verdict = "pass" if ratio <= aim else "FAIL"

@@ -63,3 +63,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,stdcell_area_um2,cell_a
 30_tx2_rtl_repair_layout,2026-12-25,718b5f8,signoff,0.114,0.00,0.030,0,0,529028,847908,38625
 31_tx2_eco2_rebuild_84405fa,2026-12-25,84405fa,eco2-signoff,-0.576,-1.32,0.030,0,0,527818,846698,38600
 32_tx2_rtl_repair_clean_clone,2026-12-25,5e12937,signoff,0.114,0.00,0.030,0,0,529028,847908,38625
+33a_tx2_eco2_repaired_layout_antenna,2026-12-25,20df867-dirty,eco2-route,,,,,,529028,847908,
+33b_tx2_eco2_far_nets_remade,2026-12-25,20df867-dirty,eco2-repair,-0.25,-0.87,0.03,,,529028,847908,
+33c_tx2_eco2_rewired_nets_direct,2026-12-25,20df867-dirty,eco2-repair,-0.025,,0.03,,,529028,847908,
+33_tx2_eco2_repaired_layout,2026-12-25,64e8ae3,eco2-signoff,0.122,0.00,0.034,0,0,529028,847908,
+34_tx2_eco2_pending_row,2026-12-25,64e8ae3,signoff-command,0.122,0.00,0.034,0,0,529028,847908,

@@ -18,16 +18,16 @@ vsync,wire_length_um,1.4944e+06
 vsync_eco2,bench_latency_cycles,11
 vsync_eco2,bench_subcarriers_per_cycle,1
 vsync_eco2,bench_tracker_cycles,50
-vsync_eco2,cell_area_um2,527818
+vsync_eco2,cell_area_um2,529028
 vsync_eco2,core_area_um2,1.51866e+06
 vsync_eco2,die_area_um2,1.54328e+06
-vsync_eco2,excepted_endpoints,6094
+vsync_eco2,excepted_endpoints,6112
 vsync_eco2,exceptions,4
-vsync_eco2,hold_slack_ns,0.030086
+vsync_eco2,hold_slack_ns,0.033741
 vsync_eco2,max_delays_ns,24
 vsync_eco2,period_ns,8.333
-vsync_eco2,power_mw,31.8895
-vsync_eco2,setup_slack_ns,0.033837
-vsync_eco2,synth_cells,40988
-vsync_eco2,timed_endpoints,18280
-vsync_eco2,wire_length_um,1.52189e+06
+vsync_eco2,power_mw,32.0263
+vsync_eco2,setup_slack_ns,0.121728
+vsync_eco2,synth_cells,41048
+vsync_eco2,timed_endpoints,18334
+vsync_eco2,wire_length_um,1.5262e+06

@@ -57,7 +57,7 @@ Closed for release 2.0 (run record 22): ECO 1 in the sources, the area recovery,
 
 Closed since: the four RTL faults with a run each (`make sim-repair-runs`, which fails on release 2.0's RTL and on each spoiled copy of `make sim-repair-runs-bad`), the layout of the repaired RTL at the frozen outline and its whole sign-off (run 30), with the views of run 30 committed in views/, and survivor 108 of the new draw proved.
 
-ECO 2, the saturation count `SAT_COUNT` at 0x024, is a metal-only change on release 2.0's routed database (specification, sections "Saturation count" and "ECO 2"; interface; design review E1 to E10; run record 23). The repair changes the base layers that it was made for. Its patch, scripts and sign-off configuration stay in eco/, views/eco2 and signoff/vsync_eco2.toml, outside the build and CI, and run at commit 84405fa: `git checkout 84405fa && make eco2-signoff` builds release 2.0, applies the patch (`make eco2`), writes the views (`make eco2-views`) and runs the sign-off with its own checks. Release 2.1 is not made, and ECO 2 is not signed off. Its sign-off runs 28 and 29 left the saturation count's registers and all that they feed out of the equivalence checks through a `[[retimed]]` entry, which has been removed. Run 31, its rebuild at commit 84405fa without the entry (run record 23), proves those registers, the saturation flag, `SAT_COUNT` and bits 9:0 of the response register in both equivalence checks, but fails three checks: `equiv` leaves the 17 product registers of the input multiplier (`u_input_stage.sum_q[12]` to `[28]`) undecided, because the synthesis of the patched RTL maps the multiplier differently from the layout that the ECO keeps; the rebuilt stage did not reproduce run 29, and misses setup by 0.576 ns between the count's flops in islands 3 and 2; and its Liberty views differ from those committed from run 29.
+ECO 2, the saturation count `SAT_COUNT` at 0x024, is a metal-only change on the layout that these sources build (specification, sections "Saturation count" and "ECO 2"; interface; design review E1 to E10; run records 23 and 25). `make eco2` applies its patch (eco/eco2.patch) to a copy of the sources and carries it into the final database of `make final` on spare cells alone, `make eco2-views` writes its hand-off views (committed in views/eco2) and `make eco2-signoff` runs the sign-off command on signoff/vsync_eco2.toml with every own check of the ECO; `make signoff` ends with it, and `make ci` runs the patched model and bench (`eco2-ci`). Run 33, `make eco2-signoff` on commit 64e8ae3 on the layout of run 30, passed every own check and 30 checks of the command, with setup at +0.122 ns, hold at +0.034 ns and full load 0.068 mW above the base layout, and failed one, `equiv`: the command proves the saturation count in its renamed spare flops, the saturation flag, `SAT_COUNT` and the response register, with no `[[retimed]]` entry, but leaves the 17 product registers of the input multiplier `u_input_stage.sum_q[12]` to `[28]` undecided. The synthesis of the patched RTL, which the check must use after a functional change, builds the adder tree of those registers in another order than the base layout's synthesis, and the check's SAT sweep finds no common points between the two trees. That item is listed in signoff/pending as a `tool:` row, and `make eco2-cone-proofs` stands in: it proves each of the 17 registers in ECO 2's final netlist equal to the base layout's, and in the patched RTL equal to the base RTL. That the two syntheses of the same RTL agree is not proved, so the equivalence of ECO 2 as the command defines it is not met. With the row the command gives `SIGNOFF OPEN vsync_eco2: 31 passed; open: equiv` (run 34). Release 2.1 is not made, and ECO 2 is not signed off.
 
 Open and weaknesses:
 
@@ -65,6 +65,7 @@ Open and weaknesses:
 - Mutation survivor 97 (`u_map_reader.read` stuck at 1) has no test and no complete proof. It changes only a repeated SRAM read, which no port shows. A pair of map readers that share one memory model (`make mutant-properties-open`, outside CI) proves that both read the same address and leaves the rest undecided after 1,500 s. Survivor 111 of release 2.0's draw is proved in five parts joined by an argument written in formal/mutant_properties.txt, not by one machine-checked proof. The unproved survivors of earlier draws (`gap_hold` bit 0 inverted, `select_3` and `clear_all` never reset) stay undecided.
 - `make mutant-proofs-bad` times out in the idle check of `gap-clock-stuck-bad`: after 900 s on the repaired RTL and on release 2.0's, and after 1,800 s on the repaired RTL in a run of its own. Its other seven rejected mutants are rejected.
 - The sign-off `rtl` comparison of the final netlist with the RTL leaves the next states of the input stage's product registers `u_input_stage.sum_q[12]` to `[28]` to 20,000 random cycles, so it is not a full proof there. The equivalence with the synthesised netlist is proved in full.
+- ECO 2 (run record 25): its `equiv` item stands in signoff/pending as a `tool:` row, as above. Mutation survivors 26 (`u_input_stage.sum_q[26]` stuck at 1 in the saturation flag's all-ones test with the rounding carry) and 95 of the control draw (`incoming & ~held` stuck at 1 in the read of `SAT_COUNT`) have no test and no proof; both were in run 31's draw too. Its `rtl` comparison also leaves `u_correlator.drift_imaginary_term[14]` to random cycles. The stage has not been built twice from one commit, so its repeatability is not shown (run 31 did not reproduce run 29 on release 2.0). The list of nets with little slack names registers with brackets in a form that the patch stage does not match, so their output nets are not kept free of new loads; for this plan a spare buffer would sit as far away as the loads.
 - Every clock gate is proved by `make gate-proofs`. The proofs of the map reader's pipeline gate and of the loader's port gate assume `test_mode` low.
 - Sign-off coverage misses the map reader's pre-read arm for a stream that starts during a pre-read. The run `preread` (`make sim-preread`, in CI and `make signoff`) reaches it, but the sign-off bench holds at most 12 runs.
 - The reference model applies every register write in cycle H + 5, when the engine sees `ENABLE`, while the register holds it from H + 4 (specification, "Lock detection"). At the boundary of a gain or lock-rule write performed in the cycle before a symbol's last beat the model would give the wrong outcome, so no run places a write there (run record 24).
@@ -85,7 +86,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant and gate proofs, the RTL properties, the held writes and requests against resets, the pre-read run, the repair runs and the gated share |
+| `make ci` | the test command that CI runs: model tests, lock, design, bench, coverage and mutants, then the flow through global placement with its own checks, the early sign-off run and the floorplan check, four-state, the mutant and gate proofs, the RTL properties, the held writes and requests against resets, the pre-read run, the repair runs, the gated share, and ECO 2's patched model and bench with its spoiled copies (`eco2-ci`) |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make sim-gap` | the workload at `NUM_TX` 2 and 6, outside the sign-off bench |
@@ -96,12 +97,14 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make compare-builds COMPARE_FLOW_DIR=...` | the final results of this build against another build's, such as a clean clone's |
 | `make check-views`, `make pin-map`, `make clock-arrival`, `make scan-port-timing` | the views read as the integrator reads them, and the pin map, clock insertion delays and scan-port timing of the integration notes |
 | `make handoff-sdc`, `make check-handoff-sdc` | the self-contained SDC of each mode and corner (part of `make views`), and its check against the project's constraints |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run of signoff/vsync.toml (recording its figures in runs/signoff.csv), then the own checks: the hand-off SDC and view checks, four-state, the held writes and requests against resets, the repair runs, scan shift through every chain of the final netlist, gated share, the spare cells, the power ratios, the three power reports and the release's power targets |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run of signoff/vsync.toml (recording its figures in runs/signoff.csv), then the own checks: the hand-off SDC and view checks, four-state, the held writes and requests against resets, the repair runs, scan shift through every chain of the final netlist, gated share, the spare cells, the power ratios, the three power reports and the release's power targets, and then `make eco2-signoff` |
 | `make check-spares`, `make power-targets`, `make sim-lock-cfg-resets` | each own check alone; each has a `-bad` target that must fail on a spoiled input |
 | `make properties` | properties of the RTL proved with SymbiYosys (in CI) |
 | `make mutant-proofs`, `make mutant-proofs-open` | the equivalence proofs of the mutation survivors (formal/mutants.txt, in CI), and those whose proof over the whole design is still open (formal/mutants_open.txt, outside CI) |
 | `make gate-proofs`, `make sim-reset-requests`, `make sim-preread` | the proofs of the new clock gates (formal/gates.txt, formal/load_gates.txt), the runs of held writes and requests against resets (design review D1 to D4 and D6), and the run of a pass that starts during a pre-read; the first two have a `-bad` target that must fail on spoiled inputs |
 | `make sim-repair-runs`, `make sim-repair-runs-bad` | the runs of the four repaired rules (held writes at the last beat, an activation in its own slot at `NUM_TX` of 2 and 6, events against a clear at a `cfg_clk` edge, maps during a long dropped symbol), and each run on the RTL with its rule undone, which must fail |
+| `make eco2`, `make eco2-views`, `make eco2-signoff` | ECO 2 on the final database (build/eco), its hand-off views, and its sign-off run of signoff/vsync_eco2.toml with its own checks: the hand-off SDC and views, the patched bench, four-state, scan shift, gated share, spare cells, power and the ECO's power targets (`make eco2-targets`) |
+| `make eco2-cone-proofs`, `make eco2-cone-proofs-bad` | the own proof that stands in for the registers that the command's equivalence check of ECO 2 leaves undecided, and its run on spoiled inputs, which must fail |
 
 ## Layout of the repository
 
@@ -116,5 +119,5 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| views/ | committed abstract and Liberty models of run 30, and those of ECO 2 (run 29) in views/eco2 |
+| views/ | committed abstract and Liberty models of run 30, and those of ECO 2 (run 33) in views/eco2 |
 | runs/ | run table, run records and the placement and clock-tree pictures |
