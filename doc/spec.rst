@@ -727,10 +727,11 @@ lock_event_resets a held ``LOCK_CTRL`` write that sets every ``LOCKED`` bit, met
 gain_resets       ``lock_resets`` with held gain writes (D6)
 gain_cfg_resets   ``lock_cfg_resets`` with held gain writes, whose values serve the next update (D6)
 preread           late maps taken at gap cycles 124 to 127, so that the next symbol's pass starts while the map reader's pre-read still has one to three reads to issue; the symbol is dropped with ``MAP_LATE`` and its pass goes out (``make sim-preread``)
-held_boundary     a ``TX0_GAIN_T`` write and a ``LOCK_LIMIT`` write that the register file would perform in the cycle of a symbol's last beat, which must be held until the update is done (``make sim-repair-runs``, as are the three below)
+held_boundary     a ``TX0_GAIN_T`` write and a ``LOCK_LIMIT`` write that the register file would perform in the cycle of a symbol's last beat, which must be held until the update is done (``make sim-repair-runs``, as are the four below)
 slot_activation   ``ACTIVE(1)`` cleared after a symbol and set again from the first cycle of slot 1 to the cycle before ``SYMBOL``, at both ``cfg_clk`` phases, after which all four states read 0; ``slot_activation_tx6`` does the same with transmitter 5 at ``NUM_TX`` of 6
 event_crossing    two to four one-word maps accepted in consecutive cycles, so that ``MAP_ERR`` is raised in the cycle that ends with a ``cfg_clk`` edge and in the next, against a write-one-to-clear of ``MAP_ERR`` that acts at the edge at which the later event sets the bit
 long_drop_maps    a symbol of 1,100 beats and one of 524 beats dropped with ``MAP_LATE``, with two maps committed while each arrives, of which only the first is used up
+last_beat_writes  a ``TX0_GAIN_T`` write and a ``LOCK_LIMIT`` write on either side of the last one in force at a symbol's last beat L, for L at both ``cfg_clk`` phases: handshakes at L - 4 and L - 5, in the register at L and in force for the symbol, and at L - 2 and L - 3, held until the update is done
 ================= ====================================================================================
 
 ``make sim-reset-requests-bad`` runs them on spoiled RTL, and each must fail: ``held_requests`` on a register file that acknowledges the copy of a held write and on a slave whose request survives a configuration reset, ``crossing_resets`` and ``lock_event_resets`` on a slave that asserts the ``clk`` domain's reset without waiting for the response, ``gain_resets`` on the register file of ``make sim-lock-resets-bad`` and ``gain_cfg_resets`` on that of ``make sim-lock-cfg-resets-bad``. ``make sim-repair-runs-bad`` runs the four repair runs at ``NUM_TX`` of 2, each on the RTL with its own rule undone: a register file that holds gain and lock writes only from the cycle after the last beat, a tracker whose slot goes on writing the states of a transmitter activated in it, a register file that clears a pending event at the first ``clk`` edge after the ``cfg_clk`` edge whatever it sampled, and a sequencer whose discard stays open until the dropped symbol's ``tlast``. ``make properties`` proves properties of the RTL with SymbiYosys: the cancel rule of "Lock detection" (design review L2) in the tracker's scope at ``NUM_TX`` of 2 and 6, and the bound on the gap clock of "Power and clock gating" over the whole design with both resets free (design review L13). The project's own checks cover what the sign-off command does not: ``make fourstate`` (an Icarus run from an all-unknown start in which no control output may be unknown after the resets), ``make gated-share`` (the share of flops behind clock gates, at least 90%), ``make scan-shift`` (a shift simulation through every chain of the stitched netlist) and ``make check-spares`` (see "Spare cells"). Each has a target ending in ``-bad`` that runs it on a spoiled input and must fail. ``make gated-share`` counts the unused spare flops apart, since their gates never open, and a used spare flop as a functional one. ``make scan-shift`` requires every flop but the unused spare flops on a chain.

@@ -29,7 +29,7 @@ index 95fc772..a73e5cc 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index df6f722..dee83aa 100644
+index 38973d7..4592e22 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
 @@ -1,5 +1,6 @@
@@ -57,7 +57,7 @@ index df6f722..dee83aa 100644
      problems = []
      for result in results:
          problems += [f"cycle {cycle}: {text}" for cycle, text in result.hazards]
-@@ -1628,6 +1629,243 @@ def build_long_drop_maps(name, num_tx, seed):
+@@ -1668,6 +1669,243 @@ def build_long_drop_maps(name, num_tx, seed):
      run.end(disable_and_flush(run, begin - PERIOD, run.all))
      return run
  
@@ -301,19 +301,19 @@ index df6f722..dee83aa 100644
  RUNS = (
      ("workload", build_workload),
      ("halfload", build_halfload),
-@@ -1654,6 +1892,7 @@ def generate(num_tx, seed, folder, only=None):
+@@ -1694,6 +1932,7 @@ def generate(num_tx, seed, folder, only=None):
      plan += [("held_boundary", build_held_boundary, num_tx), ("slot_activation", build_slot_activation, num_tx),
               ("slot_activation_tx6", build_slot_activation, 6), ("event_crossing", build_event_crossing, num_tx),
               ("long_drop_maps", build_long_drop_maps, num_tx)]
 +    plan += [("sat_count", build_sat_count, num_tx)]
+     plan += [("last_beat_writes", build_last_beat_writes, num_tx)]
      for number, (name, builder, count) in enumerate(plan):
          if only and name not in only:
-             continue
 diff --git a/model/vsync_model.py b/model/vsync_model.py
-index 3d5b65a..28f59bf 100644
+index 145a37a..ab977c9 100644
 --- a/model/vsync_model.py
 +++ b/model/vsync_model.py
-@@ -44,6 +44,7 @@ PARAMS = 0x014
+@@ -46,6 +46,7 @@ PARAMS = 0x014
  LOCK_LIMIT = 0x018
  LOCK_CTRL = 0x01C
  LOCK_STATUS = 0x020
@@ -321,7 +321,7 @@ index 3d5b65a..28f59bf 100644
  TX_BASE = 0x100
  TX_STRIDE = 0x20
  TX_COMB = 0x00
-@@ -103,6 +104,12 @@ def quotient(xi, xq, ri, rq):
+@@ -105,6 +106,12 @@ def quotient(xi, xq, ri, rq):
      return sat(rnd(pi, 10), 16), sat(rnd(pq, 10), 16)
  
  
@@ -334,7 +334,7 @@ index 3d5b65a..28f59bf 100644
  def narrow12(value):
      return sat(rnd(value, 4), 12)
  
-@@ -334,6 +341,7 @@ class Reception:
+@@ -336,6 +343,7 @@ class Reception:
      drift: list = None
      bad_index: bool = False
      cancelled: int = 0
@@ -342,7 +342,7 @@ index 3d5b65a..28f59bf 100644
  
  
  @dataclass
-@@ -425,6 +433,7 @@ class Engine:
+@@ -428,6 +436,7 @@ class Engine:
          self.lock_count = 0
          self.runs = [0] * n
          self.lock_previous = 0
@@ -350,7 +350,7 @@ index 3d5b65a..28f59bf 100644
          beats = self.result.beats
          while beats and beats[-1][0] >= cycle:
              beats.pop()
-@@ -491,6 +500,8 @@ class Engine:
+@@ -494,6 +503,8 @@ class Engine:
              return self.lock_count
          if address == LOCK_STATUS:
              return self.lock_status()
@@ -359,7 +359,7 @@ index 3d5b65a..28f59bf 100644
          tx, offset = tx_register(address)
          if tx is None or tx >= n:
              return 0
-@@ -748,6 +759,7 @@ class Engine:
+@@ -755,6 +766,7 @@ class Engine:
          xi, xq = split_fft(word)
          qi, qq = quotient(xi, xq, ri, rq)
          rx.quotients[position] = (qi, qq)
@@ -367,7 +367,7 @@ index 3d5b65a..28f59bf 100644
          ci, cq = narrow12(qi), narrow12(qq)
          neighbour = rx.neighbours[index]
          if neighbour is not None and position - neighbour[0] == rx.spacing[index]:
-@@ -812,6 +824,12 @@ class Engine:
+@@ -819,6 +831,12 @@ class Engine:
          self.received += 1
          self.raise_event(cycle, "SYMBOL")
  
@@ -631,10 +631,10 @@ index 5e83a08..fdeaa00 100644
  
    logic              qbuf0_enable;
 diff --git a/scripts/properties.mk b/scripts/properties.mk
-index a105743..630856b 100644
+index c10df65..1828dcc 100644
 --- a/scripts/properties.mk
 +++ b/scripts/properties.mk
-@@ -108,6 +108,14 @@ sim-repair-runs: $(SIM_BUILD)/rtl/Vvsync_tb $(SIM_BUILD)/tx6/Vvsync_tb
+@@ -109,6 +109,14 @@ sim-repair-runs: $(SIM_BUILD)/rtl/Vvsync_tb $(SIM_BUILD)/tx6/Vvsync_tb
  	$(call sim_run,$(SIM_BUILD)/tx6/Vvsync_tb,+test=slot_activation_tx6); \
  	exit $$failed
  
@@ -649,7 +649,7 @@ index a105743..630856b 100644
  # spoiled copies of one RTL file each. Sed expressions that hold a comma are passed by variable name.
  SPOILED_RTL_DIR = $(SIM_BUILD)/spoiled_rtl
  SPOIL_COPY_ACKNOWLEDGED = s/end else if (act \&\& (held_live || !held)) begin/end else if (act) begin/
-@@ -181,3 +189,24 @@ sim-repair-runs-bad: $(SPOILED_RTL_DIR)/last_beat_free/Vvsync_tb $(SPOILED_RTL_D
+@@ -182,3 +190,24 @@ sim-repair-runs-bad: $(SPOILED_RTL_DIR)/last_beat_free/Vvsync_tb $(SPOILED_RTL_D
  	$(call spoiled_run,$(SPOILED_RTL_DIR)/fresh_cleared/Vvsync_tb,event_crossing,irq 0. expected 1|read of 008); \
  	$(call spoiled_run,$(SPOILED_RTL_DIR)/discard_kept/Vvsync_tb,long_drop_maps,mismatch on out.hex|read of 010); \
  	exit $$failed
@@ -735,7 +735,7 @@ index 0000000..fa77942
 +
 +endmodule
 diff --git a/tb/sim.mk b/tb/sim.mk
-index 89badbd..27b0969 100644
+index c6527c6..821d35c 100644
 --- a/tb/sim.mk
 +++ b/tb/sim.mk
 @@ -3,7 +3,8 @@ SIM_DESIGN ?= design.json

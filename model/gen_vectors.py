@@ -627,14 +627,14 @@ def build_modes(name, num_tx, seed):
     # an enable seen in the cycle of a tlast aligns on it and a disable seen in the cycle of a first beat
     # stops that symbol, while either seen one cycle later does not
     def seen_at(cycle, late):
-        return cycle + late + (cycle + late - model.CTRL_SEEN) % 2
+        return cycle + late + (cycle + late - model.ENABLE_SEEN) % 2
 
     cycle = idle + 160
     for late in (0, 1):
         first = scene.reference()
         run.send_map(cycle, first)
         stub = seen_at(cycle + 600, late) - late
-        run.write(stub + late - model.CTRL_SEEN, model.CTRL, 1 | every << 8, together=True)
+        run.write(stub + late - model.ENABLE_SEEN, model.CTRL, 1 | every << 8, together=True)
         run.send_symbol(stub, scene.receive(scene.reference(), stub / PERIOD), 1, 0)
         if late:
             stub += 200
@@ -645,7 +645,7 @@ def build_modes(name, num_tx, seed):
         run.send_map(begin + MAP_DELAY, reference)
 
         begin = seen_at(begin + PERIOD, late) - late
-        run.write(begin + late - model.CTRL_SEEN, model.CTRL, every << 8, together=True)
+        run.write(begin + late - model.ENABLE_SEEN, model.CTRL, every << 8, together=True)
         end = symbol(run, scene, begin, reference)
         idle = end + 1 + GAP + model.SUBCARRIERS + 16
         run.read(idle + 64, model.STATUS)
@@ -1522,6 +1522,46 @@ def build_held_boundary(name, num_tx, seed):
     return run
 
 
+# a TX0_GAIN_T write and a LOCK_LIMIT write at the edge of a symbol's last beat L, with L at both cfg_clk phases.
+# For each the run places the latest handshake whose write the register holds at L, which is in force for that
+# symbol, and the earliest whose write it does not, which is held until the update is done and acts from the next
+# symbol. The register holds a write from H + 4, so these are H = L - 4 and L - 2 for an even L, and H = L - 5 and
+# L - 3 for an odd one. Each write is undone in the second symbol after it, well away from a last beat.
+LAST_BEAT_HANDSHAKES = {0: (4, 2), 1: (5, 3)}
+
+
+def build_last_beat_writes(name, num_tx, seed):
+    run = Run(name, num_tx, seed)
+    scene = UnitScene(num_tx, run.rng, spaced_layout(num_tx), clean_links(num_tx), noise=0.0)
+    first, begin = start_engine(run, scene, 64, run.all, 0, [(0, 0)] * num_tx, (0, 1))
+    reference = first
+    gain = tx_address(0, model.TX_GAIN_T)
+
+    cases = []
+    for phase in (0, 1):
+        for address, value in ((gain, FULL), (model.LOCK_LIMIT, LOCK_LIMIT_MAX)):
+            for before in LAST_BEAT_HANDSHAKES[phase]:
+                cases.append((phase, address, value, before))
+
+    for phase, address, value, before in cases:
+        if (begin + model.SUBCARRIERS - 1) % 2 != phase:
+            begin += 1
+        for n in range(3):
+            end = symbol(run, scene, begin, reference)
+            reference = scene.reference()
+            run.send_map(begin + MAP_DELAY, reference)
+            if n == 0:
+                run.write(end - before, address, value, together=True)
+                run.read(end + 1 + 300, address)
+            elif n == 2:
+                run.write(begin + 100, address, 0, together=True)
+            run.read(end + 1 + 150, tx_address(0, model.TX_SLOPE))
+            run.read(end + 1 + 200, tx_address(0, model.TX_DRIFT))
+            begin += PERIOD
+    run.end(disable_and_flush(run, begin - PERIOD, run.all))
+    return run
+
+
 # ACTIVE of the last transmitter cleared after a symbol's last beat and set again so that the register holds it from
 # the first cycle of that transmitter's slot up to the cycle before SYMBOL, at both cfg_clk phases. The activation
 # cancels the update, so all four states read zero after SYMBOL. Each such symbol follows a plain one, so that both
@@ -1654,6 +1694,7 @@ def generate(num_tx, seed, folder, only=None):
     plan += [("held_boundary", build_held_boundary, num_tx), ("slot_activation", build_slot_activation, num_tx),
              ("slot_activation_tx6", build_slot_activation, 6), ("event_crossing", build_event_crossing, num_tx),
              ("long_drop_maps", build_long_drop_maps, num_tx)]
+    plan += [("last_beat_writes", build_last_beat_writes, num_tx)]
     for number, (name, builder, count) in enumerate(plan):
         if only and name not in only:
             continue
@@ -1664,7 +1705,7 @@ def generate(num_tx, seed, folder, only=None):
               f"{len(run.out)} output beats, {dropped} dropped, END at {run.lines[-1].command.cycle}")
 
 
-SPOILS = ("clear", "flush", "drop", "wrap")
+SPOILS = ("clear", "flush", "drop", "wrap", "late")
 
 
 def main():
@@ -1679,7 +1720,8 @@ def main():
                         help="spoil the model for the testbench's rejection target, with every spoil when none is "
                              "named: a write-one-to-clear wins over a new event of its bit (clear), a flush that "
                              "starts at once starts one cycle late (flush), a dropped symbol clears the run counts "
-                             "(drop), a run count wraps past 15 (wrap)")
+                             "(drop), a run count wraps past 15 (wrap), a register holds a write only from H + 5, "
+                             "when the engine sees ENABLE (late)")
     arguments = parser.parse_args()
 
     if arguments.spoil is not None:
@@ -1688,6 +1730,8 @@ def main():
         model.FLUSH_START += int("flush" in spoils)
         model.DROP_CLEARS_RUNS = "drop" in spoils
         model.RUN_WRAPS = "wrap" in spoils
+        if "late" in spoils:
+            model.REGISTER_FROM = model.ENABLE_SEEN
 
     if not arguments.check:
         generate(arguments.num_tx, arguments.seed, arguments.out, arguments.run)

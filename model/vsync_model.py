@@ -8,8 +8,10 @@ MAP_MARGIN = 8
 MASK_MARGIN = 4
 PAUSE_LIMIT = 640
 
-# configuration port, in clk cycles after the handshake cycle of a write (address and data both accepted)
-CTRL_SEEN = 5
+# configuration port, in clk cycles after the handshake cycle of a write (address and data both accepted). The
+# register file performs a write in H + 3, the register holds it from H + 4, and the engine sees ENABLE in H + 5.
+REGISTER_FROM = 4
+ENABLE_SEEN = 5
 INTERRUPT_WRITE = 3
 PRESENT_TOGETHER = 0x100
 
@@ -392,6 +394,7 @@ class Engine:
         n = self.num_tx
         self.epoch += 1
         self.enable = 0
+        self.enable_seen = 0
         self.active = 0
         self.comb = [COMB_RESET] * n
         self.gain_t = [0] * n
@@ -526,6 +529,7 @@ class Engine:
                     self.activate(cycle, tx)
             self.enable = value & 1
             self.active = active
+            self.schedule(cycle + ENABLE_SEEN - REGISTER_FROM, 1, self.see_enable, self.enable)
             return OKAY
         if address == IRQ_STATUS:
             self.irq_status &= ~(data & mask)
@@ -587,6 +591,9 @@ class Engine:
 
     # engine control
 
+    def see_enable(self, cycle, enable):
+        self.enable_seen = enable
+
     def enable_engine(self, cycle):
         n = self.num_tx
         self.states = [[0, 0, 0, 0] for _ in range(n)]
@@ -628,9 +635,9 @@ class Engine:
 
     def control(self, cycle):
         if self.mode == "disabled":
-            if self.enable:
+            if self.enable_seen:
                 self.enable_engine(cycle)
-        elif self.mode in ("align", "run") and not self.enable and not self.disable_seen:
+        elif self.mode in ("align", "run") and not self.enable_seen and not self.disable_seen:
             if self.mode == "run" and self.rx is not None:
                 self.disable_seen = True
                 self.note(cycle, "disable seen")
@@ -918,7 +925,7 @@ class Engine:
             elif command.a in (IRQ_STATUS, IRQ_ENABLE):
                 effect = start + accept + INTERRUPT_WRITE
             else:
-                effect = start + accept + CTRL_SEEN
+                effect = start + accept + REGISTER_FROM
             performed = True
             free = start + timing.transfer
 

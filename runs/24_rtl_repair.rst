@@ -90,4 +90,3 @@ Not run or not checked
 
 * ``make mutant-proofs-bad`` timed out after 900 s in the idle check of ``gap-clock-stuck-bad``, a rejected mutant of the gap clock's proofs, while the machine ran the flow. The same entry timed out the same way on release 2.0's RTL in the same conditions, so the repair is not shown to cause it. Run alone with 1,800 s on the repaired RTL, it timed out again. The other seven rejected mutants were rejected.
 * The port-register skew aim is missed, as above.
-* The ``held_boundary`` write is placed where the register file performs it in the last beat's cycle. A write performed one cycle earlier, which is in force for the symbol, is not run. The reference model applies every register write in cycle H + 5 (``CTRL_SEEN``), the cycle in which the engine sees ``ENABLE``, while the register holds a write from H + 4 (specification, "Lock detection"). For a gain or lock-rule write performed in the cycle before a last beat (H = L - 4) the model would therefore take the write as not in force where the register file rightly takes it as in force, so no run may place a write there until the model is corrected.

@@ -95,8 +95,9 @@ sim-preread: $(SIM_BUILD)/rtl/Vvsync_tb
 
 # rules met at their edges, outside the sign-off bench: gain and lock writes taken in the cycle of a symbol's last
 # beat, an activation in the transmitter's own slot (at NUM_TX of 2 and 6), a write-one-to-clear that acts at the
-# edge at which a new event sets its bit, and maps committed while a long symbol is dropped for a late map
-REPAIR_RUNS = held_boundary slot_activation event_crossing long_drop_maps
+# edge at which a new event sets its bit, maps committed while a long symbol is dropped for a late map, and gain and
+# lock writes on either side of the last one in force at a last beat
+REPAIR_RUNS = held_boundary slot_activation event_crossing long_drop_maps last_beat_writes
 
 .PHONY: sim-repair-runs
 

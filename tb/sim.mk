@@ -59,16 +59,18 @@ sim-gap: $(SIM_BUILD)/tx2/Vvsync_tb $(SIM_BUILD)/tx6/Vvsync_tb
 	exit $$failed
 
 # vectors from a spoiled model, in which a write-one-to-clear that meets a new event of its bit clears it (clear),
-# a flush that starts at once starts a cycle late (flush), a dropped symbol clears the run counts (drop) and a run
-# count wraps past 15 (wrap). Each run must fail, and only on the checks named for its spoils. A flush that the
-# script no longer names at its cycle is taken for the pass of the symbol beside it, hence the latency error. The
-# lock and lock_modes runs enable only the LOCK event, so their irq follows that bit.
+# a flush that starts at once starts a cycle late (flush), a dropped symbol clears the run counts (drop), a run
+# count wraps past 15 (wrap) and a register holds a write only from H + 5 (late). Each run must fail, and only on the
+# checks named for its spoils. A flush that the script no longer names at its cycle is taken for the pass of the
+# symbol beside it, hence the latency error. The lock and lock_modes runs enable only the LOCK event, so their irq
+# follows that bit.
 SIM_SPOILED = $(SIM_BUILD)/spoiled
 SIM_BAD_RUNS = "align:clear flush:irq 1, expected 0|read of 008" \
                "modes:clear flush:no output pass starts at cycle|leaves 12 cycles after incoming beat 0" \
                "lock:wrap:LOCKED bits|LOCK event bit|irq [01], expected [01]" \
                "lock_modes:drop:LOCKED bits|LOCK event bit|irq [01], expected [01]" \
-               "lock_events:clear:LOCK event bit"
+               "lock_events:clear:LOCK event bit" \
+               "last_beat_writes:late:read of (10c|110|020)|mismatch on out.hex|further errors"
 
 .PHONY: sim-bad
 sim-bad: $(SIM_BUILD)/rtl/Vvsync_tb

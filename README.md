@@ -55,7 +55,7 @@ The figures of the repaired RTL are those of run 30, `make signoff` on commit 71
 
 Closed for release 2.0 (run record 22): ECO 1 in the sources, the area recovery, the outline, spare cells with their check, scan chains of equal length, the half-load aim, the whole sign-off, the reset runs of design review L1, D1 to D4 and D6, the gap clock's bound and the hand-off views.
 
-Closed since: the four RTL faults with a run each (`make sim-repair-runs`, which fails on release 2.0's RTL and on each spoiled copy of `make sim-repair-runs-bad`), the layout of the repaired RTL at the frozen outline and its whole sign-off (run 30), with the views of run 30 committed in views/, and survivor 108 of the new draw proved.
+Closed since: the four RTL faults with a run each (`make sim-repair-runs`, which fails on release 2.0's RTL and on each spoiled copy of `make sim-repair-runs-bad`), the layout of the repaired RTL at the frozen outline and its whole sign-off (run 30), with the views of run 30 committed in views/, survivor 108 of the new draw proved, and the reference model's timing of register writes, which now puts a write in the register from H + 4 and only the engine's view of `ENABLE` at H + 5 (run `last_beat_writes`, run record 26).
 
 ECO 2, the saturation count `SAT_COUNT` at 0x024, is a metal-only change on the layout that these sources build (specification, sections "Saturation count" and "ECO 2"; interface; design review E1 to E10; run records 23 and 25). `make eco2` applies its patch (eco/eco2.patch) to a copy of the sources and carries it into the final database of `make final` on spare cells alone, `make eco2-views` writes its hand-off views (committed in views/eco2) and `make eco2-signoff` runs the sign-off command on signoff/vsync_eco2.toml with every own check of the ECO; `make signoff` ends with it, and `make ci` runs the patched model and bench (`eco2-ci`). Run 33, `make eco2-signoff` on commit 64e8ae3 on the layout of run 30, passed every own check and 30 checks of the command, with setup at +0.122 ns, hold at +0.034 ns and full load 0.068 mW above the base layout, and failed one, `equiv`: the command proves the saturation count in its renamed spare flops, the saturation flag, `SAT_COUNT` and the response register, with no `[[retimed]]` entry, but leaves the 17 product registers of the input multiplier `u_input_stage.sum_q[12]` to `[28]` undecided. The synthesis of the patched RTL, which the check must use after a functional change, builds the adder tree of those registers in another order than the base layout's synthesis, and the check's SAT sweep finds no common points between the two trees. That item is listed in signoff/pending as a `tool:` row, and `make eco2-cone-proofs` stands in: it proves each of the 17 registers in ECO 2's final netlist equal to the base layout's, and in the patched RTL equal to the base RTL. That the two syntheses of the same RTL agree is not proved, so the equivalence of ECO 2 as the command defines it is not met. With the row the command gives `SIGNOFF OPEN vsync_eco2: 31 passed; open: equiv` (run 34). Release 2.1 is not made, and ECO 2 is not signed off.
 
@@ -68,7 +68,6 @@ Open and weaknesses:
 - ECO 2 (run record 25): its `equiv` item stands in signoff/pending as a `tool:` row, as above. Mutation survivors 26 (`u_input_stage.sum_q[26]` stuck at 1 in the saturation flag's all-ones test with the rounding carry) and 95 of the control draw (`incoming & ~held` stuck at 1 in the read of `SAT_COUNT`) have no test and no proof; both were in run 31's draw too. Its `rtl` comparison also leaves `u_correlator.drift_imaginary_term[14]` to random cycles. The stage has not been built twice from one commit, so its repeatability is not shown (run 31 did not reproduce run 29 on release 2.0). The list of nets with little slack names registers with brackets in a form that the patch stage does not match, so their output nets are not kept free of new loads; for this plan a spare buffer would sit as far away as the loads.
 - Every clock gate is proved by `make gate-proofs`. The proofs of the map reader's pipeline gate and of the loader's port gate assume `test_mode` low.
 - Sign-off coverage misses the map reader's pre-read arm for a stream that starts during a pre-read. The run `preread` (`make sim-preread`, in CI and `make signoff`) reaches it, but the sign-off bench holds at most 12 runs.
-- The reference model applies every register write in cycle H + 5, when the engine sees `ENABLE`, while the register holds it from H + 4 (specification, "Lock detection"). At the boundary of a gain or lock-rule write performed in the cycle before a symbol's last beat the model would give the wrong outcome, so no run places a write there (run record 24).
 - The D2 case of a write and a read both accepted at e3 of a core reset is not run, since the bench's master has one transfer outstanding at a time.
 - The `cfg_clk` registers arrive 0.48 ns later than the `clk` registers at the slow corner in run 30 (0.71 ns in release 2.0), because the clock stage balances the two on placement estimates and the `clk` tree comes out faster once extracted. Every path between the two clocks meets timing.
 - Electromigration of the clock nets is not checked by the sign-off command or by the project (design review C1).
@@ -102,7 +101,8 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make properties` | properties of the RTL proved with SymbiYosys (in CI) |
 | `make mutant-proofs`, `make mutant-proofs-open` | the equivalence proofs of the mutation survivors (formal/mutants.txt, in CI), and those whose proof over the whole design is still open (formal/mutants_open.txt, outside CI) |
 | `make gate-proofs`, `make sim-reset-requests`, `make sim-preread` | the proofs of the new clock gates (formal/gates.txt, formal/load_gates.txt), the runs of held writes and requests against resets (design review D1 to D4 and D6), and the run of a pass that starts during a pre-read; the first two have a `-bad` target that must fail on spoiled inputs |
-| `make sim-repair-runs`, `make sim-repair-runs-bad` | the runs of the four repaired rules (held writes at the last beat, an activation in its own slot at `NUM_TX` of 2 and 6, events against a clear at a `cfg_clk` edge, maps during a long dropped symbol), and each run on the RTL with its rule undone, which must fail |
+| `make sim-repair-runs`, `make sim-repair-runs-bad` | the runs of the four repaired rules (held writes at the last beat, an activation in its own slot at `NUM_TX` of 2 and 6, events against a clear at a `cfg_clk` edge, maps during a long dropped symbol) and the run `last_beat_writes` (gain and lock writes on either side of the last one in force at a last beat), and each of the four on the RTL with its rule undone, which must fail |
+| `make sim-bad` | runs on vectors from spoiled copies of the reference model, which must fail, among them `last_beat_writes` on vectors from a model that holds a write only from H + 5 |
 | `make eco2`, `make eco2-views`, `make eco2-signoff` | ECO 2 on the final database (build/eco), its hand-off views, and its sign-off run of signoff/vsync_eco2.toml with its own checks: the hand-off SDC and views, the patched bench, four-state, scan shift, gated share, spare cells, power and the ECO's power targets (`make eco2-targets`) |
 | `make eco2-cone-proofs`, `make eco2-cone-proofs-bad` | the own proof that stands in for the registers that the command's equivalence check of ECO 2 leaves undecided, and its run on spoiled inputs, which must fail |
 
